@@ -1,0 +1,468 @@
+==========================================
+Ouessant-LME specification
+==========================================
+
+1 Design
+========
+
+Ouessant-LME is the logical map engine of the storage node controller. It maps
+a 64-bit key to a 44-bit PBA held in a two-choice cuckoo table in DRAM. The
+table is made of 64-byte buckets of four 128-bit slots. The top level, lme_top,
+hashes each request's key to one of six identical slices and steers it there
+through a 6x6 request crossbar. A slice, lme_slice, hashes the key to one
+bucket in each of its two sub-tables, compares the key with the slots of both
+buckets in a bucket cache, and answers. Responses return through a 6x6
+response crossbar. Bucket fills and write-backs of all slices share one 256-bit
+AXI4 master port. An AHB-Lite slave port holds the configuration and the
+statistics. What is visible at the ports and registers is given in the
+Ouessant-LME interface document, which this specification does not repeat.
+
+The block is built in ASAP7 and closed at 909 ps (1.1 GHz) at the SS corner,
+0.63 V and 100 C. It holds about 306,000 placed instances and 78 SRAM macros.
+The slice is a hardened partition, signed off once and placed six times.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The following clocks are defined.
+
+.. table:: Clocks
+
+   =====  ============  ======  ==============================================
+   Pin    Mode          Period  Clocks
+   =====  ============  ======  ==============================================
+   clk    func          909 ps  every flop and macro but the AHB registers
+   hclk   func          2.5 ns  lme_ahb_regs and the fabric side of
+                                lme_cfg_cdc
+   clk    shift         10 ns   scan shift, through the chip's test-clock mux
+   hclk   shift         10 ns   scan shift, through the chip's test-clock mux
+   =====  ============  ======  ==============================================
+
+clk and hclk are asynchronous. Each mode is its own timing scenario and has only
+its own clocks on the two pins. In both modes the SDC clock names are ``clk``
+and ``hclk``, as the limits of both levels name them. In shift mode
+``scan_en`` and ``test_mode`` are held at 1 by case analysis.
+
+2.2 Resets
+----------
+
+rst_n and hresetn are asynchronous, active low. Each enters lme_reset_sync,
+which asserts its output asynchronously and releases it on the third rising
+edge of its clock after the input rises. Every other flop has a synchronous
+reset from that output, since ASAP7's scan flops have no asynchronous reset.
+The ready and valid outputs listed in the interface document are the AND of
+their register with the synchronized reset, so they fall as soon as the reset
+input falls. In test mode the synchronizers are bypassed and the reset pin
+drives the logic directly.
+
+The core reset is also synchronized into the fabric domain, and the fabric
+reset into the core domain, through lme_sync.
+
+2.3 Reset of each domain alone
+------------------------------
+
+A core reset alone clears every core flop, the caches' valid bits and the
+statistics. The request ports stop (``req_ready`` low) with the reset and stay
+stopped after it until STATUS.CONFIGURED is 1. Any AXI transaction in flight is
+abandoned. The fabric side sees the core reset through its synchronizer, keeps
+its registers, and sends the whole configuration again once the core is out of
+reset. AHB transfers that need the core wait meanwhile with HREADYOUT low.
+
+A fabric reset alone clears the fabric registers and holds HREADYOUT low. The
+core keeps running on its copy. After the reset the fabric side reads every
+configuration register back from the core and only then ends the wait of the
+first AHB transfer.
+
+With both resets the core waits for the configuration, and the fabric side,
+which finds the core unconfigured, sends its reset values.
+
+2.4 Configuration crossing
+--------------------------
+
+lme_cfg_cdc moves one register at a time by a four-phase request and
+acknowledge. The fabric side holds ``{write, address, data}`` stable and raises
+a level request. The core side synchronizes it, performs the access, holds the
+read data and raises a level acknowledge. The fabric side synchronizes the
+acknowledge, takes the data and drops the request, and the core drops the
+acknowledge. Both levels are 0 in both reset states, and each side's request
+or acknowledge is cleared by the other side's synchronized reset, so a reset of
+either side alone leaves no phase half done.
+
+The core side keeps a configured flag, cleared by the core reset. The fabric
+side sends every register followed by a final "configuration landed" access
+whenever it sees the flag low, and reloads every register from the core after
+its own reset when the flag is high. The core copy of the configuration
+reaches the slices as register writes on each slice's configuration port.
+
+2.5 Drain
+---------
+
+CONTROL.DRAIN stops the request ports at the top. Each slice completes what it
+has accepted, then walks both cache banks set by set and writes back every
+dirty bucket, and raises ``drained`` when no entry is held, no fill or
+write-back is outstanding and no dirty bucket is left. STATUS.DRAINED is the
+AND of the six slices' ``drained`` and an idle AXI port.
+
+3 Top level
+===========
+
+3.1 Units
+---------
+
+The top level contains the units below, laid along the spine from west to
+east.
+
+.. table:: Top-level units
+
+   ==============  ==============  ============================================
+   Unit            Module          Function
+   ==============  ==============  ============================================
+   Request port    lme_req_port    port register and skid buffer, x6
+   Steering hash   lme_slice_hash  slice number of the key, x6
+   Request xbar    lme_req_xbar    per-slice round-robin arbiter, credits
+   Response xbar   lme_rsp_xbar    per-port round-robin arbiter, queues
+   Registers       lme_ahb_regs    AHB-Lite slave, fabric registers
+   Crossing        lme_cfg_cdc     configuration and statistics crossing
+   Memory port     lme_axi_master  AXI4 master, ID routing, beat assembly
+   Reset           lme_reset_sync  reset synchronizer, x2
+   Synchronizer    lme_sync        two-flop synchronizer
+   Clock gate      lme_clock_gate  ICG wrapper with test enable
+   Slice           lme_slice       x6
+   ==============  ==============  ============================================
+
+3.2 Links
+---------
+
+Each link between the west end and a slice, and between a slice and the memory
+port, is a registered bus with credit flow control. The sender registers the
+transfer, the wires cross the spine in one cycle, and the receiver writes it
+into a queue of four entries. The receiver returns one credit pulse, from a
+register, for each entry it frees. The sender starts with four credits. No
+combinational path crosses a link.
+
+3.3 Latency budget
+------------------
+
+The edges of a cached LOOKUP are counted from the edge that accepts the
+request. The stages are listed below, and none may be added.
+
+.. table:: Lookup pipeline
+
+   ====  ==========  ==================================================
+   Edge  Place       Register written
+   ====  ==========  ==================================================
+   0     west end    port register (lme_req_port)
+   1     west end    steering hash, slice number (lme_slice_hash)
+   2     west end    request crossbar output (lme_req_xbar)
+   3     slice edge  slice input queue
+   4     slice       hash register: both bucket indices
+   5     slice       issue register, after the pending-insert check
+   6     macros      table-1 bucket, its tag and its chain head read
+   7     slice       table-1 read data, one register a slot
+   8     slice       table-1 key and tag compare
+   9     slice       table-1 hit select, response build
+   10    slice edge  slice output register
+   11    west end    response crossbar queue
+   12    west end    port output register, rsp_valid high
+   ====  ==========  ==================================================
+
+The table-2 bucket is read one edge later (7), so its response is in the port
+output register at edge 13. A response transfers at edge 13 (table 1) or 14
+(table 2) at the earliest.
+
+3.4 Memory port
+---------------
+
+A slice's memory link carries 128 bits each way. A write-back is four link
+transfers, the first carrying the address. lme_axi_master assembles two 256-bit
+beats from them, slot 0 and 1 in the first beat. Reads return two beats, which
+it splits into four link transfers. The AXI ID is ``{slice, link ID}``, and the
+link ID is the slice's fill, write-back or overflow entry. Read and write
+address channels are arbitrated round-robin over the slices. Write data
+follows the write addresses in order.
+
+4 Slice
+=======
+
+4.1 Ports
+---------
+
+The ports of lme_slice are listed below. Signal pins lie on the spine-facing
+edge.
+
+.. table:: Ports of lme_slice
+
+   ============  =====  =====  ===============================================
+   Port          Dir    Width  Function
+   ============  =====  =====  ===============================================
+   clk           in     1      core clock
+   rst_n         in     1      synchronous reset from the top's synchronizer
+   in_valid      in     1      request link
+   in_data       in     131    ``{port[2:0], request[127:0]}``
+   in_credit     out    1      one pulse a freed input-queue entry
+   out_valid     out    1      response link
+   out_data      out    67     ``{port[2:0], response[63:0]}``
+   out_credit    in     1      one pulse a freed top queue entry
+   mreq_valid    out    1      memory request link
+   mreq_write    out    1      1 for a write-back beat, 0 for a read
+   mreq_id       out    4      link ID
+   mreq_addr     out    40     64-byte aligned address, first beat
+   mreq_data     out    128    write data, one slot a beat
+   mreq_last     out    1      last beat of a write, 1 on a read
+   mreq_credit   in     1
+   mrsp_valid    in     1      memory response link
+   mrsp_write    in     1      1 for a write response, 0 for read data
+   mrsp_id       in     4
+   mrsp_data     in     128    read data, one slot a beat
+   mrsp_err      in     1      SLVERR or DECERR
+   mrsp_last     in     1      last beat of a read, 1 on a write response
+   mrsp_credit   out    1
+   cfg_valid     in     1      configuration write
+   cfg_addr      in     3      0 TABLE, 1 to 6 the base registers, 7
+                               OVF_RECORDS
+   cfg_data      in     32
+   drain         in     1      CONTROL.DRAIN
+   drained       out    1
+   stat_addr     in     3      statistics counter number
+   stat_data     out    32     that counter, one cycle later
+   scan_en       in     1
+   test_mode     in     1
+   scan_in       in     4
+   scan_out      out    4
+   ============  =====  =====  ===============================================
+
+4.2 Units
+---------
+
+The slice contains the units below. LANES is 1 or 2.
+
+.. table:: Slice units
+
+   ==============  =================  =========================================
+   Unit            Module             Function
+   ==============  =================  =========================================
+   Ingress         lme_ingress        input queue, hash, entries, pending-
+                                      insert check, wait buffer, replay, issue
+   Lanes           lme_lane x LANES   bucket reads, tag and key compare,
+                                      decision
+   Bucket cache    lme_bucket_cache   two banks, tags, chain heads, write
+                                      queue, drain walk
+   Insert unit     lme_insert         displacement path search and commit
+   Overflow        lme_overflow       chain walks and appends
+   Miss unit       lme_miss           8 fills, 4 write-backs, memory link
+   Registers       lme_slice_cfg      configuration copy, statistics
+   ==============  =================  =========================================
+
+4.3 Issue and lanes
+-------------------
+
+Bank 0 caches sub-table 1 and bank 1 sub-table 2. A request that issues at an
+edge reads bank 0 at the next macro edge and bank 1 at the one after. With two
+lanes, lane ``n`` takes the requests that issue on edges of parity ``n``, so
+each bank is read by at most one lane an edge. With one lane, requests issue on
+even edges only. The ingress issues at most one request an edge.
+
+A bank write needs the bank's macros free. The bucket cache asks the ingress
+for a bubble, and the ingress then issues nothing at that edge, which frees
+bank 0 at the next macro edge and bank 1 at the one after. Each bubble serves
+one write to each bank.
+
+4.4 In-flight entries
+---------------------
+
+The slice has 32 in-flight entries in flops. Entries 0 to 23 are taken by
+requests at issue, one each. Entries 24 to 31 are taken only by the steps of
+the one insertion in progress, which can never need more than eight since the
+limit is at most 8. An entry records the request (key, PBA, op, tag, port and
+flags) and its two set numbers: the low eight bits of the table-1 index (bank
+0) and of the table-2 index (bank 1). The request is kept there while the entry
+is held, so a unit that parks a request holds only its entry number.
+
+An entry is one of three kinds. A LOOKUP holds a read entry. A WRITE, a DELETE
+and a displacement step hold a write entry. A read entry becomes a locked read
+entry when its LOOKUP misses in the cache. An entry is freed as follows.
+
+* A LOOKUP that completes in its lane, at its decision.
+* A request that writes a bank, when the bucket cache performs its last write.
+* A request answered by the insert or overflow unit, with its response.
+* A request answered with ERROR, with its response.
+
+4.5 Pending-insert check
+------------------------
+
+Requests reach the hash register from four sources, in this priority: replays
+of parked requests, displacement steps, requests released from the wait buffer,
+and the input queue. The hash register holds both bucket indices. During the
+next cycle the request is compared with every valid entry and every waiting
+request. Two operations conflict when they share a set number in either bank
+and at least one of them is a WRITE, DELETE or step, or the entry is a locked
+read entry. Set numbers are compared rather than whole indices, because the
+cache is indexed by them and two operations must never lock one set.
+
+An entry taken at the edge that ends the check cycle belongs to the request
+issued there, which is the request checked one cycle earlier, so every entry is
+in the comparison. A request that conflicts with neither an entry nor a waiting
+request issues, if an entry of its kind is free, the lane phase allows, no
+bubble is asked for and the response queue can take its response. A request
+that conflicts goes to the wait buffer.
+
+A replay already holds its entry and skips the check. A displacement step is
+compared with every entry except those of its own insertion. When it conflicts,
+it does not wait: the insertion releases its steps and searches again (4.8).
+
+4.6 Wait buffer
+---------------
+
+The wait buffer holds eight requests. Each is tied to the entry it conflicted
+with, or, when it only conflicted with a waiting request, to that request's
+entry. When an entry is freed, every request tied to it is released, and
+released requests return to the hash register oldest first. A released request
+is checked again, and may wait again. Since waiting requests are part of the
+check, a later request on the same sets can never pass an earlier one. When the
+buffer is full, a conflicting request holds the hash register.
+
+4.7 Lane decision
+-----------------
+
+A lane reads both buckets and their tags. A bucket is cached when its tag is
+valid and equals the index bits above the set number. The lane then decides as
+follows, where found means that a valid slot of a cached bucket holds the key.
+
+.. table:: Lane decision
+
+   =========  ==========================================  =====================
+   Op         Condition                                   Action
+   =========  ==========================================  =====================
+   LOOKUP     found in bucket 1                           HIT at edge 9
+   LOOKUP     found in bucket 2                           HIT at edge 10
+   any        not found, a bucket not cached              park for fills
+   LOOKUP,    both cached, not found, chain head valid    park for the
+   DELETE,    and the chain not yet walked                overflow unit
+   WRITE
+   LOOKUP     both cached, not found                      MISS
+   DELETE     found                                       clear the slot,
+                                                          DELETED
+   DELETE     both cached, not found                      MISS
+   WRITE      found                                       new PBA, REPLACED
+   WRITE      not found, free slot in bucket 1 or 2       fill the lowest free
+                                                          slot, bucket 1
+                                                          first, INSERTED
+   WRITE      not found, both full                        park for the insert
+                                                          unit
+   step       destination not cached                      park for a fill
+   step       destination cached                          report to the insert
+                                                          unit
+   =========  ==========================================  =====================
+
+A key is stored in at most one slot of the table and its chains, so the first
+match ends the search. Every write to a slot sets its bucket's dirty bit.
+
+A request parked for a unit that is busy or full is marked to retry, and
+replays when that unit frees a resource. A parked request keeps its entry
+throughout.
+
+4.8 Insert unit
+---------------
+
+The insert unit serves one insertion at a time. It first finds the whole path,
+then commits it from the end backwards.
+
+Search: step 1 takes the victim in bucket 1 (table 1) at the slot given by a
+two-bit counter that advances at every victim choice. A step moves its victim
+to the victim's bucket in the other table. The insert unit hashes the victim
+and issues the step through the ingress, taking a step entry whose sets are the
+source and destination sets. The lane reports the destination bucket. If it has
+a free slot the path is complete. Otherwise the next victim is chosen there and
+the search continues, up to LIMIT steps. Each step is recorded in the context
+memory: victim key and PBA, source bank, set and slot.
+
+The search ends early, and the last victim goes to the overflow chain, when a
+step's destination set is already on the path. With LIMIT 0 the written key
+itself goes to the overflow chain. When a step conflicts at the check, the
+insertion frees its step entries, waits 16 cycles and searches again from step
+1, because waiting while holding entries could deadlock against the other
+operation. A memory error on a fill for a step frees every entry of the
+insertion and answers ERROR, so the table is unchanged.
+
+Commit: if the path ended at the limit, the last victim is first appended to
+its chain (4.9). A failed append answers ERROR and leaves the table unchanged.
+Then, from the last step to the first, each victim is written into its
+destination slot: the free slot for the last, the previous victim's source slot
+for the others. Finally the written key goes into the first victim's source
+slot. During the commit a moved key is in two buckets for a moment, never in
+none. The response is INSERTED, or OVERFLOWED if a key went to a chain, and
+every entry of the insertion is freed after the last bank write.
+
+4.9 Overflow unit
+-----------------
+
+The chain heads are one fakeram_256x64, indexed by the table-1 set number of
+the keys in the chain. A head holds bits [39:6] of the first record's address
+and a valid bit. The lanes read the head with bank 0.
+
+The overflow unit serves one request at a time. A walk reads records through
+the memory link from the head until the key is found or the chain ends. Then:
+a LOOKUP answers HIT or MISS; a DELETE writes the record back with the slot
+invalid and answers DELETED, or MISS; a WRITE that finds the key writes the
+record back with the new PBA and answers REPLACED; a WRITE that does not find
+it is replayed with its chain marked as walked, and the lane then inserts it as
+usual. An append writes a new record at the next free record address, whose
+next field is the old head, and after its write response writes the new head.
+Records are never freed. A memory error answers ERROR.
+
+4.10 Miss unit
+--------------
+
+The miss unit has 8 fill entries and 4 write-back entries. A parked request
+takes one fill entry for each bucket that it needs, and a fill of a bucket
+already being filled is shared. When the set's bucket is valid and dirty, the
+fill also reserves a write-back entry, which it fills with the victim when the
+fill data lands. A fill lands by writing the whole bucket and its tag in one
+bank write, after the victim, if dirty, has been read and moved to the
+write-back entry. The requests waiting on a fill replay when their last fill
+lands. A fill that returns an error writes nothing, and its requests are
+answered ERROR.
+
+A fill of a bucket is not sent while a write-back of the same bucket waits for
+its write response. A write-back of a bucket is not sent while another
+write-back of it is outstanding. A write-back keeps its data until its write
+response is OKAY and sends it again after an error.
+
+A set can only be replaced by a fill for an entry that holds it. Since a
+locked set is never held by two operations, fills never wait on each other.
+
+4.11 Response queue
+-------------------
+
+Lanes, the insert unit, the overflow unit and the miss unit answer through one
+response queue of eight entries ahead of the slice output register. An empty
+queue is bypassed, so an isolated hit meets edge 10. The ingress reserves a
+place for every request it issues and releases it when the lane answers or
+parks the request. The units answer only into unreserved places.
+
+5 Memories
+==========
+
+Every memory is a kit macro behind a wrapper, lme_sram_DEPTHxWIDTH. The table
+gives their use in each slice.
+
+.. table:: Memories
+
+   ==================  ==========================  ===  ===============
+   Macro               Use                         Qty  Size (um)
+   ==================  ==========================  ===  ===============
+   fakeram_256x128     bucket slot, one a slot     8    16.72 x 84.0
+                       and bank
+   fakeram7_256x32     cache tags, one a bank      2    8.36 x 42.0
+   fakeram_256x64      chain heads                 1    16.72 x 42.0
+   fakeram7_128x64     insertion context, two      2    16.72 x 21.6
+                       halves of 128 bits
+   ==================  ==========================  ===  ===============
+
+The macros have typical-only timing views. They are timed with a 10% derate,
+and every power, IR-drop or timing figure that rests on them is an estimate.
+fakeram7_128x64 ships no behavioural model, so the testbench uses the
+project's own.

@@ -1,0 +1,75 @@
+// -----------------------------------------------------------------------------
+// lme_slice_pkg.sv : slice-internal request and handoff records
+// -----------------------------------------------------------------------------
+
+package lme_slice_pkg;
+
+  import lme_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Request as held in an in-flight entry
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [KEY_W-1:0]  key;
+    logic [PBA_W-1:0]  pba;
+    logic [1:0]        op;
+    logic [TAG_W-1:0]  tag;
+    logic [PORT_W-1:0] port;
+  } req_t;
+
+  // ---------------------------------------------------------------------------
+  // Response into the slice response queue
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [PORT_W-1:0] port;
+    logic [RSP_W-1:0]  rsp;
+  } rsp_t;
+
+  // ---------------------------------------------------------------------------
+  // Fill request from a lane decision to the miss unit
+  // ---------------------------------------------------------------------------
+  // need[b] asks for the bucket of bank b. victim_* describe what the set holds
+  // now; the set is held by the requesting entry, so it cannot change before
+  // the fill lands.
+  typedef struct packed {
+    logic [ENTRY_W-1:0]          entry;
+    logic [1:0]                  need;
+    logic [1:0][ADDR_W-1:0]      addr;
+    logic [1:0][SET_W-1:0]       set;
+    logic [1:0][CTAG_W-1:0]      ctag;
+    logic [1:0]                  victim_dirty;
+    logic [1:0][ADDR_W-1:0]      victim_addr;
+    logic [1:0][BUCKET_W-1:0]    victim_data;
+  } fill_req_t;
+
+  // ---------------------------------------------------------------------------
+  // Bank write into the bucket cache
+  // ---------------------------------------------------------------------------
+  // One record writes any slots of one set, its tag and, in bank 0, its chain
+  // head, in one macro cycle. free_en releases an in-flight entry once done.
+  typedef struct packed {
+    logic                        bank;
+    logic [SET_W-1:0]            set;
+    logic [SLOTS-1:0]            slot_en;
+    logic [SLOTS-1:0][SLOT_W-1:0] slot_data;
+    logic                        tag_en;
+    logic [31:0]                 tag_word;
+    logic                        head_en;
+    logic [63:0]                 head_word;
+    logic                        free_en;
+    logic [ENTRY_W-1:0]          free_entry;
+  } bank_write_t;
+
+  // ---------------------------------------------------------------------------
+  // Overflow unit work
+  // ---------------------------------------------------------------------------
+  // A walk for a parked request, or an append of a displaced key.
+  typedef struct packed {
+    logic                        append;
+    logic [ENTRY_W-1:0]          entry;
+    req_t                        req;
+    logic [SET_W-1:0]            set;
+    logic [63:0]                 head_word;
+  } ovf_req_t;
+
+endpackage

@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// lme_sync.sv : two-flop synchronizer for level signals
+// -----------------------------------------------------------------------------
+
+module lme_sync #(
+  parameter int   WIDTH = 1,
+  parameter logic RESET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= {WIDTH{RESET}};
+      stage2 <= {WIDTH{RESET}};
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_out = stage2;
+
+endmodule
