@@ -184,6 +184,98 @@ link ID is the slice's fill, write-back or overflow entry. Read and write
 address channels are arbitrated round-robin over the slices. Write data
 follows the write addresses in order.
 
+The write data of a burst can reach the AXI port before its address has been
+accepted, which AXI4 allows. Every AXI valid and the address and data it
+qualifies come straight from a register, and a skid register behind the AR, AW
+and W registers keeps the AXI readies away from the arbiters. Read data and
+write responses are taken into one hold register each and sent to the slice
+named by the upper three ID bits. A read beat leaves as two link transfers in
+consecutive cycles while the slice has credit, so read data reaches the slices
+at one beat every two cycles at most. A write response waiting for the same
+slice goes first only between two read beats. STATUS counts the AXI port idle
+when every link queue and channel register is empty, every credit is back and
+no read or write is outstanding.
+
+3.5 Request and response paths
+------------------------------
+
+The request port register and the steering hash register each have a skid
+register behind them. A skid fills only while the stage after it is stalled,
+so an uncontended request keeps the edges of 3.3, and every ready is a
+register output. ``req_ready`` rises only once STATUS.CONFIGURED is 1 and
+falls one cycle after DRAIN is set. Requests accepted before that are
+completed. A request waits in the hash register until its slice has a credit,
+and the request behind it on that port waits too.
+
+Each slice's request arbiter and each port's response arbiter is round-robin
+and starts after the last input that it served. A response waits at the head
+of its slice's queue until its port register is free, so one stalled response
+port can hold responses of that slice to other ports. The port register also
+has a skid, which keeps ``rsp_ready`` away from the arbiters.
+
+3.6 Registers
+-------------
+
+lme_ahb_regs holds the configuration registers and answers reads of them and
+of CAPABILITY without wait states. Reads of STATUS and the statistics, and
+writes to CONTROL, TABLE and the slice registers, wait until the core side has
+taken them. A write to a read-only or unmapped address completes after one
+wait state and does not cross. Unimplemented bits are stored as 0 and read as
+0. TABLE keeps BITS and LIMIT as written, and the slices clamp them.
+CAPABILITY.LANES is a constant of lme_top, because lme_slice is a hardened
+block, and it must follow the default of the slice's LANES parameter.
+
+Every transfer to the block waits while the crossing is resending or
+reloading the configuration, and while the core is in reset. An address
+phase that arrives while the fabric logic is still in reset is kept as long
+as HREADY stays low, and it is served once the logic is ready. HREADYOUT is
+low throughout.
+
+3.7 Crossing sequence
+---------------------
+
+The fabric side of lme_cfg_cdc moves one access at a time. It starts the next
+access only when the acknowledge of the last one has fallen. The accesses are
+listed below.
+
+.. table:: Crossing accesses
+
+   ======  ================================================================
+   Access  Effect in the core
+   ======  ================================================================
+   READ    returns a register, or the STATUS or statistics word, with the
+           core's CONFIGURED flag
+   WRITE   writes the core copy and, for TABLE and the slice registers,
+           sends it to the slices on ``cfg_valid``
+   BEGIN   clears CONFIGURED and notes that a resend has started
+   LANDED  sets CONFIGURED if a BEGIN has arrived since the core reset,
+           and returns the result
+   ======  ================================================================
+
+The core keeps its own copy of CONTROL, TABLE and the 42 slice registers,
+which the reload reads back. A resend is a BEGIN, a WRITE of CONTROL, TABLE
+and the seven registers of slices 0 to 5 in that order, and a LANDED. A
+LANDED that returns 0 means that the core was reset during the resend, which
+then starts again.
+
+After its own reset the fabric side first reads STATUS. If the core is
+configured, it reloads every configuration register from the core copy. If
+the core is not configured, or if a reload read finds it unconfigured, both
+sides have been reset, so the fabric registers return to their reset values
+and are resent. While the fabric side is ready it resends the whole
+configuration whenever it sees CONFIGURED low, and it does so after every
+core reset that it sees.
+
+3.8 Drain status
+----------------
+
+STATUS.DRAINED is 1 when DRAIN is set, every slice reports ``drained``, the
+AXI port is idle and the top's own paths are empty. Those are the request
+port, hash and crossbar registers with all request credits back, the response
+queues and the response port registers. A response held at a port by a low
+``rsp_ready`` therefore keeps DRAINED at 0. The status is registered once
+before it is read.
+
 4 Slice
 =======
 
@@ -413,18 +505,40 @@ usual. An append writes a new record at the next free record address, whose
 next field is the old head, and after its write response writes the new head.
 Records are never freed. A memory error answers ERROR.
 
+The macro has no reset. After reset the unit writes every head to zero, one set
+in each cycle that the ingress leaves free of bank-0 reads, and asks for such
+cycles with ``bubble_req``. Until the last head is written, the head that the
+lanes read is forced to zero, which is an empty chain, and no work is taken.
+The clear therefore takes at least 256 cycles. The unit reads and writes the
+macro itself only in a free bank-0 cycle.
+
+A walk starts from the head word that the lane read. A record matches when its
+slot 0 is valid and holds the key, and bit 34 of slot 1 says whether another
+record follows. A record written back carries slot 0 with the change, slot 1
+as read and zeros elsewhere. A request with op 3 is answered ERROR without a
+memory access. The entry is reported done after its response has left, and a
+WRITE that does not find its key is reported for replay without a response.
+
+An append first checks that a record is left, and reports an error at once if
+none is. It reads the old head in a free bank-0 cycle, writes the record at
+``OVF_BASE + 64*r`` and, after an OKAY write response, writes the new head in
+another free cycle. The record count r advances only then, so a failed append
+leaves both the chain and the count unchanged. The count is cleared only by the
+core reset. Because the heads are cleared too, chains written before a core
+reset are lost, even after a completed drain. A chain that loops, which only a
+damaged record area can produce, is walked without end.
+
 4.10 Miss unit
 --------------
 
 The miss unit has 8 fill entries and 4 write-back entries. A parked request
 takes one fill entry for each bucket that it needs, and a fill of a bucket
 already being filled is shared. When the set's bucket is valid and dirty, the
-fill also reserves a write-back entry, which it fills with the victim when the
-fill data lands. A fill lands by writing the whole bucket and its tag in one
-bank write, after the victim, if dirty, has been read and moved to the
-write-back entry. The requests waiting on a fill replay when their last fill
-lands. A fill that returns an error writes nothing, and its requests are
-answered ERROR.
+fill also takes a write-back entry. The lane has already read the victim, so
+its data comes with the fill request and its write-back is queued at once. A
+fill lands by writing the whole bucket and its tag in one bank write. The
+requests waiting on a fill replay when their last fill lands. A fill that
+returns an error writes nothing, and its requests are answered ERROR.
 
 A fill of a bucket is not sent while a write-back of the same bucket waits for
 its write response. A write-back of a bucket is not sent while another
@@ -434,6 +548,54 @@ response is OKAY and sends it again after an error.
 A set can only be replaced by a fill for an entry that holds it. Since a
 locked set is never held by two operations, fills never wait on each other.
 
+A fill request is taken whole or not at all. It is refused when the fill or
+write-back entries that it needs are not free, when a needed set has a fill of
+another bucket pending, or when the fill that it would share is in its last
+cycle. A refused request changes nothing and retries after the next
+``resource_free`` pulse, which follows every freed fill or write-back entry.
+The drain walk's write-back is taken only in a cycle without a fill request.
+
+Read data waits for its landing in one of four buffers. A read is sent only
+when a buffer is free, so at most four reads are in flight. Every response
+has its place reserved in a buffer, a write-back entry or the record buffer,
+so the miss unit takes one response transfer a cycle and returns its credit
+two cycles after the transfer arrived. Read data and write responses never
+wait for each other, and a stalled landing holds up nothing else.
+
+The link IDs are listed below. The next sender is chosen round-robin among the
+ready ones a cycle before it sends, and the four beats of a write go back to
+back.
+
+.. table:: Link IDs of the miss unit
+
+   =======  ==========================================
+   ID       Use
+   =======  ==========================================
+   0 to 7   fill entries
+   8 to 11  write-back entries
+   12       record access of the overflow unit
+   =======  ==========================================
+
+Write-backs of one bucket are sent in the order in which they were taken, each
+after the previous one has had an OKAY response. A fill waits for every
+write-back of its bucket taken before it, queued or in flight.
+
+Each request waiting on fills gets one pulse when its last fill ends:
+``replay_mask`` if every fill landed, ``error_mask`` if any read failed. A
+landing writes the tag word with dirty 0, valid 1 and the tag bits.
+
+The overflow unit makes one record access at a time. A record read returns the
+whole record with ``orec_done``. A record write is not repeated after an
+error, which is returned with ``orec_done`` and answered ERROR by the overflow
+unit. The next access is taken only after ``orec_done``, so a record read
+never passes a record write. The beats of a record write are sent from
+``orec_wdata``, which the overflow unit holds from the request until
+``orec_done``.
+
+FILLS counts each bucket or record read whose beats all arrived without error.
+MEM_ERRORS counts each read with an error on any beat and each write response
+with an error, retries included.
+
 4.11 Response queue
 -------------------
 
@@ -442,6 +604,65 @@ response queue of eight entries ahead of the slice output register. An empty
 queue is bypassed, so an isolated hit meets edge 10. The ingress reserves a
 place for every request it issues and releases it when the lane answers or
 parks the request. The units answer only into unreserved places.
+
+4.12 Implementation rules
+-------------------------
+
+After reset the bucket cache writes every tag of both banks to zero, one set
+an edge, while the overflow unit clears its chain heads. The ingress issues
+nothing until both are done, but the input queue takes requests meanwhile.
+
+A request with op 3 takes a read entry, conflicts with nothing and is answered
+ERROR by its lane at edge 9. A WRITE or DELETE that writes a bank is answered
+at its decision, and its entry stays held until the bucket cache has performed
+the write.
+
+The lanes and the insert unit write the banks through a queue of eight bank
+writes. The bucket cache asks for a bubble while the queue holds a write or a
+fill waits to land. The insert unit adds a write only while fewer than two are
+queued, which leaves room for the writes of requests already in the lanes. A
+fill lands in a free bank cycle that the queue head does not use.
+
+A request that can neither issue nor wait gives up the hash register when a
+replay or a step is pending, or, if it came from the input queue, when a
+released request is pending. A request from the input queue is then held in a
+spill register of one request, ahead of the queue, and a released request goes
+back to its wait slot. Otherwise a request could hold up the replay of the very
+entry that it waits for.
+
+A released request keeps its wait slot until it issues, and it is compared
+only with the waiting requests older than itself. It keeps its age when it
+waits again. A waiting request is released in the cycle after its entry is
+freed.
+
+A LOOKUP that misses compares both of its sets with every locked entry. If
+none matches, it becomes a locked read entry and asks for its fills. If one
+matches, it asks for no fill and replays in the cycle after that entry is
+freed. A request refused by the miss, overflow or insert unit in the cycle in
+which that unit frees a resource replays at once.
+
+The insert unit records step ``n`` at address ``n`` of its context memory. The
+path checked for an early end holds bucket 1 of the WRITE and the destination
+bucket of every earlier step, compared by bank and set. A step also passes the
+entries of requests that wait for the insert unit to become free, because
+those requests hold no read data and replay only after the insertion has
+ended. Without this rule such a request and the insertion would wait on each
+other. After a step conflict the unit frees its step entries, stays reserved
+for its WRITE for 16 cycles and then replays it, so the WRITE reads both
+buckets again and the search restarts at step 1. The WRITE's own bank write is
+the last one of a commit and frees its entry. The step entries are freed when
+that write has been performed, and the response follows.
+
+The drain walk starts when DRAIN is 1 and the slice holds no entry, no queued
+bank write and no outstanding fill or write-back. It holds a bubble
+throughout. For each set of bank 0 and then of bank 1 it reads the tag and the
+slots. A valid and dirty bucket is handed to the miss unit as a write-back, and
+its tag is then written again with the dirty bit clear. ``drained`` rises when
+the walk has ended and the slice is idle, and falls with DRAIN.
+
+LOOKUPS, HITS, WRITES and DELETES count responses as they leave the slice
+output register. MEM_ERRORS counts the error pulses of the miss unit, which
+sees every memory response.
 
 5 Memories
 ==========

@@ -72,4 +72,48 @@ package lme_slice_pkg;
     logic [63:0]                 head_word;
   } ovf_req_t;
 
+  // ---------------------------------------------------------------------------
+  // Issued request, from the issue register to the lanes and the banks
+  // ---------------------------------------------------------------------------
+  // index[0] is the table-1 index (bank 0), index[1] the table-2 index. A step
+  // moves its key out of bank src_bank into the other bank.
+  typedef struct packed {
+    logic [ENTRY_W-1:0]     entry;
+    req_t                   req;
+    logic [1:0][IDX_W-1:0]  index;
+    logic                   step;
+    logic                   src_bank;
+    logic                   walked;
+  } issue_t;
+
+  // ---------------------------------------------------------------------------
+  // Lane decision
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    ACT_ANSWER      = 3'd0,   // answered, entry free now
+    ACT_WRITE       = 3'd1,   // answered, entry freed by its bank write
+    ACT_FILL        = 3'd2,   // parked for fills
+    ACT_OVERFLOW    = 3'd3,   // parked for a chain walk
+    ACT_INSERT      = 3'd4,   // taken by the insert unit
+    ACT_INSERT_BUSY = 3'd5,   // parked for the insert unit, retry when it frees
+    ACT_STEP        = 3'd6    // step reported to the insert unit
+  } action_t;
+
+  // Bucket handed to the insert unit: bucket 1 of a starting WRITE, or the
+  // destination bucket of a step, with the chain head of the key's table-1 set.
+  typedef struct packed {
+    logic [ENTRY_W-1:0]            entry;
+    req_t                          req;
+    logic                          bank;
+    logic [1:0][IDX_W-1:0]         index;
+    logic [SLOTS-1:0][SLOT_W-1:0]  slots;
+    logic [63:0]                   head_word;
+  } ins_report_t;
+
+  // Response queue entry, with what the statistics need
+  typedef struct packed {
+    logic  lookup;
+    rsp_t  rsp;
+  } rsp_entry_t;
+
 endpackage
