@@ -24,6 +24,9 @@ package lme_pkg;
   localparam int BUCKET_W     = SLOT_W * SLOTS;
   localparam int LINK_W       = 128;
 
+  // lanes in each slice, read by the top's capability register
+  localparam int SLICE_LANES  = 2;
+
   // in-flight entries, of which the last STEP_ENTRIES serve displacement steps only
   localparam int ENTRIES      = 32;
   localparam int ENTRY_W      = 5;

@@ -6,7 +6,7 @@ module lme_slice
   import lme_pkg::*;
   import lme_slice_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = SLICE_LANES
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

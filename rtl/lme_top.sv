@@ -68,9 +68,6 @@ module lme_top
   output logic [26:0]              scan_out
 );
 
-  // lme_slice is a hardened block, so its lane count is repeated here for
-  // CAPABILITY and must follow the default of its LANES parameter.
-  localparam int SLICE_LANES = 2;
   localparam int WORD_W      = HADDR_W - 2;
 
   // ---------------------------------------------------------------------------
