@@ -687,3 +687,154 @@ The macros have typical-only timing views. They are timed with a 10% derate,
 and every power, IR-drop or timing figure that rests on them is an estimate.
 fakeram7_128x64 ships no behavioural model, so the testbench uses the
 project's own.
+
+6 Floorplan and budgets
+=======================
+
+6.1 Slice outline
+-----------------
+
+The slice's width is set by its row of bucket data macros along the north
+edge. Each slot has one fakeram_256x128 in each bank, and the two stand either
+side of a pin channel. Bank 0 is turned R180 and bank 1 mirrored MX, so both
+pin edges face the channel, and the clock, enable and address pins, which the
+LEF puts at the top of the pin edge, come to the channel's lower end beside
+the logic. The channel is 18 um wide, since the write data of the two banks
+are separate buses and the channel carries both banks' read and write data,
+512 wires, and about 20 address and control wires. The row is derived below.
+
+.. table:: Width of the slice
+
+   ===============================================  ==========
+   Item                                             Width (um)
+   ===============================================  ==========
+   Slot pair, 2 x 16.72 and an 18.0 channel         51.44
+   Row of four slot pairs                           205.76
+   Margins between the row and the core's edges     5.06
+   Core, 3904 sites of 0.054                        210.816
+   Die, with 1.08 between core and die              212.976
+   ===============================================  ==========
+
+The height follows from the placed area at 62% utilization. The placed area
+is taken after the scan swap and the placement's repair, because the scan
+flops are a quarter larger than the flops that synthesis maps and repair adds
+buffers. The figures below are from the placement with LANES = 1 recorded in
+``runs/``.
+
+.. table:: Area of the slice
+
+   =================================================  ===========
+   Item                                               Area (um2)
+   =================================================  ===========
+   13 macros                                          13,363
+   Synthesized cells (64,592)                         8,598
+   Placed cells with scan, repair and taps (75,439)   12,667
+   Core at 62%                                        41,984
+   Core as built, 210.816 x 207.90                    43,829
+   =================================================  ===========
+
+The core is 770 rows of 0.27 um, 207.90 um, and the die is 212.976 x 208.98
+um. With LANES = 1 the placement fills 59.4% of the core as built. LANES = 2
+adds about 1,400 um2 of synthesized cells, which brings it to about 63%, so
+the outline serves either value. Three slices and two 12 um channels span 663
+um, and two rows and an 80 um spine 498 um, which keeps the die at 4:3.
+
+The core stands 1.08 um inside the die on the east and west and 0.54 um on
+the north and south, so that the rails end short of the die's edge and the
+slice has supply pins on M6 only.
+
+6.2 Slice port budgets
+----------------------
+
+Every link between the top and a slice is registered on both sides and takes
+one cycle (section 3.2). The cycle is shared between the top, which launches
+or captures the transfer at its end of the spine and drives it along the
+spine, and the slice, which carries it between its pin and its register. The
+top takes 60% of the period, since its part includes a few hundred um of
+spine.
+The budgets count from the mean clock arrival at the slice's registers and are
+derived below.
+
+.. table:: Link budget at 909 ps
+
+   ======================================  ===========
+   Item                                    Time (ps)
+   ======================================  ===========
+   Period                                  909
+   Setup uncertainty                       27
+   Top's share, the port delay             545
+   Slice's share, pin to register          337
+   ======================================  ===========
+
+The reset input has a budget of its own. Its register at the top stands by the
+clock root at the spine's centre, where the slice's reset pin is nearest, and
+the slice needs the larger part of the cycle to spread the reset to every
+register.
+
+.. table:: Port budgets of the slice
+
+   =====================================  ======  =========  =========
+   Ports                                  Mode    Max (ps)   Min (ps)
+   =====================================  ======  =========  =========
+   in\_\*, out\_\*, mreq\_\*, mrsp\_\*    func    545        0
+   cfg\_\*, stat\_\*, drain, drained      func    545        0
+   scan\_\*, test_mode                    func    545        0
+   rst_n                                  func    364        0
+   every port                             shift   6,000      0
+   =====================================  ======  =========  =========
+
+The minimum delays are 0, so the slice holds its inputs' hold time without
+help from the top. In shift mode the links keep the same split of the 10 ns
+scan clock. Every input is driven by a BUFx4_ASAP7_75t_L and every output
+drives 4 fF, as at the top's ports.
+
+6.3 Slice macros, pins, grid and scan
+-------------------------------------
+
+The macros are placed by the following rules, with the macros found by their
+master and their bank and slot numbers read from their instance names.
+
+.. table:: Macro placement in the slice
+
+   ==================  ===  ===========================================  ========
+   Macro               Qty  Place                                        Turned
+   ==================  ===  ===========================================  ========
+   fakeram_256x128     8    north row, slot pairs across 18 um channels  R180, MX
+   fakeram7_256x32     2    below the row's centre, 6 um apart           R180, MX
+   fakeram_256x64      1    west edge of the logic band                  R180
+   fakeram7_128x64     2    east edge of the logic band, stacked         MX, R0
+   ==================  ===  ===========================================  ========
+
+The chain-head macro's pins face east into the overflow logic, and the two
+context macros' pins face west into the insert unit. The context macros are
+turned so that their clock pins meet at the line between them. Rows are cut 2
+um around every macro, and a soft blockage over each pin channel keeps the
+global placement out of it.
+
+Every signal pin is on the south edge, which faces the spine in both rows of
+the top, on M3. The pins are grouped by interface as follows.
+
+.. table:: Pin regions on the south edge
+
+   ===================================================  ================
+   Ports                                                x (um)
+   ===================================================  ================
+   Request and response links (in\_\*, out\_\*)        2 to 64
+   Configuration and drain (cfg\_\*, drain, drained)    66 to 104.5
+   Clock (clk)                                          105.5 to 107.5
+   Statistics, reset, test (stat\_\*, rst_n, scan\_\*)  108.5 to 118
+   Memory link (mreq\_\*, mrsp\_\*)                     120 to 211
+   ===================================================  ================
+
+The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6
+straps 0.288 um wide, both at a 5.4 um pitch. The M6 straps are the slice's
+supply pins, which the top reaches from M8 and M9. The macros' M4 supply bars
+are joined to the M5 straps that cross them.
+
+Every flop is swapped for its scan twin after the floorplan and stitched
+after global placement into four chains on clk. The chains take four strips
+of equal flop count from west to east, and each runs in a serpentine through
+5 um bands from the south edge up. SDFH has only an inverted output, so each
+stage inverts the shifted data. The last flop of a chain drives its scan_out
+port through a buffer, and no chain ends on the first stage of a
+synchronizer.
