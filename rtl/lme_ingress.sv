@@ -422,7 +422,9 @@ module lme_ingress
   logic                         h_to_wait;
   logic [ENTRIES-1:0]           alloc_mask;
 
-  assign phase_ok       = (LANES > 1) || !lane_phase;
+  // a single lane takes a request every other edge at most, on either parity,
+  // so an isolated request still issues at once
+  assign phase_ok       = (LANES > 1) || !iss_valid;
   assign request_free   = ~e_valid[REQUEST_ENTRIES-1:0];
   assign step_free      = ~e_valid[ENTRIES-1:REQUEST_ENTRIES];
   assign request_pick   = lowest32(ENTRIES'(request_free));
@@ -473,7 +475,7 @@ module lme_ingress
     end else begin
       lane_phase   <= ~lane_phase;
       iss_valid    <= h_issue;
-      iss_lane     <= lane_phase;
+      iss_lane     <= (LANES > 1) && lane_phase;
       bank1_rd_en  <= iss_valid;
       bank1_rd_set <= iss.index[1][SET_W-1:0];
     end

@@ -25,7 +25,7 @@ package lme_pkg;
   localparam int LINK_W       = 128;
 
   // lanes in each slice, read by the top's capability register
-  localparam int SLICE_LANES  = 2;
+  localparam int SLICE_LANES  = 1;
 
   // in-flight entries, of which the last STEP_ENTRIES serve displacement steps only
   localparam int ENTRIES      = 32;
@@ -199,7 +199,7 @@ package lme_pkg;
   function automatic logic [IDX_W-1:0] index_mask(input logic [IDX_W-1:0] hash,
                                                   input logic [4:0]       bits);
     logic [IDX_W-1:0] mask;
-    mask = ({IDX_W{1'b1}} >> (IDX_W - bits));
+    mask = ({IDX_W{1'b1}} >> (IDX_W - 32'(bits)));
     return hash & mask;
   endfunction
 
