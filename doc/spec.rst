@@ -354,8 +354,10 @@ The slice contains the units below. LANES is 1 or 2.
 Bank 0 caches sub-table 1 and bank 1 sub-table 2. A request that issues at an
 edge reads bank 0 at the next macro edge and bank 1 at the one after. With two
 lanes, lane ``n`` takes the requests that issue on edges of parity ``n``, so
-each bank is read by at most one lane an edge. With one lane, requests issue on
-even edges only. The ingress issues at most one request an edge.
+each bank is read by at most one lane an edge. With one lane, a request issues
+only on an edge that follows one without an issue, on either parity, so an
+isolated request issues at once. The ingress issues at most one request an
+edge. The slice is built with one lane (7.1).
 
 A bank write needs the bank's macros free. The bucket cache asks the ingress
 for a bubble, and the ingress then issues nothing at that edge, which frees
@@ -838,3 +840,219 @@ of equal flop count from west to east, and each runs in a serpentine through
 stage inverts the shifted data. The last flop of a chain drives its scan_out
 port through a buffer, and no chain ends on the first stage of a
 synchronizer.
+
+6.4 Top outline
+---------------
+
+The top level holds the six slices in two rows of three, with the spine
+between the rows. The north row (slices 0 to 2, west to east) is placed R0 and
+the south row (slices 3 to 5) MX, so the signal pins of every slice face the
+spine. Standard-cell rows exist in the spine only. The outline is derived from
+the size of the slice's abstract, so it follows the slice without a new
+setting. The rules are listed below.
+
+.. table:: Outline rules
+
+   =====================  =====================================================
+   Item                   Rule
+   =====================  =====================================================
+   Column step            slice width plus at most 12 um, rounded down to
+                          0.432 um
+   Channel                column step less the slice width
+   Spine                  298 rows (80.46 um)
+   Ring around the core   56 sites (3.024 um) east and west, 10 rows (2.7 um)
+                          north and south
+   Slice position         columns flush with the core's west edge, rows flush
+                          with the core's north and south edges
+   =====================  =====================================================
+
+The step of 0.432 um is the common pitch of the 0.054 um sites and of the M3
+(0.036 um) and M5 (0.048 um) tracks, so the pins of every copy stand on the
+top's tracks. With the slice at 212.976 x 208.98 um, which is its placed
+abstract at the time of writing, the figures are as follows.
+
+.. table:: Outline figures
+
+   =====================  ====================
+   Item                   Value
+   =====================  ====================
+   Slice                  212.976 x 208.98 um
+   Column step            224.640 um
+   Channel                11.664 um
+   Core                   662.256 x 498.42 um
+   Die                    668.304 x 503.82 um
+   Aspect ratio           1.33
+   Spine area             53,290 um2
+   =====================  ====================
+
+6.5 Spine height
+----------------
+
+The spine carries every link between the slices and the top's units, which
+stand along it from west to east: the request ports, steering hashes and both
+crossbars at the west end, the configuration block and the clock root at the
+centre, and the memory port at the east end. The wires of one slice are listed
+below.
+
+.. table:: Wires of one slice
+
+   =======================  =====  ===================================
+   Link                     Wires  Ends
+   =======================  =====  ===================================
+   Request                  133    west end
+   Response                 69     west end
+   Memory                   313    east end
+   Configuration, status    34     centre
+   Scan                     8      south pins at the centre
+   =======================  =====  ===================================
+
+The configuration address and data, drain, statistics address, reset and test
+enables are shared by all six slices and add 42 wires. The busiest cut lies
+between the centre and east columns. It carries the request and response links
+of the two east slices (404), the memory links of the four other slices
+(1,252) and the configuration, status and scan wires of the east slices with
+the shared ones (126), about 1,780 wires in all.
+
+Long wires run on M4 (0.048 um pitch) and M6 (0.064 um pitch), which give
+36.5 horizontal tracks per um of height, and M2 is left to the cells' own
+wiring. At 60% use, which leaves room for the vias of the logic below and for
+the clock trunk, the cut needs 81 um. The spine is therefore 298 rows (80.46
+um) high.
+
+6.6 Pins
+--------
+
+The pins are placed by interface, as listed below. West and east pins lie
+within the spine's span, 1 um clear of each slice row.
+
+.. table:: Pin placement
+
+   ==========================  ======  ========  ================================
+   Pins                        Edge    Layers    Order and step
+   ==========================  ======  ========  ================================
+   req_*, rsp_* (1,176)        west    M6, M4    port 0 at the north end, each
+                                                 port's request then response
+                                                 bits, 0.067 um step
+   axi_* (694)                 east    M6, M4    AW, W, B, AR, R from the north,
+                                                 0.113 um step
+   ahb_*, hclk, hresetn (88)   north   M7        centred, hclk at the centre,
+                                                 0.128 um step
+   clk, rst_n, scan_*,         south   M7        centred, clk at the centre,
+   test_mode (58)                                0.128 um step
+   ==========================  ======  ========  ================================
+
+M6 and M4 pins alternate, so that pins of one layer stand two tracks apart or
+more. The north and south pins reach the spine on M7 over the centre slices,
+which route on M1 to M6 only.
+
+6.7 Power grid
+--------------
+
+The top's grid is a mesh of M8 and M9 fed from a bump array, whose points are
+given to sign-off as power sources. The layers are listed below.
+
+.. table:: Top grid
+
+   =====  ==============  =========  =========  ==============================
+   Layer  Extent          Width      Pitch      Role
+   =====  ==============  =========  =========  ==============================
+   M1,    spine rows      0.018 um   0.54 um    cell rails
+   M2
+   M5     spine           0.12 um    5.4 um     rails to the mesh
+   M8     spine           1.6 um     10.8 um    horizontal mesh
+   M9     whole die       1.6 um     10.8 um    vertical mesh, bump layer
+   =====  ==============  =========  =========  ==============================
+
+Each pitch holds one VDD and one VSS strap. A slice's supply pins are its M6
+straps, which the M9 straps reach through stacked vias at every crossing, so
+M7 carries no grid and stays free for the wires that cross the slices. Vias
+between M5 and M9 use a cut pitch of 0.114 um, which keeps the kit's via
+spacing on V6 and V8. The top holds 2% of the 3% static drop of each rail.
+
+6.8 Clock insertion
+-------------------
+
+Insertion delay is at most 650 ps from a clock pin to every flop and macro
+pin, slices included. It is split as follows.
+
+.. table:: Insertion delay budget
+
+   ==========================================  ========
+   Segment                                     Budget
+   ==========================================  ========
+   clk pin to a slice's clock pin              300 ps
+   slice clock pin to its flops and macros     300 ps
+   reserve                                     50 ps
+   ==========================================  ========
+
+The clock climbs on M7 from the south pin over the south-centre slice to the
+spine's centre and runs along the spine to the slices' clock pins, at the
+centre of each slice's spine edge. The longest route is about 480 um. The
+top's own flops are balanced to the slices' flops, so they see 600 ps too, and
+the ports' budgets count from that mean arrival.
+
+6.9 Timing exceptions
+---------------------
+
+Besides the port budgets of the specification's limits, the top's constraints
+hold the bounds below. Every one keeps a maximum delay, and hold is waived
+only where no transfer is captured.
+
+.. table:: Bounds at the top
+
+   ===================================  ==============  ======================
+   Path                                 Mode            Bound
+   ===================================  ==============  ======================
+   between clk and hclk, either way     func            909 ps, no hold
+   between clk and hclk, either way     shift           10 ns, no hold
+   rst_n to req_ready, rsp_valid        func            909 ps with the
+                                                        output budget
+   hresetn to ahb_hreadyout             func            2.5 ns with the
+                                                        output budget
+   rst_n, hresetn elsewhere             func            two periods, no hold
+   scan ports                           func            90 ps (250 ps on
+                                                        chain 26)
+   every port                           shift           4 ns
+   ===================================  ==============  ======================
+
+The AXI handshake outputs fall under the looser reset bound because the DRAM
+fabric is reset together with rst_n. In functional mode scan_en and test_mode
+are held at 0, and in shift mode at 1.
+
+6.10 Scan at the top
+--------------------
+
+The top's own flops form three chains. Chains 24 and 25 take the west and
+east halves of the core-clock flops, and chain 26 the fabric-clock flops. Each
+core chain leaves the die centre along the south half of the spine and returns
+along the north half, so both of its ends lie near the test pins. Chains 0 to
+23 pass through the top to the slices, four to a slice. The reset
+synchronizers stay out of the chains, and no chain ends on the first stage of
+a synchronizer. Every scan port has a buffer of its own in the spine.
+
+7 Size
+======
+
+7.1 Lanes
+---------
+
+LANES is set from the first synthesis of the slice, to the value whose cell
+count comes nearest the plan's 46,000. The counts of that synthesis are listed
+below (runs/001).
+
+.. table:: First synthesis of the slice
+
+   =====  ======  =========
+   LANES  Cells   Registers
+   =====  ======  =========
+   2      80,464  25,383
+   1      67,002  23,044
+   =====  ======  =========
+
+The slice is therefore built with one lane. Both counts stay well above the
+estimate, because the slice's registers (the 32 entry records, the wait
+buffer, the write-back and read buffers of the miss unit and the insert
+unit's path) alone come to over 23,000. The count lies within the limit of
+92,000 cells and the sign-off machine's capacity of about 110,000. With one
+lane a slice completes one cached LOOKUP every two cycles, so the block's
+peak is three LOOKUPs a cycle, or 3,000 a kcycle a lane.
