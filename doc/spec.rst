@@ -1045,7 +1045,7 @@ below (runs/001).
    =====  ======  =========
    LANES  Cells   Registers
    =====  ======  =========
-   2      80,464  25,383
+   2      77,772  25,323
    1      67,002  23,044
    =====  ======  =========
 
