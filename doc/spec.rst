@@ -404,8 +404,16 @@ bubble is asked for and the response queue can take its response. A request
 that conflicts goes to the wait buffer.
 
 A replay already holds its entry and skips the check. A displacement step is
-compared with every entry except those of its own insertion. When it conflicts,
-it does not wait: the insertion releases its steps and searches again (4.8).
+compared with every entry except those of its own insertion and those of
+requests parked for the busy insert unit, which hold no read data and read
+their buckets again when they replay. When a step conflicts, it does not wait:
+the insertion releases its steps and searches again (4.8).
+
+A LOOKUP that misses becomes a locked read entry only if no other locked or
+write entry holds one of its sets. Otherwise it asks for no fill and replays
+when that entry is freed. Two LOOKUPs that issued before either missed can
+share a set, and without this rule each would fill over the other's bucket
+before it replays, without bound.
 
 4.6 Wait buffer
 ---------------
@@ -415,8 +423,15 @@ with, or, when it only conflicted with a waiting request, to that request's
 entry. When an entry is freed, every request tied to it is released, and
 released requests return to the hash register oldest first. A released request
 is checked again, and may wait again. Since waiting requests are part of the
-check, a later request on the same sets can never pass an earlier one. When the
-buffer is full, a conflicting request holds the hash register.
+check, a later request on the same sets can never pass an earlier one. A
+released request is compared only with waiting requests older than itself,
+because a released request and a younger one on the same set would otherwise
+wait for each other.
+
+A request that can neither issue nor wait never holds the hash register while a
+replay, a step or a released request is pending (4.12). A full wait buffer, or
+all 24 request entries held, would otherwise keep out the very replay or step
+that frees them.
 
 4.7 Lane decision
 -----------------
@@ -504,8 +519,9 @@ invalid and answers DELETED, or MISS; a WRITE that finds the key writes the
 record back with the new PBA and answers REPLACED; a WRITE that does not find
 it is replayed with its chain marked as walked, and the lane then inserts it as
 usual. An append writes a new record at the next free record address, whose
-next field is the old head, and after its write response writes the new head.
-Records are never freed. A memory error answers ERROR.
+next field is the old head, then the head record that keeps the new head in
+DRAM, and only then writes the new head into the macro. Records are never
+freed. A memory error answers ERROR.
 
 The macro has no reset. After reset the unit writes every head to zero, one set
 in each cycle that the ingress leaves free of bank-0 reads, and asks for such
@@ -521,14 +537,30 @@ as read and zeros elsewhere. A request with op 3 is answered ERROR without a
 memory access. The entry is reported done after its response has left, and a
 WRITE that does not find its key is reported for replay without a response.
 
-An append first checks that a record is left, and reports an error at once if
-none is. It reads the old head in a free bank-0 cycle, writes the record at
-``OVF_BASE + 64*r`` and, after an OKAY write response, writes the new head in
-another free cycle. The record count r advances only then, so a failed append
-leaves both the chain and the count unchanged. The count is cleared only by the
-core reset. Because the heads are cleared too, chains written before a core
-reset are lost, even after a completed drain. A chain that loops, which only a
-damaged record area can produce, is walked without end.
+An append first checks that a record is left (32 + r below OVF_RECORDS), and
+reports an error at once if none is. It reads the old head in a free bank-0
+cycle and writes the record at ``OVF_BASE + 64*(32 + r)``. After an OKAY write
+response it reads the set's head record (``OVF_BASE + 64*(set/8)``), and writes
+it back with the set's word replaced and the new count in the even words. After
+that OKAY it writes the new head into the macro in another free cycle. The
+record count r advances only then, so a failed append leaves the chain, the
+head area and the count unchanged. The head record is read back rather than
+built from the macro because it holds seven other heads. It waits in the miss
+unit's record buffer, which no other access uses meanwhile, so the write-back
+needs no buffer of its own.
+
+A configuration write to cfg_addr 7 (OVF_RECORDS) marks the heads for loading,
+which starts when the unit is idle. The resend after a core reset writes it
+after the base registers. With OVF_RECORDS above 32 the unit reads the 32
+head records one at a time, writes their eight heads into the macro in free
+bank-0 cycles, and takes the largest count as r. A read that fails is sent
+again. A configuration write during a load makes the load run once more when it
+ends. While a load is marked or running, ``heads_valid`` is low, the slice
+issues nothing and the unit takes no job. When the load ends the unit pulses
+``done_valid`` without flags, which wakes requests parked on a refused walk.
+Because the top resends the configuration after a core reset, chains written
+before the reset are found again. A chain that loops, which only a damaged
+record area can produce, is walked without end.
 
 4.10 Miss unit
 --------------
@@ -537,25 +569,42 @@ The miss unit has 8 fill entries and 4 write-back entries. A parked request
 takes one fill entry for each bucket that it needs, and a fill of a bucket
 already being filled is shared. When the set's bucket is valid and dirty, the
 fill also takes a write-back entry. The lane has already read the victim, so
-its data comes with the fill request and its write-back is queued at once. A
+its write-back is queued at once. A
 fill lands by writing the whole bucket and its tag in one bank write. The
 requests waiting on a fill replay when their last fill lands. A fill that
 returns an error writes nothing, and its requests are answered ERROR.
 
-A fill of a bucket is not sent while a write-back of the same bucket waits for
-its write response. A write-back of a bucket is not sent while another
-write-back of it is outstanding. A write-back keeps its data until its write
-response is OKAY and sends it again after an error.
+A fill of a bucket is not sent while any write-back entry holds data of that
+bucket, from the victim's capture until its OKAY response, because a write-back
+waiting to be sent again after an error still holds the newest data. Write-backs
+of one bucket are sent one at a time, oldest first, and a write-back waiting to
+be sent again keeps its place, so DRAM never goes back to older data. A
+write-back keeps its data until its write response is OKAY and sends it again
+after an error.
 
 A set can only be replaced by a fill for an entry that holds it. Since a
-locked set is never held by two operations, fills never wait on each other.
+locked set is never held by two operations (4.5), fills never wait on each
+other.
 
 A fill request is taken whole or not at all. It is refused when the fill or
 write-back entries that it needs are not free, when a needed set has a fill of
 another bucket pending, or when the fill that it would share is in its last
 cycle. A refused request changes nothing and retries after the next
 ``resource_free`` pulse, which follows every freed fill or write-back entry.
-The drain walk's write-back is taken only in a cycle without a fill request.
+The ingress sees the refusal one cycle late, to keep ``fill_accept`` off its
+entry flags, and replays the request at once if ``resource_free`` was high in
+either cycle. The drain walk's write-back is taken only in a cycle without a
+fill request.
+
+The victims' data does not travel with the fill request. At the lane decision,
+one cycle ahead of the request, the first free write-back entry that no pending
+request has reserved captures the victim of bank 0 (or of bank 1 if only that
+one is dirty), and the second such entry the victim of bank 1. Every decision
+with a dirty victim captures, and a decision that sends a fill request reserves
+those entries for it, so the write-back entries' clock enables depend on
+neither the decision nor the acceptance, and the fill request register holds
+no bucket data. A request whose victim found no entry at its decision is
+refused. A refused or absent request only leaves data in free entries.
 
 Read data waits for its landing in one of four buffers. A read is sent only
 when a buffer is free, so at most four reads are in flight. Every response
@@ -612,7 +661,8 @@ parks the request. The units answer only into unreserved places.
 
 After reset the bucket cache writes every tag of both banks to zero, one set
 an edge, while the overflow unit clears its chain heads. The ingress issues
-nothing until both are done, but the input queue takes requests meanwhile.
+nothing until both are done and no head load is marked or running, but the
+input queue takes requests meanwhile.
 
 A request with op 3 takes a read entry, conflicts with nothing and is answered
 ERROR by its lane at edge 9. A WRITE or DELETE that writes a bank is answered
@@ -721,7 +771,7 @@ The height follows from the placed area at 62% utilization. The placed area
 is taken after the scan swap and the placement's repair, because the scan
 flops are a quarter larger than the flops that synthesis maps and repair adds
 buffers. The figures below are from the placement with LANES = 1 recorded in
-``runs/``.
+``runs/`` (run 006).
 
 .. table:: Area of the slice
 
@@ -729,14 +779,14 @@ buffers. The figures below are from the placement with LANES = 1 recorded in
    Item                                               Area (um2)
    =================================================  ===========
    13 macros                                          13,363
-   Synthesized cells (64,592)                         8,598
-   Placed cells with scan, repair and taps (75,439)   12,667
-   Core at 62%                                        41,984
+   Synthesized cells (63,884)                         8,548
+   Placed cells with scan, repair and taps (74,595)   12,545
+   Core at 62%                                        41,787
    Core as built, 210.816 x 207.90                    43,829
    =================================================  ===========
 
 The core is 770 rows of 0.27 um, 207.90 um, and the die is 212.976 x 208.98
-um. With LANES = 1 the placement fills 59.4% of the core as built. LANES = 2
+um. With LANES = 1 the placement fills 59.1% of the core as built. LANES = 2
 adds about 1,400 um2 of synthesized cells, which brings it to about 63%, so
 the outline serves either value. Three slices and two 12 um channels span 663
 um, and two rows and an 80 um spine 498 um, which keeps the die at 4:3.
@@ -753,9 +803,8 @@ one cycle (section 3.2). The cycle is shared between the top, which launches
 or captures the transfer at its end of the spine and drives it along the
 spine, and the slice, which carries it between its pin and its register. The
 top takes 60% of the period, since its part includes a few hundred um of
-spine.
-The budgets count from the mean clock arrival at the slice's registers and are
-derived below.
+spine. The budgets count from the mean clock arrival at the slice's registers
+and are derived below.
 
 .. table:: Link budget at 909 ps
 
@@ -775,20 +824,21 @@ register.
 
 .. table:: Port budgets of the slice
 
-   =====================================  ======  =========  =========
-   Ports                                  Mode    Max (ps)   Min (ps)
-   =====================================  ======  =========  =========
-   in\_\*, out\_\*, mreq\_\*, mrsp\_\*    func    545        0
-   cfg\_\*, stat\_\*, drain, drained      func    545        0
-   scan\_\*, test_mode                    func    545        0
-   rst_n                                  func    364        0
-   every port                             shift   6,000      0
-   =====================================  ======  =========  =========
+   ===================================  =====  ========  ========
+   Ports                                Mode   Max (ps)  Min (ps)
+   ===================================  =====  ========  ========
+   in\_\*, out\_\*, mreq\_\*, mrsp\_\*  func   545       0
+   cfg\_\*, stat\_\*, drain, drained    func   545       0
+   scan_in, scan_out, test_mode         func   545       0
+   rst_n                                func   364       0
+   every port                           shift  6,000     0
+   ===================================  =====  ========  ========
 
 The minimum delays are 0, so the slice holds its inputs' hold time without
-help from the top. In shift mode the links keep the same split of the 10 ns
-scan clock. Every input is driven by a BUFx4_ASAP7_75t_L and every output
-drives 4 fF, as at the top's ports.
+help from the top. In func mode scan_en is held at 0, so the scan enable tree
+is timed in shift mode only. In shift mode the links keep the same split of
+the 10 ns scan clock. Every input is driven by a BUFx4_ASAP7_75t_L and every
+output drives 4 fF, as at the top's ports.
 
 6.3 Slice macros, pins, grid and scan
 -------------------------------------
@@ -818,15 +868,15 @@ the top, on M3. The pins are grouped by interface as follows.
 
 .. table:: Pin regions on the south edge
 
-   ===================================================  ================
+   ===================================================  ==============
    Ports                                                x (um)
-   ===================================================  ================
-   Request and response links (in\_\*, out\_\*)        2 to 64
+   ===================================================  ==============
+   Request and response links (in\_\*, out\_\*)         2 to 64
    Configuration and drain (cfg\_\*, drain, drained)    66 to 104.5
    Clock (clk)                                          105.5 to 107.5
    Statistics, reset, test (stat\_\*, rst_n, scan\_\*)  108.5 to 118
    Memory link (mreq\_\*, mrsp\_\*)                     120 to 211
-   ===================================================  ================
+   ===================================================  ==============
 
 The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6
 straps 0.288 um wide, both at a 5.4 um pitch. The M6 straps are the slice's
@@ -1022,13 +1072,14 @@ are held at 0, and in shift mode at 1.
 6.10 Scan at the top
 --------------------
 
-The top's own flops form three chains. Chains 24 and 25 take the west and
-east halves of the core-clock flops, and chain 26 the fabric-clock flops. Each
-core chain leaves the die centre along the south half of the spine and returns
-along the north half, so both of its ends lie near the test pins. Chains 0 to
-23 pass through the top to the slices, four to a slice. The reset
-synchronizers stay out of the chains, and no chain ends on the first stage of
-a synchronizer. Every scan port has a buffer of its own in the spine.
+The top's own flops form three chains. Chains 24 and 25 take the west and east
+halves of the core-clock flops, and chain 26 the fabric-clock flops. Each core
+chain leaves the die centre along the south half of the spine and returns
+along the north half, so both of its ends lie near the test pins, and within
+each half it snakes through columns 5 um wide. Chains 0 to 23 pass through the
+top to the slices, four to a slice. The reset synchronizers stay out of the
+chains, and no chain ends on the first stage of a synchronizer. Every scan
+port has a buffer of its own in the spine.
 
 7 Size
 ======
