@@ -1,0 +1,127 @@
+==========================================
+Ouessant-LME design review
+==========================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work began, and
+a second time later by reading the plan and the requirements. Each finding
+below gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Findings of the project's own models,
+benches and runs are added in section 4 as they come.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+.. table:: First review
+
+   ===  ========  ==========================================  ============================================  ==========================================
+   ID   Severity  Failing case                                Fix                                           Covered by
+   ===  ========  ==========================================  ============================================  ==========================================
+   R1   high      Two WRITEs of one absent key issue one      Every WRITE, DELETE and displacement step     Pipeline model (two writes of one key, a
+                  cycle apart in opposite lanes, both read    takes an in-flight entry at issue and frees   delete racing a displacement); bench run
+                  the bucket before either writes, and the    it after its last bank write; an entry        r1_races (same-key writes from two ports,
+                  key is stored twice. A DELETE races a       taken in the same cycle is compared; held     deletes against displacements, set
+                  displacement into one slot.                 sets are locked against fills.                aliasing at BITS = 16).
+   R2   high      A fill lands on a set between a write's     Set locks as in R1. A fill of a bucket        Message model (late write responses, lane
+                  tag compare and its bank write. A re-miss   waits for the write response of every         writes to a locked set); bench run
+                  reads a bucket whose write-back AXI has     write-back of that bucket.                    held_bresp.
+                  not yet ordered, and fills stale data.
+   R3   high      A displacement overwrites a resident, then  The path is found before anything moves,      Bench run mem_errors (SLVERR and DECERR
+                  the fetch of its alternate bucket fails,    held in cache or context, and committed       during displacement, then every key looked
+                  and an acknowledged key exists only in      from its end backwards; write-back data       up).
+                  flops.                                      stays until OKAY; errors are counted.
+   R4   high      After an even number of toggles a core      Level request and acknowledge idling in       Bench run resets (each reset alone in
+                  reset clears the slices' copies unseen; a   both reset states; resend after a core        mid-traffic, configuration read back).
+                  fabric reset loads reset values into the    reset with requests held off; reload from
+                  running core.                               the core after a fabric reset.
+   R5   high      A core reset between two W beats makes      Drain control and status; a core reset        Bench runs drain_reset and resets (core
+                  the fabric join the next burst's beat to    without drain abandons AXI, so the fabric     and DRAM model reset together).
+                  the old one; old R beats fill new buckets.  is reset with rst_n and the table
+                                                              initialised again.
+   R6   high      A reset asserted between edges leaves a     Every ready and valid output is cleared       Bench run resets (reset between edges with
+                  registered ready high, so the requester     asynchronously by its domain's reset;         traffic on every port, access in the first
+                  counts a request that is dropped; an AHB    HREADYOUT held low in a data phase begun      cycle after each reset).
+                  write right after reset is lost.            in reset.
+   R7   high      Uniform keys on six FIFO ports reach about  Workload run uses a rotating slice            Bench runs workload (FIGURE
+                  3,780 lookups per kcycle, not 6,000.        permutation; queues hold the credit round     lookups_per_kcycle) and random_keys.
+                                                              trip; the random-key rate is published.
+   R8   medium    One request stalled on a fill stops its     Eight-entry wait buffer tied to the matched   Pipeline model (wait buffer); bench run
+                  slice's credits and every port behind it.   entry; later requests that match nothing      bulk_writes with its throughput.
+                                                              pass it.
+   R9   medium    The latency table had no spare cycle, two   Latency counted transfer to transfer, no      Bench run latency (exactly 13 and 14
+                  lanes share one slice output, and a lookup  stage added, table-1 bucket always read       cycles).
+                  in the wrong lane phase read late.          first, contention defined.
+   R10  high      SRAM clock pins 84 um from the logic band   Left macro of each pair R180, right one MX,   Floorplan check in CI (orientation); sign-
+                  give about 115 ps of clock slew.            so clock pins sit at the channel mouth.       off clock slew at the macro pins.
+   R11  medium    The cell ceiling admits a slice beyond the  None to the limits. LANES is set from the     First-synthesis cell counts in runs/.
+                  sign-off machine's 110,000 cells.           first synthesis count.
+   R12  medium    A goal of 6,000 a kcycle can never pass     Goal per lane, lanes read from the            Workload run's FIGURE lanes and sign-off's
+                  with one lane.                              capability register.                          goals.
+   ===  ========  ==========================================  ============================================  ==========================================
+
+3 Second review
+===============
+
+The second review worked four cases through the slice's ordering rules.
+
+.. table:: Second review
+
+   ===  ========  ==========================================  ============================================  ==========================================
+   ID   Severity  Failing case                                Fix                                           Covered by
+   ===  ========  ==========================================  ============================================  ==========================================
+   S1   high      A displacement step takes its entry         Each step is compared with every held entry   Pipeline model (step against a DELETE in
+                  unchecked, so a DELETE issued earlier on    but its own insertion's before it takes one;  flight); bench run r1_races.
+                  the step's bucket clears the key the step   on a conflict the insertion frees its steps
+                  moved in, and the deleted key survives.     and searches again later.
+   S2   high      A LOOKUP waiting for a fill holds nothing,  A LOOKUP holds a read entry from issue until  Pipeline model (lookup against a
+                  so a WRITE displaces its key meanwhile and  it has read both buckets, locked while it     displacing write); bench run mixed.
+                  it reports a present key as missing.        waits for a fill; writers respect it.
+   S3   high      Two WRITEs on different buckets that share  The check compares set numbers, so two        Pipeline model (set aliasing); bench run
+                  cache sets lock each other's fills for      operations never lock one set; an entry's     r1_races at BITS = 16.
+                  ever.                                       own fills may enter its sets.
+   S4   high      WRITEs waiting for displacement hold all    Entries 24 to 31 serve only the steps of the  Pipeline model (all request entries held);
+                  32 entries, so no step can start.           one insertion in progress; LIMIT is at most   bench run bulk_writes at a full table.
+                                                              8.
+   ===  ========  ==========================================  ============================================  ==========================================
+
+4 Project findings
+==================
+
+Findings of the project's own models, benches and runs are listed below.
+
+.. table:: Project findings
+
+   ===  ========  ==========================================  ============================================  ==========================================
+   ID   Severity  Failing case                                Fix                                           Covered by
+   ===  ========  ==========================================  ============================================  ==========================================
+   P1   high      Two LOOKUPs of different buckets in one     A missing LOOKUP locks its sets only if no    Pipeline model, fault 6.
+                  set issue before either misses; both lock   other operation holds them, else it replays
+                  the set and each fill evicts the other's    when that one is freed.
+                  bucket before its replay, without bound.
+   P2   high      A full wait buffer keeps out the replay     No request holds the hash register while a    Pipeline model, fault 7.
+                  that would free the entry its requests      replay, step or released request is
+                  wait for, and the slice stops.              pending.
+   P3   high      All 24 request entries held by WRITEs       As P2: a request that cannot take an entry    Pipeline model, fault 9.
+                  parked for the insert unit; the next        gives up the hash register to the steps.
+                  request sits in the hash register and the
+                  insertion's steps never issue.
+   P4   medium    A WRITE parked for the busy insert unit     Steps are not compared with requests parked   Pipeline model, fault 8.
+                  shares a set with a step of the running     for the insert unit, which read their
+                  insertion, which restarts for ever.         buckets again when they replay.
+   P5   high      Two write-backs of one bucket in flight:    Write-backs of one bucket go one at a time,   Message model, faults 5 and 7.
+                  the older one lands last and DRAM goes      oldest first; one waiting to be sent again
+                  back to old data.                           keeps its place.
+   P6   high      After a write-back error the entry still    A fill waits while any write-back entry       Message model, fault 6.
+                  holds the newest data, and a fill sent      holds data of its bucket, until OKAY.
+                  then reads stale data.
+   P7   medium    A released request and a younger one on     A released request is compared only with      Pipeline model, fault 10.
+                  its set each wait for the other.            older waiting requests.
+   P8   medium    The chain heads live in the slice and are   The heads and the record count are written    Bench run drain_reset with chains.
+                  cleared by a core reset, so keys in         through to a head area in DRAM and read back
+                  overflow chains are lost after a drain and  once OVF_RECORDS is written after a reset.
+                  reset.
+   ===  ========  ==========================================  ============================================  ==========================================
