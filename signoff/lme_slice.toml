@@ -1,0 +1,131 @@
+# -----------------------------------------------------------------------------
+# lme_slice.toml : sign-off configuration of the map slice
+# -----------------------------------------------------------------------------
+
+include = "signoff/lme_slice.limits.toml"
+design  = "designs/lme_slice.json"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lme_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lme_slice_shift.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# The slice's own budgets, derived in the specification's section 6.2: the
+# top takes 60% of each one-cycle link and the slice the rest. The driver and
+# load are the top's.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.364]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "mreq_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "mrsp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "drain*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+
+# In shift mode the same split of the 10 ns scan clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# =============================================================================
+# Layout files
+# =============================================================================
+
+[files]
+synth = "build/slice/synth/lme_slice.v"
+def   = "build/slice/final/lme_slice.def"
+gds   = "build/slice/final/lme_slice.gds"
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships no behavioural model of this one.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement"
