@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# config.mk : layout settings of the top level
+# -----------------------------------------------------------------------------
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export DESIGN_NAME     = lme_top
+export DESIGN_NICKNAME = lme_top
+export PLATFORM        = asap7
+export SDC_FILE        = $(TOP_ROOT)/constraints/lme_top_func.sdc
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# The slice's abstract and slow view come from the slice's own flow, and the
+# top's make passes their paths.
+export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_SLICE_LIB)
+
+# The platform assigns its own list later, so this one is an override. It
+# holds the cells that the kit update bans, as in synthesis.
+override export DONT_USE_CELLS = DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL \
+                                 DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* \
+                                 INVx1_ASAP7_75t_* INVxp33_ASAP7_75t_* INVxp67_ASAP7_75t_* \
+                                 HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_* \
+                                 DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The die follows the slice's abstract: three columns with channels of at
+# most 12 um, two rows around a spine of 298 rows (80.46 um), and a ring of 56
+# sites and 10 rows.
+TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/die_area.tcl $(TOP_SLICE_LEF))
+
+export DIE_AREA  = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/dont_use.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/scan_swap.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# M8 and M9 carry the grid, so signals stop at M7
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export POST_GLOBAL_PLACE_TCL            = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/dont_use.tcl
+
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
