@@ -45,9 +45,9 @@ set core  [$block getCoreArea]
 # Utilization
 # =============================================================================
 
-set target 62.0
+set target    62.0
 set tolerance 3.0
-set used 0.0
+set used      0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match {FILLER*} [$master getName]]} {
@@ -146,9 +146,9 @@ foreach {master side} {fakeram_256x64 west fakeram7_128x64 east} {
 # Keep-outs
 # =============================================================================
 
-set halo [expr {double([flow_setting MACRO_ROWS_HALO_X])}]
+set halo      [expr {double([flow_setting MACRO_ROWS_HALO_X])}]
 set intruders 0
-set macros {}
+set macros    {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros [$inst getBBox]

@@ -14,7 +14,6 @@ KIT_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wi
 # =============================================================================
 
 SLICE_DIR     = $(BUILD)/slice
-SLICE_LANES  ?= 1
 SLICE_DESIGN  = $(ROOT)/designs/lme_slice.json
 SLICE_RTL     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN) 2>/dev/null)
 SLICE_SDC     = $(ROOT)/constraints/lme_slice_func.sdc
@@ -41,13 +40,12 @@ SLICE_REPORTS = $(SLICE_DIR)/orfs/reports/asap7/lme_slice/base
 
 synth-slice:
 	@$(STAGE) $(SLICE_DIR)/synth "$(SLICE_DESIGN) $(SLICE_RTL) $(ROOT)/tools/synth.tcl $(SLICE_SDC)" \
-	  "LANES=$(SLICE_LANES) $(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-synth-slice
+	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-synth-slice
 
 do-synth-slice:
 	@test -n "$(SLICE_RTL)" || { echo "no RTL files in $(SLICE_DESIGN)"; exit 1; }
 	SYNTH_TOP=lme_slice \
 	SYNTH_FILES="$(SLICE_RTL)" \
-	SYNTH_PARAMS="LANES=$(SLICE_LANES)" \
 	SYNTH_SDC=$(SLICE_SDC) \
 	SYNTH_LIBS="$(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)" \
 	SYNTH_OUT=$(SLICE_DIR)/synth \
@@ -85,7 +83,7 @@ do-place-slice:
 
 # The placed netlist, scan and repair included, against the RTL
 equiv-slice: place-slice
-	$(call EQUIV_NETLIST,$(SLICE_DIR)/equiv,lme_slice,$(SLICE_RTL),LANES=$(SLICE_LANES),$(SLICE_RESULTS)/3_place.v,$(SLICE_DIR)/synth/stages,$(KIT_SS_LIBS) $(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib))
+	$(call EQUIV_NETLIST,$(SLICE_DIR)/equiv,lme_slice,$(SLICE_RTL),,$(SLICE_RESULTS)/3_place.v,$(SLICE_DIR)/synth/stages,$(KIT_SS_LIBS) $(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib))
 
 # Abstract and slow timing view of the placed slice, for the top's flow until
 # the routed slice has its own
@@ -117,5 +115,8 @@ check-slice-fails: place-slice
 	  echo "check_floorplan passed a turned macro"; exit 1; \
 	fi
 	@grep -E '^FAIL slot 0 turned' $(SLICE_DIR)/check_fails.log
+
+# The top is synthesized and placed with the placed slice's views.
+synth-top: abstract-slice
 
 -include flow/top/top.mk

@@ -37,9 +37,9 @@ unit storage rather than the lanes.
 ==========
 
 LANES is to be set to the value whose count comes nearest 46,000, which is
-LANES = 1 (21,002 over, against 31,772 over for LANES = 2). The flow builds
-LANES = 1 (``SLICE_LANES``), and the floorplan leaves room for LANES = 2
-(specification, section 6.1). Both counts are far below the 110,000 cells that
+LANES = 1 (21,002 over, against 31,772 over for LANES = 2). The RTL's package
+now sets LANES = 1 (SLICE_LANES), and the flow builds the slice with the
+RTL's own parameter value, as the top instantiates it. Both counts are far below the 110,000 cells that
 sign-off can take on one level and below 1.5 times the locked 92,000.
 
 4 Not checked

@@ -19,8 +19,12 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    002  slice, first floorplan     placement     -123.5    -23,820.7   --    0.100     --   27,441
    003  slice, outline and budget  placement     -15.3     -28.6       --    0.098     --   26,030
    006  slice, scan_en held        placement     65.4      0.0         --    0.099     --   25,908
+   007  slice, outline rederived   placement     75.8      0.0         --    0.099     --   25,246
+   008  slice, later RTL           placement     35.4      0.0         --    0.100     --   24,845
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
-Area is that of the cells, taps and macros. Hold, overflow after global
-routing and DRC are not measured before routing, and the overflow given is
-that of global placement.
+Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
+change to the flow, so it has no record of its own. Its placed netlist was
+proved equal to the RTL. Area is that of the cells, taps and macros. Hold,
+overflow after global routing and DRC are not measured before routing, and
+the overflow given is that of global placement.

@@ -34,10 +34,10 @@ override export DONT_USE_CELLS = DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_
 # Floorplan
 # =============================================================================
 
-# The core, 3904 sites by 770 rows, stands back from the die edge so that
+# The core, 3700 sites by 761 rows, stands back from the die edge so that
 # the rails end short of it and make no M1 or M2 supply pins.
-export DIE_AREA  = 0 0 212.976 208.98
-export CORE_AREA = 1.08 0.54 211.896 208.44
+export DIE_AREA  = 0 0 201.96 206.55
+export CORE_AREA = 1.08 0.54 200.88 206.01
 
 # The floorplan stage repairs timing before any hook of ours has run, so the
 # banned cells are barred first.

@@ -9,7 +9,7 @@ set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 
-set pin_channel 18.0
+set pin_channel 16.0
 set tag_channel 6.0
 set macro_gap   4.0
 set stack_gap   0.6
