@@ -24,12 +24,12 @@ SYNTH_RUN = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl
 # Layout
 # =============================================================================
 
-# The stock flow's make, with the router and timer of the team. Hooks and
-# settings come from the level's own config.mk.
+# The stock flow's make, run with the team's layout tool. Hooks and settings
+# come from the level's own config.mk.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-# One layout script run in batch, for reports, DEF and checks
+# One layout script run in batch, for reports and views
 LAYOUT_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # =============================================================================
