@@ -7,8 +7,11 @@ ROOT       := $(CURDIR)
 BUILD      ?= $(ROOT)/build
 THREADS    ?= 8
 
-.PHONY: all help
+.PHONY: all help test
 all: help
+
+test:
+	bash tests/ci.sh
 
 help:
 	@echo "make test        bench, lock and early sign-off checks (CI)"
