@@ -329,8 +329,9 @@ and are cleared only by the core reset.
 Bucket ``i`` of sub-table ``t`` of a slice lies at ``Tt_BASE + 64*i``. A
 bucket holds four 128-bit slots, slot ``n`` at byte offset ``16*n``, each in
 the slot format below; the lowest 32-byte beat carries slots 0 and 1. Software
-initialises every bucket to zero before the first request and sets the
-configuration before it sets DRAIN to 0 and sends requests.
+initialises every bucket and the head area of the overflow area to zero before
+it writes the overflow registers, and sets the configuration before it sets
+DRAIN to 0 and sends requests.
 
 .. table:: Slot format
 
@@ -343,12 +344,43 @@ configuration before it sets DRAIN to 0 and sends requests.
    [127:109]   zero
    ==========  ==================================================
 
-An overflow record is 64 bytes at ``OVF_BASE + 64*r``, for r from 0 to
-OVF_RECORDS - 1. Slot 0 holds the key in the slot format. Slot 1 bits [33:0]
+The overflow area holds OVF_RECORDS records of 64 bytes, record r at
+``OVF_BASE + 64*r``. Records 0 to 31 are the head area, and the chain records
+follow from r = 32. With OVF_RECORDS at 32 or less there are no chain records.
+
+A chain record holds the key in slot 0, in the slot format. Slot 1 bits [33:0]
 hold bits [39:6] of the next record's address, and bit [34] says that there is
-a next record. Slots 2 and 3 are zero. Records are used in order from r = 0,
-and a record freed by DELETE is not used again until the table is initialised.
-A WRITE that needs a record when all are used gets status ERROR.
+a next record. Slots 2 and 3 are zero. Chain records are used in order from
+r = 32, and a record freed by DELETE is not used again until the table is
+initialised. A WRITE that needs a record when all are used gets status ERROR.
+
+The head area keeps a copy of every chain head and of the number of chain
+records used, so that the chains survive a core reset (8.3). Head record k
+holds the heads of the table-1 sets 8k to 8k+7, two in each slot. Slot n of
+head record k is laid out as below, and its valid bit (108) is always 0.
+
+.. table:: Head record slot
+
+   ==========  ==========================================================
+   Bits        Field
+   ==========  ==========================================================
+   [33:0]      bits [39:6] of the first record of set 8k+2n's chain
+   [34]        the chain of set 8k+2n is not empty
+   [63:44]     chain records used when the head record was written
+   [97:64]     bits [39:6] of the first record of set 8k+2n+1's chain
+   [98]        the chain of set 8k+2n+1 is not empty
+   others      zero
+   ==========  ==========================================================
+
+A WRITE that appends to a chain completes only after the chain record and
+then its head record have been written. A write of OVF_RECORDS with a value
+above 32 makes the slice read the head area back from OVF_BASE, so OVF_RECORDS
+must be written after the base registers. The slice takes the largest count
+found as the number of chain records used, and holds its requests back until
+the heads are read. After a core reset without a completed drain the table is
+initialised again (8.2) while the block resends its configuration, so software
+writes OVF_RECORDS of every slice once more after the initialisation, and the
+slices then read the zeroed head area.
 
 7.5 Hashes
 ----------
@@ -415,8 +447,11 @@ Setting CONTROL.DRAIN stops the request ports (``req_ready`` low), completes
 every request already accepted, writes back every modified bucket and leaves
 the AXI port idle. STATUS.DRAINED then reads 1. The cache keeps its clean
 contents. A core reset after DRAINED reads 1 leaves the table in DRAM intact,
-and the block can continue from it without initialising the table again.
-Clearing DRAIN opens the request ports again.
+and the block can continue from it without initialising the table again. The
+overflow chains are found again because each slice reads its head area back
+once the configuration has been sent (7.4). STATUS.DRAINED reads 0 after the
+reset until every slice has done so and has walked its cache. Clearing DRAIN
+opens the request ports again.
 
 9 Latency and throughput
 ========================

@@ -227,9 +227,11 @@ block, and it must follow the default of the slice's LANES parameter.
 
 Every transfer to the block waits while the crossing is resending or
 reloading the configuration, and while the core is in reset. An address
-phase that arrives while the fabric logic is still in reset is kept as long
-as HREADY stays low, and it is served once the logic is ready. HREADYOUT is
-low throughout.
+phase that arrives in the last cycle before the fabric logic leaves reset is
+kept as long as HREADY stays low, and it is served once the logic is ready.
+HREADYOUT is low throughout. The hold is enabled by the synchronizer's second
+stage, so the busy flag cannot keep its power-up value through a reset in
+which HREADY never rises.
 
 3.7 Crossing sequence
 ---------------------
@@ -373,7 +375,9 @@ the one insertion in progress, which can never need more than eight since the
 limit is at most 8. An entry records the request (key, PBA, op, tag, port and
 flags) and its two set numbers: the low eight bits of the table-1 index (bank
 0) and of the table-2 index (bank 1). The request is kept there while the entry
-is held, so a unit that parks a request holds only its entry number.
+is held, so a unit that parks a request holds only its entry number. A step
+entry keeps only the key and the PBA, because a step is always a WRITE with tag
+and port 0.
 
 An entry is one of three kinds. A LOOKUP holds a read entry. A WRITE, a DELETE
 and a displacement step hold a write entry. A read entry becomes a locked read
@@ -521,7 +525,8 @@ it is replayed with its chain marked as walked, and the lane then inserts it as
 usual. An append writes a new record at the next free record address, whose
 next field is the old head, then the head record that keeps the new head in
 DRAM, and only then writes the new head into the macro. Records are never
-freed. A memory error answers ERROR.
+freed. A memory error answers ERROR, except on a head record write, which is
+sent again.
 
 The macro has no reset. After reset the unit writes every head to zero, one set
 in each cycle that the ingress leaves free of bank-0 reads, and asks for such
@@ -539,15 +544,18 @@ WRITE that does not find its key is reported for replay without a response.
 
 An append first checks that a record is left (32 + r below OVF_RECORDS), and
 reports an error at once if none is. It reads the old head in a free bank-0
-cycle and writes the record at ``OVF_BASE + 64*(32 + r)``. After an OKAY write
-response it reads the set's head record (``OVF_BASE + 64*(set/8)``), and writes
-it back with the set's word replaced and the new count in the even words. After
-that OKAY it writes the new head into the macro in another free cycle. The
-record count r advances only then, so a failed append leaves the chain, the
-head area and the count unchanged. The head record is read back rather than
+cycle and the set's head record at ``OVF_BASE + 64*(set/8)``, then writes the
+chain record at ``OVF_BASE + 64*(32 + r)``. After an OKAY write response it
+writes the head record back with the set's word replaced and the new count in
+the even words, and after that OKAY it writes the new head into the macro in
+another free cycle. The record count r advances only then. A failed head record
+read or chain record write answers ERROR and leaves the chains, the head area
+and the count unchanged. A failed head record write is sent again until it is
+OKAY, like a write-back, because the chain record is then already in DRAM and
+must not be left outside every chain. The head record is read back rather than
 built from the macro because it holds seven other heads. It waits in the miss
-unit's record buffer, which no other access uses meanwhile, so the write-back
-needs no buffer of its own.
+unit's record buffer, which the chain record write does not touch, so the
+write-back needs no buffer of its own.
 
 A configuration write to cfg_addr 7 (OVF_RECORDS) marks the heads for loading,
 which starts when the unit is idle. The resend after a core reset writes it
@@ -569,7 +577,9 @@ The miss unit has 8 fill entries and 4 write-back entries. A parked request
 takes one fill entry for each bucket that it needs, and a fill of a bucket
 already being filled is shared. When the set's bucket is valid and dirty, the
 fill also takes a write-back entry. The lane has already read the victim, so
-its write-back is queued at once. A
+its write-back is queued at once. The fill request carries the cache tags of
+the wanted buckets and of the victims, and the miss unit forms every bucket
+address from its table's base, the cache tag and the set. A
 fill lands by writing the whole bucket and its tag in one bank write. The
 requests waiting on a fill replay when their last fill lands. A fill that
 returns an error writes nothing, and its requests are answered ERROR.
@@ -673,7 +683,9 @@ The lanes and the insert unit write the banks through a queue of eight bank
 writes. The bucket cache asks for a bubble while the queue holds a write or a
 fill waits to land. The insert unit adds a write only while fewer than two are
 queued, which leaves room for the writes of requests already in the lanes. A
-fill lands in a free bank cycle that the queue head does not use.
+fill lands in a free bank cycle in which the queue writes neither bank, so at
+most one bank is written on an edge and the two banks of a slot share one
+write-data bus (6.1).
 
 A request that can neither issue nor wait gives up the hash register when a
 replay or a step is pending, or, if it came from the input queue, when a
@@ -710,7 +722,10 @@ bank write and no outstanding fill or write-back. It holds a bubble
 throughout. For each set of bank 0 and then of bank 1 it reads the tag and the
 slots. A valid and dirty bucket is handed to the miss unit as a write-back, and
 its tag is then written again with the dirty bit clear. ``drained`` rises when
-the walk has ended and the slice is idle, and falls with DRAIN.
+the walk has ended and the slice is idle, and falls with DRAIN. A slice whose
+banks have taken no lane or insert write since reset or since its last
+complete walk has no dirty bucket and skips the walk, so after a core reset
+DRAINED waits only for the head load (4.9).
 
 LOOKUPS, HITS, WRITES and DELETES count responses as they leave the slice
 output register. MEM_ERRORS counts the error pulses of the miss unit, which
@@ -746,32 +761,43 @@ project's own.
 6.1 Slice outline
 -----------------
 
-The slice's width is set by its row of bucket data macros along the north
-edge. Each slot has one fakeram_256x128 in each bank, and the two stand either
-side of a pin channel. Bank 0 is turned R180 and bank 1 mirrored MX, so both
-pin edges face the channel, and the clock, enable and address pins, which the
-LEF puts at the top of the pin edge, come to the channel's lower end beside
-the logic. The channel is 18 um wide, since the write data of the two banks
-are separate buses and the channel carries both banks' read and write data,
-512 wires, and about 20 address and control wires. The row is derived below.
+The slice's bucket data macros stand in one row along the north edge. Each
+slot has one fakeram_256x128 in each bank, and the two stand either side of a
+pin channel. Bank 0 is turned R180 and bank 1 mirrored MX, so both pin edges
+face the channel, and the clock, enable and address pins, which the LEF puts
+at the top of the pin edge, come to the channel's lower end beside the logic.
+The two banks of a slot share one write-data bus, because at most one bank is
+written on each edge. A channel thus carries 128 write and 256 read wires and
+about 20 address and control wires, and it is 12 um wide, the most that a
+plain channel may take.
+
+The row needs less than the core's width. It stands flush with the core's
+west edge, and the width left over forms a logic strip in the north-east
+corner, next to the miss unit and the memory link. A strip of this width
+keeps its rows long enough for taps, which two narrow strips at both ends of
+the row would not. The widths are listed below.
 
 .. table:: Width of the slice
 
    ===============================================  ==========
    Item                                             Width (um)
    ===============================================  ==========
-   Slot pair, 2 x 16.72 and an 18.0 channel         51.44
-   Row of four slot pairs                           205.76
-   Margins between the row and the core's edges     5.06
-   Core, 3904 sites of 0.054                        210.816
-   Die, with 1.08 between core and die              212.976
+   Slot pair, 2 x 16.72 and a 12.0 channel          45.44
+   Row of four slot pairs                           181.76
+   Logic strip east of the row                      21.28
+   Core, 3760 sites of 0.054                        203.04
+   Die, with 1.08 between core and die              205.20
    ===============================================  ==========
+
+The width is set by the top's outline (section 6.4), whose die must be near
+4:3. Three slices and two channels of 11.664 um, with the ring, span 644.98
+um, and two rows with the spine and the ring span 482.76 um, a ratio of 1.34.
 
 The height follows from the placed area at 62% utilization. The placed area
 is taken after the scan swap and the placement's repair, because the scan
 flops are a quarter larger than the flops that synthesis maps and repair adds
 buffers. The figures below are from the placement with LANES = 1 recorded in
-``runs/`` (run 006).
+``runs/`` (run 009).
 
 .. table:: Area of the slice
 
@@ -779,17 +805,17 @@ buffers. The figures below are from the placement with LANES = 1 recorded in
    Item                                               Area (um2)
    =================================================  ===========
    13 macros                                          13,363
-   Synthesized cells (63,884)                         8,548
-   Placed cells with scan, repair and taps (74,595)   12,545
-   Core at 62%                                        41,787
-   Core as built, 210.816 x 207.90                    43,829
+   Synthesized cells (60,163)                         7,815
+   Placed cells with scan, repair and taps (69,988)   11,559
+   Core at 62%                                        40,197
+   Core as built, 203.04 x 197.37                     40,074
    =================================================  ===========
 
-The core is 770 rows of 0.27 um, 207.90 um, and the die is 212.976 x 208.98
-um. With LANES = 1 the placement fills 59.1% of the core as built. LANES = 2
-adds about 1,400 um2 of synthesized cells, which brings it to about 63%, so
-the outline serves either value. Three slices and two 12 um channels span 663
-um, and two rows and an 80 um spine 498 um, which keeps the die at 4:3.
+The core is 731 rows of 0.27 um, 197.37 um, and the die is 205.20 x 198.45
+um. The placement fills 62.2% of the core as built. LANES = 2 adds about
+1,400 um2 of synthesized cells, which would bring the slice to about 66%, so
+the core must be made about 210 um high if LANES = 2 is chosen. The height is
+derived again from the RTL at its freeze.
 
 The core stands 1.08 um inside the die on the east and west and 0.54 um on
 the north and south, so that the rails end short of the die's edge and the
@@ -851,7 +877,8 @@ master and their bank and slot numbers read from their instance names.
    ==================  ===  ===========================================  ========
    Macro               Qty  Place                                        Turned
    ==================  ===  ===========================================  ========
-   fakeram_256x128     8    north row, slot pairs across 18 um channels  R180, MX
+   fakeram_256x128     8    north row from the west edge, slot pairs     R180, MX
+                            across 12 um channels
    fakeram7_256x32     2    below the row's centre, 6 um apart           R180, MX
    fakeram_256x64      1    west edge of the logic band                  R180
    fakeram7_128x64     2    east edge of the logic band, stacked         MX, R0
@@ -864,7 +891,8 @@ um around every macro, and a soft blockage over each pin channel keeps the
 global placement out of it.
 
 Every signal pin is on the south edge, which faces the spine in both rows of
-the top, on M3. The pins are grouped by interface as follows.
+the top. The pins are on M5, between the grid's M5 straps, and are grouped by
+interface as follows.
 
 .. table:: Pin regions on the south edge
 
@@ -872,10 +900,10 @@ the top, on M3. The pins are grouped by interface as follows.
    Ports                                                x (um)
    ===================================================  ==============
    Request and response links (in\_\*, out\_\*)         2 to 64
-   Configuration and drain (cfg\_\*, drain, drained)    66 to 104.5
-   Clock (clk)                                          105.5 to 107.5
-   Statistics, reset, test (stat\_\*, rst_n, scan\_\*)  108.5 to 118
-   Memory link (mreq\_\*, mrsp\_\*)                     120 to 211
+   Configuration and drain (cfg\_\*, drain, drained)    66 to 100.6
+   Clock (clk)                                          101.6 to 103.6
+   Statistics, reset, test (stat\_\*, rst_n, scan\_\*)  104.6 to 118
+   Memory link (mreq\_\*, mrsp\_\*)                     120 to 203.2
    ===================================================  ==============
 
 The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6

@@ -10,6 +10,7 @@ module lme_ahb_regs
 ) (
   input  logic               hclk,
   input  logic               hrst_n,
+  input  logic               hrst_early_n,
 
   // AHB-Lite slave
   input  logic               ahb_hsel,
@@ -160,7 +161,9 @@ module lme_ahb_regs
   // ---------------------------------------------------------------------------
   // An address phase seen during reset is kept while HREADY is low, so a
   // transfer begun in the last reset cycles is served once the logic is out
-  // of reset instead of being dropped.
+  // of reset instead of being dropped. The hold starts only in the last reset
+  // cycle (rst_early_n), so the random power-up value of busy_q is cleared
+  // even when HREADY stays low throughout the reset.
   logic              address_phase;
   logic [WORD_W-1:0] haddr_word;
   logic              busy_q;
@@ -181,7 +184,7 @@ module lme_ahb_regs
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      busy_q      <= address_phase | (busy_q & !ahb_hready);
+      busy_q      <= address_phase | (busy_q & !ahb_hready & hrst_early_n);
       acc_valid_q <= 1'b0;
       hreadyout_q <= 1'b0;
     end else if (!busy_q) begin

@@ -102,6 +102,12 @@ module lme_axi_master
     logic [COUNT_W-1:0]          count;
     logic                        credit_q;
     logic [ROW_W-1:0]            incoming;
+    logic [ROW_W-1:0]            row_after;
+    logic                        write_q;
+    logic                        last_q;
+    logic [1:0]                  control_stay;
+    logic [1:0]                  control_popped;
+    logic [1:0]                  control_next;
 
     assign incoming = {mreq_write[s], mreq_id[s], mreq_addr[s], mreq_data[s], mreq_last[s]};
 
@@ -141,8 +147,23 @@ module lme_axi_master
       end
     end
 
-    assign head_valid[s]  = (count != '0);
-    assign {head_write[s], head_id[s], head_addr[s], head_data[s], head_last[s]} = rows[read_ptr];
+    // The head's write and last bits are kept in registers, so the arbiters
+    // and the W channel start from flops rather than from the row
+    // multiplexer. Both candidates are ready before the pop is known.
+    assign row_after      = rows[read_ptr + 1'b1];
+    assign control_stay   = (count == '0) ? {incoming[ROW_W-1], incoming[0]} : {write_q, last_q};
+    assign control_popped = (count == COUNT_W'(1)) ? {incoming[ROW_W-1], incoming[0]}
+                                                   : {row_after[ROW_W-1], row_after[0]};
+    assign control_next   = pop[s] ? control_popped : control_stay;
+
+    always_ff @(posedge clk) begin
+      {write_q, last_q} <= control_next;
+    end
+
+    assign head_valid[s] = (count != '0);
+    assign head_write[s] = write_q;
+    assign head_last[s]  = last_q;
+    assign {head_id[s], head_addr[s], head_data[s]} = rows[read_ptr][ROW_W-2:1];
     assign mreq_credit[s] = credit_q;
     assign queue_empty[s] = (count == '0);
 
@@ -235,6 +256,9 @@ module lme_axi_master
   logic [ORDER_W-1:0]               order_read;
   logic [ORDER_W:0]                 order_count;
   logic                             order_pop;
+  logic [SLICES-1:0]                w_select;
+  logic [SLICES-1:0]                w_select_after;
+  logic [SLICES-1:0]                w_select_next;
 
   assign aw_request   = head_valid & head_write & ~aw_sent_q;
   assign aw_grant     = aw_space_q ? round_robin(aw_request, aw_last_q) : '0;
@@ -291,12 +315,34 @@ module lme_axi_master
     end
   end
 
+  // The slice at the head of the write order is kept one-hot in a register,
+  // so the W channel does not start from the order queue's multiplexer.
+  always_comb begin
+    w_select_after = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      w_select_after[s] = (order_count == (ORDER_W+1)'(1)) ? aw_grant[s]
+                                                          : order[order_read + 1'b1] == PORT_W'(s);
+    end
+    if (order_pop) begin
+      w_select_next = w_select_after;
+    end else begin
+      w_select_next = (order_count == '0) ? aw_grant : w_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_select <= '0;
+    end else begin
+      w_select <= w_select_next;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Write data channel and beat assembly
   // ---------------------------------------------------------------------------
   // Slot 0 (or 2) waits in the assembly register and goes out in bits
   // [127:0] of the beat together with the next transfer.
-  logic [PORT_W-1:0]      w_slice;
   logic                   w_pending;
   logic                   w_head_valid;
   logic [LINK_W-1:0]      w_head_data;
@@ -320,7 +366,6 @@ module lme_axi_master
   logic                   wdata_clk;
   logic                   wspare_clk;
 
-  assign w_slice   = order[order_read];
   assign w_pending = (order_count != '0);
 
   always_comb begin
@@ -328,11 +373,9 @@ module lme_axi_master
     w_head_data  = '0;
     w_head_last  = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      if (w_slice == PORT_W'(s)) begin
-        w_head_valid = head_valid[s];
-        w_head_data  = head_data[s];
-        w_head_last  = head_last[s];
-      end
+      w_head_valid |= w_select[s] & head_valid[s];
+      w_head_data  |= {LINK_W{w_select[s]}} & head_data[s];
+      w_head_last  |= w_select[s] & head_last[s];
     end
   end
 
@@ -361,7 +404,7 @@ module lme_axi_master
       for (int s = 0; s < SLICES; s++) begin
         if (aw_grant[s]) begin
           aw_sent_q[s] <= 1'b1;
-        end else if (order_pop && w_slice == PORT_W'(s)) begin
+        end else if (order_pop && w_select[s]) begin
           aw_sent_q[s] <= 1'b0;
         end
       end
@@ -415,7 +458,7 @@ module lme_axi_master
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      pop[s] = ar_grant[s] | (w_take && w_slice == PORT_W'(s));
+      pop[s] = ar_grant[s] | (w_take && w_select[s]);
     end
   end
 
@@ -427,6 +470,7 @@ module lme_axi_master
   logic [SLICES-1:0]                 send_b;
   logic [SLICES-1:0][CREDIT_W-1:0]   credits;
   logic [SLICES-1:0][CREDIT_W-1:0]   credits_next;
+  logic [SLICES-1:0]                 credit_left;
   logic                              send_r_any;
   logic                              send_b_any;
 
@@ -439,7 +483,7 @@ module lme_axi_master
   logic                   r_accept;
   logic                   r_valid_q;
   logic                   r_half_q;
-  logic [PORT_W-1:0]      r_slice_q;
+  logic [SLICES-1:0]      r_slice_q;
   logic [ML_ID_W-1:0]     r_id_q;
   logic                   r_err_q;
   logic                   r_last_q;
@@ -465,12 +509,12 @@ module lme_axi_master
     end
   end
 
+  // one-hot slice number, so the credit test is an AND-OR of flags that
+  // each slice works out on its own
   always_comb begin
     r_credit_next = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      if (r_slice_q == PORT_W'(s)) begin
-        r_credit_next = (credits_next[s] != '0);
-      end
+      r_credit_next |= r_slice_q[s] & credit_left[s];
     end
   end
 
@@ -488,7 +532,9 @@ module lme_axi_master
 
   always_ff @(posedge clk) begin
     if (r_accept) begin
-      r_slice_q <= axi_rid[AXI_ID_W-1 -: PORT_W];
+      for (int s = 0; s < SLICES; s++) begin
+        r_slice_q[s] <= axi_rid[AXI_ID_W-1 -: PORT_W] == PORT_W'(s);
+      end
       r_id_q    <= axi_rid[ML_ID_W-1:0];
       r_err_q   <= (axi_rresp == 2'b10) | (axi_rresp == 2'b11);
       r_last_q  <= axi_rlast;
@@ -513,7 +559,7 @@ module lme_axi_master
   logic                b_accept;
   logic                b_valid_q;
   logic                b_valid_next;
-  logic [PORT_W-1:0]   b_slice_q;
+  logic [SLICES-1:0]   b_slice_q;
   logic [ML_ID_W-1:0]  b_id_q;
   logic                b_err_q;
 
@@ -532,7 +578,9 @@ module lme_axi_master
 
   always_ff @(posedge clk) begin
     if (b_accept) begin
-      b_slice_q <= axi_bid[AXI_ID_W-1 -: PORT_W];
+      for (int s = 0; s < SLICES; s++) begin
+        b_slice_q[s] <= axi_bid[AXI_ID_W-1 -: PORT_W] == PORT_W'(s);
+      end
       b_id_q    <= axi_bid[ML_ID_W-1:0];
       b_err_q   <= (axi_bresp == 2'b10) | (axi_bresp == 2'b11);
     end
@@ -555,13 +603,15 @@ module lme_axi_master
     logic [CREDIT_W-1:0] credits_q;
     logic                data_clk;
 
-    assign r_here    = r_valid_q && r_slice_q == PORT_W'(s) && credits_q != '0;
-    assign b_here    = b_valid_q && b_slice_q == PORT_W'(s) && credits_q != '0;
+    assign r_here    = r_valid_q && r_slice_q[s] && credits_q != '0;
+    assign b_here    = b_valid_q && b_slice_q[s] && credits_q != '0;
     assign send_b[s] = b_here & !(r_here & r_half_q);
     assign send_r[s] = r_here & !send_b[s];
 
     assign credits_next[s] = credits_q - CREDIT_W'(send_r[s] | send_b[s]) + CREDIT_W'(mrsp_credit[s]);
     assign credits[s]      = credits_q;
+    assign credit_left[s]  = mrsp_credit[s] || credits_q > CREDIT_W'(1)
+                             || (credits_q == CREDIT_W'(1) && !(send_r[s] | send_b[s]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

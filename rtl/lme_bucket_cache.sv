@@ -60,16 +60,20 @@ module lme_bucket_cache
   // Write queue
   // ---------------------------------------------------------------------------
   // Lane and insert writes change one slot each, so a row keeps one slot word
-  // and the slot enables.
+  // and the slot enables. Only the defined bits of the slot and tag words are
+  // kept (key, PBA and valid; tag, valid and dirty), the rest are zero.
+  localparam int ROW_SLOT_W = SL_VALID + 1;
+  localparam int ROW_TAG_W  = TG_DIRTY + 1;
+
   typedef struct packed {
-    logic                bank;
-    logic [SET_W-1:0]    set;
-    logic [SLOTS-1:0]    slot_en;
-    logic [SLOT_W-1:0]   slot_word;
-    logic                tag_en;
-    logic [31:0]         tag_word;
-    logic                free_en;
-    logic [ENTRY_W-1:0]  free_entry;
+    logic                  bank;
+    logic [SET_W-1:0]      set;
+    logic [SLOTS-1:0]      slot_en;
+    logic [ROW_SLOT_W-1:0] slot_word;
+    logic                  tag_en;
+    logic [ROW_TAG_W-1:0]  tag_word;
+    logic                  free_en;
+    logic [ENTRY_W-1:0]    free_entry;
   } queue_row_t;
 
   function automatic queue_row_t pack_row(input bank_write_t write);
@@ -80,11 +84,11 @@ module lme_bucket_cache
     row.slot_word  = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (write.slot_en[i]) begin
-        row.slot_word = row.slot_word | write.slot_data[i];
+        row.slot_word = row.slot_word | write.slot_data[i][ROW_SLOT_W-1:0];
       end
     end
     row.tag_en     = write.tag_en;
-    row.tag_word   = write.tag_word;
+    row.tag_word   = write.tag_word[ROW_TAG_W-1:0];
     row.free_en    = write.free_en;
     row.free_entry = write.free_entry;
     return row;
@@ -177,6 +181,7 @@ module lme_bucket_cache
   } walk_state_t;
 
   walk_state_t       walk_state;
+  logic              written;
   logic              walk_bank;
   logic [SET_W-1:0]  walk_set;
   logic              walk_active;
@@ -195,6 +200,19 @@ module lme_bucket_cache
   assign wb_valid    = (walk_state == WALK_SEND);
   assign wb_data     = rd_data[walk_bank];
 
+  // Lane and insert writes set the dirty bit and fills land clean, so a slice
+  // whose banks took no such write since reset or since its last walk has
+  // nothing to write back and skips the walk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else if (lane_wr_valid || ins_push) begin
+      written <= 1'b1;
+    end else if (walk_state == WALK_NEXT && walk_set == '1 && walk_bank) begin
+      written <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_state <= WALK_IDLE;
@@ -211,9 +229,13 @@ module lme_bucket_cache
       case (walk_state)
         WALK_IDLE: begin
           if (walk_start && walk_enable && !walk_done) begin
-            walk_state <= WALK_READ;
-            walk_bank  <= 1'b0;
-            walk_set   <= '0;
+            if (written) begin
+              walk_state <= WALK_READ;
+              walk_bank  <= 1'b0;
+              walk_set   <= '0;
+            end else begin
+              walk_done  <= 1'b1;
+            end
           end
         end
 
@@ -269,7 +291,7 @@ module lme_bucket_cache
   logic [1:0]                    tag_we;
   logic [1:0][SLOTS-1:0]         slot_we;
   logic [1:0][SET_W-1:0]         macro_set;
-  logic [1:0][SLOTS-1:0][SLOT_W-1:0] slot_wdata;
+  logic [SLOTS-1:0][SLOT_W-1:0]  slot_wdata;
   logic [1:0][31:0]              tag_wdata;
 
   assign bank_free[0] = !bank0_rd_en;
@@ -286,10 +308,17 @@ module lme_bucket_cache
       pop                        = 1'b1;
     end
 
+    // one bank write an edge, so both banks of a slot share one write bus
     if (init_done && !walk_active && land_valid && bank_free[land_write.bank]
-        && !queue_write[land_write.bank]) begin
+        && !(|queue_write)) begin
       land_write_en[land_write.bank] = 1'b1;
       land_ready                     = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_wdata[i] = (|queue_write) ? SLOT_W'(head_row.slot_word) : land_write.slot_data[i];
     end
   end
 
@@ -302,7 +331,6 @@ module lme_bucket_cache
       tag_we[b]     = 1'b0;
       slot_we[b]    = '0;
       macro_set[b]  = (b == 0) ? bank0_rd_set : bank1_rd_set;
-      slot_wdata[b] = '0;
       tag_wdata[b]  = '0;
 
       if (!init_done) begin
@@ -322,17 +350,13 @@ module lme_bucket_cache
         tag_we[b]    = head_row.tag_en;
         slot_we[b]   = head_row.slot_en;
         macro_set[b] = head_row.set;
-        tag_wdata[b] = head_row.tag_word;
-        for (int i = 0; i < SLOTS; i++) begin
-          slot_wdata[b][i] = head_row.slot_word;
-        end
+        tag_wdata[b] = 32'(head_row.tag_word);
       end else if (land_write_en[b]) begin
         macro_ce[b]   = 1'b1;
         tag_we[b]     = land_write.tag_en;
         slot_we[b]    = land_write.slot_en;
         macro_set[b]  = land_write.set;
         tag_wdata[b]  = land_write.tag_word;
-        slot_wdata[b] = land_write.slot_data;
       end else begin
         macro_ce[b]   = (b == 0) ? bank0_rd_en : bank1_rd_en;
       end
@@ -351,7 +375,7 @@ module lme_bucket_cache
         .ce    (macro_ce[b]),
         .we    (slot_we[b][i]),
         .addr  (macro_set[b]),
-        .wdata (slot_wdata[b][i]),
+        .wdata (slot_wdata[i]),
         .rdata (rd_data[b][SLOT_W*i +: SLOT_W])
       );
     end

@@ -42,6 +42,7 @@ module lme_ingress
   input  logic [LANES-1:0]                   dec_lookup,
   input  logic [LANES-1:0][1:0][SET_W-1:0]   dec_set,
   input  fill_req_t                          dec_fill [LANES],
+  input  logic [LANES-1:0][1:0][BUCKET_W-1:0] dec_victim,
   input  ovf_req_t                           dec_work [LANES],
   input  logic [LANES-1:0]                   lane_rsp_valid,
   input  rsp_entry_t                         lane_rsp [LANES],
@@ -54,6 +55,10 @@ module lme_ingress
   output logic                               fill_valid,
   output fill_req_t                          fill_req,
   input  logic                               fill_accept,
+  output logic                               victim_offer,
+  output logic                               victim_keep,
+  output logic [1:0]                         victim_dirty,
+  output logic [1:0][BUCKET_W-1:0]           victim_data,
   input  logic [ENTRIES-1:0]                 replay_mask,
   input  logic [ENTRIES-1:0]                 error_mask,
   input  logic                               resource_free,
@@ -102,17 +107,6 @@ module lme_ingress
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
-  function automatic logic [ENTRY_W-1:0] lowest32(input logic [ENTRIES-1:0] bits);
-    logic [ENTRY_W-1:0] position;
-    position = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        position = ENTRY_W'(i);
-      end
-    end
-    return position;
-  endfunction
-
   function automatic logic [2:0] lowest8(input logic [7:0] bits);
     logic [2:0] position;
     position = '0;
@@ -122,6 +116,31 @@ module lme_ingress
       end
     end
     return position;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] encode32(input logic [ENTRIES-1:0] one_hot);
+    logic [ENTRY_W-1:0] position;
+    position = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (one_hot[i]) begin
+        position |= ENTRY_W'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  // lowest set bit, one-hot, through a prefix OR of log depth
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] lowest32(input logic [ENTRIES-1:0] bits);
+    return encode32(lowest_one(bits));
   endfunction
 
   function automatic logic [ENTRIES-1:0] decode(input logic enable, input logic [ENTRY_W-1:0] entry);
@@ -213,7 +232,7 @@ module lme_ingress
     SRC_NEW
   } source_t;
 
-  logic [ENTRIES-1:0]    replay_candidates;
+  logic [ENTRIES-1:0]    replay_select;
   logic [ENTRY_W-1:0]    replay_pick;
   logic [WAIT_DEPTH-1:0] released_candidates;
   logic [WAIT_DEPTH-1:0] released_oldest;
@@ -230,8 +249,7 @@ module lme_ingress
   logic                  spill_valid;
   req_t                  spill_req;
 
-  assign replay_candidates   = e_valid & e_replay;
-  assign replay_pick         = lowest32(replay_candidates);
+  assign replay_pick         = encode32(replay_select);
   assign released_candidates = w_valid & w_released & ~w_in_hash;
   assign queue_req           = word_to_req(iq_rows[iq_head]);
 
@@ -255,12 +273,17 @@ module lme_ingress
     source_step     = 1'b0;
     source_src_bank = 1'b0;
     source_walked   = 1'b0;
-    if (|replay_candidates) begin
+    if (|replay_select) begin
       source          = SRC_REPLAY;
-      source_req      = e_req[replay_pick];
-      source_step     = e_step[replay_pick];
-      source_src_bank = e_src_bank[replay_pick];
-      source_walked   = e_walked[replay_pick];
+      source_req      = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (replay_select[e]) begin
+          source_req |= e_req[e];
+        end
+      end
+      source_step     = |(replay_select & e_step);
+      source_src_bank = |(replay_select & e_src_bank);
+      source_walked   = |(replay_select & e_walked);
     end else if (step_valid) begin
       source          = SRC_STEP;
       source_req      = step_req;
@@ -337,7 +360,7 @@ module lme_ingress
   // in the spill register ahead of the input queue, a released one returns to
   // its wait slot.
   assign h_yield = h_valid && !h_leave && (h_source == SRC_NEW || h_source == SRC_WAIT)
-                   && ((|replay_candidates) || step_valid
+                   && ((|replay_select) || step_valid
                        || (h_source == SRC_NEW && (|released_candidates)));
 
   always_ff @(posedge clk) begin
@@ -503,6 +526,7 @@ module lme_ingress
   logic                  d_lookup;
   logic [1:0][SET_W-1:0] d_set;
   fill_req_t             d_fill;
+  logic [1:0][BUCKET_W-1:0] d_victim;
   ovf_req_t              d_work;
 
   always_comb begin
@@ -512,6 +536,7 @@ module lme_ingress
     d_lookup = 1'b0;
     d_set    = '0;
     d_fill   = dec_fill[0];
+    d_victim = dec_victim[0];
     d_work   = dec_work[0];
     for (int l = 0; l < LANES; l++) begin
       if (dec_valid[l]) begin
@@ -521,6 +546,7 @@ module lme_ingress
         d_lookup = dec_lookup[l];
         d_set    = dec_set[l];
         d_fill   = dec_fill[l];
+        d_victim = dec_victim[l];
         d_work   = dec_work[l];
       end
     end
@@ -589,12 +615,20 @@ module lme_ingress
 
   assign work_ready_seen = work_valid && work_ready;
 
+  // victims' data for the miss unit's write-back entries, a cycle ahead of
+  // the fill request that may take them; a bank that needs no fill has none
+  assign victim_offer = d_valid;
+  assign victim_keep  = fill_load && !lock_wait;
+  assign victim_dirty = d_fill.victim_dirty & d_fill.need;
+  assign victim_data  = d_victim;
+
   // ---------------------------------------------------------------------------
   // Frees, wake-ups and errors
   // ---------------------------------------------------------------------------
   logic [ENTRIES-1:0] early_free;
   logic [ENTRIES-1:0] answer_free;
   logic [ENTRIES-1:0] error_free;
+  logic [ENTRIES-1:0] free_other;
   logic [ENTRIES-1:0] free_now;
   logic [ENTRIES-1:0] replay_set;
   logic [ENTRIES-1:0] replay_take;
@@ -615,9 +649,10 @@ module lme_ingress
   assign answer_free = decode(d_valid && (d_action == ACT_ANSWER), d_entry);
   assign error_pick  = lowest32(e_error);
   assign error_free  = decode(error_grant, error_pick);
-  assign free_now    = early_free | answer_free | error_free | ins_free_mask
+  assign free_other  = early_free | answer_free | ins_free_mask
                        | decode(wr_free_valid, wr_free_entry)
                        | decode(done_valid && done_free, done_entry);
+  assign free_now    = free_other | error_free;
 
   // the awaited entry is seen gone one cycle after its free, before it can be
   // taken again
@@ -627,8 +662,32 @@ module lme_ingress
     end
   end
 
-  assign fill_rejected = fill_valid && !fill_accept;
   assign work_rejected = work_valid && !work_ready;
+
+  // A refused fill is handled a cycle later, which keeps the miss unit's
+  // acceptance off the entry flags. A resource freed in either cycle
+  // replays it.
+  logic               fill_refused_q;
+  logic [ENTRY_W-1:0] refused_entry_q;
+  logic               free_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_refused_q <= 1'b0;
+      free_seen_q    <= 1'b0;
+    end else begin
+      fill_refused_q <= fill_valid && !fill_accept;
+      free_seen_q    <= resource_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      refused_entry_q <= fill_req.entry;
+    end
+  end
+
+  assign fill_rejected = fill_refused_q;
   assign ins_busy      = d_valid && (d_action == ACT_INSERT_BUSY);
 
   // a request parked in the same cycle as its wake-up replays at once
@@ -639,11 +698,32 @@ module lme_ingress
                     | entry_wake
                     | decode(done_valid && done_replay, done_entry)
                     | decode(ins_replay_valid, ins_replay_entry)
-                    | decode(fill_rejected && resource_free, fill_req.entry)
+                    | decode(fill_rejected && (resource_free || free_seen_q), refused_entry_q)
                     | decode(work_rejected && done_valid, work.entry)
                     | decode(ins_busy && ins_wake, d_entry);
 
-  assign replay_take = decode(h_load && (source == SRC_REPLAY), replay_pick);
+  assign replay_take = (h_load && (source == SRC_REPLAY)) ? replay_select : '0;
+
+  // The lowest replaying entry is kept one-hot in a register, worked out from
+  // the entries' next state, which takes the priority pick off the path from
+  // the entries into the hash register. Only the final choice waits for the
+  // hash register's load. An entry answered with ERROR never replays, so the
+  // ERROR pick and its priority chain are left out of the frees here.
+  logic [ENTRIES-1:0] replay_next;
+  logic [ENTRIES-1:0] replay_next_taken;
+
+  assign replay_next       = e_valid & ~free_other & (e_replay | replay_set);
+  assign replay_next_taken = replay_next & ~replay_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_select <= '0;
+    end else if (h_load && (source == SRC_REPLAY)) begin
+      replay_select <= lowest_one(replay_next_taken);
+    end else begin
+      replay_select <= lowest_one(replay_next);
+    end
+  end
   assign step_error  = |(error_mask & e_step);
 
   always_ff @(posedge clk) begin
@@ -700,7 +780,7 @@ module lme_ingress
           end
 
           if (!replay_set[e]) begin
-            if (fill_rejected && fill_req.entry == ENTRY_W'(e)) begin
+            if (fill_rejected && refused_entry_q == ENTRY_W'(e)) begin
               e_wait_miss[e] <= 1'b1;
             end
             if (work_rejected && work.entry == ENTRY_W'(e)) begin
@@ -743,17 +823,41 @@ module lme_ingress
       .gated_clk (entry_clk[e])
     );
 
-    req_t                  record_req;
     logic [1:0][SET_W-1:0] record_set;
 
     always_ff @(posedge entry_clk[e]) begin
-      record_req    <= h_req;
       record_set[0] <= h_index[0][SET_W-1:0];
       record_set[1] <= h_index[1][SET_W-1:0];
     end
 
-    assign e_req[e] = record_req;
     assign e_set[e] = record_set;
+
+    // A step entry only ever holds a step, a WRITE of the victim with tag and
+    // port 0, so it keeps the key and the PBA alone.
+    if (e < REQUEST_ENTRIES) begin : g_request_record
+      req_t record_req;
+
+      always_ff @(posedge entry_clk[e]) begin
+        record_req <= h_req;
+      end
+
+      assign e_req[e] = record_req;
+    end else begin : g_step_record
+      logic [KEY_W-1:0] record_key;
+      logic [PBA_W-1:0] record_pba;
+
+      always_ff @(posedge entry_clk[e]) begin
+        record_key <= h_req.key;
+        record_pba <= h_req.pba;
+      end
+
+      always_comb begin
+        e_req[e]     = '0;
+        e_req[e].key = record_key;
+        e_req[e].pba = record_pba;
+        e_req[e].op  = OP_WRITE;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1008,6 +1112,13 @@ module lme_ingress
         else $error("two lane decisions in one cycle");
       assert ((free_now & ~e_valid) == '0)
         else $error("free of an entry that is not held");
+      assert (replay_select == lowest_one(e_valid & e_replay))
+        else $error("replay pick out of step with the entries");
+      assert ((e_error & (e_replay | replay_set)) == '0)
+        else $error("entry both answered with ERROR and replaying");
+      assert (alloc_mask[ENTRIES-1:REQUEST_ENTRIES] == '0
+              || (h_req.op == OP_WRITE && h_req.tag == '0 && h_req.port == '0))
+        else $error("step entry taken by a request that is not a step");
     end
   end
 `endif

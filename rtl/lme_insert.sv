@@ -55,7 +55,8 @@ module lme_insert
   output logic                 stat_displacement
 );
 
-  localparam int PATH    = 16;
+  // steps 0 to LIMIT
+  localparam int PATH    = MAX_LIMIT + 1;
   localparam int COOLING = 16;
 
   typedef enum logic [3:0] {
@@ -242,6 +243,18 @@ module lme_insert
   assign work_valid    = (state == ST_APPEND);
   assign rsp_valid     = (state == ST_ANSWER);
 
+  // The key to append is the last report's: the written key at LIMIT 0, else
+  // the victim of the step that ended the search. No report is taken until
+  // the append is done, so the report register holds it.
+  always_comb begin
+    work           = '0;
+    work.append    = 1'b1;
+    work.entry     = held_entry;
+    work.req       = held_req;
+    work.set       = held_index[0][SET_W-1:0];
+    work.head_word = held_head;
+  end
+
   always_comb begin
     step_req      = '0;
     step_req.key  = victim_key;
@@ -315,7 +328,6 @@ module lme_insert
       replay_entry     <= '0;
       free_mask        <= '0;
       wake             <= 1'b0;
-      work             <= '0;
     end else begin
       replay_valid <= 1'b0;
       free_mask    <= '0;
@@ -337,11 +349,6 @@ module lme_insert
             if (limit == 0) begin
               written_appended <= 1'b1;
               placed           <= '0;
-              work.append      <= 1'b1;
-              work.entry       <= held_entry;
-              work.req         <= held_req;
-              work.set         <= held_index[0][SET_W-1:0];
-              work.head_word   <= held_head;
               state            <= ST_APPEND;
             end else begin
               victim_key     <= held_victim[SL_KEY_LO +: KEY_W];
@@ -378,11 +385,6 @@ module lme_insert
             if (report_on_path || (!report_free && depth == limit)) begin
               // the victim of this step goes to its chain instead
               placed         <= depth - 4'd1;
-              work.append    <= 1'b1;
-              work.entry     <= held_entry;
-              work.req       <= held_req;
-              work.set       <= held_index[0][SET_W-1:0];
-              work.head_word <= held_head;
               state          <= ST_APPEND;
             end else begin
               path_bank[depth] <= report_dest_bank;

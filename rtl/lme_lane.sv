@@ -10,9 +10,6 @@ module lme_lane
   input  logic                      rst_n,
   input  logic                      scan_en,
 
-  input  logic [ADDR_W-1:0]         t1_base,
-  input  logic [ADDR_W-1:0]         t2_base,
-
   // issue register, already steered to this lane
   input  logic                      iss_valid,
   input  issue_t                    iss,
@@ -38,6 +35,7 @@ module lme_lane
   output logic                      dec_lookup,
   output logic [1:0][SET_W-1:0]     dec_set,
   output fill_req_t                 dec_fill,
+  output logic [1:0][BUCKET_W-1:0]  dec_victim,
   output ovf_req_t                  dec_work,
   output ins_report_t               dec_report,
   output logic                      dec_wr_valid,
@@ -81,11 +79,6 @@ module lme_lane
       end
     end
     return position;
-  endfunction
-
-  function automatic logic [ADDR_W-1:0] bucket_address(input logic [ADDR_W-1:0] base,
-                                                       input logic [IDX_W-1:0]  index);
-    return base + {{(ADDR_W-IDX_W-6){1'b0}}, index, 6'b0};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -215,13 +208,11 @@ module lme_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Table-2 compare, table-1 hit select, addresses
+  // Table-2 compare, table-1 hit select
   // ---------------------------------------------------------------------------
   issue_t                  stage3_request;
   logic [SLOTS-1:0]        hits1;
   logic                    cached1;
-  logic [1:0][ADDR_W-1:0]  fill_addr;
-  logic [1:0][ADDR_W-1:0]  victim_addr;
   logic [SLOT_W-1:0]       early_word;
   logic                    early_hit;
   logic                    early_error;
@@ -237,20 +228,12 @@ module lme_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hits1       <= '0;
-      cached1     <= 1'b0;
-      fill_addr   <= '0;
-      victim_addr <= '0;
+      hits1   <= '0;
+      cached1 <= 1'b0;
     end else if (stage3_valid) begin
-      cached1        <= tag_match(tag1, stage3_request.index[1]);
-      hits1          <= key_hits(bucket1, stage3_request.req.key)
-                        & {SLOTS{tag_match(tag1, stage3_request.index[1])}};
-      fill_addr[0]   <= bucket_address(t1_base, stage3_request.index[0]);
-      fill_addr[1]   <= bucket_address(t2_base, stage3_request.index[1]);
-      victim_addr[0] <= bucket_address(t1_base, {tag0[stage3_hold][CTAG_W-1:0],
-                                                 stage3_request.index[0][SET_W-1:0]});
-      victim_addr[1] <= bucket_address(t2_base, {tag1[CTAG_W-1:0],
-                                                 stage3_request.index[1][SET_W-1:0]});
+      cached1 <= tag_match(tag1, stage3_request.index[1]);
+      hits1   <= key_hits(bucket1, stage3_request.req.key)
+                 & {SLOTS{tag_match(tag1, stage3_request.index[1])}};
     end
   end
 
@@ -378,17 +361,18 @@ module lme_lane
     end
 
     dec_fill.entry           = current.entry;
-    dec_fill.addr            = fill_addr;
     dec_fill.set[0]          = current.index[0][SET_W-1:0];
     dec_fill.set[1]          = current.index[1][SET_W-1:0];
     dec_fill.ctag[0]         = current.index[0][IDX_W-1:SET_W];
     dec_fill.ctag[1]         = current.index[1][IDX_W-1:SET_W];
     dec_fill.victim_dirty[0] = current_tag0[TG_VALID] && current_tag0[TG_DIRTY];
     dec_fill.victim_dirty[1] = tag1[TG_VALID] && tag1[TG_DIRTY];
-    dec_fill.victim_addr     = victim_addr;
-    dec_fill.victim_data[0]  = current_bucket0;
-    dec_fill.victim_data[1]  = bucket1;
+    dec_fill.victim_ctag[0]  = current_tag0[CTAG_W-1:0];
+    dec_fill.victim_ctag[1]  = tag1[CTAG_W-1:0];
   end
+
+  assign dec_victim[0] = current_bucket0;
+  assign dec_victim[1] = bucket1;
 
   // ---------------------------------------------------------------------------
   // Hand-offs

@@ -10,9 +10,16 @@ module lme_miss
   input  logic                rst_n,
   input  logic                scan_en,
 
+  input  logic [ADDR_W-1:0]   t1_base,
+  input  logic [ADDR_W-1:0]   t2_base,
+
   input  logic                fill_valid,
   input  fill_req_t           fill_req,
   output logic                fill_accept,
+  input  logic                victim_offer,
+  input  logic                victim_keep,
+  input  logic [1:0]          victim_dirty,
+  input  logic [1:0][BUCKET_W-1:0] victim_data,
 
   input  logic                wb_valid,
   input  logic [ADDR_W-1:0]   wb_addr,
@@ -98,12 +105,18 @@ module lme_miss
     return addr[ADDR_W-1:6];
   endfunction
 
+  // line of a bucket from its bank's base, cache tag and set
+  function automatic line_t bucket_line(input logic [ADDR_W-1:0] base,
+                                        input logic [CTAG_W-1:0] ctag,
+                                        input logic [SET_W-1:0]  set);
+    return line_of(base) + line_t'({ctag, set});
+  endfunction
+
   // ===========================================================================
   // Entry registers
   // ===========================================================================
 
   fill_state_t              fill_state   [FILL_ENTRIES];
-  line_t                    fill_line    [FILL_ENTRIES];
   logic                     fill_bank    [FILL_ENTRIES];
   logic [SET_W-1:0]         fill_set     [FILL_ENTRIES];
   logic [CTAG_W-1:0]        fill_ctag    [FILL_ENTRIES];
@@ -244,18 +257,15 @@ module lme_miss
   logic [FILL_ENTRIES-1:0]  fill_second;
   logic [FILL_ENTRIES-1:0]  fill_rest;
   logic [WB_ENTRIES-1:0]    wb_first;
-  logic [WB_ENTRIES-1:0]    wb_second;
-  logic [WB_ENTRIES-1:0]    wb_rest;
 
   assign fill_first  = fill_free & (~fill_free + 1'b1);
   assign fill_rest   = fill_free & ~fill_first;
   assign fill_second = fill_rest & (~fill_rest + 1'b1);
   assign wb_first    = wb_free & (~wb_free + 1'b1);
-  assign wb_rest     = wb_free & ~wb_first;
-  assign wb_second   = wb_rest & (~wb_rest + 1'b1);
 
   logic                     fill_room;
   logic                     victim_room;
+  logic [WB_ENTRIES-1:0]    victim_entry [2];
   logic [1:0]               fill_take;
   logic [1:0]               victim_take;
   logic [1:0][FILL_ENTRIES-1:0] fill_slot;
@@ -267,11 +277,9 @@ module lme_miss
       2'b00:   fill_room = 1'b1;
       default: fill_room = fill_first != '0;
     endcase
-    case (new_victim)
-      2'b11:   victim_room = wb_second != '0;
-      2'b00:   victim_room = 1'b1;
-      default: victim_room = wb_first != '0;
-    endcase
+    // the victims' data already waits in the entries reserved for them
+    victim_room = (!new_victim[0] || victim_entry[0] != '0)
+                  && (!new_victim[1] || victim_entry[1] != '0);
 
     fill_accept = fill_valid && !blocked[0] && !blocked[1] && fill_room && victim_room;
 
@@ -279,8 +287,8 @@ module lme_miss
     victim_take    = fill_accept ? new_victim : 2'b00;
     fill_slot[0]   = fill_first;
     fill_slot[1]   = new_fill[0] ? fill_second : fill_first;
-    victim_slot[0] = wb_first;
-    victim_slot[1] = new_victim[0] ? wb_second : wb_first;
+    victim_slot[0] = victim_entry[0];
+    victim_slot[1] = victim_entry[1];
   end
 
   // ===========================================================================
@@ -301,8 +309,8 @@ module lme_miss
     wb_slot[0]     = victim_slot[0];
     wb_slot[1]     = victim_slot[1];
     wb_slot[2]     = wb_first;
-    source_line[0] = line_of(fill_req.victim_addr[0]);
-    source_line[1] = line_of(fill_req.victim_addr[1]);
+    source_line[0] = bucket_line(t1_base, fill_req.victim_ctag[0], fill_req.set[0]);
+    source_line[1] = bucket_line(t2_base, fill_req.victim_ctag[1], fill_req.set[1]);
     source_line[2] = line_of(wb_addr);
   end
 
@@ -328,7 +336,9 @@ module lme_miss
     end
     for (int b = 0; b < 2; b++) begin
       for (int w = 0; w < WB_ENTRIES; w++) begin
-        fill_new_deps[b][w] = wb_held[w] && wb_line[w] == line_of(fill_req.addr[b]);
+        fill_new_deps[b][w] = wb_held[w]
+                              && wb_line[w] == bucket_line(b == 0 ? t1_base : t2_base,
+                                                           fill_req.ctag[b], fill_req.set[b]);
       end
     end
   end
@@ -344,6 +354,7 @@ module lme_miss
   logic [SENDERS-1:0]       sender_ready;
   logic [SENDERS-1:0]       ready_above;
   logic [SENDERS-1:0]       grant;
+  logic                     grant_fill;
   logic                     start;
   logic                     grant_write;
   logic [BUFFERS-1:0]       buffer_first;
@@ -382,20 +393,35 @@ module lme_miss
     end
     grant_write = grant[RECORD] ? record_write : grant[RECORD-1:FILL_ENTRIES] != '0;
 
+    // Fills have the lowest sender numbers, so the winner is a fill exactly
+    // when the pool it is drawn from holds one. This keeps the one-hot grant
+    // off the read buffer loop.
+    grant_fill = (ready_above != '0) ? (ready_above[FILL_ENTRIES-1:0] != '0)
+                                     : (sender_ready[FILL_ENTRIES-1:0] != '0);
+
     send_now = pick_valid && credits != '0;
     pick_end = send_now && (!pick_write || pick_beat == 2'd3);
     start    = sender_ready != '0 && (!pick_valid || pick_end);
   end
 
-  // transfer of this cycle
+  // Transfer of this cycle. A fill's line is formed from its bank's base,
+  // cache tag and set rather than kept in the entry.
   logic [ML_ID_W-1:0]       send_id;
   line_t                    send_line;
   logic [LINK_W-1:0]        send_data;
+  logic                     pick_fill;
+  logic                     pick_bank;
+  logic [CTAG_W-1:0]        pick_ctag;
+  logic [SET_W-1:0]         pick_set;
 
   always_comb begin
     send_id   = '0;
     send_line = '0;
     send_data = '0;
+    pick_fill = pick_select[FILL_ENTRIES-1:0] != '0;
+    pick_bank = 1'b0;
+    pick_ctag = '0;
+    pick_set  = '0;
     for (int n = 0; n < SENDERS; n++) begin
       if (pick_select[n]) begin
         send_id |= ML_ID_W'(n);
@@ -403,8 +429,13 @@ module lme_miss
     end
     for (int f = 0; f < FILL_ENTRIES; f++) begin
       if (pick_select[f]) begin
-        send_line |= fill_line[f];
+        pick_bank |= fill_bank[f];
+        pick_ctag |= fill_ctag[f];
+        pick_set  |= fill_set[f];
       end
+    end
+    if (pick_fill) begin
+      send_line = bucket_line(pick_bank ? t2_base : t1_base, pick_ctag, pick_set);
     end
     for (int w = 0; w < WB_ENTRIES; w++) begin
       if (pick_select[FILL_ENTRIES + w]) begin
@@ -549,12 +580,10 @@ module lme_miss
       end
 
       if (fill_take[0] && fill_slot[0][f]) begin
-        fill_line[f] <= line_of(fill_req.addr[0]);
         fill_set[f]  <= fill_req.set[0];
         fill_ctag[f] <= fill_req.ctag[0];
         fill_deps[f] <= fill_new_deps[0];
       end else if (fill_take[1] && fill_slot[1][f]) begin
-        fill_line[f] <= line_of(fill_req.addr[1]);
         fill_set[f]  <= fill_req.set[1];
         fill_ctag[f] <= fill_req.ctag[1];
         fill_deps[f] <= fill_new_deps[1];
@@ -598,8 +627,7 @@ module lme_miss
     if (!rst_n) begin
       buffer_busy <= '0;
     end else begin
-      buffer_busy <= (buffer_busy & ~buffer_release) |
-                     (start && grant[FILL_ENTRIES-1:0] != '0 ? buffer_first : '0);
+      buffer_busy <= (buffer_busy & ~buffer_release) | (start && grant_fill ? buffer_first : '0);
     end
   end
 
@@ -674,21 +702,57 @@ module lme_miss
     end
   end
 
-  // bucket data, captured on acceptance
-  logic [BUCKET_W-1:0] first_bucket;
+  // Victims' data is captured at the lane decision, a cycle ahead of the fill
+  // request, into the first one or two free entries that the request of this
+  // cycle has not reserved. Bank 0's victim comes first. Every decision with a
+  // dirty victim captures, and only a decision that sends a fill request
+  // reserves the entries for it, so a refused or absent request leaves the
+  // data in free entries. The clock gates thus wait for neither the decision
+  // nor the acceptance.
+  logic [WB_ENTRIES-1:0] reserved;
+  logic [WB_ENTRIES-1:0] open_entries;
+  logic [WB_ENTRIES-1:0] open_first;
+  logic [WB_ENTRIES-1:0] open_rest;
+  logic [WB_ENTRIES-1:0] open_second;
+  logic                  capture_first;
+  logic                  capture_second;
+  logic [BUCKET_W-1:0]   first_bucket;
+  logic [BUCKET_W-1:0]   shared_bucket;
 
-  assign first_bucket = fill_valid ? fill_req.victim_data[0] : wb_data;
+  assign reserved       = victim_entry[0] | victim_entry[1];
+  assign open_entries   = wb_free & ~reserved;
+  assign open_first     = open_entries & (~open_entries + 1'b1);
+  assign open_rest      = open_entries & ~open_first;
+  assign open_second    = open_rest & (~open_rest + 1'b1);
+  assign capture_first  = victim_offer && (victim_dirty != 2'b00);
+  assign capture_second = victim_offer && (victim_dirty == 2'b11);
+  assign first_bucket   = victim_dirty[0] ? victim_data[0] : victim_data[1];
+
+  // the drain walk never runs beside a lane decision, so the two share a mux
+  assign shared_bucket  = wb_accept ? wb_data : first_bucket;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_entry[0] <= '0;
+      victim_entry[1] <= '0;
+    end else begin
+      victim_entry[0] <= (victim_keep && victim_dirty[0]) ? open_first : '0;
+      victim_entry[1] <= !(victim_keep && victim_dirty[1]) ? '0
+                       : victim_dirty[0] ? open_second : open_first;
+    end
+  end
 
   for (genvar w = 0; w < WB_ENTRIES; w++) begin : g_wb_data
     logic                          bucket_clk;
     logic [SLOTS-1:0][SLOT_W-1:0]  bucket_word;
     logic [BUCKET_W-1:0]           bucket_next;
 
-    assign bucket_next = wb_load[1][w] ? fill_req.victim_data[1] : first_bucket;
+    assign bucket_next = open_second[w] ? victim_data[1] : shared_bucket;
 
     lme_clock_gate u_gate (
       .clk       (clk),
-      .enable    (wb_load[0][w] || wb_load[1][w] || wb_load[2][w]),
+      .enable    ((capture_first && open_first[w]) || (capture_second && open_second[w])
+                  || wb_load[2][w]),
       .scan_en   (scan_en),
       .gated_clk (bucket_clk)
     );
@@ -910,6 +974,10 @@ module lme_miss
     if (rst_n && fill_accept) begin
       assert (((other_waiters | finish_waiters) & waiter_bit) == '0)
         else $error("entry %0d asks for a fill while it still waits on one", fill_req.entry);
+    end
+    if (rst_n && wb_accept) begin
+      assert (!victim_offer)
+        else $error("drain write-back in a cycle with a lane decision");
     end
     if (rst_n && record_state != RECORD_FREE && record_write) begin
       assert ($stable(orec_wdata))

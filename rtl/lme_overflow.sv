@@ -12,6 +12,7 @@ module lme_overflow
 
   input  logic [ADDR_W-1:0]   ovf_base,
   input  logic [19:0]         ovf_records,
+  input  logic                reload,
 
   input  logic                head_rd_en,
   input  logic [SET_W-1:0]    head_rd_set,
@@ -44,6 +45,7 @@ module lme_overflow
   input  logic [BUCKET_W-1:0] orec_rdata,
 
   output logic                idle,
+  output logic                heads_valid,
   output logic                stat_overflow,
   output logic                stat_error
 );
@@ -52,7 +54,17 @@ module lme_overflow
   // States
   // ===========================================================================
 
-  typedef enum logic [3:0] {
+  // The head area holds eight heads a record, set 8k + j in word j of
+  // record k, so the 256 heads take records 0 to 31 of the overflow area.
+  localparam int HEAD_WORDS   = BUCKET_W / 64;
+  localparam int HEAD_RECORDS = (1 << SET_W) / HEAD_WORDS;
+  localparam int WORD_W       = $clog2(HEAD_WORDS);
+  localparam int HREC_W       = SET_W - WORD_W;
+
+  // record count in the even words of a head record
+  localparam int COUNT_LO     = 44;
+
+  typedef enum logic [4:0] {
     CLEAR,
     IDLE,
     READ_REQ,
@@ -63,15 +75,25 @@ module lme_overflow
     RESPOND,
     HEAD_READ,
     HEAD_TAKE,
+    HREC_READ_REQ,
+    HREC_READ_WAIT,
     APPEND_REQ,
     APPEND_WAIT,
-    HEAD_WRITE
+    HREC_WRITE_REQ,
+    HREC_WRITE_WAIT,
+    HEAD_WRITE,
+    LOAD_REQ,
+    LOAD_WAIT,
+    LOAD_WRITE
   } state_t;
 
   state_t                   state;
   logic                     heads_ready;
   logic [SET_W-1:0]         clear_set;
   logic [19:0]              record_count;
+  logic                     load_pending;
+  logic [HREC_W-1:0]        load_record;
+  logic [WORD_W-1:0]        load_word;
 
   // ===========================================================================
   // Job and record registers
@@ -126,6 +148,25 @@ module lme_overflow
   end
 
   // ===========================================================================
+  // Record addresses
+  // ===========================================================================
+
+  // chain records follow the head area
+  logic [LINK_ADDR_W-1:0]   record_line;
+  logic [LINK_ADDR_W-1:0]   append_line;
+  logic [LINK_ADDR_W-1:0]   head_line;
+  logic                     record_left;
+
+  assign append_line = ovf_base[ADDR_W-1:6] + LINK_ADDR_W'(HEAD_RECORDS) + LINK_ADDR_W'(record_count);
+  assign head_line   = ovf_base[ADDR_W-1:6] + LINK_ADDR_W'(job_set[SET_W-1:WORD_W]);
+  assign record_left = 21'(HEAD_RECORDS) + 21'(record_count) < 21'(ovf_records);
+
+  always_comb begin
+    orec_addr = '0;
+    orec_addr[ADDR_W-1:6] = record_line;
+  end
+
+  // ===========================================================================
   // Chain-head macro
   // ===========================================================================
 
@@ -135,11 +176,18 @@ module lme_overflow
   logic [SET_W-1:0]         head_addr;
   logic [63:0]              head_wdata;
   logic [63:0]              head_rdata;
-  logic [LINK_ADDR_W-1:0]   record_line;
+
+  logic [63:0]              loaded_word;
+  logic [19:0]              loaded_count;
+
+  // head loaded from the head record just read, and its count if it has one
+  assign loaded_word  = orec_rdata[64*load_word +: 64];
+  assign loaded_count = load_word[0] ? '0 : loaded_word[COUNT_LO +: 20];
 
   // The unit takes the macro only in a cycle that the ingress has left free of
   // lane reads, so a lane never sees its read replaced.
-  assign bubble_req = state == CLEAR || state == HEAD_READ || state == HEAD_WRITE;
+  assign bubble_req = state == CLEAR || state == HEAD_READ || state == HEAD_WRITE
+                      || state == LOAD_WRITE;
   assign own_access = bubble_req && bank0_free;
 
   always_comb begin
@@ -147,12 +195,18 @@ module lme_overflow
     head_we   = own_access && state != HEAD_READ;
     head_addr = head_rd_set;
     if (own_access) begin
-      head_addr = state == CLEAR ? clear_set : job_set;
+      case (state)
+        CLEAR:      head_addr = clear_set;
+        LOAD_WRITE: head_addr = {load_record, load_word};
+        default:    head_addr = job_set;
+      endcase
     end
     head_wdata = '0;
     if (state == HEAD_WRITE) begin
-      head_wdata[LINK_ADDR_W-1:0] = record_line;
+      head_wdata[LINK_ADDR_W-1:0] = append_line;
       head_wdata[LK_VALID]        = 1'b1;
+    end else if (state == LOAD_WRITE) begin
+      head_wdata[LINK_ADDR_W:0]   = loaded_word[LINK_ADDR_W:0];
     end
   end
 
@@ -170,21 +224,13 @@ module lme_overflow
   assign head_rd_data    = heads_ready ? head_rdata : '0;
   assign head_rdata_link = head_rdata[LINK_ADDR_W:0];
 
-  // ===========================================================================
-  // Record address
-  // ===========================================================================
-
-  logic [LINK_ADDR_W-1:0]   append_line;
-
-  assign append_line = ovf_base[ADDR_W-1:6] + LINK_ADDR_W'(record_count);
-
-  always_comb begin
-    orec_addr = '0;
-    orec_addr[ADDR_W-1:6] = record_line;
-  end
-
-  // record to write: slot 0 with the key, slot 1 with the link
+  // Record to write: a chain record holds the key in slot 0 and the link in
+  // slot 1. A head record is the one just read back with the appended set's
+  // word replaced and the new count in its even words.
   logic [SLOT_W-1:0]        out_slot;
+  logic                     head_record_write;
+
+  assign head_record_write = state == HREC_WRITE_REQ || state == HREC_WRITE_WAIT;
 
   always_comb begin
     out_slot = '0;
@@ -193,8 +239,22 @@ module lme_overflow
     out_slot[SL_VALID]           = job_append || job_req.op != OP_DELETE;
 
     orec_wdata = '0;
-    orec_wdata[0 +: SLOT_W]               = out_slot;
-    orec_wdata[SLOT_W +: LINK_ADDR_W + 1] = record_next;
+    if (head_record_write) begin
+      for (int w = 0; w < HEAD_WORDS; w++) begin
+        if (WORD_W'(w) == job_set[WORD_W-1:0]) begin
+          orec_wdata[64*w +: LINK_ADDR_W]   = append_line;
+          orec_wdata[64*w + LK_VALID]       = 1'b1;
+        end else begin
+          orec_wdata[64*w +: LINK_ADDR_W+1] = orec_rdata[64*w +: LINK_ADDR_W+1];
+        end
+        if (w % 2 == 0) begin
+          orec_wdata[64*w + COUNT_LO +: 20] = record_count + 20'd1;
+        end
+      end
+    end else begin
+      orec_wdata[0 +: SLOT_W]               = out_slot;
+      orec_wdata[SLOT_W +: LINK_ADDR_W + 1] = record_next;
+    end
   end
 
   // ===========================================================================
@@ -205,10 +265,11 @@ module lme_overflow
   logic [2:0]               status;
   logic [PBA_W-1:0]         status_pba;
 
-  assign work_ready = state == IDLE;
+  assign work_ready = state == IDLE && !load_pending;
   assign work_take  = work_valid && work_ready;
-  assign orec_valid = state == READ_REQ || state == WRITE_REQ || state == APPEND_REQ;
-  assign orec_write = state != READ_REQ;
+  assign orec_valid = state == READ_REQ || state == WRITE_REQ || state == APPEND_REQ
+                      || state == HREC_READ_REQ || state == HREC_WRITE_REQ || state == LOAD_REQ;
+  assign orec_write = state == WRITE_REQ || state == APPEND_REQ || state == HREC_WRITE_REQ;
   assign rsp_valid  = state == RESPOND;
 
   always_ff @(posedge clk) begin
@@ -217,6 +278,9 @@ module lme_overflow
       heads_ready   <= 1'b0;
       clear_set     <= '0;
       record_count  <= '0;
+      load_pending  <= 1'b0;
+      load_record   <= '0;
+      load_word     <= '0;
       record_line   <= '0;
       status        <= ST_MISS;
       status_pba    <= '0;
@@ -234,6 +298,13 @@ module lme_overflow
       done_error    <= 1'b0;
       stat_overflow <= 1'b0;
 
+      // A write of OVF_RECORDS reloads the heads, after the job in progress.
+      // A load already running finishes and is then done again from the
+      // start.
+      if (reload) begin
+        load_pending <= 1'b1;
+      end
+
       case (state)
 
         // head clear
@@ -249,10 +320,19 @@ module lme_overflow
 
         // job start
         IDLE: begin
-          if (work_take) begin
+          if (load_pending && !reload) begin
+            load_pending <= 1'b0;
+            if (21'(ovf_records) > 21'(HEAD_RECORDS)) begin
+              record_count <= '0;
+              load_record  <= '0;
+              load_word    <= '0;
+              record_line  <= ovf_base[ADDR_W-1:6];
+              state        <= LOAD_REQ;
+            end
+          end else if (work_take) begin
             record_line <= work.head_word[LINK_ADDR_W-1:0];
             if (work.append) begin
-              if (record_count < ovf_records) begin
+              if (record_left) begin
                 state <= HEAD_READ;
               end else begin
                 done_valid  <= 1'b1;
@@ -351,8 +431,32 @@ module lme_overflow
         end
 
         HEAD_TAKE: begin
-          record_line <= append_line;
-          state       <= APPEND_REQ;
+          record_line <= head_line;
+          state       <= HREC_READ_REQ;
+        end
+
+        // The head record is read first and written back last, so a failed
+        // read or chain record write leaves DRAM as it was. Once the chain
+        // record is written, the head record write is sent again until it is
+        // OKAY, so that record is always linked. The macro is written last.
+        HREC_READ_REQ: begin
+          if (orec_ready) begin
+            state <= HREC_READ_WAIT;
+          end
+        end
+
+        HREC_READ_WAIT: begin
+          if (orec_done) begin
+            if (orec_err) begin
+              done_valid  <= 1'b1;
+              done_append <= 1'b1;
+              done_error  <= 1'b1;
+              state       <= IDLE;
+            end else begin
+              record_line <= append_line;
+              state       <= APPEND_REQ;
+            end
+          end
         end
 
         APPEND_REQ: begin
@@ -369,8 +473,21 @@ module lme_overflow
               done_error  <= 1'b1;
               state       <= IDLE;
             end else begin
-              state <= HEAD_WRITE;
+              record_line <= head_line;
+              state       <= HREC_WRITE_REQ;
             end
+          end
+        end
+
+        HREC_WRITE_REQ: begin
+          if (orec_ready) begin
+            state <= HREC_WRITE_WAIT;
+          end
+        end
+
+        HREC_WRITE_WAIT: begin
+          if (orec_done) begin
+            state <= orec_err ? HREC_WRITE_REQ : HEAD_WRITE;
           end
         end
 
@@ -381,6 +498,38 @@ module lme_overflow
             done_append   <= 1'b1;
             stat_overflow <= 1'b1;
             state         <= IDLE;
+          end
+        end
+
+        // head load, one record at a time, a failed read is sent again
+        LOAD_REQ: begin
+          if (orec_ready) begin
+            state <= LOAD_WAIT;
+          end
+        end
+
+        LOAD_WAIT: begin
+          if (orec_done) begin
+            state <= orec_err ? LOAD_REQ : LOAD_WRITE;
+          end
+        end
+
+        LOAD_WRITE: begin
+          if (own_access) begin
+            load_word <= load_word + 1'b1;
+            if (loaded_count > record_count) begin
+              record_count <= loaded_count;
+            end
+            if (load_word == '1) begin
+              load_record <= load_record + 1'b1;
+              record_line <= record_line + 1'b1;
+              if (load_record == '1) begin
+                done_valid <= 1'b1;
+                state      <= IDLE;
+              end else begin
+                state <= LOAD_REQ;
+              end
+            end
           end
         end
 
@@ -405,8 +554,10 @@ module lme_overflow
 
   // Record errors reach MEM_ERRORS through the miss unit, which sees every
   // memory response, so this count stays at zero.
-  assign stat_error = 1'b0;
-  assign idle       = state == IDLE;
+  assign stat_error  = 1'b0;
+  assign idle        = state == IDLE && !load_pending;
+  assign heads_valid = heads_ready && !load_pending
+                       && state != LOAD_REQ && state != LOAD_WAIT && state != LOAD_WRITE;
 
   // ===========================================================================
   // Checks

@@ -6,7 +6,8 @@ module lme_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_early_n
 );
 
   logic [2:0] stages;
@@ -20,7 +21,12 @@ module lme_reset_sync (
     end
   end
 
-  // the tester drives reset directly in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stages[2];
+  // The tester drives reset directly in test mode. The mux is written as
+  // AND-OR so that case analysis on test_mode cuts the rst_in_n arc.
+  assign rst_out_n   = (test_mode & rst_in_n) | (!test_mode & stages[2]);
+
+  // Released a cycle ahead of rst_out_n. The second stage is used because the
+  // first one can go metastable as rst_in_n rises.
+  assign rst_early_n = (test_mode & rst_in_n) | (!test_mode & stages[1]);
 
 endmodule

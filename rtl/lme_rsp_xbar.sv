@@ -55,6 +55,8 @@ module lme_rsp_xbar
     logic [PORT_W-1:0]             port_q;
     logic [PTR_W-1:0]              read_next;
     logic [PORT_W-1:0]             port_next;
+    logic [PORT_W-1:0]             port_stay;
+    logic [PORT_W-1:0]             port_popped;
 
     for (genvar r = 0; r < DEPTH; r++) begin : g_row
       logic [ROW_W-1:0] row_q;
@@ -75,15 +77,14 @@ module lme_rsp_xbar
     end
 
     // The head's port number is kept in its own register, so the port
-    // arbiters start from a flop rather than from the row multiplexer.
-    assign read_next = read_ptr + PTR_W'(pop[s]);
-
-    always_comb begin
-      port_next = rows[read_next][RSP_W +: PORT_W];
-      if (count == COUNT_W'(pop[s])) begin
-        port_next = link_data[s][RSP_W +: PORT_W];
-      end
-    end
+    // arbiters start from a flop rather than from the row multiplexer. Both
+    // candidates for the next head are ready before the pop is known, which
+    // leaves a 2:1 multiplexer after the arbiters.
+    assign read_next   = read_ptr + PTR_W'(pop[s]);
+    assign port_stay   = (count == '0) ? link_data[s][RSP_W +: PORT_W] : port_q;
+    assign port_popped = (count == COUNT_W'(1)) ? link_data[s][RSP_W +: PORT_W]
+                                                : rows[read_ptr + 1'b1][RSP_W +: PORT_W];
+    assign port_next   = pop[s] ? port_popped : port_stay;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

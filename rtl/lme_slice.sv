@@ -65,6 +65,7 @@ module lme_slice
   logic [ADDR_W-1:0]  t2_base;
   logic [ADDR_W-1:0]  ovf_base;
   logic [19:0]        ovf_records;
+  logic               ovf_reload;
   logic               stat_lookup;
   logic               stat_hit;
   logic               stat_write;
@@ -87,6 +88,7 @@ module lme_slice
     .t2_base            (t2_base),
     .ovf_base           (ovf_base),
     .ovf_records        (ovf_records),
+    .ovf_reload         (ovf_reload),
     .event_lookup       (stat_lookup),
     .event_hit          (stat_hit),
     .event_write        (stat_write),
@@ -118,6 +120,7 @@ module lme_slice
   logic [LANES-1:0]                  dec_lookup;
   logic [LANES-1:0][1:0][SET_W-1:0]  dec_set;
   fill_req_t                         dec_fill [LANES];
+  logic [LANES-1:0][1:0][BUCKET_W-1:0] dec_victim;
   ovf_req_t                          dec_work [LANES];
   ins_report_t                       dec_report [LANES];
   logic [LANES-1:0]                  dec_wr_valid;
@@ -130,6 +133,10 @@ module lme_slice
 
   logic                              fill_valid;
   fill_req_t                         fill_req;
+  logic                              victim_offer;
+  logic                              victim_keep;
+  logic [1:0]                        victim_dirty;
+  logic [1:0][BUCKET_W-1:0]          victim_data;
   logic                              fill_accept;
   logic [ENTRIES-1:0]                replay_mask;
   logic [ENTRIES-1:0]                error_mask;
@@ -200,6 +207,7 @@ module lme_slice
     .dec_lookup       (dec_lookup),
     .dec_set          (dec_set),
     .dec_fill         (dec_fill),
+    .dec_victim       (dec_victim),
     .dec_work         (dec_work),
     .lane_rsp_valid   (lane_rsp_valid),
     .lane_rsp         (lane_rsp),
@@ -208,6 +216,10 @@ module lme_slice
     .fill_valid       (fill_valid),
     .fill_req         (fill_req),
     .fill_accept      (fill_accept),
+    .victim_offer     (victim_offer),
+    .victim_keep      (victim_keep),
+    .victim_dirty     (victim_dirty),
+    .victim_data      (victim_data),
     .replay_mask      (replay_mask),
     .error_mask       (error_mask),
     .resource_free    (resource_free),
@@ -255,8 +267,6 @@ module lme_slice
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
-      .t1_base            (t1_base),
-      .t2_base            (t2_base),
       .iss_valid          (iss_valid && (iss_lane == l[0])),
       .iss                (iss),
       .rd_data            (rd_data),
@@ -273,6 +283,7 @@ module lme_slice
       .dec_lookup         (dec_lookup[l]),
       .dec_set            (dec_set[l]),
       .dec_fill           (dec_fill[l]),
+      .dec_victim         (dec_victim[l]),
       .dec_work           (dec_work[l]),
       .dec_report         (dec_report[l]),
       .dec_wr_valid       (dec_wr_valid[l]),
@@ -420,6 +431,7 @@ module lme_slice
   logic [BUCKET_W-1:0]  orec_rdata;
   logic                 ovf_bubble;
   logic                 ovf_idle;
+  logic                 heads_valid;
 
   // appends go first, a refused walk retries when the unit ends a job
   assign work_valid      = ins_work_valid || walk_work_valid;
@@ -433,6 +445,7 @@ module lme_slice
     .scan_en       (scan_en),
     .ovf_base      (ovf_base),
     .ovf_records   (ovf_records),
+    .reload        (ovf_reload),
     .head_rd_en    (iss_valid),
     .head_rd_set   (iss.index[0][SET_W-1:0]),
     .head_rd_data  (head_rd_data),
@@ -459,6 +472,7 @@ module lme_slice
     .orec_err      (orec_err),
     .orec_rdata    (orec_rdata),
     .idle          (ovf_idle),
+    .heads_valid   (heads_valid),
     .stat_overflow (stat_overflow),
     .stat_error    (stat_ovf_error)
   );
@@ -472,9 +486,15 @@ module lme_slice
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .t1_base       (t1_base),
+    .t2_base       (t2_base),
     .fill_valid    (fill_valid),
     .fill_req      (fill_req),
     .fill_accept   (fill_accept),
+    .victim_offer  (victim_offer),
+    .victim_keep   (victim_keep),
+    .victim_dirty  (victim_dirty),
+    .victim_data   (victim_data),
     .wb_valid      (wb_valid),
     .wb_addr       (wb_addr),
     .wb_data       (wb_data),
@@ -519,12 +539,13 @@ module lme_slice
 
   assign bubble_req = cache_bubble || ovf_bubble;
 
-  // nothing issues until the tags and the chain heads are cleared
+  // nothing issues until the tags are cleared and the chain heads are
+  // cleared or loaded
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_enable <= 1'b0;
-    end else if (init_done && ovf_idle) begin
-      issue_enable <= 1'b1;
+    end else begin
+      issue_enable <= init_done && heads_valid;
     end
   end
 

@@ -18,6 +18,7 @@ module lme_slice_cfg
   output logic [ADDR_W-1:0]  t2_base,
   output logic [ADDR_W-1:0]  ovf_base,
   output logic [19:0]        ovf_records,
+  output logic               ovf_reload,
 
   input  logic               event_lookup,
   input  logic               event_hit,
@@ -83,6 +84,16 @@ module lme_slice_cfg
         CFG_OVF_BASE_HI: ovf_base[39:32] <= cfg_data[7:0];
         default:         ovf_records    <= cfg_data[19:0];
       endcase
+    end
+  end
+
+  // OVF_RECORDS comes after the bases, in the resend and in the software
+  // sequence, so its write starts the load of the chain heads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ovf_reload <= 1'b0;
+    end else begin
+      ovf_reload <= cfg_valid && (cfg_addr == CFG_OVF_RECORDS);
     end
   end
 

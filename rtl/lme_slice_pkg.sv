@@ -30,16 +30,16 @@ package lme_slice_pkg;
   // ---------------------------------------------------------------------------
   // need[b] asks for the bucket of bank b. victim_* describe what the set holds
   // now; the set is held by the requesting entry, so it cannot change before
-  // the fill lands.
+  // the fill lands. The miss unit forms both buckets' addresses from the
+  // bases, and the victims' data comes straight from the lane decision, a
+  // cycle ahead of the request.
   typedef struct packed {
     logic [ENTRY_W-1:0]          entry;
     logic [1:0]                  need;
-    logic [1:0][ADDR_W-1:0]      addr;
     logic [1:0][SET_W-1:0]       set;
     logic [1:0][CTAG_W-1:0]      ctag;
     logic [1:0]                  victim_dirty;
-    logic [1:0][ADDR_W-1:0]      victim_addr;
-    logic [1:0][BUCKET_W-1:0]    victim_data;
+    logic [1:0][CTAG_W-1:0]      victim_ctag;
   } fill_req_t;
 
   // ---------------------------------------------------------------------------

@@ -75,19 +75,22 @@ module lme_top
   // ---------------------------------------------------------------------------
   logic rst_core_n;
   logic rst_fabric_n;
+  logic rst_fabric_early_n;
 
   lme_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_core_n)
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_core_n),
+    .rst_early_n ()
   );
 
   lme_reset_sync u_fabric_reset (
-    .clk       (hclk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (rst_fabric_n)
+    .clk         (hclk),
+    .rst_in_n    (hresetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_fabric_n),
+    .rst_early_n (rst_fabric_early_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -271,6 +274,7 @@ module lme_top
   lme_ahb_regs #(.LANES(SLICE_LANES)) u_regs (
     .hclk          (hclk),
     .hrst_n        (rst_fabric_n),
+    .hrst_early_n  (rst_fabric_early_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
