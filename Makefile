@@ -21,6 +21,8 @@ help:
 
 -include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/checks/checks.mk

@@ -1,0 +1,145 @@
+==========================================
+Ouessant-LME own checks
+==========================================
+
+1 Design
+========
+
+The sign-off command does not trace scan chains, simulate the netlist from an
+unknown state, time the two levels flat or measure the outline, the Vt mix and
+the clock insertion. Six checks of the project cover these. They read the
+layout of each level as DEF and write their netlists and parasitics from it,
+so the same checks serve the placed and the routed design. Every check prints
+one verdict line (``SCAN PASS``, ``FLAT FAIL func slow`` and so on) and fails
+when that line is missing, so a check that cannot run does not pass.
+
+The scripts stand in ``flow/checks/``, the testbenches in ``tests/scan/`` and
+``tests/reset/``, and the targets in ``flow/checks/checks.mk``. Each session
+runs on two threads. The simulator and layout tool that run them are named in
+``tools/``.
+
+2 Checks
+========
+
+The checks and their limits are listed below.
+
+.. table:: Checks
+
+   ===================  ===========================================  ======================
+   Target               Check                                        Limit
+   ===================  ===========================================  ======================
+   check-scan           a known pattern through every chain of the   output after exactly
+                        slice (4) and of the top with its slices     the chain's length
+                        (27), scan_en and test_mode at 1
+   check-reset          300 core cycles of the top and slices from   no control output
+                        X after both resets                          unknown
+   check-flat           setup and hold of the top linked with six    slack of 0, no
+                        slices, func and shift, SS and FF            unconstrained endpoint
+   check-insertion      clock arrival at every flop and macro clock  650 ps, and a clock
+                        pin, slices included, SS, TT and FF          tree at every level
+   check-vt             SLVT share of instances per level and for    35%
+                        six slices with the top
+   check-outline        slice utilization, plain channels between    62% within 3 points,
+                        macros and between slices, die aspect        12 um, 1.292 to 1.417
+   ===================  ===========================================  ======================
+
+``make -k checks`` runs them all and ``make checks-fail`` runs each one on its
+bad input (section 4). Without ``-k`` make stops at the first check that fails.
+
+3 Rules
+=======
+
+3.1 Scan shift
+--------------
+
+The chain lengths come from the slice's chain report and from the top's
+stitching log, and the number of scan flops in each netlist must equal their
+sum. Each chain is fed a pseudo-random sequence for its length plus 256
+cycles at 10 ns. ASAP7's SDFH has only QN, so the output must equal the input
+of L edges before, inverted when L is odd. A failing chain is searched 64
+edges either way, and the report gives the length at which the pattern did
+return. The flops' outputs are given 50 ps in the cell models, so that data
+cannot overtake a clock that passes through gates of no delay.
+
+3.2 Reset from X
+----------------
+
+Every flop, latch and macro output starts unknown. clk runs at 909 ps and hclk
+at 2.5 ns, both resets are held for 20 core cycles and released, and the
+inputs stay idle with every ready high. From the release on, the check samples
+at every core edge the outputs that follow.
+
+* req_ready and rsp_valid, one bit a port
+* axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready
+* ahb_hreadyout and ahb_hresp
+
+scan_out is left out, because the chains end on data flops that no reset
+clears.
+
+3.3 Flat timing
+---------------
+
+One session for each mode and corner reads the liberty of that corner, both
+netlists, the top's SDC of the mode and each level's parasitics, the slice's
+with ``read_spef -path`` for each of u_slice0 to u_slice5. The SRAMs have
+typical views only, which the SDC derates. Until the levels are routed the
+parasitics are estimated from the placement, and the clocks are ideal. Once
+both levels have a clock tree, ``CHECK_CLOCK_TREE=1`` propagates the clocks
+and lets the SDC take its port budgets from the mean arrival. For the routed
+levels, ``CHECK_SLICE_DEF``, ``CHECK_TOP_DEF``, ``CHECK_SLICE_SPEF`` and
+``CHECK_TOP_SPEF`` name the final files.
+
+3.4 Insertion delay
+-------------------
+
+With the clocks propagated, the late arrival at every register and macro
+clock pin is taken from the block's clock pin, derates included. A level
+fails when any of its sinks, or the clock gate in front of it, takes its clock
+from a net that no cell drives, since then no tree exists and any latency
+would be an ideal one.
+
+3.5 Vt share and outline
+------------------------
+
+Taps, fillers and decaps are not counted in the Vt share. Utilization counts
+the macros, taps and placed cells over the core. Section 6.1 of the
+Ouessant-LME specification gives no tolerance on the 62%. A tolerance of 3
+points is allowed, because the placed area of an unchanged floorplan moved by
+1.6% between runs on later RTL. A gap between two macros or slices that face
+each other is a plain channel unless half of its area is left to placement
+rows that no blockage covers, and a plain channel may be at most 12 um wide.
+The die counts as near 4:3 while its ratio is nearer 4:3 than the
+neighbouring formats 5:4 and 3:2, which gives 1.292 to 1.417.
+
+4 Bad inputs
+============
+
+Each check was seen to fail on the input below, kept in ``tests/cases/``.
+
+.. table:: Bad inputs
+
+   =====================  =========================================  ===========================
+   Target                 Input                                      Expected failure
+   =====================  =========================================  ===========================
+   check-scan-fails       chain 0 of the slice bypasses its tenth    chain 0 returns one edge
+                          flop                                       early
+   check-reset-fails      req_ready[0] without a driver              req_ready[0] unknown
+   check-flat-fails       a missing slice SPEF, and axi_rready       cannot read, and one
+                          without its output delay                   unconstrained endpoint
+   check-insertion-fails  the slice clock behind eight buffers       tree found, insertion over
+                                                                     650 ps
+   check-vt-fails         a slice of ten cells, four of them SLVT    40.0% in lme_slice
+   check-outline-fails    slot 0's pin channel at 14 um, and a       plain channel of 14 um,
+                          square die                                 aspect 1.000
+   =====================  =========================================  ===========================
+
+5 Not checked
+=============
+
+The scan check shifts only. It does not capture, so it says nothing of the
+test coverage or of the capture clocking. The reset check holds the ports
+idle and does not check multi-bit outputs. The flat check reads parasitics
+estimated from placement until routed SPEF exists, and the names of a few
+ports' nets differ between the written netlist and the SPEF, which leaves those
+nets unannotated. The insertion check does not judge skew, nor the split of
+the budget between the top and the slice.
