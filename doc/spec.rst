@@ -58,6 +58,18 @@ their register with the synchronized reset, so they fall as soon as the reset
 input falls. In test mode the synchronizers are bypassed and the reset pin
 drives the logic directly.
 
+The core synchronizer has a copy of its last stage, which is placed beside
+the AXI pins and resets lme_axi_master. The copy samples the same second
+stage, so it equals the last stage in every cycle and releases on the same
+edge. From the synchronizer at the spine's centre the reset gates of the AXI
+handshake outputs missed setup by up to 31 ps after the clock tree.
+
+Every register that drives a one-bit control output has a reset, axi_wlast
+included, so these outputs are known after reset in a four-state simulation.
+The RTL's simulation checks start only after their clock has seen the reset
+asserted, because flops start at random values and the synchronized reset can
+read high until the first edge.
+
 The core reset is also synchronized into the fabric domain, and the fabric
 reset into the core domain, through lme_sync.
 
@@ -750,6 +762,11 @@ gives their use in each slice.
                        halves of 128 bits
    ==================  ==========================  ===  ===============
 
+A macro's read data is valid only in the cycle after an edge at which its
+ce is high, and the kit's model makes it unknown after an edge with ce low.
+Every user registers it in that cycle, or reads the macro again in each cycle
+that the data waits, as the drain walk and the insert unit's commit do.
+
 The macros have typical-only timing views. They are timed with a 10% derate,
 and every power, IR-drop or timing figure that rests on them is an estimate.
 fakeram7_128x64 ships no behavioural model, so the testbench uses the
@@ -919,6 +936,19 @@ stage inverts the shifted data. The last flop of a chain drives its scan_out
 port through a buffer, and no chain ends on the first stage of a
 synchronizer.
 
+The slice's clock tree starts at its clk pin and is built of LVT buffers
+from BUFx4f to BUFx12f, with the clock wires estimated at M5 resistance.
+Each group of macro clock pins (a slot pair, the tag pair, the two contexts
+and the chain-head macro) is driven by a BUFx6f at its channel mouth. These
+seven buffers stand on the clk net before the tree is built, so the tree
+balances them, with the macros behind, against the register clock pins. The
+insertion delay inside the slice must be at most 300 ps at every corner
+(section 6.8). After the tree the constraints are read again, so that the
+port budgets count from the mean arrival, and setup and hold are repaired at
+the slow and fast corners together with a hold margin of 20 ps. The margin
+covers the loss from global routing to extracted wires (6 to 8 ps in run
+012) and leaves a reserve for flat timing across both levels.
+
 6.4 Top outline
 ---------------
 
@@ -946,22 +976,27 @@ setting. The rules are listed below.
 
 The step of 0.432 um is the common pitch of the 0.054 um sites and of the M3
 (0.036 um) and M5 (0.048 um) tracks, so the pins of every copy stand on the
-top's tracks. With the slice at 212.976 x 208.98 um, which is its placed
-abstract at the time of writing, the figures are as follows.
+top's tracks. With the routed slice at 205.2 x 198.45 um, the figures are as
+follows.
 
 .. table:: Outline figures
 
    =====================  ====================
    Item                   Value
    =====================  ====================
-   Slice                  212.976 x 208.98 um
-   Column step            224.640 um
+   Slice                  205.2 x 198.45 um
+   Column step            216.864 um
    Channel                11.664 um
-   Core                   662.256 x 498.42 um
-   Die                    668.304 x 503.82 um
-   Aspect ratio           1.33
-   Spine area             53,290 um2
+   Core                   638.928 x 477.36 um
+   Die                    644.976 x 482.76 um
+   Aspect ratio           1.34
+   Spine area             51,408 um2
    =====================  ====================
+
+Standard cells are padded by four sites on each side in global placement and
+by one site in detailed placement. The spine is under a fifth full, and
+without padding the register blocks packed against the slice rows, where the
+link wires leave the slice pins and turn along the spine.
 
 6.5 Spine height
 ----------------
@@ -1013,15 +1048,20 @@ within the spine's span, 1 um clear of each slice row.
                                                  bits, 0.067 um step
    axi_* (694)                 east    M6, M4    AW, W, B, AR, R from the north,
                                                  0.113 um step
-   ahb_*, hclk, hresetn (88)   north   M7        centred, hclk at the centre,
-                                                 0.128 um step
-   clk, rst_n, scan_*,         south   M7        centred, clk at the centre,
-   test_mode (58)                                0.128 um step
+   ahb_*, hclk, hresetn (88)   north   M7        hclk at the centre, 0.128 um
+                                                 step between M9 straps
+   clk, rst_n, scan_*,         south   M7        clk at the centre, 0.128 um
+   test_mode (58)                                step between M9 straps
    ==========================  ======  ========  ================================
 
 M6 and M4 pins alternate, so that pins of one layer stand two tracks apart or
 more. The north and south pins reach the spine on M7 over the centre slices,
-which route on M1 to M6 only.
+which route on M1 to M6 only. Over a slice every M9 strap reaches the slice's
+M6 straps through a via stack, which closes M7 under the strap. The pins
+therefore keep 0.6 um clear of the straps, which leaves 20 places on every
+5.4 um, and the die's centre line lies midway between two straps (section
+6.7). A pin placed under a strap overflowed the global route along the whole
+201 um climb. The north and south pins must lie within 16 um of the centre.
 
 6.7 Power grid
 --------------
@@ -1038,7 +1078,8 @@ given to sign-off as power sources. The layers are listed below.
    M2
    M5     spine           0.12 um    5.4 um     rails to the mesh
    M8     spine           1.6 um     10.8 um    horizontal mesh
-   M9     whole die       1.6 um     10.8 um    vertical mesh, bump layer
+   M9     whole die       1.6 um     10.8 um    vertical mesh, bump layer,
+                                                centre line between straps
    =====  ==============  =========  =========  ==============================
 
 Each pitch holds one VDD and one VSS strap. A slice's supply pins are its M6
@@ -1046,6 +1087,13 @@ straps, which the M9 straps reach through stacked vias at every crossing, so
 M7 carries no grid and stays free for the wires that cross the slices. Vias
 between M5 and M9 use a cut pitch of 0.114 um, which keeps the kit's via
 spacing on V6 and V8. The top holds 2% of the 3% static drop of each rail.
+
+The bump array feeds the M9 mesh. Each rail has its bumps on a 50 um grid,
+the VSS grid offset by 25 um in x and y from the VDD grid, and every pad is
+16 um wide. Every M9 strap of the rail that passes under a pad is a feed
+point, which gives 162 points on each rail. The points are printed
+from the placed DEF by ``flow/top/bumps.tcl`` and stand in the sign-off
+configuration.
 
 6.8 Clock insertion
 -------------------
@@ -1064,10 +1112,42 @@ pin, slices included. It is split as follows.
    ==========================================  ========
 
 The clock climbs on M7 from the south pin over the south-centre slice to the
-spine's centre and runs along the spine to the slices' clock pins, at the
-centre of each slice's spine edge. The longest route is about 480 um. The
-top's own flops are balanced to the slices' flops, so they see 600 ps too, and
-the ports' budgets count from that mean arrival.
+spine's centre, where it feeds two trees. The slice tree is an H-tree along
+the spine. Its root, a BUFx12f at the spine's centre, drives for each column
+a BUFx8 halfway to the column and a BUFx8 at the column's x, and that one
+drives the north and the south slice's clock pins over 40 um each. The centre
+column's buffers stand beside the root, so three BUFx4f stages ahead of its
+column buffer bring its pins level with the outer columns.
+
+The tree builder makes the register tree of the top's own flops and clock
+gates from the pin, with its skew held to 40 ps. A chain of BUFx4f between
+the pin and that tree's root then delays the top's registers to the mean
+arrival of the slice registers, which is the arrival at the slice's clock pin
+plus the slice's own latency. That latency is read from the slice's slow
+view, midway between its shortest and longest clock tree path at 20 ps of
+input slew. Stages are added while the shortfall left is more than half a
+stage. The ports' budgets count from the top registers' mean arrival, so the
+constraints are read again after the tree, before setup and hold are repaired
+at the slow and fast corners with a hold margin of 10 ps.
+
+The figures of the routed top are listed below. The arrivals are from the
+tree step's estimate, and the largest latencies from the flat timing of both
+routed levels with their extracted wires.
+
+.. table:: Clock figures of the routed top
+
+   ===========================================  ==========  ==========
+   Figure                                       SS          FF
+   ===========================================  ==========  ==========
+   Arrival at the six slice clock pins          283.6 to    178.3 to
+                                                286.1 ps    189.0 ps
+   Slice latency from its pin (view)            222.2 ps    133.9 ps
+   Slice registers, mean                        507.0 ps    319.0 ps
+   Top registers, mean                          507.0 ps    317.0 ps
+   Balance stages                               6
+   Largest latency, top registers               505.3 ps    310.1 ps
+   Largest latency, slice registers             520.4 ps    317.7 ps
+   ===========================================  ==========  ==========
 
 6.9 Timing exceptions
 ---------------------
@@ -1105,8 +1185,9 @@ halves of the core-clock flops, and chain 26 the fabric-clock flops. Each core
 chain leaves the die centre along the south half of the spine and returns
 along the north half, so both of its ends lie near the test pins, and within
 each half it snakes through columns 5 um wide. Chains 0 to 23 pass through the
-top to the slices, four to a slice. The reset synchronizers stay out of the
-chains, and no chain ends on the first stage of a synchronizer. Every scan
+top to the slices, four to a slice. The reset synchronizers and the memory port's
+copy of the core reset stay out of the chains, and no chain ends on the first
+stage of a synchronizer. Every scan
 port has a buffer of its own in the spine.
 
 7 Size

@@ -69,6 +69,21 @@ module lme_axi_master
   localparam int ORDER_W    = $clog2(ORDER);
   localparam int CHOICE_W   = AXI_ID_W + ADDR_W;
 
+`ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // first request above the last grant, else the lowest
   function automatic logic [SLICES-1:0] round_robin(input logic [SLICES-1:0] request,
                                                     input logic [SLICES-1:0] last);
@@ -169,7 +184,7 @@ module lme_axi_master
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(mreq_valid[s] && count == COUNT_W'(DEPTH) && !pop[s]))
           else $error("lme_axi_master: link queue of slice %0d overrun", s);
       end
@@ -411,10 +426,16 @@ module lme_axi_master
     end
   end
 
+  // wlast is a one-bit control output, so it is known from reset on
   always_ff @(posedge clk) begin
-    if (w_main_load) begin
+    if (!rst_n) begin
+      wlast_q <= 1'b0;
+    end else if (w_main_load) begin
       wlast_q <= w_skid_q ? w_spare_last_q : w_head_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (w_spare_load) begin
       w_spare_last_q <= w_head_last;
     end
@@ -652,7 +673,7 @@ module lme_axi_master
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(mrsp_credit[s] && credits_q == CREDIT_W'(LINK_CREDITS)))
           else $error("lme_axi_master: credit returned above the limit on slice %0d", s);
       end
@@ -728,7 +749,7 @@ module lme_axi_master
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(r_accept && r_valid_q && !(send_r_any && r_half_q)))
         else $error("lme_axi_master: read beat accepted while the hold register is busy");
       assert (!(r_accept && axi_rid[AXI_ID_W-1 -: PORT_W] >= PORT_W'(SLICES)))

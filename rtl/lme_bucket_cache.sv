@@ -193,9 +193,11 @@ module lme_bucket_cache
   assign walk_active = (walk_state != WALK_IDLE);
   assign walk_base   = walk_bank ? t2_base : t1_base;
 
-  // the set is read again every cycle while its write-back waits, so the
-  // macro output stays valid without a holding register
-  assign walk_read   = (walk_state == WALK_READ) || (walk_state == WALK_SEND);
+  // The macro output is good only in the cycle after an enabled edge, so the
+  // set is read again in the check cycle and in every cycle that the
+  // write-back waits. The output then stays valid without a holding register.
+  assign walk_read   = (walk_state == WALK_READ) || (walk_state == WALK_CHECK)
+                       || (walk_state == WALK_SEND);
   assign walk_write  = (walk_state == WALK_CLEAN);
   assign wb_valid    = (walk_state == WALK_SEND);
   assign wb_data     = rd_data[walk_bank];
@@ -394,8 +396,21 @@ module lme_bucket_cache
   // Checks
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (int'(count) + int'(lane_wr_valid) + int'(ins_push) <= QUEUE_DEPTH)
         else $error("bank write queue overflow");
     end

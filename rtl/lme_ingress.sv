@@ -1102,8 +1102,21 @@ module lme_ingress
   // Checks
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(in_valid && iq_count == 3'(IQ_DEPTH)))
         else $error("input queue written while full");
       assert (rq_count + 4'(push_count) <= 4'(RQ_DEPTH))

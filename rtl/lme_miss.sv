@@ -966,26 +966,41 @@ module lme_miss
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && fill_valid) begin
-      assert (fill_req.need != 2'b00)
-        else $error("fill request for entry %0d needs no bucket", fill_req.entry);
-    end
-    if (rst_n && fill_accept) begin
-      assert (((other_waiters | finish_waiters) & waiter_bit) == '0)
-        else $error("entry %0d asks for a fill while it still waits on one", fill_req.entry);
-    end
-    if (rst_n && wb_accept) begin
-      assert (!victim_offer)
-        else $error("drain write-back in a cycle with a lane decision");
-    end
-    if (rst_n && record_state != RECORD_FREE && record_write) begin
-      assert ($stable(orec_wdata))
-        else $error("record write data changed before orec_done");
-    end
-    if (rst_n && response_valid && !response_write && response_id < ML_ID_W'(FILL_ENTRIES)) begin
-      assert (fill_state[response_id[FILL_W-1:0]] == FILL_READ)
-        else $error("read data for idle fill entry %0d", response_id);
+    if (reset_seen && rst_n) begin
+      if (fill_valid) begin
+        assert (fill_req.need != 2'b00)
+          else $error("fill request for entry %0d needs no bucket", fill_req.entry);
+      end
+      if (fill_accept) begin
+        assert (((other_waiters | finish_waiters) & waiter_bit) == '0)
+          else $error("entry %0d asks for a fill while it still waits on one", fill_req.entry);
+      end
+      if (wb_accept) begin
+        assert (!victim_offer)
+          else $error("drain write-back in a cycle with a lane decision");
+      end
+      if (record_state != RECORD_FREE && record_write) begin
+        assert ($stable(orec_wdata))
+          else $error("record write data changed before orec_done");
+      end
+      if (response_valid && !response_write && response_id < ML_ID_W'(FILL_ENTRIES)) begin
+        assert (fill_state[response_id[FILL_W-1:0]] == FILL_READ)
+          else $error("read data for idle fill entry %0d", response_id);
+      end
     end
   end
 `endif

@@ -564,8 +564,21 @@ module lme_overflow
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && own_access) begin
+    if (reset_seen && rst_n && own_access) begin
       assert (!head_rd_en)
         else $error("lane head read in a cycle given to the overflow unit");
     end

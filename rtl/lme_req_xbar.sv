@@ -23,6 +23,21 @@ module lme_req_xbar
 
   localparam int CREDIT_W = $clog2(LINK_CREDITS + 1);
 
+`ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // first request above the last grant, else the lowest
   function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request,
                                                    input logic [PORTS-1:0] last);
@@ -94,7 +109,7 @@ module lme_req_xbar
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(link_credit[s] && credits_q == CREDIT_W'(LINK_CREDITS)))
           else $error("lme_req_xbar: credit returned above the limit on slice %0d", s);
       end

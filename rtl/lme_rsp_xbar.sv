@@ -25,6 +25,21 @@ module lme_rsp_xbar
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int ROW_W   = PORT_W + RSP_W;
 
+`ifndef SYNTHESIS
+  // Simulation can start with every flop random and rst_n high until the
+  // first edge has cleared the synchronizer, so checks wait for a reset.
+  // The flag has an initial value, so it is set by a plain always block.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // first request above the last grant, else the lowest
   function automatic logic [SLICES-1:0] round_robin(input logic [SLICES-1:0] request,
                                                     input logic [SLICES-1:0] last);
@@ -112,7 +127,7 @@ module lme_rsp_xbar
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(link_valid[s] && count == COUNT_W'(DEPTH) && !pop[s]))
           else $error("lme_rsp_xbar: queue of slice %0d overrun", s);
       end

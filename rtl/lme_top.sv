@@ -74,15 +74,22 @@ module lme_top
   // Resets
   // ---------------------------------------------------------------------------
   logic rst_core_n;
+  logic rst_memory_n;
   logic rst_fabric_n;
   logic rst_fabric_early_n;
 
-  lme_reset_sync u_core_reset (
+  // The memory port takes its own copy of the last stage, which is placed
+  // beside the AXI pins. From the synchronizer at the spine's centre the
+  // handshake outputs' reset gates missed setup.
+  lme_reset_sync #(
+    .COPY (1'b1)
+  ) u_core_reset (
     .clk         (clk),
     .rst_in_n    (rst_n),
     .test_mode   (test_mode),
     .rst_out_n   (rst_core_n),
-    .rst_early_n ()
+    .rst_early_n (),
+    .rst_copy_n  (rst_memory_n)
   );
 
   lme_reset_sync u_fabric_reset (
@@ -90,7 +97,8 @@ module lme_top
     .rst_in_n    (hresetn),
     .test_mode   (test_mode),
     .rst_out_n   (rst_fabric_n),
-    .rst_early_n (rst_fabric_early_n)
+    .rst_early_n (rst_fabric_early_n),
+    .rst_copy_n  ()
   );
 
   // ---------------------------------------------------------------------------
@@ -198,7 +206,7 @@ module lme_top
 
   lme_axi_master u_axi (
     .clk         (clk),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_memory_n),
     .scan_en     (scan_en),
     .mreq_valid  (mreq_valid),
     .mreq_write  (mreq_write),
