@@ -1139,14 +1139,14 @@ routed levels with their extracted wires.
    ===========================================  ==========  ==========
    Figure                                       SS          FF
    ===========================================  ==========  ==========
-   Arrival at the six slice clock pins          283.6 to    178.3 to
-                                                286.1 ps    189.0 ps
-   Slice latency from its pin (view)            222.2 ps    133.9 ps
-   Slice registers, mean                        507.0 ps    319.0 ps
-   Top registers, mean                          507.0 ps    317.0 ps
+   Arrival at the six slice clock pins          285.7 to    179.6 to
+                                                288.1 ps    190.4 ps
+   Slice latency from its pin (view)            218.4 ps    133.7 ps
+   Slice registers, mean                        505.3 ps    320.1 ps
+   Top registers, mean                          503.4 ps    312.1 ps
    Balance stages                               6
-   Largest latency, top registers               505.3 ps    310.1 ps
-   Largest latency, slice registers             520.4 ps    317.7 ps
+   Largest latency, top registers               511.7 ps    315.8 ps
+   Largest latency, slice flops and macros      534.1 ps    330.4 ps
    ===========================================  ==========  ==========
 
 6.9 Timing exceptions

@@ -84,7 +84,9 @@ proc near {a b} {
 }
 
 # Data row: pairs of one slot, bank 0 R180 on the left and bank 1 MX on the
-# right, across a pin channel, all flush with the core's north edge.
+# right, across a pin channel, all flush with the core's north edge. Every
+# channel between macros is at most 12 um wide.
+set channel_limit 12.0
 set core_top [um [$core yMax]]
 set data [macro_boxes fakeram_256x128]
 if {[llength $data] != 8} {
@@ -109,25 +111,44 @@ dict for {slot banks} $pairs {
   lassign [dict get $banks 1] name1 orient1 left1 - right1 -
   if {$orient0 ne "R180" || $orient1 ne "MX"} {
     fail "slot $slot turned $orient0 and $orient1, expected R180 and MX"
-  } elseif {$left1 < $right0 + 10.0 || $left1 > $right0 + 20.0} {
-    fail "slot $slot pin channel [format %.2f [expr {$left1 - $right0}]] um"
+  } elseif {$left1 - $right0 > $channel_limit + 0.005 || $left1 < $right0} {
+    fail "slot $slot pin channel [format %.2f [expr {$left1 - $right0}]] um, at most $channel_limit um"
   } else {
     pass "slot $slot pair R180 and MX across [format %.2f [expr {$left1 - $right0}]] um"
   }
 }
 
+# Gaps between neighbours along the row
+set row_left  1e9
+set row_right -1e9
+set previous  ""
+foreach macro [lsort -real -index 2 $data] {
+  lassign $macro name - x1 - x2 -
+  set row_left  [expr {min($row_left, $x1)}]
+  set row_right [expr {max($row_right, $x2)}]
+  if {$previous ne "" && $x1 - $previous > $channel_limit + 0.005} {
+    fail "[format %.2f [expr {$x1 - $previous}]] um gap west of $name"
+  }
+  set previous $x2
+}
+
 # Tags below the centre of the row, chain heads west, contexts east
 set middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
+set row_middle [expr {($row_left + $row_right) / 2}]
 set tags [macro_boxes fakeram7_256x32]
 if {[llength $tags] != 2} {
   fail "[llength $tags] tag macros, expected 2"
 } else {
-  lassign [lindex $tags 0] - orient0 left - right0 top
-  lassign [lindex $tags 1] - orient1 left1 - right -
-  if {$orient0 ne "R180" || $orient1 ne "MX" || $left > $middle || $right < $middle} {
-    fail "tag pair turned $orient0 and $orient1 from $left to $right um, centre $middle um"
+  lassign [lsort -real -index 2 $tags] tag0 tag1
+  lassign $tag0 - orient0 left - right0 -
+  lassign $tag1 - orient1 left1 - right -
+  set tag_channel [expr {$left1 - $right0}]
+  if {$orient0 ne "R180" || $orient1 ne "MX" || $left > $row_middle || $right < $row_middle} {
+    fail "tag pair turned $orient0 and $orient1 from $left to $right um, row centre $row_middle um"
+  } elseif {$tag_channel > $channel_limit + 0.005} {
+    fail "tag channel [format %.2f $tag_channel] um, at most $channel_limit um"
   } else {
-    pass "tag pair R180 and MX about the centre"
+    pass "tag pair R180 and MX about the row centre, [format %.2f $tag_channel] um apart"
   }
 }
 foreach {master side} {fakeram_256x64 west fakeram7_128x64 east} {

@@ -21,6 +21,12 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    006  slice, scan_en held        placement     65.4      0.0         --    0.099     --   25,908
    007  slice, outline rederived   placement     75.8      0.0         --    0.099     --   25,246
    008  slice, later RTL           placement     35.4      0.0         --    0.100     --   24,845
+   009  slice, 12 um channels      placement     55.4      0.0         --    0.099     --   24,922
+   010  slice, clock tree          global route  18.9      0.0         10.0  0         --   26,042
+   012  slice, routed              final         30.4      0.0         13.8  0         0    26,677
+   013  top, new slice outline     placement     15.0      0.0         --    --        --   253,498
+   013  top, routed                final         68.4      0.0         3.9   0         0    254,595
+   014  slice, scan_en tree        sign-off      28.1      0.0         13.1  0         0    26,590
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -28,3 +34,11 @@ change to the flow, so it has no record of its own. Its placed netlist was
 proved equal to the RTL. Area is that of the cells, taps and macros. Hold,
 overflow after global routing and DRC are not measured before routing, and
 the overflow given is that of global placement.
+
+From run 010 on the clock is propagated, hold is that of the FF corner (0.77
+V, 25 C), and the overflow is that of the global route against the layers'
+full capacity. Runs 010 and 012 used one track of the 25% reserve on 59 and
+27 gcell edges, and run 014 on 74. Run 012's figures are from the flow's
+extraction of the final layout, and run 014's timing is that of sign-off. The
+top's rows of run 013 are its first and last runs, and the routed top used
+one track of the reserve on 34 gcell edges.

@@ -9,7 +9,7 @@ set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 
-set pin_channel 16.0
+set pin_channel 12.0
 set tag_channel 6.0
 set macro_gap   4.0
 set stack_gap   0.6
@@ -63,8 +63,13 @@ foreach name $data_macros {
 
 lassign [macro_size fakeram_256x128] data_width data_height
 set pair_width [expr {2 * $data_width + $pin_channel}]
-set row_left   [expr {$core_left + ($core_right - $core_left - 4 * $pair_width) / 2}]
 set row_bottom [expr {$core_top - $data_height}]
+
+# The row is narrower than the core. It stands flush with the west edge, so
+# the spare width becomes one logic strip in the north-east corner, beside
+# the miss unit, and no row is cut too short for its taps.
+set row_left   $core_left
+set row_right  [expr {$row_left + 4 * $pair_width}]
 
 # Bank 0 is turned R180 and bank 1 mirrored MX, so both pin edges face the
 # channel and clk, ce and addr sit at its lower end beside the logic.
@@ -90,7 +95,7 @@ lassign [macro_size fakeram7_256x32] tag_width tag_height
 
 set tag_top    [expr {$row_bottom - $macro_gap}]
 set tag_bottom [expr {$tag_top - $tag_height}]
-set tag_left   [expr {($core_left + $core_right) / 2 - $tag_width - $tag_channel / 2}]
+set tag_left   [expr {($row_left + $row_right) / 2 - $tag_width - $tag_channel / 2}]
 place_macro -macro_name [lindex $tag_macros 0] -location [list $tag_left $tag_bottom] -orientation R180
 place_macro -macro_name [lindex $tag_macros 1] \
   -location [list [expr {$tag_left + $tag_width + $tag_channel}] $tag_bottom] -orientation MX

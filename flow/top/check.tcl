@@ -102,7 +102,7 @@ set cell_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
   if {![$inst isPlaced]} {
     incr unplaced
   }
@@ -161,7 +161,7 @@ foreach bterm [$block getBTerms] {
   if {$want in {west east} && ($position < $spine_ly || $position > $spine_uy)} {
     lappend wrong [format "%s at y %.2f outside the spine" $name $position]
   }
-  if {$want in {north south} && abs($position - $die_width / 2) > 12.0} {
+  if {$want in {north south} && abs($position - $die_width / 2) > 16.0} {
     lappend wrong [format "%s at x %.2f away from the centre" $name $position]
   }
   if {[regexp {^(req|rsp)_(valid|ready)\[(\d+)\]$} $name -> kind field port] ||

@@ -17,10 +17,23 @@ export SDC_FILE        = $(TOP_ROOT)/constraints/lme_top_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 
-# The slice's abstract and slow view come from the slice's own flow, and the
+# The slice's abstract and views come from the slice's own flow, and the
 # top's make passes their paths.
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SLICE_LIB)
+export ADDITIONAL_GDS  = $(TOP_SLICE_GDS)
+export TOP_SLICE_LIB TOP_SLICE_FAST_LIB
+
+# Layout steps time the slow and fast corners together, each with the slice
+# view of its own corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
+
+# The flow drops SDC_FILE after synthesis, so the clock tree hook reads it
+# under this name.
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export TOP_ROOT
 
 # The platform assigns its own list later, so this one is an override. It
 # holds the cells that the kit update bans, as in synthesis.
@@ -68,3 +81,39 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+
+# The spine is about a fifth full, so cells are padded to spread dense
+# register blocks, which otherwise crowd the tracks at the slice rows.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Clock wires are estimated on M5 in place of the platform's 51 ohm/um, and
+# M8 and M9 get resistance for the grid's drop analysis.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/wire_rc.tcl
+
+# The register tree keeps its skew within 5% of the period, the sign-off
+# bound at port registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# The slices' spine tree and the balance chain are built after the register
+# tree, and the port budgets follow the built tree, so the hook sources the
+# SDC again before it repairs setup and hold.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+
+# Fillers only. Decaps put in after routing can break spacing to the wires,
+# and the platform adds them to its own list, so this one is an override.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -20,11 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # spans the whole die and takes the bumps.
 define_pdn_grid -name top -voltage_domains CORE
 
+# Over the slices the M9 straps reach down to M6 through M7, which closes M7
+# under them. The die's centre line is kept midway between two M9 straps,
+# where the north and south pins climb on M7 (pins.tcl).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
+set core_lx  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_offset [expr {fmod($centre_x - $core_lx - 2.7, 5.4)}]
+
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 2.58 -pitch 5.4  -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8  -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.8  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.8  -pitch 10.8 -offset $strap_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -115,13 +115,39 @@ proc place_edge {names x y_top y_bottom} {
 
 # The north and south pins cross the centre slices on M7 to reach the spine,
 # every second track, centred on the die, with the clock pin in the middle.
+# Over a slice the grid's via stacks from M9 down to the slice's M6 straps
+# close M7 under every M9 strap, so the pins keep 0.6 um clear of them. The
+# straps of pdn.tcl are 1.6 um wide, one every 5.4 um, with the die's centre
+# line midway between two of them.
+proc strap_free {x middle} {
+  set offset [expr {fmod($x - $middle - 2.7, 5.4)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + 5.4}]
+  }
+  expr {min($offset, 5.4 - $offset) >= 0.8 + 0.6}
+}
+
 proc place_centre {names y centre_name die_width} {
-  set step 0.128
+  set step   0.128
+  set middle [expr {$die_width / 2}]
   set centre [lsearch -exact $names $centre_name]
-  set x [expr {$die_width / 2 - $centre * $step}]
-  foreach name $names {
+
+  set left  {}
+  set right {}
+  for {set index 1} {[llength $left] < $centre || [llength $right] < [llength $names] - $centre - 1} {incr index} {
+    set x [expr {$middle - $index * $step}]
+    if {[strap_free $x $middle]} {
+      set left [linsert $left 0 $x]
+    }
+    set x [expr {$middle + $index * $step}]
+    if {[strap_free $x $middle]} {
+      lappend right $x
+    }
+  }
+  set places [concat [lrange $left end-[expr {$centre - 1}] end] $middle $right]
+
+  foreach name $names x [lrange $places 0 [llength $names]-1] {
     place_pin -pin_name $name -layer M7 -location [list $x $y] -force_to_die_boundary
-    set x [expr {$x + $step}]
   }
 }
 

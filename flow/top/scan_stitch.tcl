@@ -140,24 +140,30 @@ proc output_net {block inst} {
 
 # The buffer between a port and its net, added where the port has none.
 # Every switching port must have one, and the flow's port buffering leaves out
-# ports that are unread or reach a slice directly.
+# ports that are unread or reach a slice directly. The port keeps a net of
+# its own name and the cells move to a new inner net, because a netlist
+# writer joins a port to a net of another name by an assign, which sign-off's
+# netlist leaves out.
 proc buffer_port {block master bterm y} {
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set net [$bterm getNet]
-  if {$net ne "NULL"} {
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+  } else {
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] == 1 && [llength [$port_net getBTerms]] == 1} {
       set inst [[lindex $iterms 0] getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         return $inst
       }
     }
-    $bterm disconnect
-  } else {
-    set net [odb::dbNet_create $block "${name}_inner"]
   }
-  set port_net [odb::dbNet_create $block "${name}_port"]
-  $bterm connect $port_net
+  set net [odb::dbNet_create $block "${name}_inner"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
   set buffer [odb::dbInst_create $block $master "${name}_buffer"]
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net

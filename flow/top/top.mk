@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# top.mk : synthesis, floorplan and placement stages of the top
+# top.mk : stages of the top level, synthesis to GDS
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -12,19 +12,27 @@ TOP_DESIGN   = $(ROOT)/designs/lme_top.json
 TOP_RTL      = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
 TOP_SDC      = $(ROOT)/constraints/lme_top_func.sdc
 TOP_CONFIG   = $(ROOT)/flow/top/config.mk
-TOP_HOOKS    = $(wildcard $(ROOT)/flow/top/*.tcl)
+TOP_HOOKS    = $(foreach hook,die_area dont_use floorplan pins pdn scan_swap scan_stitch wire_rc report,$(ROOT)/flow/top/$(hook).tcl)
+TOP_CTS_HOOKS = $(ROOT)/flow/top/cts_pre.tcl $(ROOT)/flow/top/cts_post.tcl $(ROOT)/flow/report_stage.tcl
 TOP_NETLIST  = $(TOP_DIR)/synth/lme_top.v
 TOP_PLACED   = $(TOP_DIR)/place/lme_top.def
 
-# The slice's abstract and timing views, written by the slice's flow after
-# its placement. The top is timed with the slow view.
-TOP_SLICE_LEF ?= $(BUILD)/slice/abstract/lme_slice.lef
-TOP_SLICE_LIB ?= $(BUILD)/slice/abstract/lme_slice_slow.lib
+# The slice's abstract and timing views, written by the slice's flow. The top
+# is synthesized with the slow view and laid out with the slow and fast ones.
+# The GDS is needed from the final stage on.
+TOP_SLICE_VIEWS    ?= $(BUILD)/slice/abstract
+TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/lme_slice.lef
+TOP_SLICE_LIB      ?= $(TOP_SLICE_VIEWS)/lme_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/lme_slice_fast.lib
+TOP_SLICE_GDS      ?= $(BUILD)/slice/final/lme_slice.gds
 
 TOP_LAYOUT  = $(LAYOUT_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_DIR)/orfs \
               SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-              TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB)
+              TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
+              TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS)
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/lme_top/base
+TOP_REPORTS = $(TOP_DIR)/orfs/reports/asap7/lme_top/base
+TOP_LOGS    = $(TOP_DIR)/orfs/logs/asap7/lme_top/base
 TOP_LEFS    = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
 TOP_SUB     = $(MAKE) --no-print-directory THREADS=$(TOP_THREADS)
@@ -54,7 +62,7 @@ do-synth-top:
 	@grep -E 'FLOW-040' $(TOP_DIR)/synth/synth.log
 
 floorplan-top: synth-top
-	@$(STAGE) $(TOP_DIR)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)" \
+	@$(STAGE) $(TOP_DIR)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)" \
 	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-floorplan-top
 
 do-floorplan-top:
@@ -64,13 +72,16 @@ do-floorplan-top:
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_LAYOUT) do-1_synth do-floorplan
 
-# Placement ends with the flow's timing repair and a second legalization
+# Placement ends with the flow's timing repair and a second legalization. The
+# clock tree step starts from 3_place.odb, which the stock flow copies from
+# before that repair.
 place-top: floorplan-top
 	@$(STAGE) $(TOP_DIR)/place "$(TOP_DIR)/floorplan/inputs.sha256 $(TOP_CONFIG) $(TOP_HOOKS)" \
 	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-place-top
 
 do-place-top:
 	$(TOP_LAYOUT) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_RESULTS) && DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF=$(TOP_PLACED) \
 	  LEFS="$(TOP_LEFS)" SLICE_LIB=$(TOP_SLICE_LIB) SDC=$(TOP_SDC) REPORTS=$(TOP_DIR)/place PLATFORM_DIR=$(KIT_DIR) \
 	  KIT_LIBS="$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)" \
@@ -78,6 +89,62 @@ do-place-top:
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_PLACED) PNG=$(TOP_DIR)/place/lme_top.png LEFS="$(TOP_LEFS)" \
 	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/image.tcl > $(TOP_DIR)/place/image.log 2>&1
 	@cat $(TOP_DIR)/place/summary.txt
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+
+.PHONY: cts-top grt-top route-top final-top top-image
+.PHONY: do-cts-top do-grt-top do-route-top do-final-top
+
+cts-top: place-top
+	@$(STAGE) $(TOP_DIR)/cts "$(TOP_DIR)/place/inputs.sha256 $(TOP_CONFIG) $(TOP_CTS_HOOKS)" \
+	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-cts-top
+
+do-cts-top:
+	$(TOP_LAYOUT) do-cts
+	cp $(TOP_REPORTS)/cts_*.txt $(TOP_DIR)/cts/
+	@cat $(TOP_DIR)/cts/cts_clock.txt $(TOP_DIR)/cts/cts_summary.txt
+
+# Global routing alone, where a change is judged before detailed routing
+grt-top: cts-top
+	@$(STAGE) $(TOP_DIR)/grt "$(TOP_DIR)/cts/inputs.sha256 $(ROOT)/flow/top/grt_post.tcl" \
+	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-grt-top
+
+do-grt-top:
+	$(TOP_LAYOUT) do-5_1_grt
+	cp $(TOP_REPORTS)/grt_*.txt $(TOP_REPORTS)/congestion*.rpt $(TOP_DIR)/grt/
+	@grep -h 'GRT-0096\|overflow' $(TOP_LOGS)/5_1_grt.log | tail -3
+	@cat $(TOP_DIR)/grt/grt_summary.txt
+
+route-top: grt-top
+	@$(STAGE) $(TOP_DIR)/route "$(TOP_DIR)/grt/inputs.sha256" \
+	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-route-top
+
+do-route-top:
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_REPORTS)/5_route_drc.rpt* $(TOP_DIR)/route/ 2>/dev/null || true
+	@grep -h 'Number of violations\|Total wire length\|Total number of vias' $(TOP_LOGS)/5_2_route.log | tail -3
+
+# Final report, DEF, netlist and extraction, then the GDS merged with the
+# cells' and the six slices' layouts
+final-top: route-top
+	@test -f $(TOP_SLICE_GDS) || { echo "no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
+	@$(STAGE) $(TOP_DIR)/final "$(TOP_DIR)/route/inputs.sha256 $(TOP_SLICE_GDS)" \
+	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-final-top
+
+do-final-top:
+	$(TOP_LAYOUT) do-finish
+	$(TOP_LAYOUT) do-gds
+	for suffix in def v sdc spef gds; do \
+	  cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_DIR)/final/lme_top.$$suffix || exit 1; \
+	done
+	cp $(TOP_REPORTS)/6_finish.rpt $(TOP_DIR)/final/ 2>/dev/null || true
+	$(MAKE) --no-print-directory top-image DEF=$(TOP_DIR)/final/lme_top.def PNG=$(TOP_DIR)/final/lme_top.png
+
+top-image:
+	QT_QPA_PLATFORM=offscreen DEF=$(DEF) PNG=$(PNG) LEFS="$(TOP_LEFS)" \
+	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/image.tcl > $(TOP_DIR)/image.log 2>&1
 
 # =============================================================================
 # Top checks and early sign-off
