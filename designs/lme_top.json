@@ -75,7 +75,8 @@
       "+test=drain_reset",
       "+test=bulk_writes",
       "+test=latency",
-      "+test=registers"
+      "+test=registers",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps"
   },

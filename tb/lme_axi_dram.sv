@@ -68,6 +68,11 @@ module lme_axi_dram
   logic [39:0] region_base [SLICES][3];
   longint      region_size [SLICES][3];
 
+  // directed events on single lines, each used once
+  int          read_extra  [longint];
+  int          write_extra [longint];
+  int          write_fail  [longint];
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -107,6 +112,14 @@ module lme_axi_dram
   longint  write_responses    = 0;
   longint  errors_injected    = 0;
   longint  malformed_records  = 0;
+
+  // chain records landed since the table was initialised, and the data of
+  // lines whose last write failed, which must be sent again unchanged
+  int           chain_used [SLICES];
+  logic [511:0] resend     [longint];
+  int           reads_of   [longint];
+  int           writes_of  [longint];
+  longint       last_read  [longint];
 
   // counts for the statistics check, cleared with the core
   longint  reads_ok     [SLICES];
@@ -149,6 +162,8 @@ module lme_axi_dram
 
   function automatic void clear_memory();
     store.delete();
+    resend.delete();
+    foreach (chain_used[s]) chain_used[s] = 0;
   endfunction
 
   function automatic void clear_counts();
@@ -171,6 +186,10 @@ module lme_axi_dram
     writes_open.delete();
     writes_done.delete();
     bucket_writes.delete();
+    resend.delete();
+    read_extra.delete();
+    write_extra.delete();
+    write_fail.delete();
     read_active  = 1'b0;
     write_active = 1'b0;
     read_beat    = 0;
@@ -188,10 +207,18 @@ module lme_axi_dram
            || writes_open.size() != 0 || writes_done.size() != 0;
   endfunction
 
+  // Associative arrays are read only behind exists(), because a read of a
+  // missing entry adds it, with a random value in a random start.
+  function automatic bit writes_waiting(input longint line);
+    if (!bucket_writes.exists(line)) return 1'b0;
+    return bucket_writes[line] > 0;
+  endfunction
+
   function automatic logic [511:0] peek(input logic [39:0] addr);
     longint line;
     line = longint'(addr >> 6);
-    return store.exists(line) ? store[line] : '0;
+    if (store.exists(line)) return store[line];
+    return '0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -259,24 +286,89 @@ module lme_axi_dram
           end
         end
       end
+    end else if (offset / 64 < HEAD_RECORDS) begin
+      check_head_record(slice, addr, data);
     end else begin
-      slot = data[127:0];
-      if (slot[SL_VALID] && int'(slice_of(slot[63:0])) != slice) begin
-        fault($sformatf("record %h of slice %0d holds key %h of another slice", addr, slice, slot[63:0]));
-      end
-      // one fault for the first malformed record, so that the run goes on
-      if (data[511:256] != '0 || data[255:128+35] != '0 || slot[127:109] != '0) begin
-        if (malformed_records == 0) begin
-          fault($sformatf("record %h has bits set outside its fields: slot 0 %h slot 1 %h slots 2 and 3 %h",
-                          addr, slot, data[255:128], data[511:256]));
-        end
+      check_chain_record(id, slice, addr, data);
+    end
+  endfunction
+
+  // index of a record address in the record area of a slice, or -1
+  function automatic int record_number(input int slice, input logic [39:0] addr);
+    longint offset;
+    if (slice >= SLICES || addr < region_base[slice][2]) return -1;
+    offset = longint'(addr - region_base[slice][2]);
+    if (offset >= region_size[slice][2] || offset % 64 != 0) return -1;
+    return int'(offset / 64);
+  endfunction
+
+  // a link or head must name a chain record that has already landed
+  function automatic void check_link(input int slice, input logic [39:0] from, input logic [33:0] field,
+                                     input string what);
+    int r;
+    r = record_number(slice, {field, 6'b0});
+    if (r < HEAD_RECORDS || r - HEAD_RECORDS >= chain_used[slice]) begin
+      fault($sformatf("%s at %h points to %h, which is not a written chain record of slice %0d (%0d used)",
+                      what, from, {field, 6'b0}, slice, chain_used[slice]));
+    end
+  endfunction
+
+  // Head record slots carry two heads and the record count, and never a
+  // valid bit, so that no head record can be taken for a chain record.
+  function automatic void check_head_record(input int slice, input logic [39:0] addr,
+                                            input logic [511:0] data);
+    for (int n = 0; n < SLOTS; n++) begin
+      logic [127:0] slot;
+      slot = data[128*n +: 128];
+      if (slot[43:35] != '0 || slot[127:99] != '0) begin
+        fault($sformatf("head record %h slot %0d has bits set outside its fields: %h", addr, n, slot));
         malformed_records++;
       end
-      if (data[128+34]) begin
-        longint next_offset;
-        if (region_of(id, {data[128 +: 34], 6'b0}, next_offset) != 2) begin
-          fault($sformatf("record %h links to %h outside the record area", addr, {data[128 +: 34], 6'b0}));
-        end
+      if (int'(slot[63:44]) != chain_used[slice]) begin
+        fault($sformatf("head record %h slot %0d counts %0d chain records, %0d have landed", addr, n,
+                        slot[63:44], chain_used[slice]));
+      end
+      if (slot[34]) check_link(slice, addr, slot[33:0], "head");
+      if (slot[98]) check_link(slice, addr, slot[97:64], "head");
+    end
+  endfunction
+
+  function automatic void check_chain_record(input logic [AXI_ID_W-1:0] id, input int slice,
+                                             input logic [39:0] addr, input logic [511:0] data);
+    logic [127:0] slot;
+    slot = data[127:0];
+    if (slot[SL_VALID] && int'(slice_of(slot[63:0])) != slice) begin
+      fault($sformatf("record %h of slice %0d holds key %h of another slice", addr, slice, slot[63:0]));
+    end
+    // one fault for the first malformed record, so that the run goes on
+    if (data[511:256] != '0 || data[255:128+35] != '0 || slot[127:109] != '0) begin
+      if (malformed_records == 0) begin
+        fault($sformatf("record %h has bits set outside its fields: slot 0 %h slot 1 %h slots 2 and 3 %h",
+                        addr, slot, data[255:128], data[511:256]));
+      end
+      malformed_records++;
+    end
+    if (data[128+34]) check_link(slice, addr, data[128 +: 34], "record");
+  endfunction
+
+  // Chain records are taken in order from r = 32 and never reused, so a
+  // write below the count only rewrites the key and PBA of its own record.
+  function automatic void chain_landed(input int slice, input logic [39:0] addr, input logic [511:0] data);
+    int     r;
+    longint line;
+    r    = record_number(slice, addr) - HEAD_RECORDS;
+    line = longint'(addr >> 6);
+    if (r > chain_used[slice]) begin
+      fault($sformatf("chain record %0d of slice %0d written with only %0d used", r + HEAD_RECORDS, slice,
+                      chain_used[slice]));
+    end else if (r == chain_used[slice]) begin
+      chain_used[slice]++;
+    end else if (peek(addr) != '0) begin
+      logic [511:0] earlier;
+      earlier = peek(addr);
+      if (earlier[63:0] != data[63:0] || earlier[255:128] != data[255:128]) begin
+        fault($sformatf("chain record %h of slice %0d reused: key %h next %h, was key %h next %h", addr, slice,
+                        data[63:0], data[255:128], earlier[63:0], earlier[255:128]));
       end
     end
   endfunction
@@ -350,19 +442,29 @@ module lme_axi_dram
         if (read_busy[arid]) begin
           fault($sformatf("second read with id %h outstanding", arid));
         end
-        if (bucket_writes.exists(longint'(araddr >> 6)) && bucket_writes[longint'(araddr >> 6)] > 0) begin
+        if (writes_waiting(longint'(araddr >> 6))) begin
           longint offset;
           if (region_of(arid, araddr, offset) < 2) begin
             fault($sformatf("read of bucket %h while its write-back waits for a response", araddr));
           end
         end
-        if (landed.exists(longint'(araddr >> 6)) && cycle - landed[longint'(araddr >> 6)] < 64) begin
-          reread_after_write++;
+        if (resend.exists(longint'(araddr >> 6))) begin
+          fault($sformatf("read of %h while its failed write waits to be sent again", araddr));
         end
+        if (landed.exists(longint'(araddr >> 6))) begin
+          if (cycle - landed[longint'(araddr >> 6)] < 64) reread_after_write++;
+        end
+        if (!reads_of.exists(longint'(araddr >> 6))) reads_of[longint'(araddr >> 6)] = 0;
+        reads_of[longint'(araddr >> 6)]++;
+        last_read[longint'(araddr >> 6)] = cycle;
         read_busy[arid] = 1'b1;
         read.id         = arid;
         read.addr       = araddr;
         read.due        = cycle + wait_cycles(read_wait_min, read_wait_max);
+        if (read_extra.exists(longint'(araddr >> 6))) begin
+          read.due += longint'(read_extra[longint'(araddr >> 6)]);
+          read_extra.delete(longint'(araddr >> 6));
+        end
         read.data       = '0;
         read.error_beat = -1;
         read.error_code = RESP_OKAY;
@@ -383,7 +485,7 @@ module lme_axi_dram
         if (write_busy[awid]) begin
           fault($sformatf("second write with id %h outstanding", awid));
         end
-        if (bucket_writes.exists(line) && bucket_writes[line] > 0) begin
+        if (writes_waiting(line)) begin
           fault($sformatf("write of %h while another write of it waits for a response", awaddr));
         end
         if (!bucket_writes.exists(line)) bucket_writes[line] = 0;
@@ -413,12 +515,30 @@ module lme_axi_dram
           writes_open[0].beats++;
           if (writes_open[0].beats == 2) begin
             write_t write;
+            longint line;
             write = writes_open.pop_front();
+            line  = longint'(write.addr >> 6);
             check_content(write.id, write.addr, write.data);
+            if (resend.exists(line)) begin
+              if (resend[line] != write.data) begin
+                fault($sformatf("write of %h after its error carries other data than the failed write", write.addr));
+              end
+              resend.delete(line);
+            end
+            if (!writes_of.exists(line)) writes_of[line] = 0;
+            writes_of[line]++;
             write.due = cycle + wait_cycles(write_wait_min, write_wait_max) + longint'(hold_cycles);
+            if (write_extra.exists(line)) begin
+              write.due += longint'(write_extra[line]);
+              write_extra.delete(line);
+            end
             if (inject && rng.chance(write_error_percent)) begin
               write.resp = rng.chance(50) ? RESP_SLVERR : RESP_DECERR;
               errors_injected++;
+            end
+            if (write_fail.exists(line)) begin
+              write.resp = RESP_SLVERR;
+              write_fail.delete(line);
             end
             writes_done.push_back(write);
           end
@@ -470,11 +590,18 @@ module lme_axi_dram
         slice = int'(write_now.id[AXI_ID_W-1 -: PORT_W]);
         line  = longint'(write_now.addr >> 6);
         if (write_now.resp == RESP_OKAY) begin
+          if (layout_on && slice < SLICES && record_number(slice, write_now.addr) >= HEAD_RECORDS) begin
+            chain_landed(slice, write_now.addr, write_now.data);
+          end
           store[line] = write_now.data;
           if (slice < SLICES) writes_ok[slice]++;
         end else begin
           if (first_error_cycle < 0) first_error_cycle = cycle;
           if (slice < SLICES) writes_failed[slice]++;
+          // buckets and head records are sent again, chain records are not
+          if (slice >= SLICES || record_number(slice, write_now.addr) < HEAD_RECORDS) begin
+            resend[line] = write_now.data;
+          end
         end
         bucket_writes[line]--;
         landed[line] = cycle;

@@ -39,6 +39,7 @@ package lme_ref_pkg;
     // -------------------------------------------------------------------------
     int          bits;
     int          records [SLICES];
+    int          chain_records [SLICES];
     int          failures;
     longint      order;
 
@@ -82,7 +83,10 @@ package lme_ref_pkg;
       order       = 0;
       error_from  = -1;
       error_until = -1;
-      foreach (records[s]) records[s] = 0;
+      foreach (records[s]) begin
+        records[s]       = 0;
+        chain_records[s] = 0;
+      end
       reset_counts();
     endfunction
 
@@ -130,6 +134,7 @@ package lme_ref_pkg;
 
     // table initialised again in DRAM
     function void clear_table();
+      foreach (chain_records[s]) chain_records[s] = 0;
       stored.delete();
       unknown.delete();
       candidates.delete();
@@ -174,8 +179,15 @@ package lme_ref_pkg;
     function void update_count(input logic [63:0] key);
       bit wanted;
       int step;
-      wanted = stored.exists(key) || (writes_out.exists(key) && writes_out[key] > 0);
-      if (wanted == (counted.exists(key) && counted[key])) return;
+      wanted = stored.exists(key);
+      if (writes_out.exists(key)) begin
+        if (writes_out[key] > 0) wanted = 1'b1;
+      end
+      if (counted.exists(key)) begin
+        if (wanted == counted[key]) return;
+      end else if (!wanted) begin
+        return;
+      end
       step = wanted ? 1 : -1;
       for (int t = 0; t < 2; t++) begin
         longint id;
@@ -191,18 +203,19 @@ package lme_ref_pkg;
       longint id;
       longint now_issued;
       id = bucket_id(request.key, table_number);
-      now_issued = issues.exists(id) ? issues[id] : 0;
+      now_issued = 0;
+      if (issues.exists(id)) now_issued = issues[id];
       return request.others[table_number] + int'(now_issued - request.issued[table_number]);
     endfunction
 
     function bit may_overflow(input request_t request);
-      if (overflowed[request.slice] >= records[request.slice]) return 1'b0;
+      if (chain_records[request.slice] >= records[request.slice]) return 1'b0;
       return bucket_bound(request, 0) >= SLOTS && bucket_bound(request, 1) >= SLOTS;
     endfunction
 
-    // every record may be taken by requests still in flight
+    // every chain record may be taken by requests still in flight
     function bit may_run_out(input request_t request);
-      return overflowed[request.slice] + pending.num() + 1 >= records[request.slice];
+      return chain_records[request.slice] + pending.num() + 1 >= records[request.slice];
     endfunction
 
     function bit error_window(input request_t request, input longint cycle);
@@ -251,7 +264,8 @@ package lme_ref_pkg;
           if (!issues.exists(bucket)) issues[bucket] = 0;
           issues[bucket]++;
           request.issued[t] = issues[bucket];
-          request.others[t] = (candidates.exists(bucket) ? candidates[bucket] : 0) - 1;
+          request.others[t] = -1;
+          if (candidates.exists(bucket)) request.others[t] += candidates[bucket];
         end
       end else begin
         request.issued = '{0, 0};
@@ -383,6 +397,7 @@ package lme_ref_pkg;
       int          arrangement [GROUP_MAX];
       int          count;
       bit          matched;
+      bit          lookups_only;
       bit          present;
       logic [43:0] pba;
 
@@ -411,13 +426,26 @@ package lme_ref_pkg;
         return;
       end
 
+      // LOOKUPs alone change nothing, so each must see the stored state
+      lookups_only = 1'b1;
+      foreach (answers[i]) if (answers[i].request.op != OP_LOOKUP) lookups_only = 1'b0;
+
       matched = 1'b0;
-      if (count <= GROUP_MAX) begin
+      if (lookups_only) begin
+        matched = 1'b1;
+        foreach (answers[i]) begin
+          present = stored.exists(key);
+          pba     = stored_pba(key);
+          if (!allowed(answers[i], present, pba)) matched = 1'b0;
+        end
+        present = stored.exists(key);
+        pba     = stored_pba(key);
+      end else if (count <= GROUP_MAX) begin
         for (int i = 0; i < GROUP_MAX; i++) arrangement[i] = i;
         do begin
           if (in_port_order(answers, arrangement, count)) begin
             present = stored.exists(key);
-            pba     = present ? stored[key] : '0;
+            pba     = stored_pba(key);
             matched = 1'b1;
             for (int i = 0; i < count && matched; i++) begin
               matched = allowed(answers[arrangement[i]], present, pba);
@@ -428,7 +456,7 @@ package lme_ref_pkg;
 
       if (!matched) begin
         fail($sformatf("key %h: no order of its requests explains the answers (stored %s %h)",
-                       key, stored.exists(key) ? "yes" : "no", stored.exists(key) ? stored[key] : '0));
+                       key, stored.exists(key) ? "yes" : "no", stored_pba(key)));
         foreach (answers[i]) begin
           $display("TB ERROR model:   port %0d tag %h %s pba %h accepted %0d answered %0d: %s pba %h",
                    answers[i].request.port, answers[i].request.tag, op_name(answers[i].request.op),
@@ -455,7 +483,12 @@ package lme_ref_pkg;
           ST_HIT:        hits[slice]++;
           ST_INSERTED:   begin writes[slice]++; inserts[slice]++; end
           ST_REPLACED:   writes[slice]++;
-          ST_OVERFLOWED: begin writes[slice]++; inserts[slice]++; overflowed[slice]++; end
+          ST_OVERFLOWED: begin
+            writes[slice]++;
+            inserts[slice]++;
+            overflowed[slice]++;
+            chain_records[slice]++;
+          end
           ST_DELETED:    deletes[slice]++;
           ST_ERROR:      if (answers[i].request.op != OP_RESERVED) errors[slice]++;
           default:       ;
@@ -468,6 +501,11 @@ package lme_ref_pkg;
     // -------------------------------------------------------------------------
     function bit idle();
       return pending.num() == 0;
+    endfunction
+
+    function logic [43:0] stored_pba(input logic [63:0] key);
+      if (stored.exists(key)) return stored[key];
+      return '0;
     endfunction
 
     function bit holds(input logic [63:0] key);

@@ -241,6 +241,10 @@ module lme_tb;
   bit               rsp_stalled [PORTS];
   logic [RSP_W-1:0] rsp_held    [PORTS];
 
+  // cycle and status of the last response of each port and tag
+  longint           answered_at     [int];
+  logic [2:0]       answered_status [int];
+
   // random traffic
   bit           gen_on    = 1'b0;
   int           gen_left  = 0;
@@ -336,7 +340,9 @@ module lme_tb;
   endfunction
 
   function automatic bit key_free(input logic [63:0] key);
-    return (!key_use.exists(key) || key_use[key] == 0) && model.known(key);
+    if (!model.known(key)) return 1'b0;
+    if (!key_use.exists(key)) return 1'b1;
+    return key_use[key] == 0;
   endfunction
 
   function automatic logic [1:0] random_op();
@@ -427,6 +433,8 @@ module lme_tb;
     port_outstanding[port]--;
     if (key_use.exists(request.key)) key_use[request.key]--;
     id = port * 65536 + int'(request.tag);
+    answered_at[id]     = cycle;
+    answered_status[id] = word[RS_STATUS_LO +: 3];
     if (latency_expected.exists(id)) begin
       if (cycle - request.accepted != longint'(latency_expected[id])) begin
         fail($sformatf("port %0d %s of key %h took %0d cycles, expected exactly %0d", port,
@@ -611,7 +619,7 @@ module lme_tb;
     wait_configured();
 
     model.configure(bits);
-    foreach (cfg_records[s]) model.records[s] = cfg_records[s];
+    foreach (cfg_records[s]) model.records[s] = (cfg_records[s] > HEAD_RECORDS) ? cfg_records[s] - HEAD_RECORDS : 0;
     u_dram.bits      = bits;
     u_dram.layout_on = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
@@ -811,12 +819,18 @@ module lme_tb;
   // ---------------------------------------------------------------------------
   task automatic drain();
     logic [31:0] status;
+    longint      start;
     reg_write(REG_CONTROL, 32'd1);
     repeat (4) @(posedge clk);
     drain_closed = 1'b1;
+    start = cycle;
     do begin
       reg_read(REG_STATUS, status);
-    end while (!status[0]);
+    end while (!status[0] && cycle - start < STALL_CYCLES);
+    if (!status[0]) begin
+      fail($sformatf("DRAINED still 0 after %0d cycles", STALL_CYCLES));
+      finish_run();
+    end
     if (!model.idle()) fail($sformatf("DRAINED with %0d requests unanswered", model.pending.num()));
     repeat (4) @(posedge clk);
     if (u_dram.busy() || {axi_awvalid, axi_wvalid, axi_arvalid} != '0) fail("AXI port busy while DRAINED");
@@ -841,19 +855,19 @@ module lme_tb;
   endtask
 
   // Every key the model holds is in exactly one valid slot of its own buckets
-  // or of a record, and no other key is. Returns the keys found in records.
-  task automatic scan_table(output logic [63:0] chained [$]);
+  // or of a record reached from its set's head, and no other key is.
+  task automatic scan_table();
     int           seen [logic [63:0]];
+    int           in_chains;
     logic [511:0] line_data;
-    chained.delete();
+    in_chains = 0;
     foreach (u_dram.store[line]) begin
       logic [39:0] addr;
       int          region;
-      int          slots;
       addr   = 40'(line) << 6;
       region = -1;
       for (int s = 0; s < SLICES; s++) begin
-        for (int r = 0; r < 3; r++) begin
+        for (int r = 0; r < 2; r++) begin
           if (addr >= region_base(s, r)
               && longint'(addr - region_base(s, r)) < u_dram.region_size[s][r]) begin
             region = r;
@@ -862,42 +876,85 @@ module lme_tb;
       end
       if (region < 0) continue;
       line_data = u_dram.store[line];
-      slots = (region == 2) ? 1 : SLOTS;
-      for (int n = 0; n < slots; n++) begin
-        logic [127:0] slot;
-        logic [63:0]  key;
-        slot = line_data[128*n +: 128];
-        if (!slot[SL_VALID]) continue;
-        key = slot[63:0];
-        if (region == 2) chained.push_back(key);
-        if (!model.known(key)) continue;
-        if (!seen.exists(key)) seen[key] = 0;
-        seen[key]++;
-        if (!model.holds(key)) begin
-          fail($sformatf("DRAM %h holds key %h that the model does not", addr, key));
-        end else if (slot[SL_PBA_LO +: PBA_W] != model.stored[key]) begin
-          fail($sformatf("DRAM %h holds key %h with PBA %h, model %h", addr, key,
-                         slot[SL_PBA_LO +: PBA_W], model.stored[key]));
+      for (int n = 0; n < SLOTS; n++) begin
+        if (line_data[128*n + SL_VALID]) count_slot(addr, line_data[128*n +: 128], seen);
+      end
+    end
+
+    // chains from the head area
+    for (int s = 0; s < SLICES; s++) begin
+      if (cfg_records[s] <= HEAD_RECORDS) continue;
+      for (int k = 0; k < HEAD_RECORDS; k++) begin
+        logic [511:0] heads;
+        heads = u_dram.peek(region_base(s, 2) + 40'(64 * k));
+        for (int h = 0; h < 8; h++) begin
+          int          set;
+          int          walked;
+          logic [34:0] link;
+          set  = 8 * k + h;
+          link = heads[128 * (h / 2) + 64 * (h % 2) +: 35];
+          walked = 0;
+          while (link[34]) begin
+            logic [39:0]  addr;
+            logic [511:0] record;
+            int           r;
+            addr = {link[33:0], 6'b0};
+            r    = u_dram.record_number(s, addr);
+            if (r < HEAD_RECORDS || walked > cfg_records[s]) begin
+              fail($sformatf("chain of slice %0d set %0d reaches %h, not a chain record, or loops", s, set, addr));
+              break;
+            end
+            record = u_dram.peek(addr);
+            if (record[SL_VALID]) begin
+              place_t where;
+              where = model.place(record[63:0]);
+              if (where.slice != s || int'(where.index[0][7:0]) != set) begin
+                fail($sformatf("record %h in the chain of slice %0d set %0d holds key %h of slice %0d set %0d",
+                               addr, s, set, record[63:0], where.slice, where.index[0][7:0]));
+              end
+              count_slot(addr, record[127:0], seen);
+              in_chains++;
+            end
+            link = record[128 +: 35];
+            walked++;
+          end
         end
       end
     end
+
     foreach (model.stored[key]) begin
-      if (!seen.exists(key) || seen[key] != 1) begin
-        fail($sformatf("key %h stored %0d times in DRAM", key, seen.exists(key) ? seen[key] : 0));
-      end
+      if (!seen.exists(key)) fail($sformatf("key %h is not in DRAM", key));
+      else if (seen[key] != 1) fail($sformatf("key %h stored %0d times in DRAM", key, seen[key]));
     end
-    $display("TB table scan: %0d keys, %0d in records", model.stored.num(), chained.size());
+    $display("TB table scan: %0d keys, %0d in chains", model.stored.num(), in_chains);
   endtask
 
-  // Chain heads live only in the slice, so keys in records are not checked
-  // after a core reset.
+  function automatic void count_slot(input logic [39:0] addr, input logic [127:0] slot, ref int seen [logic [63:0]]);
+    logic [63:0] key;
+    key = slot[63:0];
+    if (!model.known(key)) return;
+    if (!seen.exists(key)) seen[key] = 0;
+    seen[key]++;
+    if (!model.holds(key)) begin
+      fail($sformatf("DRAM %h holds key %h that the model does not", addr, key));
+    end else if (slot[SL_PBA_LO +: PBA_W] != model.stored[key]) begin
+      fail($sformatf("DRAM %h holds key %h with PBA %h, model %h", addr, key, slot[SL_PBA_LO +: PBA_W],
+                     model.stored[key]));
+    end
+  endfunction
+
+  // keys in chains survive, because the slices read their heads back
   task automatic drain_and_reset();
-    logic [63:0] chained [$];
     drain();
-    scan_table(chained);
+    scan_table();
     reset_core(1'b1);
-    foreach (chained[i]) model.forget(chained[i]);
     wait_configured();
+  endtask
+
+  // After a core reset without a completed drain the table is initialised
+  // again, and every slice must read the zeroed head area once more.
+  task automatic reload_heads();
+    for (int s = 0; s < SLICES; s++) reg_write(slice_reg(s, 6), config_value(s, 6));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -959,23 +1016,28 @@ module lme_tb;
 
   // buckets 0 to 7 of each sub-table only, so they fill and overflow
   task automatic run_mixed();
-    logic [63:0] chained [$];
-    configure(8, 2, 512, 3);
+    configure(8, 2, 512, 35);
     make_pool(480, -1, 24'hF8, '0, 24'hF8, '0);
     rsp_ready_percent    = 70;
     u_dram.ready_percent = 70;
     set_weights(30, 55, 10, 5);
-    run_random(2500, 2);
+    run_random(1800, 2);
+
+    // DRAIN cleared while the walks write back, then traffic that misses
+    reg_write(REG_CONTROL, 32'd1);
+    repeat (40) @(posedge clk);
+    open_ports();
+    run_random(400, 2);
+
     check_statistics(1'b0);
     drain();
-    scan_table(chained);
+    scan_table();
     open_ports();
     sweep(OP_LOOKUP, 2);
     check_statistics(1'b0);
   endtask
 
   task automatic run_races();
-    logic [63:0] chained [$];
     logic [63:0] key;
 
     // full buckets: four of each sub-table a slice
@@ -1036,12 +1098,17 @@ module lme_tb;
     sweep(OP_LOOKUP, 2);
     check_statistics(1'b0);
     drain();
-    scan_table(chained);
+    scan_table();
 
-    // set aliasing at BITS = 16: four buckets of one set in each of two sets
+    // Set aliasing at BITS = 16, four buckets of one set in each of two sets.
+    // The table is initialised only after the resend, so the slices first
+    // load the old heads and must load the zeroed ones after OVF_RECORDS.
     reg_write(REG_TABLE, 32'd16 | (32'd4 << 8));
-    reset_core(1'b0);
+    reset_core(1'b1);
     wait_configured();
+    model.clear_table();
+    u_dram.clear_memory();
+    reload_heads();
     open_ports();
     cfg_bits  = 16;
     cfg_limit = 4;
@@ -1084,12 +1151,11 @@ module lme_tb;
     wait_idle();
     sweep(OP_LOOKUP, 2);
     drain();
-    scan_table(chained);
+    scan_table();
   endtask
 
   // aliasing buckets re-missed while their write responses are held back
   task automatic run_held_bresp();
-    logic [63:0] chained [$];
     bit          index_taken [longint];
     configure(16, 4, 512, 512);
     pool.delete();
@@ -1125,13 +1191,12 @@ module lme_tb;
     sweep(OP_LOOKUP, 2);
     u_dram.hold_cycles = 0;
     drain();
-    scan_table(chained);
+    scan_table();
     check_statistics(1'b0);
   endtask
 
   // errors after a drain and core reset, so every step fetches its bucket
   task automatic run_mem_errors();
-    logic [63:0] chained [$];
     logic [63:0] keys [$];
     configure(8, 2, 512, 512);
     make_pool(480, -1, 24'hF8, '0, 24'hF8, '0);
@@ -1160,14 +1225,14 @@ module lme_tb;
       drain();
       u_dram.inject = 1'b0;
       model.error_until = cycle;
-      scan_table(chained);
+      scan_table();
       check_statistics(1'b1);
       open_ports();
     end
 
     sweep(OP_LOOKUP, 2);
     drain();
-    scan_table(chained);
+    scan_table();
     if (u_dram.first_error_cycle < 0) fail("no memory error was injected");
   endtask
 
@@ -1188,6 +1253,7 @@ module lme_tb;
 
     // core reset alone with fills in flight; requests wait on every port
     reset_core(1'b0);
+    reload_heads();
     reg_expect(REG_TABLE, 32'(cfg_bits) | (32'(cfg_limit) << 8), "TABLE after rst_n");
     check_configuration("after rst_n");
     repeat (600) @(posedge clk);
@@ -1215,8 +1281,8 @@ module lme_tb;
   endtask
 
   task automatic run_drain_reset();
-    logic [63:0] chained [$];
     configure(12, 4, 512, 512);
+    case_s3();
     make_pool(300, -1, '0, '0, '0, '0);
     rsp_ready_percent = 80;
     set_weights(30, 50, 20, 0);
@@ -1224,7 +1290,7 @@ module lme_tb;
 
     // a request on every port while drained, and across the core reset
     drain();
-    scan_table(chained);
+    scan_table();
     for (int p = 0; p < PORTS; p++) begin
       logic [63:0] key;
       do key = pool[rng.below(pool.size())]; while (!key_free(key));
@@ -1232,7 +1298,6 @@ module lme_tb;
     end
     repeat (50) @(posedge clk);
     reset_core(1'b1);
-    foreach (chained[i]) model.forget(chained[i]);
     wait_configured();
     reg_expect(REG_CONTROL, 32'd1, "CONTROL after rst_n");
     wait_drained(300);
@@ -1244,11 +1309,10 @@ module lme_tb;
     sweep(OP_LOOKUP, 2);
     check_statistics(1'b0);
     drain();
-    scan_table(chained);
+    scan_table();
   endtask
 
   task automatic run_bulk_writes();
-    logic [63:0] chained [$];
     longint      start;
     configure(8, 8, 1024, 1024);
     make_pool(1200, -1, 24'hE0, '0, 24'hE0, '0);
@@ -1257,7 +1321,7 @@ module lme_tb;
     $display("FIGURE bulk_writes_per_kcycle %0d", longint'(pool.size()) * 1000 / (last_progress - start));
     check_statistics(1'b0);
     drain();
-    scan_table(chained);
+    scan_table();
   endtask
 
   // isolated hits: four keys fill bucket 1, the fifth goes to bucket 2
@@ -1371,6 +1435,642 @@ module lme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases
+  // ---------------------------------------------------------------------------
+  // A set number is the low byte of a bucket index, so buckets whose indices
+  // differ only above bit 7 compete for one cache set.
+  int  case_slice = 0;
+  bit  set_taken [SLICES][2][256];
+  int  full_index [SLICES] = '{default: -1};
+
+  function automatic int index_of(input logic [63:0] key, input int table_number);
+    place_t where;
+    where = place_of(key, cfg_bits);
+    return int'(where.index[table_number]);
+  endfunction
+
+  // a bucket on a set of the case slice that no case has used yet
+  function automatic int fresh_index(input int table_number);
+    int set;
+    do set = int'(rng.below(256)); while (set_taken[case_slice][table_number][set]);
+    set_taken[case_slice][table_number][set] = 1'b1;
+    return set | (int'(rng.below(1 << (cfg_bits - 8))) << 8);
+  endfunction
+
+  function automatic int same_set(input int index, input int step);
+    return index ^ (step << 8);
+  endfunction
+
+  // a key of the case slice with the given indices; -1 leaves a table free
+  function automatic logic [63:0] case_key(input int t1, input int t2);
+    logic [23:0] mask;
+    mask = 24'((1 << cfg_bits) - 1);
+    return find_key(rng, case_slice, (t1 < 0) ? '0 : mask, 24'((t1 < 0) ? 0 : t1),
+                    (t2 < 0) ? '0 : mask, 24'((t2 < 0) ? 0 : t2));
+  endfunction
+
+  function automatic longint line_of(input int table_number, input int index);
+    return longint'((region_base(case_slice, table_number) + 40'(64 * index)) >> 6);
+  endfunction
+
+  function automatic int writes_to(input int table_number, input int index);
+    longint line;
+    line = line_of(table_number, index);
+    if (u_dram.writes_of.exists(line)) return u_dram.writes_of[line];
+    return 0;
+  endfunction
+
+  function automatic int reads_from(input int table_number, input int index);
+    longint line;
+    line = line_of(table_number, index);
+    if (u_dram.reads_of.exists(line)) return u_dram.reads_of[line];
+    return 0;
+  endfunction
+
+  task automatic read_counter(input int counter, output longint value);
+    logic [31:0] data;
+    reg_read(stat_reg(case_slice, counter), data);
+    value = longint'(data);
+  endtask
+
+  task automatic expect_rise(input int counter, input longint earlier, input longint rise, input string name);
+    longint after;
+    read_counter(counter, after);
+    if (after - earlier != rise) begin
+      fail($sformatf("%s: counter %0d of slice %0d rose by %0d, expected %0d", name, counter, case_slice,
+                     after - earlier, rise));
+    end
+  endtask
+
+  function automatic longint answer_cycle(input int id);
+    if (answered_at.exists(id)) return answered_at[id];
+    return -1;
+  endfunction
+
+  // 7 stands for no response
+  function automatic logic [2:0] answer_status(input int id);
+    if (answered_status.exists(id)) return answered_status[id];
+    return 3'd7;
+  endfunction
+
+  // a WRITE whose buckets were both full moved at least one key
+  task automatic expect_displaced(input longint earlier, input string name);
+    longint after;
+    read_counter(STAT_DISPLACEMENTS, after);
+    if (after <= earlier) fail($sformatf("%s: DISPLACEMENTS of slice %0d did not rise", name, case_slice));
+  endtask
+
+  function automatic void expect_order(input int first, input int second, input string name);
+    if (answer_cycle(first) < 0 || answer_cycle(second) <= answer_cycle(first)) begin
+      fail($sformatf("%s: responses at cycles %0d and %0d, not in the expected order", name,
+                     answer_cycle(first), answer_cycle(second)));
+    end
+  endfunction
+
+  function automatic void expect_status(input int id, input logic [2:0] status, input string name);
+    if (answer_status(id) != status) begin
+      fail($sformatf("%s: status %s, expected %s", name, status_name(answer_status(id)), status_name(status)));
+    end
+  endfunction
+
+  // requests of a batch go round the ports, two queued a port at most
+  task automatic send_all(input logic [63:0] keys [$], input logic [1:0] op);
+    int port;
+    port = int'(rng.below(PORTS));
+    foreach (keys[i]) begin
+      while (ring_count[port] >= 2) @(posedge clk);
+      void'(push(port, keys[i], op, random_pba()));
+      port = (port + 1) % PORTS;
+    end
+    wait_idle();
+  endtask
+
+  task automatic send_one(input logic [63:0] key, input logic [1:0] op);
+    void'(push(int'(rng.below(PORTS)), key, op, random_pba()));
+    wait_idle();
+  endtask
+
+  // pushes a bucket out of its set by a LOOKUP of another bucket of the set
+  task automatic evict(input int table_number, input int index, input int step);
+    if (table_number == 0) send_one(case_key(same_set(index, step), fresh_index(1)), OP_LOOKUP);
+    else send_one(case_key(fresh_index(0), same_set(index, step)), OP_LOOKUP);
+  endtask
+
+  // four keys in one table-1 bucket of the slice, so that keys sent there
+  // afterwards go to their table-2 bucket
+  task automatic fill_full_bucket();
+    logic [63:0] keys [$];
+    if (full_index[case_slice] >= 0) return;
+    full_index[case_slice] = fresh_index(0);
+    repeat (SLOTS) keys.push_back(case_key(full_index[case_slice], -1));
+    send_all(keys, OP_WRITE);
+  endtask
+
+  // four keys in table-2 bucket `index`, through the full table-1 bucket
+  function automatic void add_table2_fillers(ref logic [63:0] keys [$], input int index);
+    repeat (SLOTS) keys.push_back(case_key(full_index[case_slice], index));
+  endfunction
+
+  // S3: first WRITEs of two keys whose buckets share both cache sets
+  task automatic case_s3();
+    for (int round = 0; round < 3; round++) begin
+      int          t1;
+      int          t2;
+      logic [63:0] x;
+      logic [63:0] y;
+      case_slice = round;
+      t1 = fresh_index(0);
+      t2 = fresh_index(1);
+      x  = case_key(t1, t2);
+      y  = case_key(same_set(t1, 1 + round), same_set(t2, 1 + round));
+      void'(push(0, x, OP_WRITE, random_pba()));
+      @(posedge clk);
+      void'(push(1, y, OP_WRITE, random_pba()));
+      wait_idle();
+      send_one(x, OP_LOOKUP);
+      send_one(y, OP_LOOKUP);
+    end
+  endtask
+
+  // M1 and P6: two LOOKUPs on two uncached buckets of one set, whose fills
+  // return `gap` cycles apart, fill each bucket once
+  task automatic case_one_set_lookups(input int gap, input string name);
+    int          a;
+    int          b;
+    logic [63:0] x;
+    logic [63:0] y;
+    longint      fills;
+    a = fresh_index(0);
+    b = same_set(a, 1);
+    x = case_key(a, fresh_index(1));
+    y = case_key(b, fresh_index(1));
+    send_one(x, OP_WRITE);
+    send_one(y, OP_WRITE);
+    evict(0, a, 2);
+    read_counter(STAT_FILLS, fills);
+    u_dram.read_extra[line_of(0, b)] = gap;
+    void'(push(0, x, OP_LOOKUP, '0));
+    @(posedge clk);
+    void'(push(1, y, OP_LOOKUP, '0));
+    wait_idle();
+    expect_rise(STAT_FILLS, fills, 2, name);
+  endtask
+
+  // M2, M3 and M6: bucket A is written back while a LOOKUP of its key waits
+  task automatic case_write_back(input bit fail_first, input bit after_error, input string name);
+    int          a;
+    int          writes;
+    logic [63:0] x;
+    logic [63:0] z;
+    longint      errors;
+    longint      line;
+    a    = fresh_index(0);
+    line = line_of(0, a);
+    x    = case_key(a, fresh_index(1));
+    z    = case_key(same_set(a, 1), fresh_index(1));
+    send_one(x, OP_WRITE);
+    send_one(x, OP_WRITE);
+    read_counter(STAT_MEM_ERRORS, errors);
+    writes = writes_to(0, a);
+    if (fail_first) u_dram.write_fail[line] = 1;
+    else u_dram.write_extra[line] = 200;
+    void'(push(0, z, OP_LOOKUP, '0));
+    if (after_error) begin
+      longint start;
+      start = cycle;
+      while (!u_dram.resend.exists(line) && cycle - start < 2000) @(posedge clk);
+      if (!u_dram.resend.exists(line)) fail($sformatf("%s: the write of bucket A never failed", name));
+      u_dram.write_extra[line] = 100;
+    end else begin
+      repeat (3) @(posedge clk);
+    end
+    void'(push(1, x, OP_LOOKUP, '0));
+    wait_idle();
+    if (fail_first && !after_error) begin
+      evict(0, a, 2);
+      send_one(x, OP_LOOKUP);
+    end
+    if (writes_to(0, a) - writes < (fail_first ? 2 : 1)) begin
+      fail($sformatf("%s: bucket A written %0d times", name, writes_to(0, a) - writes));
+    end
+    expect_rise(STAT_MEM_ERRORS, errors, fail_first ? 1 : 0, name);
+  endtask
+
+  // M4, M5 and M7: DRAIN is cleared while the first write-back of A is held
+  task automatic case_drain_twice(input bit fail_first, input string name);
+    int           a;
+    int           writes;
+    logic [63:0]  x;
+    logic [43:0]  newest;
+    logic [511:0] bucket;
+    longint       line;
+    longint       errors;
+    longint       start;
+    bit           found;
+    a    = fresh_index(0);
+    line = line_of(0, a);
+    x    = case_key(a, fresh_index(1));
+    send_one(x, OP_WRITE);
+    send_one(x, OP_WRITE);
+    read_counter(STAT_MEM_ERRORS, errors);
+    writes = writes_to(0, a);
+    u_dram.write_extra[line] = 300;
+    if (fail_first) u_dram.write_fail[line] = 1;
+    reg_write(REG_CONTROL, 32'd1);
+    start = cycle;
+    while (writes_to(0, a) == writes && cycle - start < 4000) @(posedge clk);
+    if (writes_to(0, a) == writes) fail($sformatf("%s: the drain never wrote bucket A back", name));
+    open_ports();
+    newest = random_pba();
+    void'(push(0, x, OP_WRITE, newest));
+    wait_idle();
+    drain();
+    bucket = u_dram.peek(40'(line) << 6);
+    found  = 1'b0;
+    for (int n = 0; n < SLOTS; n++) begin
+      if (bucket[128*n + SL_VALID] && bucket[128*n +: 64] == x) begin
+        found = 1'b1;
+        if (bucket[128*n + SL_PBA_LO +: PBA_W] != newest) fail($sformatf("%s: DRAM keeps an older PBA of x", name));
+      end
+    end
+    if (!found) fail($sformatf("%s: x is not in bucket A after the drain", name));
+    expect_rise(STAT_MEM_ERRORS, errors, fail_first ? 1 : 0, name);
+    open_ports();
+  endtask
+
+  // P1: two first WRITEs of one key while its table-2 fill is held
+  task automatic case_p1();
+    int          a;
+    int          q;
+    int          first;
+    int          second;
+    logic [63:0] key;
+    a = fresh_index(0);
+    q = fresh_index(1);
+    send_one(case_key(a, fresh_index(1)), OP_LOOKUP);
+    key = case_key(a, q);
+    u_dram.read_extra[line_of(1, q)] = 30;
+    first = int'(push(0, key, OP_WRITE, random_pba()));
+    @(posedge clk);
+    second = 65536 + int'(push(1, key, OP_WRITE, random_pba()));
+    wait_idle();
+    if (!({answer_status(first), answer_status(second)} inside {{ST_INSERTED, ST_REPLACED},
+                                                                {ST_REPLACED, ST_INSERTED}})) begin
+      fail("P1: two first WRITEs of one key are not one INSERTED and one REPLACED");
+    end
+    send_one(key, OP_LOOKUP);
+  endtask
+
+  // P2 and S1: a request in flight on a bucket that the insertion's steps
+  // reach. In P2 the DELETE meets the second step's victim, in S1 the first
+  // step's destination.
+  task automatic case_step_race(input bit second_step);
+    longint      moved;
+    int          p;
+    int          q;
+    int          d;
+    logic [63:0] keys [$];
+    logic [63:0] victims [$];
+    logic [63:0] movers [$];
+    logic [63:0] key;
+    logic [63:0] doomed;
+    fill_full_bucket();
+    p = fresh_index(0);
+    q = fresh_index(1);
+    if (second_step) begin
+      // V1 leaves P for Q, which is full of keys of a bucket R with one free slot
+      int r;
+      r = fresh_index(0);
+      repeat (SLOTS) keys.push_back(case_key(r, -1));
+      send_all(keys, OP_WRITE);
+      doomed = keys[0];
+      keys.delete();
+      repeat (SLOTS) movers.push_back(case_key(r, q));
+      send_all(movers, OP_WRITE);
+      repeat (SLOTS) victims.push_back(case_key(p, q));
+      send_all(victims, OP_WRITE);
+      send_one(doomed, OP_DELETE);
+      evict(0, r, 2);
+      doomed = movers[1];
+    end else begin
+      // the DELETE of X waits for the fill of D, where the first step goes
+      d = fresh_index(1);
+      repeat (SLOTS) victims.push_back(case_key(p, d));
+      add_table2_fillers(keys, q);
+      keys.push_back(case_key(full_index[case_slice], d));
+      doomed = keys[keys.size() - 1];
+      foreach (victims[i]) keys.push_back(victims[i]);
+      send_all(keys, OP_WRITE);
+      evict(1, d, 1);
+      u_dram.read_extra[line_of(1, d)] = 30;
+    end
+    key = case_key(p, q);
+    read_counter(STAT_DISPLACEMENTS, moved);
+    if (second_step) begin
+      void'(push(0, key, OP_WRITE, random_pba()));
+      @(posedge clk);
+      void'(push(1, doomed, OP_DELETE, '0));
+      void'(push(1, victims[0], OP_LOOKUP, '0));
+    end else begin
+      void'(push(0, doomed, OP_DELETE, '0));
+      repeat (2) @(posedge clk);
+      void'(push(1, key, OP_WRITE, random_pba()));
+    end
+    wait_idle();
+    expect_displaced(moved, second_step ? "P2" : "S1");
+    victims.push_back(key);
+    victims.push_back(doomed);
+    foreach (movers[i]) victims.push_back(movers[i]);
+    send_all(victims, OP_LOOKUP);
+  endtask
+
+  // P3 and P10: requests on a set locked by a LOOKUP that waits for its fill
+  task automatic case_locked_set(input bit lookup_too, input string name);
+    int          a;
+    int          b;
+    int          first;
+    int          middle;
+    int          last;
+    logic [63:0] x;
+    logic [63:0] y;
+    a = fresh_index(0);
+    b = same_set(a, 1);
+    x = case_key(a, fresh_index(1));
+    y = case_key(b, fresh_index(1));
+    send_one(x, OP_WRITE);
+    send_one(y, OP_WRITE);
+    if (lookup_too) evict(0, a, 2);
+    u_dram.read_extra[line_of(0, a)] = lookup_too ? 32 : 42;
+    first = int'(push(0, x, OP_LOOKUP, '0));
+    repeat (lookup_too ? 3 : 4) @(posedge clk);
+    if (lookup_too) middle = 65536 + int'(push(1, y, OP_LOOKUP, '0));
+    last = 65536 + int'(push(1, y, OP_WRITE, random_pba()));
+    wait_idle();
+    expect_status(first, ST_HIT, name);
+    expect_status(last, ST_REPLACED, name);
+    if (lookup_too) begin
+      expect_status(middle, ST_HIT, name);
+      expect_order(first, middle, name);
+      expect_order(middle, last, name);
+    end else begin
+      expect_order(first, last, name);
+    end
+    send_one(x, OP_LOOKUP);
+    send_one(y, OP_LOOKUP);
+  endtask
+
+  // P4: WRITEs of two buckets of one set, the later one cached
+  task automatic case_p4();
+    int          a;
+    int          b;
+    logic [63:0] x;
+    logic [63:0] y;
+    logic [43:0] pba;
+    a = fresh_index(0);
+    b = same_set(a, 1);
+    x = case_key(a, fresh_index(1));
+    y = case_key(b, fresh_index(1));
+    send_one(y, OP_WRITE);
+    send_one(x, OP_WRITE);
+    pba = random_pba();
+    void'(push(0, y, OP_WRITE, pba));
+    repeat (2) @(posedge clk);
+    void'(push(1, x, OP_WRITE, pba));
+    wait_idle();
+    send_one(x, OP_LOOKUP);
+    send_one(y, OP_LOOKUP);
+  endtask
+
+  // P7: ten LOOKUPs of one key while its fills are held
+  task automatic case_p7();
+    logic [63:0] x;
+    int          tags [10];
+    x = case_key(fresh_index(0), fresh_index(1));
+    send_one(x, OP_WRITE);
+    evict(0, index_of(x, 0), 1);
+    evict(1, index_of(x, 1), 1);
+    u_dram.read_extra[line_of(0, index_of(x, 0))] = 92;
+    u_dram.read_extra[line_of(1, index_of(x, 1))] = 92;
+    for (int i = 0; i < 10; i++) begin
+      tags[i] = (i % PORTS) * 65536 + int'(push(i % PORTS, x, OP_LOOKUP, '0));
+      @(posedge clk);
+    end
+    wait_idle();
+    foreach (tags[i]) expect_status(tags[i], ST_HIT, "P7");
+  endtask
+
+  // P8: the first step of J moves a victim into the set of K's table-2
+  // bucket while K waits for the insert unit
+  task automatic case_p8();
+    int          pj;
+    int          qj;
+    int          pk;
+    int          qk;
+    logic [63:0] keys [$];
+    logic [63:0] j;
+    logic [63:0] k;
+    fill_full_bucket();
+    pj = fresh_index(0);
+    qj = fresh_index(1);
+    pk = fresh_index(0);
+    qk = fresh_index(1);
+    repeat (SLOTS) keys.push_back(case_key(pj, same_set(qk, 1)));
+    repeat (SLOTS) keys.push_back(case_key(pk, -1));
+    add_table2_fillers(keys, qj);
+    add_table2_fillers(keys, qk);
+    send_all(keys, OP_WRITE);
+    j = case_key(pj, qj);
+    k = case_key(pk, qk);
+    void'(push(0, j, OP_WRITE, random_pba()));
+    @(posedge clk);
+    void'(push(1, k, OP_WRITE, random_pba()));
+    wait_idle();
+    keys.push_back(j);
+    keys.push_back(k);
+    send_all(keys, OP_LOOKUP);
+  endtask
+
+  // S2: LOOKUPs wait for the fill of a full bucket that a WRITE displaces from
+  task automatic case_s2();
+    longint      moved;
+    int          p;
+    int          q;
+    logic [63:0] keys [$];
+    logic [63:0] victims [$];
+    logic [63:0] key;
+    fill_full_bucket();
+    p = fresh_index(0);
+    q = fresh_index(1);
+    repeat (SLOTS) victims.push_back(case_key(p, fresh_index(1)));
+    add_table2_fillers(keys, q);
+    foreach (victims[i]) keys.push_back(victims[i]);
+    send_all(keys, OP_WRITE);
+    evict(0, p, 1);
+    u_dram.read_extra[line_of(0, p)] = 32;
+    key = case_key(p, q);
+    read_counter(STAT_DISPLACEMENTS, moved);
+    foreach (victims[i]) void'(push(i, victims[i], OP_LOOKUP, '0));
+    @(posedge clk);
+    void'(push(SLOTS, key, OP_WRITE, random_pba()));
+    wait_idle();
+    expect_displaced(moved, "S2");
+    victims.push_back(key);
+    send_all(victims, OP_LOOKUP);
+  endtask
+
+  // P5, P9 and S4: 32 first WRITEs that all need displacement, more than the
+  // request entries, then a LOOKUP on a set that none of them uses
+  task automatic case_entries_held();
+    int          p [32];
+    int          q [32];
+    logic [63:0] keys [$];
+    logic [63:0] writes [$];
+    fill_full_bucket();
+    foreach (p[i]) begin
+      p[i] = fresh_index(0);
+      q[i] = fresh_index(1);
+      repeat (SLOTS) keys.push_back(case_key(p[i], (i == 0) ? q[0] : -1));
+      add_table2_fillers(keys, q[i]);
+      writes.push_back(case_key(p[i], q[i]));
+    end
+    send_all(keys, OP_WRITE);
+    foreach (writes[i]) begin
+      void'(push(i % PORTS, writes[i], OP_WRITE, random_pba()));
+      @(posedge clk);
+    end
+    void'(push(0, case_key(fresh_index(0), fresh_index(1)), OP_LOOKUP, '0));
+    wait_idle();
+    send_all(writes, OP_LOOKUP);
+  endtask
+
+  // LIMIT 0 sends a WRITE whose buckets are full straight to its chain. The
+  // first append meets a failed chain record write, which answers ERROR.
+  task automatic case_limit_zero();
+    logic [63:0] keys [$];
+    logic [63:0] chained [2];
+    longint      record;
+    int          tag;
+    fill_full_bucket();
+    foreach (chained[i]) begin
+      int p;
+      int q;
+      p = fresh_index(0);
+      q = fresh_index(1);
+      repeat (SLOTS) keys.push_back(case_key(p, -1));
+      add_table2_fillers(keys, q);
+      chained[i] = case_key(p, q);
+    end
+    send_all(keys, OP_WRITE);
+
+    record = longint'((region_base(case_slice, 2) >> 6) + 40'(HEAD_RECORDS + u_dram.chain_used[case_slice]));
+    u_dram.write_fail[record] = 1;
+    model.allow_errors(cycle, longint'(1) << 62);
+    tag = int'(push(0, chained[0], OP_WRITE, random_pba()));
+    wait_idle();
+    model.error_until = cycle;
+    expect_status(tag, ST_ERROR, "append after a failed chain record write");
+
+    tag = int'(push(0, chained[0], OP_WRITE, random_pba()));
+    wait_idle();
+    expect_status(tag, ST_OVERFLOWED, "WRITE at LIMIT 0");
+    send_one(chained[1], OP_WRITE);
+    send_one(chained[0], OP_LOOKUP);
+    send_one(chained[1], OP_WRITE);
+    send_one(chained[0], OP_DELETE);
+    send_one(chained[0], OP_LOOKUP);
+    send_one(chained[1], OP_LOOKUP);
+  endtask
+
+  // A walk clears the dirty bit of what it wrote back, so a later walk,
+  // after a write elsewhere, leaves that table-2 bucket alone.
+  task automatic case_walk_clean();
+    int          q;
+    int          writes;
+    logic [63:0] keys [$];
+    fill_full_bucket();
+    q = fresh_index(1);
+    keys.push_back(case_key(full_index[case_slice], q));
+    send_all(keys, OP_WRITE);
+    drain();
+    open_ports();
+    send_one(case_key(fresh_index(0), fresh_index(1)), OP_WRITE);
+    writes = writes_to(1, q);
+    drain();
+    open_ports();
+    if (writes_to(1, q) != writes) fail("a clean table-2 bucket was written back by a second drain");
+  endtask
+
+  // The directed run is an initial block of its own, which keeps each block
+  // that Verilator turns into one C++ function small enough to compile.
+  bit directed_start = 1'b0;
+  bit directed_end   = 1'b0;
+
+  initial begin
+    wait (directed_start);
+    run_directed();
+    directed_end = 1'b1;
+  end
+
+  task automatic run_directed();
+    configure(10, 2, 96, 96);
+    u_dram.read_wait_min  = 8;
+    u_dram.read_wait_max  = 8;
+    u_dram.write_wait_min = 6;
+    u_dram.write_wait_max = 6;
+
+    case_slice = 0;
+    case_one_set_lookups(5, "M1");
+    case_slice = 1;
+    case_write_back(1'b0, 1'b0, "M2");
+    case_slice = 2;
+    case_write_back(1'b1, 1'b0, "M3");
+    case_slice = 3;
+    case_drain_twice(1'b0, "M4");
+    case_slice = 4;
+    case_drain_twice(1'b1, "M5 and M7");
+    case_slice = 5;
+    case_write_back(1'b1, 1'b1, "M6");
+
+    case_slice = 0;
+    case_p1();
+    case_slice = 1;
+    case_step_race(1'b1);
+    case_slice = 2;
+    case_locked_set(1'b0, "P3");
+    case_slice = 3;
+    case_p4();
+    case_slice = 4;
+    case_entries_held();
+    case_slice = 5;
+    case_one_set_lookups(2, "P6");
+    case_slice = 0;
+    case_p7();
+    case_slice = 1;
+    case_p8();
+    case_slice = 2;
+    case_locked_set(1'b1, "P10");
+    case_slice = 3;
+    case_step_race(1'b0);
+    case_slice = 5;
+    case_s2();
+
+    case_slice = 0;
+    case_walk_clean();
+    reg_write(REG_TABLE, 32'd10);
+    cfg_limit = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      case_slice = s;
+      case_limit_zero();
+    end
+    reg_write(REG_TABLE, 32'd10 | (32'd2 << 8));
+    cfg_limit = 2;
+
+    check_statistics(1'b0);
+    drain();
+    scan_table();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
@@ -1403,6 +2103,10 @@ module lme_tb;
       "bulk_writes": run_bulk_writes();
       "latency":     run_latency();
       "registers":   run_registers();
+      "directed":    begin
+        directed_start = 1'b1;
+        wait (directed_end);
+      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -30,6 +30,9 @@ package lme_tb_pkg;
 
   localparam logic [1:0] OP_RESERVED = 2'd3;
 
+  // records 0 to 31 of the overflow area hold the chain heads
+  localparam int HEAD_RECORDS = 32;
+
   // Inputs change this long after the clock edge. Driving them at the edge
   // races flops on gated clocks in Verilator, which then see the new value.
   localparam real DRIVE_NS = 0.1;
@@ -75,6 +78,70 @@ package lme_tb_pkg;
     function bit chance(input int percent);
       return below(100) < percent;
     endfunction
+
+    // A key whose hashes match the masked values, on one slice or any (-1).
+    // The first constrained hash is met by building the key backwards, and
+    // the hash functions then judge every candidate.
+    function logic [63:0] key_for(input int          slice,
+                                  input logic [23:0] t1_mask,
+                                  input logic [23:0] t1_value,
+                                  input logic [23:0] t2_mask,
+                                  input logic [23:0] t2_value);
+      logic [63:0] key;
+      logic [63:0] word;
+      logic [31:0] wanted;
+      forever begin
+        key  = next();
+        word = next();
+        if (t1_mask != '0) begin
+          wanted    = (word[31:0] & ~{8'h00, t1_mask}) | {8'h00, t1_value & t1_mask};
+          key[31:0] = low_half_for(wanted, key[63:32], SALT_T1, 13);
+        end else if (t2_mask != '0) begin
+          wanted    = (word[31:0] & ~{8'h00, t2_mask}) | {8'h00, t2_value & t2_mask};
+          key[31:0] = low_half_for(wanted, key[63:32], SALT_T2, 29);
+        end
+        if ((hash_t1(key) & t1_mask) != (t1_value & t1_mask)) continue;
+        if ((hash_t2(key) & t2_mask) != (t2_value & t2_mask)) continue;
+        if (slice >= 0 && int'(slice_of(key)) != slice) continue;
+        return key;
+      end
+    endfunction
+
+    // The low key half that gives a wanted mix for a chosen high half. The
+    // step b ^ rotl(b, 11) ^ rotl(b, 19) comes back to b after 32 rounds, so
+    // 31 more rounds undo it.
+    function logic [31:0] low_half_for(input logic [31:0] mixed, input logic [31:0] high,
+                                       input logic [63:0] salt, input int rot);
+      logic [31:0] boxed;
+      logic [31:0] folded;
+      boxed = mixed;
+      for (int round = 0; round < 31; round++) begin
+        boxed = boxed ^ {boxed[20:0], boxed[31:21]} ^ {boxed[12:0], boxed[31:13]};
+      end
+      for (int n = 0; n < 8; n++) folded[4*n +: 4] = sbox4_inverse(boxed[4*n +: 4]);
+      return folded ^ rotl32(high ^ salt[63:32], rot) ^ salt[31:0];
+    endfunction
+
+    function logic [3:0] sbox4_inverse(input logic [3:0] value);
+      case (value)
+        4'hC: return 4'h0;
+        4'h5: return 4'h1;
+        4'h6: return 4'h2;
+        4'hB: return 4'h3;
+        4'h9: return 4'h4;
+        4'h0: return 4'h5;
+        4'hA: return 4'h6;
+        4'hD: return 4'h7;
+        4'h3: return 4'h8;
+        4'hE: return 4'h9;
+        4'hF: return 4'hA;
+        4'h8: return 4'hB;
+        4'h4: return 4'hC;
+        4'h7: return 4'hD;
+        4'h1: return 4'hE;
+        default: return 4'hF;
+      endcase
+    endfunction
   endclass
 
   // ---------------------------------------------------------------------------
@@ -93,22 +160,15 @@ package lme_tb_pkg;
     return place;
   endfunction
 
-  // A key whose hashes match the masked values, on one slice or any (-1).
-  // The table-1 hash is tested first because it rejects most candidates.
+  // The search is a class method, so that simulators keep one copy of it
+  // rather than one at every call.
   function automatic logic [63:0] find_key(input lme_rng     rng,
                                            input int         slice,
                                            input logic [23:0] t1_mask,
                                            input logic [23:0] t1_value,
                                            input logic [23:0] t2_mask,
                                            input logic [23:0] t2_value);
-    logic [63:0] key;
-    forever begin
-      key = rng.next();
-      if ((hash_t1(key) & t1_mask) != t1_value) continue;
-      if ((hash_t2(key) & t2_mask) != t2_value) continue;
-      if (slice >= 0 && int'(slice_of(key)) != slice) continue;
-      return key;
-    end
+    return rng.key_for(slice, t1_mask, t1_value, t2_mask, t2_value);
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -13,7 +13,7 @@ TB_PERIOD  := 0.909
 TB_RUNS    := test=workload test=random_keys test=mixed test=r1_races \
               test=held_bresp test=mem_errors \
               test=resets test=drain_reset test=bulk_writes test=latency \
-              test=registers
+              test=registers test=directed
 
 TB_SOURCES  = $(shell grep -v -e '^//' -e '^$$' $(ROOT)/$(TB_LIST) 2>/dev/null)
 

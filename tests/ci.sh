@@ -5,12 +5,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+# the function checks of both levels run beside the flow, four cores each
+FLOW_THREADS=${FLOW_THREADS:-6}
+CHECK_THREADS=${CHECK_THREADS:-4}
 OUT=build/ci
 mkdir -p "$OUT"
-passed=0
-failed=0
 failures=()
+names=()
 
 step() {
   local name=$1
@@ -19,14 +20,14 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
     echo "    ok ($((SECONDS - start)) s)"
+    echo pass >"$OUT/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "    FAILED ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    | /'
+    echo fail >"$OUT/$name.result"
   fi
+  names+=("$name")
 }
 
 # sign-off verdicts: an exit status of 0 is PASS, OPEN or PARTIAL
@@ -34,17 +35,30 @@ verdict() {
   local config=$1
   local out=$2
   shift 2
-  signoff run "$config" -j "$THREADS" --out "$out" "$@"
-  local status=$?
-  grep -E '^SIGNOFF ' "$out"/*.log 2>/dev/null | tail -n 1
-  return $status
+  signoff run "$config" -j "$CHECK_THREADS" --out "$out" "$@"
 }
 
-# function checks
-step slice_function verdict signoff/lme_slice.toml build/ci/signoff_slice --only lock,design,bench,mutants
-step top_function   verdict signoff/lme_top.toml   build/ci/signoff_top   --only lock,design,bench,mutants
+# function checks in the background
+function_checks() {
+  local level=$1
+  local log="$OUT/${level}_function.log"
+  local start=$SECONDS
+  if verdict "signoff/$level.toml" "$OUT/signoff_$level" --only lock,design,bench,mutants >"$log" 2>&1; then
+    echo pass >"$OUT/${level}_function.result"
+  else
+    echo fail >"$OUT/${level}_function.result"
+  fi
+  echo "$((SECONDS - start))" >"$OUT/${level}_function.seconds"
+}
+
+rm -f "$OUT"/*.result
+function_checks lme_slice &
+slice_checks=$!
+function_checks lme_top &
+top_checks=$!
 
 # flow at full size
+THREADS=$FLOW_THREADS
 step slice_place         make place-slice THREADS="$THREADS"
 step slice_early         make early-slice THREADS="$THREADS"
 step slice_floorplan     make check-slice
@@ -56,9 +70,22 @@ step top_early           make early-top THREADS="$THREADS"
 step top_floorplan       make check-top
 step top_floorplan_bad   make check-top-fails
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+wait "$slice_checks" "$top_checks"
+for level in lme_slice lme_top; do
+  names+=("${level}_function")
+  echo "=== ${level}_function: $(cat "$OUT/${level}_function.result") ($(cat "$OUT/${level}_function.seconds") s)"
+  grep -E '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|^ +fail ' "$OUT/${level}_function.log" | sed 's/^/    | /'
+done
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  if [ "$(cat "$OUT/$name.result")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
