@@ -73,18 +73,18 @@ The second review worked four cases through the slice's ordering rules.
    ===  ========  ==========================================  ============================================  ==========================================
    ID   Severity  Failing case                                Fix                                           Covered by
    ===  ========  ==========================================  ============================================  ==========================================
-   S1   high      A displacement step takes its entry         Each step is compared with every held entry   Pipeline model (step against a DELETE in
-                  unchecked, so a DELETE issued earlier on    but its own insertion's before it takes one;  flight); bench run r1_races.
+   S1   high      A displacement step takes its entry         Each step is compared with every held entry   Pipeline model, fault 2; bench runs
+                  unchecked, so a DELETE issued earlier on    but its own insertion's before it takes one;  r1_races and directed.
                   the step's bucket clears the key the step   on a conflict the insertion frees its steps
                   moved in, and the deleted key survives.     and searches again later.
-   S2   high      A LOOKUP waiting for a fill holds nothing,  A LOOKUP holds a read entry from issue until  Pipeline model (lookup against a
-                  so a WRITE displaces its key meanwhile and  it has read both buckets, locked while it     displacing write); bench run mixed.
+   S2   high      A LOOKUP waiting for a fill holds nothing,  A LOOKUP holds a read entry from issue until  Pipeline model, fault 3; bench runs
+                  so a WRITE displaces its key meanwhile and  it has read both buckets, locked while it     mixed and directed.
                   it reports a present key as missing.        waits for a fill; writers respect it.
-   S3   high      Two WRITEs on different buckets that share  The check compares set numbers, so two        Pipeline model (set aliasing); bench run
-                  cache sets lock each other's fills for      operations never lock one set; an entry's     r1_races at BITS = 16.
-                  ever.                                       own fills may enter its sets.
-   S4   high      WRITEs waiting for displacement hold all    Entries 24 to 31 serve only the steps of the  Pipeline model (all request entries held);
-                  32 entries, so no step can start.           one insertion in progress; LIMIT is at most   bench run bulk_writes at a full table.
+   S3   high      Two WRITEs on different buckets that share  The check compares set numbers, so two        Pipeline model, fault 4; bench runs
+                  cache sets lock each other's fills for      operations never lock one set; an entry's     drain_reset (BITS = 12) and r1_races
+                  ever.                                       own fills may enter its sets.                 (BITS = 16).
+   S4   high      WRITEs waiting for displacement hold all    Entries 24 to 31 serve only the steps of the  Pipeline model, fault 5; bench runs
+                  32 entries, so no step can start.           one insertion in progress; LIMIT is at most   directed and bulk_writes (78% full).
                                                               8.
    ===  ========  ==========================================  ============================================  ==========================================
 
@@ -98,9 +98,9 @@ Findings of the project's own models, benches and runs are listed below.
    ===  ========  ==========================================  ============================================  ==========================================
    ID   Severity  Failing case                                Fix                                           Covered by
    ===  ========  ==========================================  ============================================  ==========================================
-   P1   high      Two LOOKUPs of different buckets in one     A missing LOOKUP locks its sets only if no    Pipeline model, fault 6.
-                  set issue before either misses; both lock   other operation holds them, else it replays
-                  the set and each fill evicts the other's    when that one is freed.
+   P1   high      Two LOOKUPs of different buckets in one     A missing LOOKUP locks its sets only if no    Pipeline model, fault 6, in the model's
+                  set issue before either misses; both lock   other operation holds them, else it replays   own form of the rule; bench runs mixed
+                  the set and each fill evicts the other's    when that one is freed.                       and directed.
                   bucket before its replay, without bound.
    P2   high      A full wait buffer keeps out the replay     No request holds the hash register while a    Pipeline model, fault 7.
                   that would free the entry its requests      replay, step or released request is
@@ -120,8 +120,8 @@ Findings of the project's own models, benches and runs are listed below.
                   then reads stale data.
    P7   medium    A released request and a younger one on     A released request is compared only with      Pipeline model, fault 10.
                   its set each wait for the other.            older waiting requests.
-   P8   medium    The chain heads live in the slice and are   The heads and the record count are written    Bench run drain_reset with chains.
-                  cleared by a core reset, so keys in         through to a head area in DRAM and read back
+   P8   medium    The chain heads live in the slice and are   The heads and the record count are written    Bench run mem_errors (drain and core
+                  cleared by a core reset, so keys in         through to a head area in DRAM and read back  reset with chains kept).
                   overflow chains are lost after a drain and  once OVF_RECORDS is written after a reset.
                   reset.
    ===  ========  ==========================================  ============================================  ==========================================

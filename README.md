@@ -9,31 +9,37 @@ sit behind an AHB-Lite port. The block is built in ASAP7 at 1.1 GHz (909 ps at
 SS, 0.63 V, 100 C) in two levels: the slice, hardened once and placed six
 times, and the top.
 
-![Top level, placed](runs/img/005_top_place.png)
+![Top level, routed](runs/img/013_top_routed.png)
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, floorplanned,
-scan-stitched and placed at full size at 909 ps; nothing is routed yet. The
-figures below come from commit `c826dd0` and the runs named in the table.
+The design is not signed off. Both levels are synthesized, scan-stitched,
+placed, clock-tree built, routed with no router violation and merged into GDS
+at full size at 909 ps. The slice has been through the whole sign-off
+command: everything passes but the structure check (three unread inputs), the
+mutant bars and the run record, which `signoff/pending` lists. The top's whole
+sign-off has not finished yet. The figures below come from the runs named in
+the table, on the RTL of commit `504d6ee`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 909 ps | slice placed WNS +35.4 ps; top placed WNS -36.3 ps | runs/007, runs/005 |
-| Placed slack goal of the trial netlist | no worse than -45 ps | met at both levels | runs/007, runs/005 |
-| Slice cells (first synthesis) | 92,000 (plan 46,000) | 67,002 with LANES = 1; 77,772 with LANES = 2 | runs/001 |
-| Top cells (first synthesis) | 60,000 (plan 30,000) | 40,920 | runs/004 |
-| LANES | 1 to 2 | 1 (nearest 46,000 cells) | runs/001 |
-| Slice utilization | 62% | 61.5% placed | runs/007 |
-| Slice outline | about 185 x 173 um | 201.96 x 206.55 um | runs/007 |
-| Die outline, near 4:3 | about 585 x 439 um | 668.3 x 503.8 um (1.33) | runs/005 |
-| SLVT share | at most 35% | 7.7% (slice), 3.4% (top), placed | runs/007, runs/005 |
-| Insertion delay | at most 650 ps | not measured (no clock tree yet) | |
-| Static IR drop | 1% slice, 2% top | not measured | |
-| Throughput, cached lookups | 3,000 a kcycle a lane | see tb/pending | bench run workload |
+| Core clock, setup at SS | 909 ps | slice +28.1 ps (sign-off); top +58.6 ps (flow, routed) | runs/014, runs/013 |
+| Hold at FF | 0 ps | slice +13.1 ps (sign-off); top +4.2 ps (flow) | runs/014, runs/013 |
+| Placed slack of the trial netlist | no worse than -45 ps | slice +55.4 ps, top +15.0 ps | runs/009, runs/013 |
+| Slice cells, first synthesis | 92,000 (plan 46,000) | 67,002 with LANES = 1; 77,772 with LANES = 2 | runs/001 |
+| Top cells, first synthesis | 60,000 (plan 30,000) | 40,920 | runs/004 |
+| LANES | 1 to 2 | 1, the count nearest 46,000 | runs/001 |
+| Slice utilization | 62% | 62.2% placed | runs/009 |
+| Plain channels | at most 12 um | 12.0 um in the slice, 11.7 um at the top | runs/011 |
+| Outline, near 4:3 | about 585 x 439 um | slice 205.2 x 198.45 um; die 1.33 | runs/009, runs/013 |
+| Insertion delay | at most 650 ps | slice 199 to 275 ps inside the slice at SS; top to be measured | runs/014 |
+| SLVT share | at most 35% | 8.1% of the block, placed | runs/011 |
+| Static IR drop | 1% slice, 2% top | slice passes sign-off's ir check | runs/014 |
+| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | bench run test=workload |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 22 of 30, 12 of 20 | signoff/pending |
 
-Open items are listed in `tb/pending` and `signoff/pending`. The placed timing
-includes scan flops, clock gates, 5% derates, the 10% SRAM derate and the setup
+Open items are listed in `signoff/pending`, each with its figure. Timing
+includes scan flops, clock gates, 5% derates, the 10% SRAM derate and the
 uncertainty; SRAM figures rest on typical-only views and are estimates.
 
 ## Use
@@ -42,7 +48,9 @@ The test command is `make test`; `.ci/run` calls it on every landing. It runs
 the sign-off command's lock, design, bench and mutant checks at both levels,
 the flow at full size through detailed placement at both levels, the early
 sign-off on each placed DEF, the equivalence of the placed slice, and the
-floorplan and scan checks, each with its failing case.
+floorplan and scan checks, each with its failing case. The flow through
+routing and GDS (`make final-slice`, `make final-top`) and the whole sign-off
+run outside CI for now.
 
 | Command | What it does |
 |---|---|
@@ -50,6 +58,8 @@ floorplan and scan checks, each with its failing case.
 | `make model` | message and pipeline models, outside CI |
 | `make place-slice`, `make place-top` | flow of each level through detailed placement |
 | `make early-slice`, `make early-top` | early sign-off on the placed DEF |
+| `make final-slice`, `make final-top` | clock tree, routing, fill and GDS |
+| `make -k checks` | the project's own checks (scan, reset from X, flat timing, insertion, Vt share, outline) |
 
 The project needs the sign-off command `signoff`, the OpenROAD flow scripts
 with the ASAP7 platform, Verilator, Yosys, KLayout and the team's synthesis,
