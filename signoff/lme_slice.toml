@@ -129,3 +129,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after global placement"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+# Bits 127:126 of the request word are reserved and ignored, and the slice
+# has no reset synchronizer for test_mode to bypass.
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[126]", "in_data[127]", "test_mode"]
+reason = "reserved request bits that the interface says are ignored, and a test-mode pin kept so that the slice's ports match the top's scan interface"
