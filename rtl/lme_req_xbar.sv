@@ -36,6 +36,13 @@ module lme_req_xbar
       reset_seen <= 1'b1;
     end
   end
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      assert (!$isunknown(rst_n))
+        else $error("lme_req_xbar: reset unknown after it has acted");
+    end
+  end
 `endif
 
   // first request above the last grant, else the lowest

@@ -38,6 +38,13 @@ module lme_rsp_xbar
       reset_seen <= 1'b1;
     end
   end
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      assert (!$isunknown(rst_n))
+        else $error("lme_rsp_xbar: reset unknown after it has acted");
+    end
+  end
 `endif
 
   // first request above the last grant, else the lowest
