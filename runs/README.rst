@@ -18,15 +18,19 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    001  slice, first synthesis     synthesis     --        --          --    --        --   see record
    002  slice, first floorplan     placement     -123.5    -23,820.7   --    0.100     --   27,441
    003  slice, outline and budget  placement     -15.3     -28.6       --    0.098     --   26,030
+   004  top, first synthesis       synthesis     --        --          --    --        --   see record
+   005  top, first placements      placement     -36.3     -415.5      --    --        --   --
    006  slice, scan_en held        placement     65.4      0.0         --    0.099     --   25,908
    007  slice, outline rederived   placement     75.8      0.0         --    0.099     --   25,246
    008  slice, later RTL           placement     35.4      0.0         --    0.100     --   24,845
    009  slice, 12 um channels      placement     55.4      0.0         --    0.099     --   24,922
    010  slice, clock tree          global route  18.9      0.0         10.0  0         --   26,042
+   011  own checks, placed levels  placement     -36.5     -386.5      6.7   --        --   --
    012  slice, routed              final         30.4      0.0         13.8  0         0    26,677
    013  top, new slice outline     placement     15.0      0.0         --    --        --   253,498
    013  top, routed                final         68.4      0.0         3.9   0         0    254,595
    014  slice, scan_en tree        sign-off      28.1      0.0         13.1  0         0    26,590
+   015  top, first sign-off        sign-off      --        --          --    --        --   --
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -41,4 +45,6 @@ full capacity. Runs 010 and 012 used one track of the 25% reserve on 59 and
 27 gcell edges, and run 014 on 74. Run 012's figures are from the flow's
 extraction of the final layout, and run 014's timing is that of sign-off. The
 top's rows of run 013 are its first and last runs, and the routed top used
-one track of the reserve on 34 gcell edges.
+one track of the reserve on 34 gcell edges. Run 011 is the flat timing of the
+placed levels with estimated parasitics, its hold figure at FF. Run 015 gave
+no verdict on timing, since the run ended before those checks.
