@@ -16,23 +16,25 @@ times, and the top.
 The design is not signed off. Both levels are synthesized, scan-stitched,
 placed, clock-tree built, routed with no router violation and merged into GDS
 at full size at 909 ps. The slice has been through the whole sign-off
-command: everything passes but the structure check (three unread inputs), the
-mutant bars and the run record, which `signoff/pending` lists. The top's whole
-sign-off has not finished yet. The figures below come from the runs named in
+command: everything passes but the mutant bars and the run record, which
+`signoff/pending` lists. The top's first whole sign-off (runs/015) ended before
+its timing, drop and deck checks; it found the fabric reset crossing into the
+configuration handshake's state flops. The figures below come from the runs named in
 the table, on the RTL of commit `504d6ee`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 909 ps | slice +28.1 ps (sign-off); top +58.6 ps (flow, routed) | runs/014, runs/013 |
-| Hold at FF | 0 ps | slice +13.1 ps (sign-off); top +4.2 ps (flow) | runs/014, runs/013 |
+| Core clock, setup at SS | 909 ps | slice +28.1 ps (sign-off); top +68.4 ps (flow, routed) | runs/014, runs/013 |
+| Hold at FF | 0 ps | slice +13.1 ps (sign-off); top +3.9 ps (flow) | runs/014, runs/013 |
+| Flat timing across both levels | 0 ps | setup +40.5 ps at SS, hold +6.9 ps at FF; 8 unread inputs unconstrained | runs/013 |
 | Placed slack of the trial netlist | no worse than -45 ps | slice +55.4 ps, top +15.0 ps | runs/009, runs/013 |
 | Slice cells, first synthesis | 92,000 (plan 46,000) | 67,002 with LANES = 1; 77,772 with LANES = 2 | runs/001 |
 | Top cells, first synthesis | 60,000 (plan 30,000) | 40,920 | runs/004 |
 | LANES | 1 to 2 | 1, the count nearest 46,000 | runs/001 |
 | Slice utilization | 62% | 62.2% placed | runs/009 |
 | Plain channels | at most 12 um | 12.0 um in the slice, 11.7 um at the top | runs/011 |
-| Outline, near 4:3 | about 585 x 439 um | slice 205.2 x 198.45 um; die 1.33 | runs/009, runs/013 |
-| Insertion delay | at most 650 ps | slice 199 to 275 ps inside the slice at SS; top to be measured | runs/014 |
+| Outline, near 4:3 | plan: about 585 x 439 um | slice 205.2 x 198.45 um; die 644.976 x 482.76 um (1.34) | runs/009, runs/013 |
+| Insertion delay | at most 650 ps | 534.1 ps at most (slice flops), 511.7 ps (top flops), at SS | runs/013 |
 | SLVT share | at most 35% | 8.1% of the block, placed | runs/011 |
 | Static IR drop | 1% slice, 2% top | slice passes sign-off's ir check | runs/014 |
 | Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | bench run test=workload |
