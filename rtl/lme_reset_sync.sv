@@ -24,13 +24,23 @@ module lme_reset_sync #(
     end
   end
 
-  // The tester drives reset directly in test mode. The mux is written as
-  // AND-OR so that case analysis on test_mode cuts the rst_in_n arc.
-  assign rst_out_n   = (test_mode & rst_in_n) | (!test_mode & stages[2]);
+  // The tester drives reset directly in test mode. Each output is the AND
+  // of two kept nets, one for each mode, so that case analysis on test_mode
+  // cuts the rst_in_n arc in the netlist too: synthesis left to itself built
+  // the choice as one OA222 with a consensus term, through which rst_in_n
+  // still reached every register behind the synchronizer with test_mode at 0.
+  (* keep *) logic test_reset_n;
+  (* keep *) logic func_reset_n;
+  (* keep *) logic func_early_n;
+
+  assign test_reset_n = !(test_mode & !rst_in_n);
+  assign func_reset_n = test_mode | stages[2];
+  assign func_early_n = test_mode | stages[1];
+  assign rst_out_n    = test_reset_n & func_reset_n;
 
   // Released a cycle ahead of rst_out_n. The second stage is used because the
   // first one can go metastable as rst_in_n rises.
-  assign rst_early_n = (test_mode & rst_in_n) | (!test_mode & stages[1]);
+  assign rst_early_n = test_reset_n & func_early_n;
 
   // A second last stage for a group of loads far from this one. It samples
   // the same second stage, so it equals stages[2] in every cycle and releases
@@ -46,7 +56,10 @@ module lme_reset_sync #(
       end
     end
 
-    assign rst_copy_n = (test_mode & rst_in_n) | (!test_mode & stage);
+    (* keep *) logic func_copy_n;
+
+    assign func_copy_n = test_mode | stage;
+    assign rst_copy_n  = test_reset_n & func_copy_n;
   end else begin : g_no_copy
     assign rst_copy_n = rst_out_n;
   end
