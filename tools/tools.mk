@@ -44,17 +44,18 @@ space := $(empty) $(empty)
 
 # Proof of a laid-out netlist against the RTL, in a fresh folder:
 # $(call EQUIV_NETLIST,folder,top,RTL files,NAME=VALUE parameters,netlist,
-#         synthesis stages,Liberty files)
+#         synthesis stages,Liberty files,black boxes,second clock)
 # The scan chains exist only in the layout, so scan_out leaves both designs
-# and scan_en is held at 0. The checker refuses inputs in its own folder and
+# and scan_en is held at 0. With a second clock the checker's control rule
+# is off, so the crossings between the two are left to their own check. The checker refuses inputs in its own folder and
 # paths through a link, so it runs in the real folder with the inputs below.
 define EQUIV_NETLIST
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top $(2) $(foreach parameter,$(4),-G $(parameter)) \
-	  $(foreach lib,$(7),--lib $(lib)) --remove-port scan_out \
+	  $(foreach lib,$(7),--lib $(lib)) $(foreach box,$(8),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
-	sed -e '/^    scan_out,$$/d' -e 's/^ output \(.*\) scan_out;/ wire \1 scan_out;/' $(5) > $(1)/in/net.v
+	perl -0pe 's/^    scan_out,\n//m; s/,\n    scan_out\);/);/; s/^ output (.*) scan_out;/ wire $$1 scan_out;/m' $(5) > $(1)/in/net.v
 	cp -r $(6) $(1)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
@@ -66,7 +67,8 @@ define EQUIV_NETLIST
 	  "mode: replace" \
 	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
-	  "clock: ['clk']" \
+	  "clock: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',clk $(9)))]" \
+	  $(if $(9),"control_rule: off") \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
