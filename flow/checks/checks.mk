@@ -241,3 +241,61 @@ check-outline-fails:
 	grep -E '^outline: FAIL plain channel .*slot.*14\.000 um' $(CHECK_DIR)/cases/outline_channel_wide.log
 	@! $(call CHECK_OUTLINE,top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_CASES)/top_die_square.tcl,$(CHECK_DIR)/cases/outline_die_square.log)
 	grep -E '^outline: FAIL aspect 1\.000' $(CHECK_DIR)/cases/outline_die_square.log
+
+# =============================================================================
+# Routed levels
+# =============================================================================
+
+# One corner of a routed level, with warnings of constraints that match
+# nothing taken as failures:
+# $(call CHECK_ROUTED,level,corner,library corner,database,SPEF,SDC,router log,
+#         level's own view,folder,extra environment)
+CHECK_ROUTED = mkdir -p $(9) && \
+  LEVEL=$(1) CORNER=$(2) LIBS="$(call CHECK_LIBS,$(3)) $(8)" DB=$(4) SPEF=$(5) SDC=$(6) ROUTE_LOG=$(7) \
+  PENDING=$(ROOT)/signoff/pending REPORT=$(9)/$(1)_$(2).txt $(10) \
+  $(CHECK_LAYOUT_RUN) $(CHECK_FLOW)/routed.tcl > $(9)/$(1)_$(2).log 2>&1; \
+  status=$$?; \
+  grep -E '^(routed|ROUTED)' $(9)/$(1)_$(2).log; \
+  grep -q -E '^ROUTED ' $(9)/$(1)_$(2).log || { tail -5 $(9)/$(1)_$(2).log; status=1; }; \
+  if grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(9)/$(1)_$(2).log; then \
+    echo "ROUTED FAIL $(1) $(2): constraints that match nothing" | tee -a $(9)/$(1)_$(2).log; status=1; \
+  fi; \
+  exit $$status
+
+SLICE_ROUTED_DB   = $(SLICE_RESULTS)/6_final.odb
+SLICE_ROUTED_SPEF = $(SLICE_DIR)/final/lme_slice.spef
+TOP_ROUTED_DB     = $(TOP_RESULTS)/6_final.odb
+TOP_ROUTED_SPEF   = $(TOP_DIR)/final/lme_top.spef
+TOP_ROUTE_LOG     = $(TOP_LOGS)/5_2_route.log
+
+.PHONY: check-routed-slice check-routed-top check-routed-fails
+
+check-routed-slice: final-slice
+	@failed=0; \
+	for run in slow:SS fast:FF; do \
+	  IFS=: read corner lib <<< "$$run"; \
+	  ( $(call CHECK_ROUTED,lme_slice,$${corner},$${lib},$(SLICE_ROUTED_DB),$(SLICE_ROUTED_SPEF),$(SLICE_SDC),$(SLICE_ROUTE_LOG),,$(CHECK_DIR)/routed,) ) || failed=1; \
+	done; \
+	exit $$failed
+
+check-routed-top: final-top
+	@failed=0; \
+	for run in slow:SS:$(TOP_SLICE_LIB) fast:FF:$(TOP_SLICE_FAST_LIB); do \
+	  IFS=: read corner lib view <<< "$$run"; \
+	  ( $(call CHECK_ROUTED,lme_top,$${corner},$${lib},$(TOP_ROUTED_DB),$(TOP_ROUTED_SPEF),$(TOP_SDC),$(TOP_ROUTE_LOG),$${view},$(CHECK_DIR)/routed,) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# On the routed slice: a constraint that names no port, a net without wires,
+# two overlapping macros and a setup miss that signoff/pending does not list
+CHECK_ROUTED_CASES = $(CHECK_DIR)/cases/routed
+
+check-routed-fails: final-slice
+	@! ( $(call CHECK_ROUTED,lme_slice,slow,SS,$(SLICE_ROUTED_DB),$(SLICE_ROUTED_SPEF),$(CHECK_CASES)/routed_orphan.sdc,$(SLICE_ROUTE_LOG),,$(CHECK_ROUTED_CASES)/orphan,) )
+	grep -E '^ROUTED FAIL lme_slice slow: constraints that match nothing' $(CHECK_ROUTED_CASES)/orphan/lme_slice_slow.log
+	@! ( $(call CHECK_ROUTED,lme_slice,slow,SS,$(SLICE_ROUTED_DB),$(SLICE_ROUTED_SPEF),$(SLICE_SDC),$(SLICE_ROUTE_LOG),,$(CHECK_ROUTED_CASES)/wire,EDIT=$(CHECK_CASES)/routed_wire_removed.tcl) )
+	grep -E '^ROUTED FAIL lme_slice slow: .*1 unrouted nets' $(CHECK_ROUTED_CASES)/wire/lme_slice_slow.log
+	@! ( $(call CHECK_ROUTED,lme_slice,slow,SS,$(SLICE_ROUTED_DB),$(SLICE_ROUTED_SPEF),$(SLICE_SDC),$(SLICE_ROUTE_LOG),,$(CHECK_ROUTED_CASES)/macro,EDIT=$(CHECK_CASES)/routed_macro_overlap.tcl) )
+	grep -E '^ROUTED FAIL lme_slice slow: .*illegal macro placements' $(CHECK_ROUTED_CASES)/macro/lme_slice_slow.log
+	@! ( $(call CHECK_ROUTED,lme_slice,slow,SS,$(SLICE_ROUTED_DB),$(SLICE_ROUTED_SPEF),$(CHECK_CASES)/routed_tight.sdc,$(SLICE_ROUTE_LOG),,$(CHECK_ROUTED_CASES)/tight,) )
+	grep -E '^ROUTED FAIL lme_slice slow: setup slack -[0-9.]+ ps, .*not in signoff/pending' $(CHECK_ROUTED_CASES)/tight/lme_slice_slow.log

@@ -33,16 +33,21 @@ set hold_tns    [reported_value {report_tns -min -digits 1}]
 # Unconstrained endpoints
 # =============================================================================
 
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-set unconstrained [string trim $unconstrained]
-set unconstrained_count 0
-if {$unconstrained ne ""} {
+source [file join [file dirname [info script]] endpoints.tcl]
+lassign [unconstrained_endpoints] unconstrained unread
+set unconstrained_count [llength $unconstrained]
+set unread_count [llength $unread]
+set listed {}
+foreach name $unconstrained {
+  lappend listed "unconstrained $name"
+}
+foreach name $unread {
+  lappend listed "unread input $name"
+}
+if {[llength $listed] > 0} {
   set file [open $report a]
-  puts $file "\n$unconstrained"
+  puts $file "\n[join $listed \n]"
   close $file
-  if {![regexp {([0-9]+)\s+unconstrained endpoint} $unconstrained -> unconstrained_count]} {
-    set unconstrained_count [llength [split $unconstrained "\n"]]
-  }
 }
 
 # =============================================================================
@@ -63,8 +68,8 @@ if {$unconstrained_count > 0} {
   lappend failures "$unconstrained_count unconstrained endpoints"
 }
 
-puts [format "flat: %-5s %-8s setup %8s ps  TNS %10s ps  hold %8s ps  TNS %10s ps  unconstrained %d" \
-  $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns $unconstrained_count]
+puts [format "flat: %-5s %-8s setup %8s ps  TNS %10s ps  hold %8s ps  TNS %10s ps  unconstrained %d  unread inputs %d" \
+  $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns $unconstrained_count $unread_count]
 if {[llength $failures] > 0} {
   puts "FLAT FAIL $mode $corner: [join $failures {, }]"
   exit 1
