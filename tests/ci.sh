@@ -43,7 +43,7 @@ function_checks() {
   local level=$1
   local log="$OUT/${level}_function.log"
   local start=$SECONDS
-  if verdict "signoff/$level.toml" "$OUT/signoff_$level" --only lock,design,bench,mutants >"$log" 2>&1; then
+  if verdict "signoff/$level.toml" "$OUT/signoff_$level" --only lock,design,bench,coverage,mutants >"$log" 2>&1; then
     echo pass >"$OUT/${level}_function.result"
   else
     echo fail >"$OUT/${level}_function.result"
@@ -57,18 +57,25 @@ slice_checks=$!
 function_checks lme_top &
 top_checks=$!
 
-# flow at full size
+# flow at full size, through detailed routing and the GDS at both levels; a
+# level goes as far as it gets, since each stage needs the last
 THREADS=$FLOW_THREADS
 step slice_place         make place-slice THREADS="$THREADS"
 step slice_early         make early-slice THREADS="$THREADS"
 step slice_floorplan     make check-slice
 step slice_floorplan_bad make check-slice-fails
+step slice_route         make final-slice THREADS="$THREADS"
+step slice_routed        make check-routed-slice CHECK_THREADS="$THREADS"
+step slice_routed_bad    make check-routed-fails CHECK_THREADS="$THREADS"
 step slice_equivalence   make equiv-slice THREADS="$THREADS"
 step slice_abstract      make abstract-slice THREADS="$THREADS"
-step top_place           make place-top THREADS="$THREADS"
-step top_early           make early-top THREADS="$THREADS"
+step top_place           make place-top TOP_THREADS="$THREADS"
+step top_early           make early-top TOP_THREADS="$THREADS"
 step top_floorplan       make check-top
 step top_floorplan_bad   make check-top-fails
+step top_route           make final-top TOP_THREADS="$THREADS"
+step top_routed          make check-routed-top CHECK_THREADS="$THREADS"
+step top_equivalence     make equiv-top THREADS="$THREADS"
 
 wait "$slice_checks" "$top_checks"
 for level in lme_slice lme_top; do

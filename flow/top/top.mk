@@ -150,6 +150,15 @@ top-image:
 # Top checks and early sign-off
 # =============================================================================
 
+.PHONY: equiv-top
+
+# The final netlist against the RTL, the six slices as black boxes of the
+# same ports in both
+TOP_EQUIV_LIBS = $(KIT_SS_LIBS)
+
+equiv-top: final-top
+	$(call EQUIV_NETLIST,$(TOP_DIR)/equiv,lme_top,$(TOP_RTL),,$(TOP_DIR)/final/lme_top.v,$(TOP_DIR)/synth/stages,$(TOP_EQUIV_LIBS),lme_slice,hclk)
+
 early-top: place-top
 	$(SIGNOFF) run signoff/lme_top.toml -j $(TOP_THREADS) --early $(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
