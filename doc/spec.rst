@@ -813,26 +813,26 @@ um, and two rows with the spine and the ring span 482.76 um, a ratio of 1.34.
 The height follows from the placed area at 62% utilization. The placed area
 is taken after the scan swap and the placement's repair, because the scan
 flops are a quarter larger than the flops that synthesis maps and repair adds
-buffers. The figures below are from the placement with LANES = 1 recorded in
-``runs/`` (run 009).
+buffers. The figures below are those of the RTL at its freeze (section 6.11),
+placed with LANES = 1 (run 016).
 
-.. table:: Area of the slice
+.. table:: Area of the slice at RTL freeze
 
    =================================================  ===========
    Item                                               Area (um2)
    =================================================  ===========
    13 macros                                          13,363
-   Synthesized cells (60,163)                         7,815
-   Placed cells with scan, repair and taps (69,988)   11,559
-   Core at 62%                                        40,197
+   Placed cells with scan, repair and taps (69,723)   11,553
+   Placed total                                       24,916
+   Core at 62%                                        40,187
    Core as built, 203.04 x 197.37                     40,074
    =================================================  ===========
 
 The core is 731 rows of 0.27 um, 197.37 um, and the die is 205.20 x 198.45
-um. The placement fills 62.2% of the core as built. LANES = 2 adds about
-1,400 um2 of synthesized cells, which would bring the slice to about 66%, so
-the core must be made about 210 um high if LANES = 2 is chosen. The height is
-derived again from the RTL at its freeze.
+um. The placement fills 62.2% of the core as built, so the outline of run 009
+stands at the freeze. A core of 40,187 um2 at the fixed width of 203.04 um
+would be 197.93 um high, which rounds to the same 731 rows within 0.6 um. The
+synthesized netlist has 59,734 cells.
 
 The core stands 1.08 um inside the die on the east and west and 0.54 um on
 the north and south, so that the rails end short of the die's edge and the
@@ -1189,6 +1189,18 @@ top to the slices, four to a slice. The reset synchronizers and the memory port'
 copy of the core reset stay out of the chains, and no chain ends on the first
 stage of a synchronizer. Every scan
 port has a buffer of its own in the spine.
+
+6.11 RTL freeze
+---------------
+
+The RTL is frozen at commit ``4ecf519``. The last change before the freeze
+rebuilt the reset synchronizer's outputs from kept nets, because the first
+whole sign-off of the top found the raw reset pins reaching 3,249 registers
+through the test-mode choice (run 015). From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+``runs/`` with it. The outline derived from the frozen RTL is the one of
+sections 6.1 and 6.4: the slice 205.20 x 198.45 um at 62.2% and the top's die
+644.976 x 482.76 um, a ratio of 1.34.
 
 7 Size
 ======

@@ -76,6 +76,8 @@ step top_floorplan_bad   make check-top-fails
 step top_route           make final-top TOP_THREADS="$THREADS"
 step top_routed          make check-routed-top CHECK_THREADS="$THREADS"
 step top_equivalence     make equiv-top THREADS="$THREADS"
+step own_checks          make checks-routed CHECK_THREADS="$THREADS"
+step own_checks_bad      make checks-routed-fails CHECK_THREADS="$THREADS"
 
 wait "$slice_checks" "$top_checks"
 for level in lme_slice lme_top; do

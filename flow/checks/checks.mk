@@ -299,3 +299,25 @@ check-routed-fails: final-slice
 	grep -E '^ROUTED FAIL lme_slice slow: .*illegal macro placements' $(CHECK_ROUTED_CASES)/macro/lme_slice_slow.log
 	@! ( $(call CHECK_ROUTED,lme_slice,slow,SS,$(SLICE_ROUTED_DB),$(SLICE_ROUTED_SPEF),$(CHECK_CASES)/routed_tight.sdc,$(SLICE_ROUTE_LOG),,$(CHECK_ROUTED_CASES)/tight,) )
 	grep -E '^ROUTED FAIL lme_slice slow: setup slack -[0-9.]+ ps, .*not in signoff/pending' $(CHECK_ROUTED_CASES)/tight/lme_slice_slow.log
+
+# =============================================================================
+# Own checks on the routed levels
+# =============================================================================
+
+# Final DEFs and extracted parasitics of both levels, with the clock trees
+# propagated. Utilization and channels are those of the placement, on which
+# the outline is sized, so the outline check reads the placed DEFs.
+CHECK_ROUTED_SETTINGS = CHECK_DIR=$(BUILD)/checks_routed \
+  CHECK_SLICE_DEF=$(SLICE_DIR)/final/lme_slice.def CHECK_TOP_DEF=$(TOP_DIR)/final/lme_top.def \
+  CHECK_SLICE_SPEF=$(SLICE_ROUTED_SPEF) CHECK_TOP_SPEF=$(TOP_ROUTED_SPEF) CHECK_CLOCK_TREE=1
+
+.PHONY: checks-routed checks-routed-fails
+
+checks-routed: final-top
+	$(MAKE) --no-print-directory -k check-scan check-reset check-flat check-insertion check-vt $(CHECK_ROUTED_SETTINGS)
+	$(MAKE) --no-print-directory check-outline
+
+checks-routed-fails: final-top
+	$(MAKE) --no-print-directory -k check-scan-fails check-reset-fails check-flat-fails check-insertion-fails \
+	  check-vt-fails $(CHECK_ROUTED_SETTINGS)
+	$(MAKE) --no-print-directory check-outline-fails
