@@ -31,6 +31,7 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    013  top, routed                final         68.4      0.0         3.9   0         0    254,595
    014  slice, scan_en tree        sign-off      28.1      0.0         13.1  0         0    26,590
    015  top, first sign-off        sign-off      --        --          --    --        --   --
+   016  top, reset choice rebuilt  final         87.1      0.0         7.1   0         0    254,681
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -47,4 +48,6 @@ extraction of the final layout, and run 014's timing is that of sign-off. The
 top's rows of run 013 are its first and last runs, and the routed top used
 one track of the reserve on 34 gcell edges. Run 011 is the flat timing of the
 placed levels with estimated parasitics, its hold figure at FF. Run 015 gave
-no verdict on timing, since the run ended before those checks.
+no verdict on timing, since the run ended before those checks. Run 016's hold
+is that of the routed-layout check at FF, and its global route used one
+track of the reserve on 55 gcell edges.
