@@ -66,7 +66,8 @@ The findings of the first review are listed below.
 3 Second review
 ===============
 
-The second review worked four cases through the slice's ordering rules.
+The second review worked four cases through the slice's ordering rules and
+one through the drain and a later core reset.
 
 .. table:: Second review
 
@@ -86,6 +87,10 @@ The second review worked four cases through the slice's ordering rules.
    S4   high      WRITEs waiting for displacement hold all    Entries 24 to 31 serve only the steps of the  Pipeline model, fault 5; bench runs
                   32 entries, so no step can start.           one insertion in progress; LIMIT is at most   directed and bulk_writes (78% full).
                                                               8.
+   S5   high      A core reset after a drain loses the keys   As P8 in section 4: the heads and the record  Bench runs mem_errors and drain_reset.
+                  in overflow chains, whose heads live only   count are written through to a head area in
+                  in the slice's macro.                       DRAM and read back once OVF_RECORDS is
+                                                              written after the reset.
    ===  ========  ==========================================  ============================================  ==========================================
 
 4 Project findings
