@@ -87,8 +87,8 @@ one through the drain and a later core reset.
    S4   high      WRITEs waiting for displacement hold all    Entries 24 to 31 serve only the steps of the  Pipeline model, fault 5; bench runs
                   32 entries, so no step can start.           one insertion in progress; LIMIT is at most   directed and bulk_writes (78% full).
                                                               8.
-   S5   high      A core reset after a drain loses the keys   As P8 in section 4: the heads and the record  Bench runs mem_errors and drain_reset.
-                  in overflow chains, whose heads live only   count are written through to a head area in
+   S5   high      A core reset after a drain loses the keys   As P8 in section 4: the heads and the record  Bench run mem_errors (drain and core
+                  in overflow chains, whose heads live only   count are written through to a head area in  reset with chains kept).
                   in the slice's macro.                       DRAM and read back once OVF_RECORDS is
                                                               written after the reset.
    ===  ========  ==========================================  ============================================  ==========================================
