@@ -720,10 +720,7 @@ module lme_tb;
   endtask
 
   // core reset alone; the memory fabric goes with it
-  task automatic reset_core(input bit keep_table);
-    @(posedge clk);
-    #(period_ns * 0.35);
-    rst_n = 1'b0;
+  function automatic void core_reset_taken(input bit keep_table);
     model.abandon();
     if (!keep_table) begin
       model.clear_table();
@@ -731,8 +728,36 @@ module lme_tb;
     end
     u_dram.clear_counts();
     recount_keys();
+  endfunction
+
+  task automatic reset_core(input bit keep_table);
+    @(posedge clk);
+    #(period_ns * 0.35);
+    rst_n = 1'b0;
+    core_reset_taken(keep_table);
     repeat (8) @(posedge clk);
     #(period_ns * 0.55);
+    rst_n = 1'b1;
+    ready_after = cycle + READY_HOLD;
+  endtask
+
+  // A core reset pulse of 50 ps just after an hclk edge and just before a
+  // clk edge. The synchronized reset then ends within 2.5 ns, between two
+  // hclk edges, so the fabric side sees it only as CONFIGURED falling.
+  real last_clk_rise = 0.0;
+
+  always @(posedge clk) last_clk_rise = $realtime;
+
+  task automatic reset_core_short();
+    real phase;
+    do begin
+      @(posedge hclk);
+      phase = last_clk_rise + period_ns - $realtime;
+    end while (phase < 0.15 || phase > 0.6);
+    #(phase - 0.1);
+    rst_n = 1'b0;
+    core_reset_taken(1'b0);
+    #0.05;
     rst_n = 1'b1;
     ready_after = cycle + READY_HOLD;
   endtask
@@ -1274,6 +1299,29 @@ module lme_tb;
     reg_expect(REG_STATUS, 32'h0000_0002, "STATUS after both resets");
     configure(16, 4, 512, 512);
     gen_left = 300;
+    gen_on   = 1'b1;
+    while (gen_left > 0) @(posedge clk);
+    gen_on = 1'b0;
+    wait_idle();
+
+    // resend on CONFIGURED low (Ouessant-LME specification, 3.7)
+    reset_core_short();
+    begin
+      logic [31:0] status;
+      int          reads;
+      reads = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        reads++;
+      end while (!status[1] && reads < 200);
+      if (!status[1]) begin
+        fail("CONFIGURED still 0 after 200 STATUS reads following a short rst_n");
+        finish_run();
+      end
+    end
+    reload_heads();
+    check_configuration("after a short rst_n");
+    gen_left = 200;
     gen_on   = 1'b1;
     while (gen_left > 0) @(posedge clk);
     gen_on = 1'b0;
@@ -2000,6 +2048,262 @@ module lme_tb;
     if (writes_to(1, q) != writes) fail("a clean table-2 bucket was written back by a second drain");
   endtask
 
+  // Lock: a LOOKUP of A misses and locks the set, and a later LOOKUP of
+  // B, which the set still holds, must wait for it.
+  task automatic case_locked_lookup();
+    int          a;
+    int          b;
+    int          first;
+    int          second;
+    logic [63:0] x;
+    logic [63:0] y;
+    a = fresh_index(0);
+    b = same_set(a, 1);
+    x = case_key(a, fresh_index(1));
+    y = case_key(b, fresh_index(1));
+    send_one(x, OP_WRITE);
+    send_one(y, OP_WRITE);
+    u_dram.read_extra[line_of(0, a)] = 100;
+    first = int'(push(0, x, OP_LOOKUP, '0));
+    repeat (20) @(posedge clk);
+    second = 65536 + int'(push(1, y, OP_LOOKUP, '0));
+    wait_idle();
+    expect_status(first, ST_HIT, "Lock");
+    expect_status(second, ST_HIT, "Lock");
+    // locked read entry (Ouessant-LME specification, 4.5)
+    expect_order(first, second, "Lock");
+  endtask
+
+  // Fill: seven fill entries are held, four behind write-backs whose
+  // responses are held and three by held reads. A LOOKUP that needs one fill,
+  // with a clean victim and a read buffer free, is answered first.
+  task automatic case_last_fill_entry();
+    localparam int HELD = 800;
+    int          cached [4];
+    int          held [$];
+    int          last;
+    logic [63:0] behind [4];
+    logic [63:0] slow [3];
+
+    // clean table-2 buckets
+    foreach (cached[i]) begin
+      cached[i] = fresh_index(1);
+      send_one(case_key(fresh_index(0), cached[i]), OP_LOOKUP);
+    end
+
+    // dirty buckets pushed out, their write responses held
+    foreach (behind[u]) begin
+      int a;
+      int t2;
+      a         = fresh_index(0);
+      t2        = fresh_index(1);
+      behind[u] = case_key(a, t2);
+      send_one(behind[u], OP_WRITE);
+      u_dram.write_extra[line_of(0, a)] = HELD;
+      send_one(case_key(same_set(a, 1), t2), OP_LOOKUP);
+    end
+
+    foreach (behind[u]) held.push_back(u * 65536 + int'(push(u, behind[u], OP_LOOKUP, '0)));
+    foreach (slow[i]) begin
+      int t1;
+      t1      = fresh_index(0);
+      slow[i] = case_key(t1, cached[i]);
+      u_dram.read_extra[line_of(0, t1)] = HELD;
+      held.push_back((4 + i) % PORTS * 65536 + int'(push((4 + i) % PORTS, slow[i], OP_LOOKUP, '0)));
+    end
+    repeat (40) @(posedge clk);
+    last = 65536 + int'(push(1, case_key(fresh_index(0), cached[3]), OP_LOOKUP, '0));
+    wait_idle();
+
+    // eight fill entries (Ouessant-LME specification, 4.10)
+    foreach (held[i]) expect_order(last, held[i], "Fill");
+  endtask
+
+  // Cycle: P and Q hold only keys of both buckets, so the second step
+  // goes back to P. The search ends there with one key moved. Then 20
+  // LOOKUPs of absent keys of P and Q wait for walks of P's chain, the first
+  // walk's record read held, and a LOOKUP that misses elsewhere locks its
+  // sets. A walking LOOKUP holds a read entry that is not locked, so a LOOKUP
+  // of the written key, now in P, passes them all.
+  task automatic case_path_cycle();
+    longint      moved;
+    longint      overflows;
+    longint      record;
+    int          p;
+    int          q;
+    int          tag;
+    int          walkers [$];
+    int          passer;
+    logic [63:0] keys [$];
+    logic [63:0] key;
+    p = fresh_index(0);
+    q = fresh_index(1);
+    repeat (2 * SLOTS) keys.push_back(case_key(p, q));
+    send_all(keys, OP_WRITE);
+    key    = case_key(p, q);
+    record = longint'((region_base(case_slice, 2) >> 6) + 40'(HEAD_RECORDS + u_dram.chain_used[case_slice]));
+    read_counter(STAT_DISPLACEMENTS, moved);
+    read_counter(STAT_OVERFLOWS, overflows);
+    tag = int'(push(0, key, OP_WRITE, random_pba()));
+    wait_idle();
+
+    // early end on the path (Ouessant-LME specification, 4.8)
+    expect_status(tag, ST_OVERFLOWED, "Cycle");
+    expect_rise(STAT_DISPLACEMENTS, moved, 1, "Cycle");
+    expect_rise(STAT_OVERFLOWS, overflows, 1, "Cycle");
+
+    u_dram.read_extra[record] = 200;
+    for (int i = 0; i < 20; i++) begin
+      walkers.push_back(i % PORTS * 65536 + int'(push(i % PORTS, case_key(p, q), OP_LOOKUP, '0)));
+    end
+    repeat (60) @(posedge clk);
+    void'(push(0, case_key(fresh_index(0), fresh_index(1)), OP_LOOKUP, '0));
+    repeat (6) @(posedge clk);
+    passer = 65536 + int'(push(1, key, OP_LOOKUP, '0));
+    wait_idle();
+    expect_status(passer, ST_HIT, "Cycle walk");
+    // only a LOOKUP that misses locks (Ouessant-LME specification, 4.5)
+    foreach (walkers[i]) expect_order(passer, walkers[i], "Cycle walk");
+
+    keys.push_back(key);
+    send_all(keys, OP_LOOKUP);
+  endtask
+
+  // End: full buckets B0 to Bn alternate between the tables, and the keys of
+  // each have the next one as their other bucket. With back set the keys of
+  // Bn, n = j + 1, return to Bj, so the search ends on the path. Otherwise the
+  // keys of Bj, n = j, go to D, which has room and holds Bj's set number in
+  // the other bank, so the key is inserted.
+  task automatic case_path_end(input int j, input bit back);
+    longint      moved;
+    longint      overflows;
+    int          last;
+    int          chain [10];
+    int          d;
+    int          tag;
+    string       name;
+    logic [63:0] keys [$];
+    logic [63:0] lower [$];
+    logic [63:0] upper [$];
+    logic [63:0] key;
+    name = back ? $sformatf("End %0d back", j) : $sformatf("End %0d", j);
+    last = back ? j + 1 : j;
+    for (int i = 0; i <= last; i++) begin
+      if (i == j && !back) begin
+        do chain[i] = fresh_index(i % 2); while (set_taken[case_slice][1 - i % 2][chain[i] % 256]);
+        set_taken[case_slice][1 - i % 2][chain[i] % 256] = 1'b1;
+      end else begin
+        chain[i] = fresh_index(i % 2);
+      end
+    end
+    d = (chain[j] % 256) | (int'(rng.below(1 << (cfg_bits - 8))) << 8);
+
+    // D full for now when it is a table-1 bucket, so the keys of Bj go to table 2
+    if (!back && j % 2 == 1) begin
+      repeat (SLOTS) keys.push_back(case_key(d, -1));
+      send_all(keys, OP_WRITE);
+    end
+    for (int i = 0; i <= last; i++) begin
+      int other;
+      other = (i < last) ? chain[i + 1] : back ? chain[j] : d;
+      repeat (SLOTS) begin
+        if (i % 2 == 0) lower.push_back(case_key(chain[i], other));
+        else upper.push_back(case_key(other, chain[i]));
+      end
+    end
+    send_all(lower, OP_WRITE);
+    send_all(upper, OP_WRITE);
+    if (keys.size() != 0) send_one(keys.pop_front(), OP_DELETE);
+
+    if (last == 0) begin
+      logic [63:0] fillers [$];
+      fill_full_bucket();
+      add_table2_fillers(fillers, fresh_index(1));
+      send_all(fillers, OP_WRITE);
+      key = case_key(chain[0], index_of(fillers[0], 1));
+    end else begin
+      key = case_key(chain[0], chain[1]);
+    end
+    read_counter(STAT_DISPLACEMENTS, moved);
+    read_counter(STAT_OVERFLOWS, overflows);
+    tag = int'(push(0, key, OP_WRITE, random_pba()));
+    wait_idle();
+
+    // path compared by bank and set (Ouessant-LME specification, 4.8 and 4.12)
+    expect_status(tag, back ? ST_OVERFLOWED : ST_INSERTED, name);
+    expect_rise(STAT_DISPLACEMENTS, moved, j + 1, name);
+    expect_rise(STAT_OVERFLOWS, overflows, back ? 1 : 0, name);
+    lower.push_back(key);
+    send_all(lower, OP_LOOKUP);
+    send_all(upper, OP_LOOKUP);
+    send_all(keys, OP_LOOKUP);
+  endtask
+
+  // Set: the second step goes to P2, which has room and shares P's cache
+  // set but is another bucket. The search ends on the path's set, so the
+  // step's victim goes to the chain and every bucket keeps its keys.
+  task automatic case_path_set();
+    longint      moved;
+    int          p;
+    int          q;
+    int          tag;
+    logic [63:0] fillers [$];
+    logic [63:0] movers [$];
+    logic [63:0] residents [$];
+    logic [63:0] key;
+    p = fresh_index(0);
+    q = fresh_index(1);
+    repeat (SLOTS) fillers.push_back(case_key(same_set(p, 1), fresh_index(1)));
+    repeat (SLOTS) movers.push_back(case_key(same_set(p, 1), q));
+    repeat (SLOTS) residents.push_back(case_key(p, q));
+    send_all(fillers, OP_WRITE);
+    send_all(movers, OP_WRITE);
+    send_one(fillers.pop_front(), OP_DELETE);
+    send_all(residents, OP_WRITE);
+    key = case_key(p, q);
+    read_counter(STAT_DISPLACEMENTS, moved);
+    tag = int'(push(0, key, OP_WRITE, random_pba()));
+    wait_idle();
+
+    // path compared by set (Ouessant-LME specification, 4.8 and 4.12)
+    expect_status(tag, ST_OVERFLOWED, "Set");
+    expect_rise(STAT_DISPLACEMENTS, moved, 1, "Set");
+    residents.push_back(key);
+    send_all(residents, OP_LOOKUP);
+    send_all(movers, OP_LOOKUP);
+    send_all(fillers, OP_LOOKUP);
+  endtask
+
+  // Long: buckets B0 to B8 alternate between the tables and are full,
+  // each key's other bucket being the next one, and B9 has room. With LIMIT
+  // written above 8 the search stops at step 8 and appends its victim.
+  task automatic case_long_path();
+    longint      moved;
+    int          chain [10];
+    int          tag;
+    logic [63:0] first [$];
+    logic [63:0] second [$];
+    logic [63:0] key;
+    foreach (chain[i]) chain[i] = fresh_index(i % 2);
+
+    // table-1 buckets first, so the keys of the table-2 buckets find theirs full
+    for (int i = 0; i < 9; i += 2) repeat (SLOTS) first.push_back(case_key(chain[i], chain[i + 1]));
+    for (int i = 1; i < 9; i += 2) repeat (SLOTS) second.push_back(case_key(chain[i + 1], chain[i]));
+    send_all(first, OP_WRITE);
+    send_all(second, OP_WRITE);
+    key = case_key(chain[0], chain[1]);
+    read_counter(STAT_DISPLACEMENTS, moved);
+    tag = int'(push(0, key, OP_WRITE, random_pba()));
+    wait_idle();
+
+    // LIMIT clamped to 8 (Ouessant-LME interface, 7.3)
+    expect_status(tag, ST_OVERFLOWED, "Long");
+    expect_rise(STAT_DISPLACEMENTS, moved, 7, "Long");
+    first.push_back(key);
+    send_all(first, OP_LOOKUP);
+    send_all(second, OP_LOOKUP);
+  endtask
+
   // The directed run is an initial block of its own, which keeps each block
   // that Verilator turns into one C++ function small enough to compile.
   bit directed_start = 1'b0;
@@ -2054,8 +2358,31 @@ module lme_tb;
     case_slice = 5;
     case_s2();
 
+    for (int s = 0; s < SLICES; s++) begin
+      case_slice = s;
+      case_locked_lookup();
+    end
     case_slice = 0;
+    case_last_fill_entry();
     case_walk_clean();
+    reg_write(REG_TABLE, 32'd10 | (32'd4 << 8));
+    cfg_limit = 4;
+    for (int s = 0; s < SLICES; s++) begin
+      case_slice = s;
+      case_path_cycle();
+    end
+    case_slice = 0;
+    reg_write(REG_TABLE, 32'd10 | (32'd12 << 8));
+    cfg_limit = 8;
+    for (int j = 0; j < 8; j++) begin
+      if (j < 6) case_path_end(j, 1'b1);
+      case_path_end(j, 1'b0);
+    end
+    case_path_set();
+    for (int s = 0; s < SLICES; s++) begin
+      case_slice = s;
+      case_long_path();
+    end
     reg_write(REG_TABLE, 32'd10);
     cfg_limit = 0;
     for (int s = 0; s < SLICES; s++) begin
