@@ -504,6 +504,22 @@ module lme_ingress
     end
   end
 
+  // A step whose destination set its own insertion already holds must not
+  // fill it: the fill would evict a bucket on the insertion's path, which
+  // the commit then writes with the wrong tag. Such a step is reported
+  // without a fill and ends the search.
+  logic h_own_held;
+
+  always_comb begin
+    h_own_held = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (e_valid[e] && e_ins[e] && !(h_source == SRC_REPLAY && h_entry == ENTRY_W'(e))
+          && e_set[e][!h_src_bank] == h_index[!h_src_bank][SET_W-1:0]) begin
+        h_own_held = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (h_issue) begin
       iss.entry    <= issue_entry;
@@ -512,6 +528,7 @@ module lme_ingress
       iss.step     <= h_step;
       iss.src_bank <= h_src_bank;
       iss.walked   <= h_walked;
+      iss.held     <= h_step && h_own_held;
     end
   end
 

@@ -140,6 +140,7 @@ module lme_insert
   // off the context macro pins. The unit reads as busy while one is held.
   logic                   held_valid;
   logic                   held_step;
+  logic                   held_uncached;
   logic [ENTRY_W-1:0]     held_entry;
   req_t                   held_req;
   logic                   held_bank;
@@ -164,8 +165,9 @@ module lme_insert
 
   always_ff @(posedge clk) begin
     if (report_take) begin
-      held_step   <= report_step;
-      held_entry  <= report.entry;
+      held_step     <= report_step;
+      held_uncached <= report.uncached;
+      held_entry    <= report.entry;
       held_req    <= report.req;
       held_bank   <= report.bank;
       held_index  <= report.index;
@@ -197,7 +199,7 @@ module lme_insert
 
   always_comb begin
     report_free    = !(&held_valids);
-    report_on_path = 1'b0;
+    report_on_path = held_uncached;
     for (int j = 0; j < PATH; j++) begin
       if (4'(j) < depth && path_bank[j] == report_dest_bank && path_set[j] == report_dest_set) begin
         report_on_path = 1'b1;

@@ -316,7 +316,7 @@ module lme_lane
     dec_fill     = '0;
 
     if (current.step) begin
-      if (!dest_cached) begin
+      if (!dest_cached && !current.held) begin
         dec_action               = ACT_FILL;
         dec_fill.need[dest_bank] = 1'b1;
       end else begin
@@ -388,6 +388,7 @@ module lme_lane
     dec_report           = '0;
     dec_report.entry     = current.entry;
     dec_report.req       = current.req;
+    dec_report.uncached  = current.step && !dest_cached;
     dec_report.bank      = current.step ? dest_bank : 1'b0;
     dec_report.index     = current.index;
     dec_report.slots     = (current.step && dest_bank) ? bucket1 : current_bucket0;

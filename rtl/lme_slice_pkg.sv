@@ -76,7 +76,8 @@ package lme_slice_pkg;
   // Issued request, from the issue register to the lanes and the banks
   // ---------------------------------------------------------------------------
   // index[0] is the table-1 index (bank 0), index[1] the table-2 index. A step
-  // moves its key out of bank src_bank into the other bank.
+  // moves its key out of bank src_bank into the other bank. held marks a step
+  // whose destination set its own insertion already holds.
   typedef struct packed {
     logic [ENTRY_W-1:0]     entry;
     req_t                   req;
@@ -84,6 +85,7 @@ package lme_slice_pkg;
     logic                   step;
     logic                   src_bank;
     logic                   walked;
+    logic                   held;
   } issue_t;
 
   // ---------------------------------------------------------------------------
@@ -101,9 +103,12 @@ package lme_slice_pkg;
 
   // Bucket handed to the insert unit: bucket 1 of a starting WRITE, or the
   // destination bucket of a step, with the chain head of the key's table-1 set.
+  // A step reported uncached had its destination set held by its own
+  // insertion, and its slots are not the destination's.
   typedef struct packed {
     logic [ENTRY_W-1:0]            entry;
     req_t                          req;
+    logic                          uncached;
     logic                          bank;
     logic [1:0][IDX_W-1:0]         index;
     logic [SLOTS-1:0][SLOT_W-1:0]  slots;
