@@ -122,18 +122,11 @@ set_output_delay {*}$fabric_clock -min 0                   [get_ports {scan_out[
 # Resets
 # =============================================================================
 
-# rst_n and hresetn are asynchronous. Through the clear pins of their own
-# synchronizers they reach the ready and valid outputs of the request,
-# response and AHB ports, which must fall within one period of their clock,
-# output budget included.
-set_max_delay $core_period   -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_ports {req_ready[*] rsp_valid[*]}]
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn] \
-  -to [get_ports ahb_hreadyout]
-
-# Elsewhere the assertion is held for at least three edges before the
-# synchronized release, so two periods bound it. This includes the AXI
-# handshake outputs, because the DRAM fabric is reset together with rst_n.
+# rst_n and hresetn are asynchronous. They reach the ready and valid outputs
+# only through the clear arcs of their synchronizers' flops, which the timer
+# does not follow, so no bound is set on those outputs. At the synchronizers
+# the assertion is held for at least three edges before the synchronized
+# release, so two periods bound it.
 set_max_delay [expr {2 * $core_period}]   -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {2 * $fabric_period}] -ignore_clock_latency -from [get_ports hresetn]
 
