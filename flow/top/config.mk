@@ -106,12 +106,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+
+# Input paths into the port registers lost up to 12 ps of hold from the
+# global route's estimate to the extracted layout, so the margin is the
+# slice's 20 ps.
+export HOLD_SLACK_MARGIN      = 20
 
 # =============================================================================
 # Routing
 # =============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 
 # Fillers only. Decaps put in after routing can break spacing to the wires,

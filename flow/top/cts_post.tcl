@@ -253,6 +253,64 @@ source $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Every data input meets one buffer at the spine before any logic, as
+# sign-off asks. The placement's repair took the buffers of axi_arready and
+# axi_rvalid away, so those missing are put back here, and all are kept.
+set port_buffers 0
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in {scan_en test_mode}} {
+    continue
+  }
+  set loads [$net getITerms]
+  set master [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] getMaster] : ""}]
+  if {$master eq "" || ![regexp {^BUF} [$master getName]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
+    incr added
+    set loads [$net getITerms]
+  }
+  foreach iterm $loads {
+    [$iterm getInst] setDoNotTouch 1
+    incr port_buffers
+  }
+}
+utl::info FLW 914 "cts: $port_buffers input port buffers kept, $added of them added"
+
+# scan_en is held constant in both modes, so repair never sees the slew of
+# its tree, which sign-off checks all the same. The tree is repaired with the
+# enable free, and with a margin for the later steps, which hold it again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Later repair times nothing on the tree and would shrink its cells again,
+# so they are kept as they are now.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set kept 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend nets $out
+      incr kept
+    }
+  }
+}
+utl::info FLW 915 "cts: $kept buffers and inverters of the scan_en tree kept"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -108,7 +108,7 @@ do-cts-top:
 
 # Global routing alone, where a change is judged before detailed routing
 grt-top: cts-top
-	@$(STAGE) $(TOP_DIR)/grt "$(TOP_DIR)/cts/inputs.sha256 $(ROOT)/flow/top/grt_post.tcl" \
+	@$(STAGE) $(TOP_DIR)/grt "$(TOP_DIR)/cts/inputs.sha256 $(ROOT)/flow/top/grt_pre.tcl $(ROOT)/flow/top/grt_post.tcl" \
 	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-grt-top
 
 do-grt-top:
