@@ -505,7 +505,11 @@ the search continues, up to LIMIT steps. Each step is recorded in the context
 memory: victim key and PBA, source bank, set and slot.
 
 The search ends early, and the last victim goes to the overflow chain, when a
-step's destination set is already on the path. With LIMIT 0 the written key
+step's destination set is already on the path. It also ends so when the
+step's destination bucket is not cached and another entry of the same
+insertion holds its set. The ingress marks such a step, and the lane reports
+it without a fill, because the fill would evict a bucket that the insertion
+holds and the commit would then write that bucket's slot with the wrong tag. With LIMIT 0 the written key
 itself goes to the overflow chain. When a step conflicts at the check, the
 insertion frees its step entries, waits 16 cycles and searches again from step
 1, because waiting while holding entries could deadlock against the other
@@ -1163,18 +1167,19 @@ only where no transfer is captured.
    ===================================  ==============  ======================
    between clk and hclk, either way     func            909 ps, no hold
    between clk and hclk, either way     shift           10 ns, no hold
-   rst_n to req_ready, rsp_valid        func            909 ps with the
-                                                        output budget
-   hresetn to ahb_hreadyout             func            2.5 ns with the
-                                                        output budget
-   rst_n, hresetn elsewhere             func            two periods, no hold
+   rst_n, hresetn to the synchronizers  func            two periods, no hold
    scan ports                           func            90 ps (250 ps on
                                                         chain 26)
    every port                           shift           4 ns
    ===================================  ==============  ======================
 
-The AXI handshake outputs fall under the looser reset bound because the DRAM
-fabric is reset together with rst_n. In functional mode scan_en and test_mode
+The reset pins reach the ready and valid outputs only through the clear arcs
+of the synchronizer flops, which static timing does not follow, so the fall
+of these outputs on an asserted reset has no timing bound. Until the reset
+choice was rebuilt (section 6.11) the test-mode path reached them too, and
+bounds of one period from each pin to its domain's outputs matched it. The
+fall itself is checked by the bench's resets run, which asserts each reset
+between edges in RTL simulation. In functional mode scan_en and test_mode
 are held at 0, and in shift mode at 1.
 
 6.10 Scan at the top
@@ -1193,14 +1198,17 @@ port has a buffer of its own in the spine.
 6.11 RTL freeze
 ---------------
 
-The RTL is frozen at commit ``4ecf519``. The last change before the freeze
-rebuilt the reset synchronizer's outputs from kept nets, because the first
-whole sign-off of the top found the raw reset pins reaching 3,249 registers
-through the test-mode choice (run 015). From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, and is recorded in
-``runs/`` with it. The outline derived from the frozen RTL is the one of
-sections 6.1 and 6.4: the slice 205.20 x 198.45 um at 62.2% and the top's die
-644.976 x 482.76 um, a ratio of 1.34.
+The RTL is frozen at commit ``1e0f474``. The last two changes before the
+freeze came from the first whole sign-off and from the testbench. The reset
+synchronizer's outputs were rebuilt from kept nets, because the raw reset pins
+reached 3,249 registers through the test-mode choice (run 015). A
+displacement step whose destination set its own insertion holds now ends the
+search without a fill, because the testbench's directed case Set found three
+keys lost (section 4.8). From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, and is recorded in ``runs/`` with it.
+The outline derived from the frozen RTL is the one of sections 6.1 and 6.4:
+the slice 205.20 x 198.45 um at 62.2% and the top's die 644.976 x 482.76 um,
+a ratio of 1.34.
 
 7 Size
 ======
