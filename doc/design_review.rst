@@ -129,9 +129,9 @@ Findings of the project's own models, benches and runs are listed below.
                   cleared by a core reset, so keys in         through to a head area in DRAM and read back  reset with chains kept).
                   overflow chains are lost after a drain and  once OVF_RECORDS is written after a reset.
                   reset.
-   P9   high      A step's destination bucket shares a cache  A step whose destination set another entry    Bench run directed, case Set. Not in the
-                  set with a bucket on its own insertion's    of its insertion holds is reported without a  models, which do not model cache sets.
-                  path. Its fill evicts that bucket, and the  fill and ends the search, its victim going
-                  commit writes the bucket's slot under the   to the chain.
+   P9   high      A step's destination bucket shares a cache  A step whose destination set another entry    Bench run directed, case Set. The
+                  set with a bucket on its own insertion's    of its insertion holds is reported without a  pipeline model leaves out the chains, on
+                  path. Its fill evicts that bucket, and the  fill and ends the search, its victim going    which this search ends, so it cannot
+                  commit writes the bucket's slot under the   to the chain.                                 reach the case.
                   wrong tag, so keys are lost.
    ===  ========  ==========================================  ============================================  ==========================================
