@@ -4,15 +4,15 @@ lme_slice,bench_cycles,7936
 lme_slice,bench_lanes,1
 lme_slice,bench_lookups_per_kcycle,3000
 lme_slice,bench_random_lookups_per_kcycle,2454
-lme_slice,cell_area_um2,13049.1
+lme_slice,cell_area_um2,13249.5
 lme_slice,core_area_um2,40074
 lme_slice,die_area_um2,40721.9
 lme_slice,excepted_endpoints,0
 lme_slice,exceptions,3
-lme_slice,hold_slack_ns,0.013105
+lme_slice,hold_slack_ns,0.01066
 lme_slice,period_ns,0.909
-lme_slice,power_mw,69.7147
-lme_slice,setup_slack_ns,0.028118
-lme_slice,synth_cells,59721
-lme_slice,timed_endpoints,80248
-lme_slice,wire_length_um,799968
+lme_slice,power_mw,69.6458
+lme_slice,setup_slack_ns,0.024806
+lme_slice,synth_cells,60663
+lme_slice,timed_endpoints,80264
+lme_slice,wire_length_um,806339

@@ -108,9 +108,10 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Input paths into the port registers lost up to 12 ps of hold from the
-# global route's estimate to the extracted layout, so the margin is the
-# slice's 20 ps.
-export HOLD_SLACK_MARGIN      = 20
+# global route's estimate to the extracted layout, and flat timing, whose
+# mean clock arrival takes in the slices' registers, reads their input
+# budgets 4 ps earlier again. The margin is 30 ps.
+export HOLD_SLACK_MARGIN      = 30
 
 # =============================================================================
 # Routing

@@ -253,8 +253,8 @@ source $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Every data input meets one buffer at the spine before any logic, as
-# sign-off asks. The placement's repair took the buffers of axi_arready and
+# Every data input that is read meets one buffer at the spine before any
+# logic, as sign-off asks. The placement's repair took the buffers of axi_arready and
 # axi_rvalid away, so those missing are put back here, and all are kept.
 set port_buffers 0
 set added 0
@@ -267,6 +267,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
   set master [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] getMaster] : ""}]
   if {$master eq "" || ![regexp {^BUF} [$master getName]]} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
