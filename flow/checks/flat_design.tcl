@@ -39,16 +39,17 @@ foreach slice $slices {
 # Constraints and parasitics
 # =============================================================================
 
-# The SDC's port budgets follow the mean clock arrival once a tree is built
+# The SDC's port budgets follow the mean clock arrival once a tree is built,
+# found with the wires of both levels, as sign-off does
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(SDC)
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
   source $::env(EDIT)
-}
-
-read_spef $::env(TOP_SPEF)
-foreach slice $slices {
-  read_spef -path $slice $::env(SLICE_SPEF)
 }
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

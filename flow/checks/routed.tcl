@@ -50,10 +50,11 @@ foreach lib $::env(LIBS) {
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
   source $::env(EDIT)
 }
-# Port budgets follow the mean clock arrival of the built tree
+# Port delays count from the mean clock arrival of the built tree, which the
+# SDC finds with the extracted wires, as sign-off does
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
