@@ -818,7 +818,7 @@ The height follows from the placed area at 62% utilization. The placed area
 is taken after the scan swap and the placement's repair, because the scan
 flops are a quarter larger than the flops that synthesis maps and repair adds
 buffers. The figures below are those of the RTL at its freeze (section 6.11),
-placed with LANES = 1 (run 016).
+placed with LANES = 1 (run 017).
 
 .. table:: Area of the slice at RTL freeze
 
@@ -826,17 +826,17 @@ placed with LANES = 1 (run 016).
    Item                                               Area (um2)
    =================================================  ===========
    13 macros                                          13,363
-   Placed cells with scan, repair and taps (69,723)   11,553
-   Placed total                                       24,916
-   Core at 62%                                        40,187
+   Placed cells with scan, repair and taps (70,507)   11,616
+   Placed total                                       24,979
+   Core at 62%                                        40,289
    Core as built, 203.04 x 197.37                     40,074
    =================================================  ===========
 
 The core is 731 rows of 0.27 um, 197.37 um, and the die is 205.20 x 198.45
-um. The placement fills 62.2% of the core as built, so the outline of run 009
-stands at the freeze. A core of 40,187 um2 at the fixed width of 203.04 um
-would be 197.93 um high, which rounds to the same 731 rows within 0.6 um. The
-synthesized netlist has 59,734 cells.
+um. The placement fills 62.3% of the core as built, within the outline
+check's 3 points of 62%, so the outline of run 009 stands at the freeze. A
+core of 40,289 um2 at the fixed width of 203.04 um would be 198.43 um high,
+four rows more. The synthesized netlist has 60,676 cells.
 
 The core stands 1.08 um inside the die on the east and west and 0.54 um on
 the north and south, so that the rails end short of the die's edge and the
@@ -1207,7 +1207,7 @@ search without a fill, because the testbench's directed case Set found three
 keys lost (section 4.8). From the freeze on, an RTL change needs a reason from
 a report, a review or a failing test, and is recorded in ``runs/`` with it.
 The outline derived from the frozen RTL is the one of sections 6.1 and 6.4:
-the slice 205.20 x 198.45 um at 62.2% and the top's die 644.976 x 482.76 um,
+the slice 205.20 x 198.45 um at 62.3% and the top's die 644.976 x 482.76 um,
 a ratio of 1.34.
 
 7 Size
