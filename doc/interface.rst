@@ -203,9 +203,11 @@ every rule below.
                         first WRITEs of one key give one INSERTED and one
                         REPLACED, and the key is stored once.
    one bucket or one    Requests on different keys are independent. A
-   cache set            request that meets an operation in flight on the same
-                        cache set waits in the slice and keeps its order
-                        behind it; this changes latency, never the outcome.
+   cache set            request that meets a conflicting operation in flight
+                        on the same cache set (a WRITE, DELETE or step, or a
+                        LOOKUP waiting for a fill) waits in the slice and
+                        keeps its order behind it; two other LOOKUPs pass
+                        each other. This changes latency, never the outcome.
    in-flight entry      No visible effect. When every entry is taken, the
                         slice stops issuing until one is freed; the entries
                         that serve displacement are never taken by requests.
