@@ -256,6 +256,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Every data input that is read meets one buffer at the spine before any
 # logic, as sign-off asks. The placement's repair took the buffers of axi_arready and
 # axi_rvalid away, so those missing are put back here, and all are kept.
+# Their names take no brackets, which sign-off's parasitics reader took for
+# bus bits of another net.
 set port_buffers 0
 set added 0
 foreach bterm [$block getBTerms] {
@@ -272,8 +274,9 @@ foreach bterm [$block getBTerms] {
   }
   set master [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] getMaster] : ""}]
   if {$master eq "" || ![regexp {^BUF} [$master getName]]} {
+    set name [string map {[ _ ] _} [$bterm getName]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
+      -buffer_name port_buffer_$name -net_name port_net_$name
     incr added
     set loads [$net getITerms]
   }
