@@ -7,7 +7,8 @@ Ouessant-LME own checks
 
 The sign-off command does not trace scan chains, simulate the netlist from an
 unknown state, time the two levels flat or measure the outline, the Vt mix and
-the clock insertion. Six checks of the project cover these. They read the
+the clock insertion, and it does not run in CI on the routed levels. Seven
+checks of the project cover these. They read the
 layout of each level as DEF and write their netlists and parasitics from it,
 so the same checks serve the placed and the routed design. Every check prints
 one verdict line (``SCAN PASS``, ``FLAT FAIL func slow`` and so on) and fails
@@ -41,10 +42,20 @@ The checks and their limits are listed below.
                         six slices with the top
    check-outline        slice utilization, plain channels between    62% within 3 points,
                         macros and between slices, die aspect        12 um, 1.292 to 1.417
+   check-routed-slice,  a routed level's database at SS and FF:      none of these, and
+   check-routed-top     unconstrained endpoints, constraints that    slack of 0 unless
+                        match nothing, illegal macros, unconnected   signoff/pending lists
+                        supply pins, unrouted nets, the router's     LEVEL:slack
+                        violation count and the slack of the
+                        corner's check
    ===================  ===========================================  ======================
 
-``make -k checks`` runs them all and ``make checks-fail`` runs each one on its
-bad input (section 4). Without ``-k`` make stops at the first check that fails.
+``make -k checks`` runs the first six on the placed levels, and ``make
+checks-routed`` on the routed ones, with the outline check on the placed DEFs,
+on which the outline is sized. ``make checks-fail``, ``make
+checks-routed-fails`` and ``make check-routed-fails`` run each check on its
+bad input (section 4). Without ``-k`` make stops at the first check that
+fails.
 
 3 Rules
 =======
@@ -87,7 +98,11 @@ parasitics are estimated from the placement, and the clocks are ideal. Once
 both levels have a clock tree, ``CHECK_CLOCK_TREE=1`` propagates the clocks
 and lets the SDC take its port budgets from the mean arrival. For the routed
 levels, ``CHECK_SLICE_DEF``, ``CHECK_TOP_DEF``, ``CHECK_SLICE_SPEF`` and
-``CHECK_TOP_SPEF`` name the final files.
+``CHECK_TOP_SPEF`` name the final files. The parasitics are read before the
+SDC, because the SDC takes the register nearest the mean clock arrival as the
+reference of its port budgets when it is read, as sign-off does. An input
+port that nothing reads starts no path, so it is listed as an unread input
+and fails nothing; any other unconstrained endpoint fails the check.
 
 3.4 Insertion delay
 -------------------
@@ -131,6 +146,10 @@ Each check was seen to fail on the input below, kept in ``tests/cases/``.
    check-vt-fails         a slice of ten cells, four of them SLVT    40.0% in lme_slice
    check-outline-fails    slot 0's pin channel at 14 um, and a       plain channel of 14 um,
                           square die                                 aspect 1.000
+   check-routed-fails     on the routed slice: a false path from a   constraints that match
+                          port that does not exist, one net's wires  nothing, one unrouted net,
+                          removed, slot 1 moved onto slot 0, and     an illegal macro, setup
+                          200 ps more setup uncertainty              slack not in the list
    =====================  =========================================  ===========================
 
 5 Not checked
