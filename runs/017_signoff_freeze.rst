@@ -69,9 +69,9 @@ whole, the slice first, each with ``--record``.
    Slice mutants, control                13 of 20     17 of 20
    Slice mutants, over all               28 of 30     29 of 30
    Slice verdict                         OPEN         PASS
-   Top synthesized cells                 44,339       TOP_CELLS
-   Top setup, SS, sign-off (ps)          --           TOP_SETUP
-   Top hold, FF, sign-off (ps)           --           TOP_HOLD
+   Top synthesized cells                 44,339       44,703
+   Top setup, SS, sign-off (ps)          --           +52.4
+   Top hold, FF, sign-off (ps)           --           +2.6
    Top slew misses at SS                 32           0
    Flat setup, SS, func (ps)             +50.4        +37.4
    Flat hold, FF, func (ps)              +3.8         +4.9
@@ -105,7 +105,42 @@ traced metal and vias to the cells' pins, since asap7 has no LVS deck.
 5 Sign-off of the top
 =====================
 
-TOP_SIGNOFF_BLOCK
+The top's whole run, with the slice's views, its GDS six times and the slice's
+own passing report, passed 27 checks and failed two::
+
+   PASS  slack        45 of 45 items passed, 1239 s
+   PASS  electrical   13 of 13 items passed, 1232 s
+   PASS  parasitics   3 of 3 items passed, 1230 s
+   PASS  crossings    7 of 7 items passed, 199 s
+   PASS  mutants      2 of 2 items passed, 1596 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   FAIL  ir           0 of 2 items passed, 3040 s
+         fail drop/VDD: 6.3076 % (at most 2), 44.2 mV at u_slice0
+         fail drop/VSS: 7.8251 % (at most 2), 54.8 mV at u_slice4
+   FAIL  drc          3 of 6 items passed, 4811 s
+         fail rule/M6.W.2: 1362 of 'Max. vertical width of M6 : 640nm'
+         fail rule/M7.W.2: 875 of 'Max. horizontal width of M7 : 640nm'
+         fail rule/V6.S.1-2-3: 9021 of 'Min. spacing between V6 : 45nm'
+   SIGNOFF FAIL lme_top (not signed off): 27 passed; failed: ir, drc
+
+Setup is +52.4 ps at SS and hold +2.6 ps at FF, in both modes. The block
+draws 431 mW. 26 of 30 mutants were caught, 16 of 20 in control logic, and
+the bench covers 98.9% of lines and 96.9% of branches. The workload goal of
+3,000 lookups a kcycle a lane is met with one lane.
+
+Both misses lie in the top's power grid, and both are in the pending list.
+The drop is worst at the slices' centres (44.2 mV on VDD, 54.8 mV on VSS at
+0.7 V), and the top's own cells see 2.4%. The slices draw about 70 mW each
+through the stacked vias from the 1.6 um M9 straps at a 10.8 um pitch down to
+their M6 pins, and sign-off takes M9 at 0.4 ohm a square, so the mesh needs
+wider or more straps over the slices. The three DRC rules are not broken by
+stock blocks. The V6 spacing is the known fault of the grid's via arrays, for
+which the deck's own hint is a wider ``-cut_pitch``, and the M6 and M7 width
+markers are taken to be the landing pads of the M5 to M8 via stacks, which
+take the straps' 1.6 um width. Neither was fixed in this run, because a grid
+change needs the top's whole sign-off again (80 minutes, most of it the
+deck).
 
 6 Own checks on the routed levels
 =================================

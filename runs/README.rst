@@ -32,6 +32,8 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    014  slice, scan_en tree        sign-off      28.1      0.0         13.1  0         0    26,590
    015  top, first sign-off        sign-off      --        --          --    --        --   --
    016  top, reset choice rebuilt  final         87.1      0.0         7.1   0         0    254,681
+   017  slice, frozen RTL          sign-off      24.8      0.0         10.7  0         0    26,790
+   017  top, frozen RTL            sign-off      52.4      0.0         2.6   0         0    254,709
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -50,4 +52,7 @@ one track of the reserve on 34 gcell edges. Run 011 is the flat timing of the
 placed levels with estimated parasitics, its hold figure at FF. Run 015 gave
 no verdict on timing, since the run ended before those checks. Run 016's hold
 is that of the routed-layout check at FF, and its global route used one
-track of the reserve on 55 gcell edges.
+track of the reserve on 55 gcell edges. Run 017's timing is sign-off's; its
+DRC column counts the router's violations, and the top's sign-off deck found
+11,258 markers in the top's power grid (record 017). The wide rule on the
+top's long port nets raised its reserve use to 286 gcell edges.
