@@ -1210,6 +1210,115 @@ The outline derived from the frozen RTL is the one of sections 6.1 and 6.4:
 the slice 205.20 x 198.45 um at 62.3% and the top's die 644.976 x 482.76 um,
 a ratio of 1.34.
 
+6.12 Kit update
+---------------
+
+The kit update of the ASAP7 platform has two parts. It bans a set of cells,
+and no banned instance may stand in a netlist of either level. It also raises
+the wire capacitance of M1 to M7 by 10%, while M8 and M9 keep theirs.
+
+The ban takes in every SLVT flop, latch and clock gate, and every inverter and
+buffer of drive x1 or less, at every threshold. An integrated clock gate holds
+a latch, so the SLVT clock gates are banned with the latches. The fractional
+drives xp33 and xp67 count as x1 or less, because the cells are weaker than
+INVx1. The Liberty allows their outputs a load of 23.04 fF at most, against
+46.08 fF for INVx1, and at that load and 5 ps input slew (RVT, SS) the output
+transition is 977 ps for INVxp33, 491 ps for INVxp67 and 492 ps for HB1xp67,
+against 329 ps for INVx1. The smallest buffer, BUFx2, lies above the ban, as
+do the CKINVDC inverters from x5p33 on.
+
+The banned cells were derived from the content of the SS, TT and FF Liberty
+of the groups that the flow reads (INVBUF, SIMPLE, AO, OA and SEQ at LVT, RVT
+and SLVT). A cell is banned when it is an SLVT cell with an ``ff``, ``latch``
+or ``clock_gating_integrated_cell`` group, or when it has one input and its
+output function is that input or its inverse, at a drive of x1 or less as the
+cell's name gives it. This finds 54 cells, 33 sequential SLVT cells and 21
+inverters and buffers, seven names at each threshold. They are listed below
+by the pattern of the flow's list of unused cells that matches them.
+
+.. table:: Banned cells
+
+   ====================  =====  =============================================
+   Pattern               Cells  Cells, without the suffix ``_ASAP7_75t_*``
+   ====================  =====  =============================================
+   DFF*_ASAP7_75t_SL     9      DFFASRHQNx1, DFFHQNx1 to x3, DFFHQx4,
+                                DFFLQNx1 to x3, DFFLQx4
+   SDF*_ASAP7_75t_SL     8      SDFHx1 to x4, SDFLx1 to x4
+   ICG*_ASAP7_75t_SL     10     ICGx1, x2, x2p67DC, x3, x4, x4DC, x5,
+                                x5p33DC, x6p67DC, x8DC
+   DHL*_ASAP7_75t_*      3      DHLx1 to x3 (SLVT)
+   DLL*_ASAP7_75t_*      3      DLLx1 to x3 (SLVT)
+   INVx1_ASAP7_75t_*     3      INVx1 (LVT, RVT, SLVT)
+   INVxp33_ASAP7_75t_*   3      INVxp33 (LVT, RVT, SLVT)
+   INVxp67_ASAP7_75t_*   3      INVxp67 (LVT, RVT, SLVT)
+   HB1xp67_ASAP7_75t_*   3      HB1xp67 (LVT, RVT, SLVT)
+   HB2xp67_ASAP7_75t_*   3      HB2xp67 (LVT, RVT, SLVT)
+   HB3xp67_ASAP7_75t_*   3      HB3xp67 (LVT, RVT, SLVT)
+   HB4xp67_ASAP7_75t_*   3      HB4xp67 (LVT, RVT, SLVT)
+   ====================  =====  =============================================
+
+Both levels bar the same list in synthesis and in every layout step, and it
+matches each of the 54 cells. The reason for each pattern is given below.
+
+.. table:: Patterns of the list of unused cells
+
+   =========================  ===============================================
+   Pattern                    Reason
+   =========================  ===============================================
+   DFF*, SDF* (SLVT)          SLVT flops, plain and scan
+   ICG* (SLVT)                SLVT clock gates, which hold a latch
+   DHL*, DLL* (every Vt)      latches, banned at SLVT. The design has no
+                              latch, so they are barred at every threshold.
+   INVx1, INVxp33, INVxp67    inverters of drive x1 or less
+   HB1xp67 to HB4xp67         buffers of drive xp67
+   DFFHQx4, DFFLQx4           not part of the ban. They have a Q output and
+                              no scan twin, so flops map to DFFHQN, which
+                              the scan step swaps for SDFH.
+   =========================  ===============================================
+
+The capacitance rise applies to the extraction rules and to the layer values
+used before routing. In the rules, the coupling and the ground capacitance of
+every M1 to M7 table (OVER, UNDER, OVERUNDER and DIAGUNDER) are scaled by
+1.10, the rows of M8, M9 and the pad layer are kept, and no resistance
+changes. The layer values change as follows (fF/um).
+
+.. table:: Layer capacitance before routing
+
+   ===============  ===========  ===========
+   Layer            Platform     Update
+   ===============  ===========  ===========
+   M1               1e-10        1.1e-10
+   M2               0.184542     0.202996
+   M3               0.153955     0.169351
+   M4               0.189434     0.208377
+   M5               0.171593     0.188752
+   M6               0.176146     0.193761
+   M7               0.147030     0.161733
+   signal wires     0.173323     0.190655
+   clock wires      0.144549     0.159004
+   ===============  ===========  ===========
+
+The platform sets no values for M8 and M9 before routing, and the update adds
+none. The variant kit is built from the installed platform by ``make
+kit-eco`` into ``build/kit_eco``. It holds the SS, TT and FF Liberty of the
+groups above, the layer values, the extraction rules and the sign-off corners
+SS, TT and FF, which name this Liberty and these rules. The banned cells are
+removed from the Liberty rather than marked dont_use, because a netlist that
+still holds one then fails to link in every tool, where dont_use is honoured
+only by the steps that choose cells. The SLVT sequential Liberty is left with
+no cell. The macros' Liberty and the slice's own timing views are not part
+of the kit and are read as before.
+
+``make check-kit-eco`` extracts chosen nets of the routed slice (M2 to M6) and
+of the top (M7), each with at least 90% of its wire on one layer, with the
+platform's and with the variant's rules. Their wire capacitance, ground and
+coupling, must rise by a factor of 1.10 within 0.002, the extraction being
+linear in the rules' values. Every value of the rules and of the layer
+values is also compared with the platform's, which covers M1, M8 and M9,
+where no signal is routed. ``make check-kit-eco-fails`` builds
+variants without the rise, with the rise on M8 and M9 too, and with INVx1
+left in, and passes only if the check fails on each.
+
 7 Size
 ======
 
