@@ -1061,11 +1061,11 @@ within the spine's span, 1 um clear of each slice row.
 M6 and M4 pins alternate, so that pins of one layer stand two tracks apart or
 more. The north and south pins reach the spine on M7 over the centre slices,
 which route on M1 to M6 only. Over a slice every M9 strap reaches the slice's
-M6 straps through a via stack, which closes M7 under the strap. The pins
-therefore keep 0.6 um clear of the straps, which leaves 20 places on every
-5.4 um, and the die's centre line lies midway between two straps (section
-6.7). A pin placed under a strap overflowed the global route along the whole
-201 um climb. The north and south pins must lie within 16 um of the centre.
+M6 straps through via stacks whose M7 pads, 0.6 um wide, close M7 at the
+strap's centre. The pins therefore keep 0.3 um clear of the pads, which leaves
+11 places on every 2.7 um, and the die's centre line lies midway between two
+straps (section 6.7). A pin placed under a stack overflowed the global route
+along the whole 201 um climb. The north and south pins must lie within 16 um of the centre.
 
 6.7 Power grid
 --------------
@@ -1075,29 +1075,79 @@ given to sign-off as power sources. The layers are listed below.
 
 .. table:: Top grid
 
-   =====  ==============  =========  =========  ==============================
-   Layer  Extent          Width      Pitch      Role
-   =====  ==============  =========  =========  ==============================
-   M1,    spine rows      0.018 um   0.54 um    cell rails
+   =====  ==============  =========  ==============  =========================
+   Layer  Extent          Width      Pitch, one net  Role
+   =====  ==============  =========  ==============  =========================
+   M1,    spine rows      0.018 um   0.54 um         cell rails
    M2
-   M5     spine           0.12 um    5.4 um     rails to the mesh
-   M8     spine           1.6 um     10.8 um    horizontal mesh
-   M9     whole die       1.6 um     10.8 um    vertical mesh, bump layer,
-                                                centre line between straps
-   =====  ==============  =========  =========  ==============================
+   M5     spine           0.12 um    5.4 um          rails to the mesh
+   M8     whole die       2.0 um     10.8 um         horizontal mesh, ties the
+                                                     M9 straps together
+   M9     whole die       1.7 um     5.4 um          vertical mesh, bump layer
+   =====  ==============  =========  ==============  =========================
 
-Each pitch holds one VDD and one VSS strap. A slice's supply pins are its M6
-straps, which the M9 straps reach through stacked vias at every crossing, so
-M7 carries no grid and stays free for the wires that cross the slices. Vias
-between M5 and M9 use a cut pitch of 0.114 um, which keeps the kit's via
-spacing on V6 and V8. The top holds 2% of the 3% static drop of each rail.
+VDD and VSS straps alternate. Long edges on M8 and M9 need 1.0 um of
+spacing and no strap may be wider than 2.0 um, so the M9 straps stand 1.0 um
+apart, 2.7 um from centre to centre, with the die's centre line midway
+between two of them. A slice's supply pins are its M6 straps, one VDD and one
+VSS strap every 5.4 um, 0.096 um apart. Over a slice the M8 straps lie in the
+gaps between those pairs, 1.36 um clear of them, and every M9 strap reaches
+the slice's M6 strap of its net through a via stack at each crossing, which
+gives 1,405 stacks on each net of a slice. The stacks use 32 nm cuts at a
+114 nm pitch, 3 rows of 6 on V6 and V7 and 2 rows of 6 on V8, so their M7 pads
+are 0.6 um wide, within the 640 nm that M7 allows, and M7 between them stays
+free for the wires that cross the slices. The kit's wide power cuts stand
+34 nm apart on V6, against a 45 nm rule, and are not used. The stacks from M5
+to M8 in the spine keep M6 and M7 at their minimum width for the same reason.
+Since a mirrored slice's pairs lie at another phase of the 5.4 um grid, the
+two slice rows have grids of their own. The top holds 2% of the 3% static
+drop of each rail.
 
 The bump array feeds the M9 mesh. Each rail has its bumps on a 50 um grid,
 the VSS grid offset by 25 um in x and y from the VDD grid, and every pad is
 16 um wide. Every M9 strap of the rail that passes under a pad is a feed
-point, which gives 162 points on each rail. The points are printed
-from the placed DEF by ``flow/top/bumps.tcl`` and stand in the sign-off
+point, which gives 342 points on VDD and 324 on VSS. The points are printed
+from the routed DEF by ``flow/top/bumps.tcl`` and stand in the sign-off
 configuration.
+
+The drop was estimated before each grid was built. A slice draws about
+99 mA (70 mW at 0.7 V) over 0.0407 mm2, so J = 2.4 uA/um2. M8 and M9 have a
+sheet resistance of 0.4 ohm a square, and a layer of 2.0 um straps at a
+10.8 um pitch acts as a sheet of 0.4 x 10.8 / 2.0 = 2.2 ohm a square in its
+own direction. Taking each bump's 50 x 50 um cell as a disc of radius
+r1 = 28 um, fed at a point of radius r0 = 1 um, the drop to the edge of the
+disc is
+
+   dV = J R / 2 x (r1^2 ln(r1 / r0) - (r1^2 - r0^2) / 2) = 6 mV,
+
+or 0.85% of 0.7 V on each rail, and the stacks add about 0.1%.
+
+Sign-off reads the grid differently. It takes each slice as one instance
+whose whole current is drawn at the centre of each of its M6 pin straps,
+that is on one line down the middle of the slice, 0.5 mA for every um of
+that line. That current must then flow sideways on M8 and on the slice's
+own M6 straps to the M9 straps that meet a bump, and along the M6 straps to
+the nearest stack. The estimate for that load is 0.25 mA/um x 1.7 ohm x
+20 um = 8 mV across the mesh, plus about 5 mV on the M6 straps and 2 mV in
+the stacks, 2.2% in all. The grids built and their drops in sign-off are
+listed below.
+
+.. table:: Static drop of the top's grids in sign-off
+
+   ===================================================  ======  ======  ========
+   Grid                                                 VDD     VSS     Run
+   ===================================================  ======  ======  ========
+   M8 in the spine only, M9 1.6 um at 10.8 um           6.31%   7.83%   run 017
+   M8 2.0 um over the slices too, M9 2.0 um at 10.8 um  3.70%   3.80%   run 018
+   M9 1.7 um at 5.4 um, stacks of 3 x 6 cuts            2.52%   2.45%   run 018
+   ===================================================  ======  ======  ========
+
+M8 over a slice is at the most that the rules allow, since each gap between
+two M6 pairs holds one 2.0 um strap with 1.0 um on each side, and every
+pair must keep its stacks. The remaining drop is that of the line load,
+which a slice does not draw, so the project's own estimate with each slice's
+current spread along its M6 straps stands beside the sign-off figure
+(Ouessant-LME own checks, section 3).
 
 6.8 Clock insertion
 -------------------

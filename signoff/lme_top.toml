@@ -40,335 +40,677 @@ gds   = "$top_build/final/lme_top.gds"
 # The bump array of the chip feeds the M9 mesh. Each rail has its bumps on a
 # 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, with
 # 16 um pads. Every M9 strap of the rail under a pad is a feed point. The
-# points are printed by flow/top/bumps.tcl from the placed DEF.
+# points are printed by flow/top/bumps.tcl from the routed DEF.
 [power]
 sources.VDD = [
-  ["M9", 22.788, 25.0],
-  ["M9", 76.788, 25.0],
-  ["M9", 119.988, 25.0],
-  ["M9", 130.788, 25.0],
-  ["M9", 173.988, 25.0],
-  ["M9", 217.188, 25.0],
-  ["M9", 227.988, 25.0],
-  ["M9", 271.188, 25.0],
-  ["M9", 281.988, 25.0],
-  ["M9", 325.188, 25.0],
-  ["M9", 368.388, 25.0],
-  ["M9", 379.188, 25.0],
-  ["M9", 422.388, 25.0],
-  ["M9", 476.388, 25.0],
-  ["M9", 519.588, 25.0],
-  ["M9", 530.388, 25.0],
-  ["M9", 573.588, 25.0],
-  ["M9", 627.588, 25.0],
-  ["M9", 22.788, 75.0],
-  ["M9", 76.788, 75.0],
-  ["M9", 119.988, 75.0],
-  ["M9", 130.788, 75.0],
-  ["M9", 173.988, 75.0],
-  ["M9", 217.188, 75.0],
-  ["M9", 227.988, 75.0],
-  ["M9", 271.188, 75.0],
-  ["M9", 281.988, 75.0],
-  ["M9", 325.188, 75.0],
-  ["M9", 368.388, 75.0],
-  ["M9", 379.188, 75.0],
-  ["M9", 422.388, 75.0],
-  ["M9", 476.388, 75.0],
-  ["M9", 519.588, 75.0],
-  ["M9", 530.388, 75.0],
-  ["M9", 573.588, 75.0],
-  ["M9", 627.588, 75.0],
-  ["M9", 22.788, 125.0],
-  ["M9", 76.788, 125.0],
-  ["M9", 119.988, 125.0],
-  ["M9", 130.788, 125.0],
-  ["M9", 173.988, 125.0],
-  ["M9", 217.188, 125.0],
-  ["M9", 227.988, 125.0],
-  ["M9", 271.188, 125.0],
-  ["M9", 281.988, 125.0],
-  ["M9", 325.188, 125.0],
-  ["M9", 368.388, 125.0],
-  ["M9", 379.188, 125.0],
-  ["M9", 422.388, 125.0],
-  ["M9", 476.388, 125.0],
-  ["M9", 519.588, 125.0],
-  ["M9", 530.388, 125.0],
-  ["M9", 573.588, 125.0],
-  ["M9", 627.588, 125.0],
-  ["M9", 22.788, 175.0],
-  ["M9", 76.788, 175.0],
-  ["M9", 119.988, 175.0],
-  ["M9", 130.788, 175.0],
-  ["M9", 173.988, 175.0],
-  ["M9", 217.188, 175.0],
-  ["M9", 227.988, 175.0],
-  ["M9", 271.188, 175.0],
-  ["M9", 281.988, 175.0],
-  ["M9", 325.188, 175.0],
-  ["M9", 368.388, 175.0],
-  ["M9", 379.188, 175.0],
-  ["M9", 422.388, 175.0],
-  ["M9", 476.388, 175.0],
-  ["M9", 519.588, 175.0],
-  ["M9", 530.388, 175.0],
-  ["M9", 573.588, 175.0],
-  ["M9", 627.588, 175.0],
-  ["M9", 22.788, 225.0],
-  ["M9", 76.788, 225.0],
-  ["M9", 119.988, 225.0],
-  ["M9", 130.788, 225.0],
-  ["M9", 173.988, 225.0],
-  ["M9", 217.188, 225.0],
-  ["M9", 227.988, 225.0],
-  ["M9", 271.188, 225.0],
-  ["M9", 281.988, 225.0],
-  ["M9", 325.188, 225.0],
-  ["M9", 368.388, 225.0],
-  ["M9", 379.188, 225.0],
-  ["M9", 422.388, 225.0],
-  ["M9", 476.388, 225.0],
-  ["M9", 519.588, 225.0],
-  ["M9", 530.388, 225.0],
-  ["M9", 573.588, 225.0],
-  ["M9", 627.588, 225.0],
-  ["M9", 22.788, 275.0],
-  ["M9", 76.788, 275.0],
-  ["M9", 119.988, 275.0],
-  ["M9", 130.788, 275.0],
-  ["M9", 173.988, 275.0],
-  ["M9", 217.188, 275.0],
-  ["M9", 227.988, 275.0],
-  ["M9", 271.188, 275.0],
-  ["M9", 281.988, 275.0],
-  ["M9", 325.188, 275.0],
-  ["M9", 368.388, 275.0],
-  ["M9", 379.188, 275.0],
-  ["M9", 422.388, 275.0],
-  ["M9", 476.388, 275.0],
-  ["M9", 519.588, 275.0],
-  ["M9", 530.388, 275.0],
-  ["M9", 573.588, 275.0],
-  ["M9", 627.588, 275.0],
-  ["M9", 22.788, 325.0],
-  ["M9", 76.788, 325.0],
-  ["M9", 119.988, 325.0],
-  ["M9", 130.788, 325.0],
-  ["M9", 173.988, 325.0],
-  ["M9", 217.188, 325.0],
-  ["M9", 227.988, 325.0],
-  ["M9", 271.188, 325.0],
-  ["M9", 281.988, 325.0],
-  ["M9", 325.188, 325.0],
-  ["M9", 368.388, 325.0],
-  ["M9", 379.188, 325.0],
-  ["M9", 422.388, 325.0],
-  ["M9", 476.388, 325.0],
-  ["M9", 519.588, 325.0],
-  ["M9", 530.388, 325.0],
-  ["M9", 573.588, 325.0],
-  ["M9", 627.588, 325.0],
-  ["M9", 22.788, 375.0],
-  ["M9", 76.788, 375.0],
-  ["M9", 119.988, 375.0],
-  ["M9", 130.788, 375.0],
-  ["M9", 173.988, 375.0],
-  ["M9", 217.188, 375.0],
-  ["M9", 227.988, 375.0],
-  ["M9", 271.188, 375.0],
-  ["M9", 281.988, 375.0],
-  ["M9", 325.188, 375.0],
-  ["M9", 368.388, 375.0],
-  ["M9", 379.188, 375.0],
-  ["M9", 422.388, 375.0],
-  ["M9", 476.388, 375.0],
-  ["M9", 519.588, 375.0],
-  ["M9", 530.388, 375.0],
-  ["M9", 573.588, 375.0],
-  ["M9", 627.588, 375.0],
-  ["M9", 22.788, 425.0],
-  ["M9", 76.788, 425.0],
-  ["M9", 119.988, 425.0],
-  ["M9", 130.788, 425.0],
-  ["M9", 173.988, 425.0],
-  ["M9", 217.188, 425.0],
-  ["M9", 227.988, 425.0],
-  ["M9", 271.188, 425.0],
-  ["M9", 281.988, 425.0],
-  ["M9", 325.188, 425.0],
-  ["M9", 368.388, 425.0],
-  ["M9", 379.188, 425.0],
-  ["M9", 422.388, 425.0],
-  ["M9", 476.388, 425.0],
-  ["M9", 519.588, 425.0],
-  ["M9", 530.388, 425.0],
-  ["M9", 573.588, 425.0],
-  ["M9", 627.588, 425.0]
+  ["M9", 21.438, 25.0],
+  ["M9", 26.838, 25.0],
+  ["M9", 32.238, 25.0],
+  ["M9", 70.038, 25.0],
+  ["M9", 75.438, 25.0],
+  ["M9", 80.838, 25.0],
+  ["M9", 118.638, 25.0],
+  ["M9", 124.038, 25.0],
+  ["M9", 129.438, 25.0],
+  ["M9", 167.238, 25.0],
+  ["M9", 172.638, 25.0],
+  ["M9", 178.038, 25.0],
+  ["M9", 221.238, 25.0],
+  ["M9", 226.638, 25.0],
+  ["M9", 232.038, 25.0],
+  ["M9", 269.838, 25.0],
+  ["M9", 275.238, 25.0],
+  ["M9", 280.638, 25.0],
+  ["M9", 318.438, 25.0],
+  ["M9", 323.838, 25.0],
+  ["M9", 329.238, 25.0],
+  ["M9", 367.038, 25.0],
+  ["M9", 372.438, 25.0],
+  ["M9", 377.838, 25.0],
+  ["M9", 421.038, 25.0],
+  ["M9", 426.438, 25.0],
+  ["M9", 431.838, 25.0],
+  ["M9", 469.638, 25.0],
+  ["M9", 475.038, 25.0],
+  ["M9", 480.438, 25.0],
+  ["M9", 518.238, 25.0],
+  ["M9", 523.638, 25.0],
+  ["M9", 529.038, 25.0],
+  ["M9", 572.238, 25.0],
+  ["M9", 577.638, 25.0],
+  ["M9", 620.838, 25.0],
+  ["M9", 626.238, 25.0],
+  ["M9", 631.638, 25.0],
+  ["M9", 21.438, 75.0],
+  ["M9", 26.838, 75.0],
+  ["M9", 32.238, 75.0],
+  ["M9", 70.038, 75.0],
+  ["M9", 75.438, 75.0],
+  ["M9", 80.838, 75.0],
+  ["M9", 118.638, 75.0],
+  ["M9", 124.038, 75.0],
+  ["M9", 129.438, 75.0],
+  ["M9", 167.238, 75.0],
+  ["M9", 172.638, 75.0],
+  ["M9", 178.038, 75.0],
+  ["M9", 221.238, 75.0],
+  ["M9", 226.638, 75.0],
+  ["M9", 232.038, 75.0],
+  ["M9", 269.838, 75.0],
+  ["M9", 275.238, 75.0],
+  ["M9", 280.638, 75.0],
+  ["M9", 318.438, 75.0],
+  ["M9", 323.838, 75.0],
+  ["M9", 329.238, 75.0],
+  ["M9", 367.038, 75.0],
+  ["M9", 372.438, 75.0],
+  ["M9", 377.838, 75.0],
+  ["M9", 421.038, 75.0],
+  ["M9", 426.438, 75.0],
+  ["M9", 431.838, 75.0],
+  ["M9", 469.638, 75.0],
+  ["M9", 475.038, 75.0],
+  ["M9", 480.438, 75.0],
+  ["M9", 518.238, 75.0],
+  ["M9", 523.638, 75.0],
+  ["M9", 529.038, 75.0],
+  ["M9", 572.238, 75.0],
+  ["M9", 577.638, 75.0],
+  ["M9", 620.838, 75.0],
+  ["M9", 626.238, 75.0],
+  ["M9", 631.638, 75.0],
+  ["M9", 21.438, 125.0],
+  ["M9", 26.838, 125.0],
+  ["M9", 32.238, 125.0],
+  ["M9", 70.038, 125.0],
+  ["M9", 75.438, 125.0],
+  ["M9", 80.838, 125.0],
+  ["M9", 118.638, 125.0],
+  ["M9", 124.038, 125.0],
+  ["M9", 129.438, 125.0],
+  ["M9", 167.238, 125.0],
+  ["M9", 172.638, 125.0],
+  ["M9", 178.038, 125.0],
+  ["M9", 221.238, 125.0],
+  ["M9", 226.638, 125.0],
+  ["M9", 232.038, 125.0],
+  ["M9", 269.838, 125.0],
+  ["M9", 275.238, 125.0],
+  ["M9", 280.638, 125.0],
+  ["M9", 318.438, 125.0],
+  ["M9", 323.838, 125.0],
+  ["M9", 329.238, 125.0],
+  ["M9", 367.038, 125.0],
+  ["M9", 372.438, 125.0],
+  ["M9", 377.838, 125.0],
+  ["M9", 421.038, 125.0],
+  ["M9", 426.438, 125.0],
+  ["M9", 431.838, 125.0],
+  ["M9", 469.638, 125.0],
+  ["M9", 475.038, 125.0],
+  ["M9", 480.438, 125.0],
+  ["M9", 518.238, 125.0],
+  ["M9", 523.638, 125.0],
+  ["M9", 529.038, 125.0],
+  ["M9", 572.238, 125.0],
+  ["M9", 577.638, 125.0],
+  ["M9", 620.838, 125.0],
+  ["M9", 626.238, 125.0],
+  ["M9", 631.638, 125.0],
+  ["M9", 21.438, 175.0],
+  ["M9", 26.838, 175.0],
+  ["M9", 32.238, 175.0],
+  ["M9", 70.038, 175.0],
+  ["M9", 75.438, 175.0],
+  ["M9", 80.838, 175.0],
+  ["M9", 118.638, 175.0],
+  ["M9", 124.038, 175.0],
+  ["M9", 129.438, 175.0],
+  ["M9", 167.238, 175.0],
+  ["M9", 172.638, 175.0],
+  ["M9", 178.038, 175.0],
+  ["M9", 221.238, 175.0],
+  ["M9", 226.638, 175.0],
+  ["M9", 232.038, 175.0],
+  ["M9", 269.838, 175.0],
+  ["M9", 275.238, 175.0],
+  ["M9", 280.638, 175.0],
+  ["M9", 318.438, 175.0],
+  ["M9", 323.838, 175.0],
+  ["M9", 329.238, 175.0],
+  ["M9", 367.038, 175.0],
+  ["M9", 372.438, 175.0],
+  ["M9", 377.838, 175.0],
+  ["M9", 421.038, 175.0],
+  ["M9", 426.438, 175.0],
+  ["M9", 431.838, 175.0],
+  ["M9", 469.638, 175.0],
+  ["M9", 475.038, 175.0],
+  ["M9", 480.438, 175.0],
+  ["M9", 518.238, 175.0],
+  ["M9", 523.638, 175.0],
+  ["M9", 529.038, 175.0],
+  ["M9", 572.238, 175.0],
+  ["M9", 577.638, 175.0],
+  ["M9", 620.838, 175.0],
+  ["M9", 626.238, 175.0],
+  ["M9", 631.638, 175.0],
+  ["M9", 21.438, 225.0],
+  ["M9", 26.838, 225.0],
+  ["M9", 32.238, 225.0],
+  ["M9", 70.038, 225.0],
+  ["M9", 75.438, 225.0],
+  ["M9", 80.838, 225.0],
+  ["M9", 118.638, 225.0],
+  ["M9", 124.038, 225.0],
+  ["M9", 129.438, 225.0],
+  ["M9", 167.238, 225.0],
+  ["M9", 172.638, 225.0],
+  ["M9", 178.038, 225.0],
+  ["M9", 221.238, 225.0],
+  ["M9", 226.638, 225.0],
+  ["M9", 232.038, 225.0],
+  ["M9", 269.838, 225.0],
+  ["M9", 275.238, 225.0],
+  ["M9", 280.638, 225.0],
+  ["M9", 318.438, 225.0],
+  ["M9", 323.838, 225.0],
+  ["M9", 329.238, 225.0],
+  ["M9", 367.038, 225.0],
+  ["M9", 372.438, 225.0],
+  ["M9", 377.838, 225.0],
+  ["M9", 421.038, 225.0],
+  ["M9", 426.438, 225.0],
+  ["M9", 431.838, 225.0],
+  ["M9", 469.638, 225.0],
+  ["M9", 475.038, 225.0],
+  ["M9", 480.438, 225.0],
+  ["M9", 518.238, 225.0],
+  ["M9", 523.638, 225.0],
+  ["M9", 529.038, 225.0],
+  ["M9", 572.238, 225.0],
+  ["M9", 577.638, 225.0],
+  ["M9", 620.838, 225.0],
+  ["M9", 626.238, 225.0],
+  ["M9", 631.638, 225.0],
+  ["M9", 21.438, 275.0],
+  ["M9", 26.838, 275.0],
+  ["M9", 32.238, 275.0],
+  ["M9", 70.038, 275.0],
+  ["M9", 75.438, 275.0],
+  ["M9", 80.838, 275.0],
+  ["M9", 118.638, 275.0],
+  ["M9", 124.038, 275.0],
+  ["M9", 129.438, 275.0],
+  ["M9", 167.238, 275.0],
+  ["M9", 172.638, 275.0],
+  ["M9", 178.038, 275.0],
+  ["M9", 221.238, 275.0],
+  ["M9", 226.638, 275.0],
+  ["M9", 232.038, 275.0],
+  ["M9", 269.838, 275.0],
+  ["M9", 275.238, 275.0],
+  ["M9", 280.638, 275.0],
+  ["M9", 318.438, 275.0],
+  ["M9", 323.838, 275.0],
+  ["M9", 329.238, 275.0],
+  ["M9", 367.038, 275.0],
+  ["M9", 372.438, 275.0],
+  ["M9", 377.838, 275.0],
+  ["M9", 421.038, 275.0],
+  ["M9", 426.438, 275.0],
+  ["M9", 431.838, 275.0],
+  ["M9", 469.638, 275.0],
+  ["M9", 475.038, 275.0],
+  ["M9", 480.438, 275.0],
+  ["M9", 518.238, 275.0],
+  ["M9", 523.638, 275.0],
+  ["M9", 529.038, 275.0],
+  ["M9", 572.238, 275.0],
+  ["M9", 577.638, 275.0],
+  ["M9", 620.838, 275.0],
+  ["M9", 626.238, 275.0],
+  ["M9", 631.638, 275.0],
+  ["M9", 21.438, 325.0],
+  ["M9", 26.838, 325.0],
+  ["M9", 32.238, 325.0],
+  ["M9", 70.038, 325.0],
+  ["M9", 75.438, 325.0],
+  ["M9", 80.838, 325.0],
+  ["M9", 118.638, 325.0],
+  ["M9", 124.038, 325.0],
+  ["M9", 129.438, 325.0],
+  ["M9", 167.238, 325.0],
+  ["M9", 172.638, 325.0],
+  ["M9", 178.038, 325.0],
+  ["M9", 221.238, 325.0],
+  ["M9", 226.638, 325.0],
+  ["M9", 232.038, 325.0],
+  ["M9", 269.838, 325.0],
+  ["M9", 275.238, 325.0],
+  ["M9", 280.638, 325.0],
+  ["M9", 318.438, 325.0],
+  ["M9", 323.838, 325.0],
+  ["M9", 329.238, 325.0],
+  ["M9", 367.038, 325.0],
+  ["M9", 372.438, 325.0],
+  ["M9", 377.838, 325.0],
+  ["M9", 421.038, 325.0],
+  ["M9", 426.438, 325.0],
+  ["M9", 431.838, 325.0],
+  ["M9", 469.638, 325.0],
+  ["M9", 475.038, 325.0],
+  ["M9", 480.438, 325.0],
+  ["M9", 518.238, 325.0],
+  ["M9", 523.638, 325.0],
+  ["M9", 529.038, 325.0],
+  ["M9", 572.238, 325.0],
+  ["M9", 577.638, 325.0],
+  ["M9", 620.838, 325.0],
+  ["M9", 626.238, 325.0],
+  ["M9", 631.638, 325.0],
+  ["M9", 21.438, 375.0],
+  ["M9", 26.838, 375.0],
+  ["M9", 32.238, 375.0],
+  ["M9", 70.038, 375.0],
+  ["M9", 75.438, 375.0],
+  ["M9", 80.838, 375.0],
+  ["M9", 118.638, 375.0],
+  ["M9", 124.038, 375.0],
+  ["M9", 129.438, 375.0],
+  ["M9", 167.238, 375.0],
+  ["M9", 172.638, 375.0],
+  ["M9", 178.038, 375.0],
+  ["M9", 221.238, 375.0],
+  ["M9", 226.638, 375.0],
+  ["M9", 232.038, 375.0],
+  ["M9", 269.838, 375.0],
+  ["M9", 275.238, 375.0],
+  ["M9", 280.638, 375.0],
+  ["M9", 318.438, 375.0],
+  ["M9", 323.838, 375.0],
+  ["M9", 329.238, 375.0],
+  ["M9", 367.038, 375.0],
+  ["M9", 372.438, 375.0],
+  ["M9", 377.838, 375.0],
+  ["M9", 421.038, 375.0],
+  ["M9", 426.438, 375.0],
+  ["M9", 431.838, 375.0],
+  ["M9", 469.638, 375.0],
+  ["M9", 475.038, 375.0],
+  ["M9", 480.438, 375.0],
+  ["M9", 518.238, 375.0],
+  ["M9", 523.638, 375.0],
+  ["M9", 529.038, 375.0],
+  ["M9", 572.238, 375.0],
+  ["M9", 577.638, 375.0],
+  ["M9", 620.838, 375.0],
+  ["M9", 626.238, 375.0],
+  ["M9", 631.638, 375.0],
+  ["M9", 21.438, 425.0],
+  ["M9", 26.838, 425.0],
+  ["M9", 32.238, 425.0],
+  ["M9", 70.038, 425.0],
+  ["M9", 75.438, 425.0],
+  ["M9", 80.838, 425.0],
+  ["M9", 118.638, 425.0],
+  ["M9", 124.038, 425.0],
+  ["M9", 129.438, 425.0],
+  ["M9", 167.238, 425.0],
+  ["M9", 172.638, 425.0],
+  ["M9", 178.038, 425.0],
+  ["M9", 221.238, 425.0],
+  ["M9", 226.638, 425.0],
+  ["M9", 232.038, 425.0],
+  ["M9", 269.838, 425.0],
+  ["M9", 275.238, 425.0],
+  ["M9", 280.638, 425.0],
+  ["M9", 318.438, 425.0],
+  ["M9", 323.838, 425.0],
+  ["M9", 329.238, 425.0],
+  ["M9", 367.038, 425.0],
+  ["M9", 372.438, 425.0],
+  ["M9", 377.838, 425.0],
+  ["M9", 421.038, 425.0],
+  ["M9", 426.438, 425.0],
+  ["M9", 431.838, 425.0],
+  ["M9", 469.638, 425.0],
+  ["M9", 475.038, 425.0],
+  ["M9", 480.438, 425.0],
+  ["M9", 518.238, 425.0],
+  ["M9", 523.638, 425.0],
+  ["M9", 529.038, 425.0],
+  ["M9", 572.238, 425.0],
+  ["M9", 577.638, 425.0],
+  ["M9", 620.838, 425.0],
+  ["M9", 626.238, 425.0],
+  ["M9", 631.638, 425.0]
 ]
 sources.VSS = [
-  ["M9", 49.788, 50.0],
-  ["M9", 92.988, 50.0],
-  ["M9", 103.788, 50.0],
-  ["M9", 146.988, 50.0],
-  ["M9", 157.788, 50.0],
-  ["M9", 200.988, 50.0],
-  ["M9", 244.188, 50.0],
-  ["M9", 254.988, 50.0],
-  ["M9", 298.188, 50.0],
-  ["M9", 352.188, 50.0],
-  ["M9", 395.388, 50.0],
-  ["M9", 406.188, 50.0],
-  ["M9", 449.388, 50.0],
-  ["M9", 492.588, 50.0],
-  ["M9", 503.388, 50.0],
-  ["M9", 546.588, 50.0],
-  ["M9", 557.388, 50.0],
-  ["M9", 600.588, 50.0],
-  ["M9", 49.788, 100.0],
-  ["M9", 92.988, 100.0],
-  ["M9", 103.788, 100.0],
-  ["M9", 146.988, 100.0],
-  ["M9", 157.788, 100.0],
-  ["M9", 200.988, 100.0],
-  ["M9", 244.188, 100.0],
-  ["M9", 254.988, 100.0],
-  ["M9", 298.188, 100.0],
-  ["M9", 352.188, 100.0],
-  ["M9", 395.388, 100.0],
-  ["M9", 406.188, 100.0],
-  ["M9", 449.388, 100.0],
-  ["M9", 492.588, 100.0],
-  ["M9", 503.388, 100.0],
-  ["M9", 546.588, 100.0],
-  ["M9", 557.388, 100.0],
-  ["M9", 600.588, 100.0],
-  ["M9", 49.788, 150.0],
-  ["M9", 92.988, 150.0],
-  ["M9", 103.788, 150.0],
-  ["M9", 146.988, 150.0],
-  ["M9", 157.788, 150.0],
-  ["M9", 200.988, 150.0],
-  ["M9", 244.188, 150.0],
-  ["M9", 254.988, 150.0],
-  ["M9", 298.188, 150.0],
-  ["M9", 352.188, 150.0],
-  ["M9", 395.388, 150.0],
-  ["M9", 406.188, 150.0],
-  ["M9", 449.388, 150.0],
-  ["M9", 492.588, 150.0],
-  ["M9", 503.388, 150.0],
-  ["M9", 546.588, 150.0],
-  ["M9", 557.388, 150.0],
-  ["M9", 600.588, 150.0],
-  ["M9", 49.788, 200.0],
-  ["M9", 92.988, 200.0],
-  ["M9", 103.788, 200.0],
-  ["M9", 146.988, 200.0],
-  ["M9", 157.788, 200.0],
-  ["M9", 200.988, 200.0],
-  ["M9", 244.188, 200.0],
-  ["M9", 254.988, 200.0],
-  ["M9", 298.188, 200.0],
-  ["M9", 352.188, 200.0],
-  ["M9", 395.388, 200.0],
-  ["M9", 406.188, 200.0],
-  ["M9", 449.388, 200.0],
-  ["M9", 492.588, 200.0],
-  ["M9", 503.388, 200.0],
-  ["M9", 546.588, 200.0],
-  ["M9", 557.388, 200.0],
-  ["M9", 600.588, 200.0],
-  ["M9", 49.788, 250.0],
-  ["M9", 92.988, 250.0],
-  ["M9", 103.788, 250.0],
-  ["M9", 146.988, 250.0],
-  ["M9", 157.788, 250.0],
-  ["M9", 200.988, 250.0],
-  ["M9", 244.188, 250.0],
-  ["M9", 254.988, 250.0],
-  ["M9", 298.188, 250.0],
-  ["M9", 352.188, 250.0],
-  ["M9", 395.388, 250.0],
-  ["M9", 406.188, 250.0],
-  ["M9", 449.388, 250.0],
-  ["M9", 492.588, 250.0],
-  ["M9", 503.388, 250.0],
-  ["M9", 546.588, 250.0],
-  ["M9", 557.388, 250.0],
-  ["M9", 600.588, 250.0],
-  ["M9", 49.788, 300.0],
-  ["M9", 92.988, 300.0],
-  ["M9", 103.788, 300.0],
-  ["M9", 146.988, 300.0],
-  ["M9", 157.788, 300.0],
-  ["M9", 200.988, 300.0],
-  ["M9", 244.188, 300.0],
-  ["M9", 254.988, 300.0],
-  ["M9", 298.188, 300.0],
-  ["M9", 352.188, 300.0],
-  ["M9", 395.388, 300.0],
-  ["M9", 406.188, 300.0],
-  ["M9", 449.388, 300.0],
-  ["M9", 492.588, 300.0],
-  ["M9", 503.388, 300.0],
-  ["M9", 546.588, 300.0],
-  ["M9", 557.388, 300.0],
-  ["M9", 600.588, 300.0],
-  ["M9", 49.788, 350.0],
-  ["M9", 92.988, 350.0],
-  ["M9", 103.788, 350.0],
-  ["M9", 146.988, 350.0],
-  ["M9", 157.788, 350.0],
-  ["M9", 200.988, 350.0],
-  ["M9", 244.188, 350.0],
-  ["M9", 254.988, 350.0],
-  ["M9", 298.188, 350.0],
-  ["M9", 352.188, 350.0],
-  ["M9", 395.388, 350.0],
-  ["M9", 406.188, 350.0],
-  ["M9", 449.388, 350.0],
-  ["M9", 492.588, 350.0],
-  ["M9", 503.388, 350.0],
-  ["M9", 546.588, 350.0],
-  ["M9", 557.388, 350.0],
-  ["M9", 600.588, 350.0],
-  ["M9", 49.788, 400.0],
-  ["M9", 92.988, 400.0],
-  ["M9", 103.788, 400.0],
-  ["M9", 146.988, 400.0],
-  ["M9", 157.788, 400.0],
-  ["M9", 200.988, 400.0],
-  ["M9", 244.188, 400.0],
-  ["M9", 254.988, 400.0],
-  ["M9", 298.188, 400.0],
-  ["M9", 352.188, 400.0],
-  ["M9", 395.388, 400.0],
-  ["M9", 406.188, 400.0],
-  ["M9", 449.388, 400.0],
-  ["M9", 492.588, 400.0],
-  ["M9", 503.388, 400.0],
-  ["M9", 546.588, 400.0],
-  ["M9", 557.388, 400.0],
-  ["M9", 600.588, 400.0],
-  ["M9", 49.788, 450.0],
-  ["M9", 92.988, 450.0],
-  ["M9", 103.788, 450.0],
-  ["M9", 146.988, 450.0],
-  ["M9", 157.788, 450.0],
-  ["M9", 200.988, 450.0],
-  ["M9", 244.188, 450.0],
-  ["M9", 254.988, 450.0],
-  ["M9", 298.188, 450.0],
-  ["M9", 352.188, 450.0],
-  ["M9", 395.388, 450.0],
-  ["M9", 406.188, 450.0],
-  ["M9", 449.388, 450.0],
-  ["M9", 492.588, 450.0],
-  ["M9", 503.388, 450.0],
-  ["M9", 546.588, 450.0],
-  ["M9", 557.388, 450.0],
-  ["M9", 600.588, 450.0]
+  ["M9", 45.738, 50.0],
+  ["M9", 51.138, 50.0],
+  ["M9", 56.538, 50.0],
+  ["M9", 94.338, 50.0],
+  ["M9", 99.738, 50.0],
+  ["M9", 105.138, 50.0],
+  ["M9", 142.938, 50.0],
+  ["M9", 148.338, 50.0],
+  ["M9", 153.738, 50.0],
+  ["M9", 196.938, 50.0],
+  ["M9", 202.338, 50.0],
+  ["M9", 207.738, 50.0],
+  ["M9", 245.538, 50.0],
+  ["M9", 250.938, 50.0],
+  ["M9", 256.338, 50.0],
+  ["M9", 294.138, 50.0],
+  ["M9", 299.538, 50.0],
+  ["M9", 304.938, 50.0],
+  ["M9", 342.738, 50.0],
+  ["M9", 348.138, 50.0],
+  ["M9", 353.538, 50.0],
+  ["M9", 396.738, 50.0],
+  ["M9", 402.138, 50.0],
+  ["M9", 407.538, 50.0],
+  ["M9", 445.338, 50.0],
+  ["M9", 450.738, 50.0],
+  ["M9", 456.138, 50.0],
+  ["M9", 493.938, 50.0],
+  ["M9", 499.338, 50.0],
+  ["M9", 504.738, 50.0],
+  ["M9", 542.538, 50.0],
+  ["M9", 547.938, 50.0],
+  ["M9", 553.338, 50.0],
+  ["M9", 596.538, 50.0],
+  ["M9", 601.938, 50.0],
+  ["M9", 607.338, 50.0],
+  ["M9", 45.738, 100.0],
+  ["M9", 51.138, 100.0],
+  ["M9", 56.538, 100.0],
+  ["M9", 94.338, 100.0],
+  ["M9", 99.738, 100.0],
+  ["M9", 105.138, 100.0],
+  ["M9", 142.938, 100.0],
+  ["M9", 148.338, 100.0],
+  ["M9", 153.738, 100.0],
+  ["M9", 196.938, 100.0],
+  ["M9", 202.338, 100.0],
+  ["M9", 207.738, 100.0],
+  ["M9", 245.538, 100.0],
+  ["M9", 250.938, 100.0],
+  ["M9", 256.338, 100.0],
+  ["M9", 294.138, 100.0],
+  ["M9", 299.538, 100.0],
+  ["M9", 304.938, 100.0],
+  ["M9", 342.738, 100.0],
+  ["M9", 348.138, 100.0],
+  ["M9", 353.538, 100.0],
+  ["M9", 396.738, 100.0],
+  ["M9", 402.138, 100.0],
+  ["M9", 407.538, 100.0],
+  ["M9", 445.338, 100.0],
+  ["M9", 450.738, 100.0],
+  ["M9", 456.138, 100.0],
+  ["M9", 493.938, 100.0],
+  ["M9", 499.338, 100.0],
+  ["M9", 504.738, 100.0],
+  ["M9", 542.538, 100.0],
+  ["M9", 547.938, 100.0],
+  ["M9", 553.338, 100.0],
+  ["M9", 596.538, 100.0],
+  ["M9", 601.938, 100.0],
+  ["M9", 607.338, 100.0],
+  ["M9", 45.738, 150.0],
+  ["M9", 51.138, 150.0],
+  ["M9", 56.538, 150.0],
+  ["M9", 94.338, 150.0],
+  ["M9", 99.738, 150.0],
+  ["M9", 105.138, 150.0],
+  ["M9", 142.938, 150.0],
+  ["M9", 148.338, 150.0],
+  ["M9", 153.738, 150.0],
+  ["M9", 196.938, 150.0],
+  ["M9", 202.338, 150.0],
+  ["M9", 207.738, 150.0],
+  ["M9", 245.538, 150.0],
+  ["M9", 250.938, 150.0],
+  ["M9", 256.338, 150.0],
+  ["M9", 294.138, 150.0],
+  ["M9", 299.538, 150.0],
+  ["M9", 304.938, 150.0],
+  ["M9", 342.738, 150.0],
+  ["M9", 348.138, 150.0],
+  ["M9", 353.538, 150.0],
+  ["M9", 396.738, 150.0],
+  ["M9", 402.138, 150.0],
+  ["M9", 407.538, 150.0],
+  ["M9", 445.338, 150.0],
+  ["M9", 450.738, 150.0],
+  ["M9", 456.138, 150.0],
+  ["M9", 493.938, 150.0],
+  ["M9", 499.338, 150.0],
+  ["M9", 504.738, 150.0],
+  ["M9", 542.538, 150.0],
+  ["M9", 547.938, 150.0],
+  ["M9", 553.338, 150.0],
+  ["M9", 596.538, 150.0],
+  ["M9", 601.938, 150.0],
+  ["M9", 607.338, 150.0],
+  ["M9", 45.738, 200.0],
+  ["M9", 51.138, 200.0],
+  ["M9", 56.538, 200.0],
+  ["M9", 94.338, 200.0],
+  ["M9", 99.738, 200.0],
+  ["M9", 105.138, 200.0],
+  ["M9", 142.938, 200.0],
+  ["M9", 148.338, 200.0],
+  ["M9", 153.738, 200.0],
+  ["M9", 196.938, 200.0],
+  ["M9", 202.338, 200.0],
+  ["M9", 207.738, 200.0],
+  ["M9", 245.538, 200.0],
+  ["M9", 250.938, 200.0],
+  ["M9", 256.338, 200.0],
+  ["M9", 294.138, 200.0],
+  ["M9", 299.538, 200.0],
+  ["M9", 304.938, 200.0],
+  ["M9", 342.738, 200.0],
+  ["M9", 348.138, 200.0],
+  ["M9", 353.538, 200.0],
+  ["M9", 396.738, 200.0],
+  ["M9", 402.138, 200.0],
+  ["M9", 407.538, 200.0],
+  ["M9", 445.338, 200.0],
+  ["M9", 450.738, 200.0],
+  ["M9", 456.138, 200.0],
+  ["M9", 493.938, 200.0],
+  ["M9", 499.338, 200.0],
+  ["M9", 504.738, 200.0],
+  ["M9", 542.538, 200.0],
+  ["M9", 547.938, 200.0],
+  ["M9", 553.338, 200.0],
+  ["M9", 596.538, 200.0],
+  ["M9", 601.938, 200.0],
+  ["M9", 607.338, 200.0],
+  ["M9", 45.738, 250.0],
+  ["M9", 51.138, 250.0],
+  ["M9", 56.538, 250.0],
+  ["M9", 94.338, 250.0],
+  ["M9", 99.738, 250.0],
+  ["M9", 105.138, 250.0],
+  ["M9", 142.938, 250.0],
+  ["M9", 148.338, 250.0],
+  ["M9", 153.738, 250.0],
+  ["M9", 196.938, 250.0],
+  ["M9", 202.338, 250.0],
+  ["M9", 207.738, 250.0],
+  ["M9", 245.538, 250.0],
+  ["M9", 250.938, 250.0],
+  ["M9", 256.338, 250.0],
+  ["M9", 294.138, 250.0],
+  ["M9", 299.538, 250.0],
+  ["M9", 304.938, 250.0],
+  ["M9", 342.738, 250.0],
+  ["M9", 348.138, 250.0],
+  ["M9", 353.538, 250.0],
+  ["M9", 396.738, 250.0],
+  ["M9", 402.138, 250.0],
+  ["M9", 407.538, 250.0],
+  ["M9", 445.338, 250.0],
+  ["M9", 450.738, 250.0],
+  ["M9", 456.138, 250.0],
+  ["M9", 493.938, 250.0],
+  ["M9", 499.338, 250.0],
+  ["M9", 504.738, 250.0],
+  ["M9", 542.538, 250.0],
+  ["M9", 547.938, 250.0],
+  ["M9", 553.338, 250.0],
+  ["M9", 596.538, 250.0],
+  ["M9", 601.938, 250.0],
+  ["M9", 607.338, 250.0],
+  ["M9", 45.738, 300.0],
+  ["M9", 51.138, 300.0],
+  ["M9", 56.538, 300.0],
+  ["M9", 94.338, 300.0],
+  ["M9", 99.738, 300.0],
+  ["M9", 105.138, 300.0],
+  ["M9", 142.938, 300.0],
+  ["M9", 148.338, 300.0],
+  ["M9", 153.738, 300.0],
+  ["M9", 196.938, 300.0],
+  ["M9", 202.338, 300.0],
+  ["M9", 207.738, 300.0],
+  ["M9", 245.538, 300.0],
+  ["M9", 250.938, 300.0],
+  ["M9", 256.338, 300.0],
+  ["M9", 294.138, 300.0],
+  ["M9", 299.538, 300.0],
+  ["M9", 304.938, 300.0],
+  ["M9", 342.738, 300.0],
+  ["M9", 348.138, 300.0],
+  ["M9", 353.538, 300.0],
+  ["M9", 396.738, 300.0],
+  ["M9", 402.138, 300.0],
+  ["M9", 407.538, 300.0],
+  ["M9", 445.338, 300.0],
+  ["M9", 450.738, 300.0],
+  ["M9", 456.138, 300.0],
+  ["M9", 493.938, 300.0],
+  ["M9", 499.338, 300.0],
+  ["M9", 504.738, 300.0],
+  ["M9", 542.538, 300.0],
+  ["M9", 547.938, 300.0],
+  ["M9", 553.338, 300.0],
+  ["M9", 596.538, 300.0],
+  ["M9", 601.938, 300.0],
+  ["M9", 607.338, 300.0],
+  ["M9", 45.738, 350.0],
+  ["M9", 51.138, 350.0],
+  ["M9", 56.538, 350.0],
+  ["M9", 94.338, 350.0],
+  ["M9", 99.738, 350.0],
+  ["M9", 105.138, 350.0],
+  ["M9", 142.938, 350.0],
+  ["M9", 148.338, 350.0],
+  ["M9", 153.738, 350.0],
+  ["M9", 196.938, 350.0],
+  ["M9", 202.338, 350.0],
+  ["M9", 207.738, 350.0],
+  ["M9", 245.538, 350.0],
+  ["M9", 250.938, 350.0],
+  ["M9", 256.338, 350.0],
+  ["M9", 294.138, 350.0],
+  ["M9", 299.538, 350.0],
+  ["M9", 304.938, 350.0],
+  ["M9", 342.738, 350.0],
+  ["M9", 348.138, 350.0],
+  ["M9", 353.538, 350.0],
+  ["M9", 396.738, 350.0],
+  ["M9", 402.138, 350.0],
+  ["M9", 407.538, 350.0],
+  ["M9", 445.338, 350.0],
+  ["M9", 450.738, 350.0],
+  ["M9", 456.138, 350.0],
+  ["M9", 493.938, 350.0],
+  ["M9", 499.338, 350.0],
+  ["M9", 504.738, 350.0],
+  ["M9", 542.538, 350.0],
+  ["M9", 547.938, 350.0],
+  ["M9", 553.338, 350.0],
+  ["M9", 596.538, 350.0],
+  ["M9", 601.938, 350.0],
+  ["M9", 607.338, 350.0],
+  ["M9", 45.738, 400.0],
+  ["M9", 51.138, 400.0],
+  ["M9", 56.538, 400.0],
+  ["M9", 94.338, 400.0],
+  ["M9", 99.738, 400.0],
+  ["M9", 105.138, 400.0],
+  ["M9", 142.938, 400.0],
+  ["M9", 148.338, 400.0],
+  ["M9", 153.738, 400.0],
+  ["M9", 196.938, 400.0],
+  ["M9", 202.338, 400.0],
+  ["M9", 207.738, 400.0],
+  ["M9", 245.538, 400.0],
+  ["M9", 250.938, 400.0],
+  ["M9", 256.338, 400.0],
+  ["M9", 294.138, 400.0],
+  ["M9", 299.538, 400.0],
+  ["M9", 304.938, 400.0],
+  ["M9", 342.738, 400.0],
+  ["M9", 348.138, 400.0],
+  ["M9", 353.538, 400.0],
+  ["M9", 396.738, 400.0],
+  ["M9", 402.138, 400.0],
+  ["M9", 407.538, 400.0],
+  ["M9", 445.338, 400.0],
+  ["M9", 450.738, 400.0],
+  ["M9", 456.138, 400.0],
+  ["M9", 493.938, 400.0],
+  ["M9", 499.338, 400.0],
+  ["M9", 504.738, 400.0],
+  ["M9", 542.538, 400.0],
+  ["M9", 547.938, 400.0],
+  ["M9", 553.338, 400.0],
+  ["M9", 596.538, 400.0],
+  ["M9", 601.938, 400.0],
+  ["M9", 607.338, 400.0],
+  ["M9", 45.738, 450.0],
+  ["M9", 51.138, 450.0],
+  ["M9", 56.538, 450.0],
+  ["M9", 94.338, 450.0],
+  ["M9", 99.738, 450.0],
+  ["M9", 105.138, 450.0],
+  ["M9", 142.938, 450.0],
+  ["M9", 148.338, 450.0],
+  ["M9", 153.738, 450.0],
+  ["M9", 196.938, 450.0],
+  ["M9", 202.338, 450.0],
+  ["M9", 207.738, 450.0],
+  ["M9", 245.538, 450.0],
+  ["M9", 250.938, 450.0],
+  ["M9", 256.338, 450.0],
+  ["M9", 294.138, 450.0],
+  ["M9", 299.538, 450.0],
+  ["M9", 304.938, 450.0],
+  ["M9", 342.738, 450.0],
+  ["M9", 348.138, 450.0],
+  ["M9", 353.538, 450.0],
+  ["M9", 396.738, 450.0],
+  ["M9", 402.138, 450.0],
+  ["M9", 407.538, 450.0],
+  ["M9", 445.338, 450.0],
+  ["M9", 450.738, 450.0],
+  ["M9", 456.138, 450.0],
+  ["M9", 493.938, 450.0],
+  ["M9", 499.338, 450.0],
+  ["M9", 504.738, 450.0],
+  ["M9", 542.538, 450.0],
+  ["M9", 547.938, 450.0],
+  ["M9", 553.338, 450.0],
+  ["M9", 596.538, 450.0],
+  ["M9", 601.938, 450.0],
+  ["M9", 607.338, 450.0]
 ]
 
 # =============================================================================

@@ -116,15 +116,15 @@ proc place_edge {names x y_top y_bottom} {
 # The north and south pins cross the centre slices on M7 to reach the spine,
 # every second track, centred on the die, with the clock pin in the middle.
 # Over a slice the grid's via stacks from M9 down to the slice's M6 straps
-# close M7 under every M9 strap, so the pins keep 0.6 um clear of them. The
-# straps of pdn.tcl are 1.6 um wide, one every 5.4 um, with the die's centre
-# line midway between two of them.
+# close M7 for 0.6 um at the centre of every M9 strap, so the pins keep
+# 0.3 um clear of them. The straps of pdn.tcl stand one every 2.7 um, with
+# the die's centre line midway between two of them.
 proc strap_free {x middle} {
-  set offset [expr {fmod($x - $middle - 2.7, 5.4)}]
+  set offset [expr {fmod($x - $middle - 1.35, 2.7)}]
   if {$offset < 0} {
-    set offset [expr {$offset + 5.4}]
+    set offset [expr {$offset + 2.7}]
   }
-  expr {min($offset, 5.4 - $offset) >= 0.8 + 0.6}
+  expr {min($offset, 2.7 - $offset) >= 0.3 + 0.3}
 }
 
 proc place_centre {names y centre_name die_width} {
