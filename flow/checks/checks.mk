@@ -35,6 +35,7 @@ CHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(
 
 .PHONY: checks checks-fail check-views check-scan check-reset check-flat check-insertion check-vt check-outline
 .PHONY: check-scan-fails check-reset-fails check-flat-fails check-insertion-fails check-vt-fails check-outline-fails
+.PHONY: check-grid-drop check-grid-drop-fails
 
 checks: check-scan check-reset check-flat check-insertion check-vt check-outline
 
@@ -241,6 +242,38 @@ check-outline-fails:
 	grep -E '^outline: FAIL plain channel .*slot.*14\.000 um' $(CHECK_DIR)/cases/outline_channel_wide.log
 	@! $(call CHECK_OUTLINE,top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_CASES)/top_die_square.tcl,$(CHECK_DIR)/cases/outline_die_square.log)
 	grep -E '^outline: FAIL aspect 1\.000' $(CHECK_DIR)/cases/outline_die_square.log
+
+# =============================================================================
+# Grid drop
+# =============================================================================
+
+# Static drop of the top's mesh with each slice's current spread along its M6
+# straps. The power comes from the top's sign-off report, or is given as
+# GRID_DROP_POWER="--slice-mw MW --top-mw MW".
+GRID_DROP_DEF    ?= $(TOP_DIR)/final/lme_top.def
+GRID_DROP_LEF    ?= $(TOP_SLICE_LEF)
+GRID_DROP_CONFIG ?= $(ROOT)/signoff/lme_top.toml
+GRID_DROP_POWER  ?= --report $(BUILD)/signoff/lme_top/report.json
+GRID_DROP_LIMIT  ?= 2.0
+
+# $(call CHECK_GRID_DROP,DEF,log)
+CHECK_GRID_DROP = ( mkdir -p $(dir $(2)) && \
+  OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 $(CHECK_FLOW)/grid_drop.py --def $(1) --slice-lef $(GRID_DROP_LEF) \
+    --config $(GRID_DROP_CONFIG) $(GRID_DROP_POWER) --models spread --limit $(GRID_DROP_LIMIT) > $(2) 2>&1; \
+  status=$$?; grep -E '^(grid_drop: (VDD|VSS) spread worst|grid_drop: FAIL|GRID_DROP)' $(2); exit $$status )
+
+check-grid-drop:
+	@$(call CHECK_GRID_DROP,$(GRID_DROP_DEF),$(CHECK_DIR)/grid_drop/lme_top.log)
+
+# The M8 straps over the slices removed
+CHECK_GRID_DROP_CASE = $(CHECK_DIR)/cases/grid_drop_no_m8
+
+check-grid-drop-fails:
+	@mkdir -p $(CHECK_GRID_DROP_CASE)
+	awk -f $(CHECK_CASES)/grid_drop_no_m8.awk $(GRID_DROP_LEF) $(GRID_DROP_DEF) > $(CHECK_GRID_DROP_CASE)/lme_top.def
+	@! $(call CHECK_GRID_DROP,$(CHECK_GRID_DROP_CASE)/lme_top.def,$(CHECK_GRID_DROP_CASE)/lme_top.log)
+	grep -E '^GRID_DROP FAIL .*VSS spread [2-9]\.[0-9]+%' $(CHECK_GRID_DROP_CASE)/lme_top.log
+	rm -f $(CHECK_GRID_DROP_CASE)/lme_top.def
 
 # =============================================================================
 # Routed levels
