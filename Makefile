@@ -5,7 +5,29 @@
 SHELL      := /bin/bash
 ROOT       := $(CURDIR)
 BUILD      ?= $(ROOT)/build
-THREADS    ?= 8
+
+# =============================================================================
+# Thread counts
+# =============================================================================
+
+# The placer and router give other results at other thread counts, and
+# sign-off holds the figures to 2% of the recorded ones, so every synthesis
+# and layout run takes this count. It is folded into each stage's hash.
+FLOW_THREADS_PINNED := 8
+ifneq ($(filter command environment%,$(origin FLOW_THREADS)),)
+  ifneq ($(FLOW_THREADS),$(FLOW_THREADS_PINNED))
+    $(error FLOW_THREADS is pinned at $(FLOW_THREADS_PINNED); $(FLOW_THREADS) was given)
+  endif
+endif
+FLOW_THREADS := $(FLOW_THREADS_PINNED)
+
+# Older names of the flow's count, refused so that no run goes unpinned
+$(foreach name,THREADS TOP_THREADS,$(if $(filter command environment%,$(origin $(name))), \
+  $(error $(name) is no longer read; the flow runs at FLOW_THREADS=$(FLOW_THREADS))))
+
+# Checks, simulations and sign-off change no layout and may take any count.
+CHECK_THREADS ?= 2
+SIGNOFF_JOBS  ?= 4
 
 .PHONY: all help test
 all: help
@@ -17,12 +39,77 @@ help:
 	@echo "make test        bench, lock and early sign-off checks (CI)"
 	@echo "make model       protocol and pipeline models"
 	@echo "make synth-slice place-slice synth-top place-top"
-	@echo "make signoff     every level from a clean checkout"
+	@echo "make signoff     every level from a clean checkout (RECORD=1 records the figures)"
+	@echo "make counts      placed instances of the routed levels"
+	@echo "make top-picture the routed top from its GDS"
 
--include tools/tools.mk
--include tools/sim.mk
--include tools/checks.mk
--include model/model.mk
--include tb/tb.mk
--include flow/flow.mk
--include flow/checks/checks.mk
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Levels in build order. A level names its build target and its own checks,
+# and may name another configuration or more arguments of the run:
+#   SIGNOFF_BUILD_<level>   make target that builds it to GDS and views
+#   SIGNOFF_CHECKS_<level>  own checks on its routed layout
+#   SIGNOFF_CONFIG_<level>  configuration, signoff/<level>.toml by default
+#   SIGNOFF_ARGS_<level>    more arguments, such as -D name=value
+SIGNOFF_LEVELS = lme_slice lme_top
+
+SIGNOFF_BUILD_lme_slice  = final-slice abstract-slice
+SIGNOFF_CHECKS_lme_slice = check-routed-slice
+SIGNOFF_BUILD_lme_top    = final-top
+SIGNOFF_CHECKS_lme_top   = check-routed-top checks-routed
+
+SIGNOFF_DIR    = $(BUILD)/signoff
+SIGNOFF_CONFIG = $(or $(SIGNOFF_CONFIG_$(LEVEL)),signoff/$(LEVEL).toml)
+
+.PHONY: signoff signoff-level signoff-summary
+
+# A failed sign-off or check does not stop the next level, so that one run
+# shows every miss. A failed build does.
+signoff:
+	@test "$(abspath $(BUILD))" = "$(ROOT)/build" || { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }
+	+for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-level LEVEL=$$level || exit 1; done
+	+@$(MAKE) --no-print-directory signoff-summary
+
+# The own checks are called through SIGNOFF_MAKE, which make -n leaves
+# alone, so that a dry run writes no status.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+signoff-level:
+	@rm -f $(SIGNOFF_DIR)/$(LEVEL).log $(SIGNOFF_DIR)/$(LEVEL)_checks.*
+	+$(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(LEVEL))
+	@mkdir -p $(SIGNOFF_DIR)
+	cd $(ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(LEVEL) \
+	  $(if $(filter 1,$(RECORD)),--record) $(SIGNOFF_ARGS_$(LEVEL)) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log \
+	  | grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF) |^ +fail '; true
+	$(SIGNOFF_MAKE) -k $(SIGNOFF_CHECKS_$(LEVEL)) > $(SIGNOFF_DIR)/$(LEVEL)_checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$(LEVEL)_checks.status; \
+	  grep -E '^[A-Z]+ (PASS|FAIL)|^[a-z_]+: FAIL' $(SIGNOFF_DIR)/$(LEVEL)_checks.log; true
+
+# One line a level, from the logs that the run left. Only SIGNOFF PASS and
+# own checks that ended with status 0 pass.
+signoff-summary:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log 2>/dev/null | tail -1); \
+	  status=$$(cat $(SIGNOFF_DIR)/$${level}_checks.status 2>/dev/null); \
+	  case "$$status" in 0) checks=pass ;; "") checks="not run" ;; *) checks=FAIL ;; esac; \
+	  printf '%-14s own checks %-8s %s\n' "$$level" "$$checks" "$${verdict:-no verdict}"; \
+	  [[ $$verdict == "SIGNOFF PASS"* && $$checks == pass ]] || failed=$$((failed + 1)); \
+	done; \
+	echo "levels: $(words $(SIGNOFF_LEVELS)), not signed off: $$failed"; \
+	[ $$failed -eq 0 ]
+
+# =============================================================================
+# Makefiles
+# =============================================================================
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/checks.mk
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+include flow/checks/checks.mk
+include eco/eco.mk

@@ -2,7 +2,14 @@
 # flow.mk : synthesis, floorplan and placement stages of each level
 # -----------------------------------------------------------------------------
 
-STAGE     = $(ROOT)/flow/stage.sh
+# A dry run (make -n) still runs each stage's line, because it calls make.
+# The stage then runs its command without the key, which would mark it done.
+DRY_RUN   = $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
+STAGE     = $(if $(DRY_RUN),sh -c 'shift 3; exec "$$@"' stage,$(ROOT)/flow/stage.sh)
+
+# Part of every stage's key beside its input files
+STAGE_SETTINGS = $(TOOL_VERSIONS) threads=$(FLOW_THREADS)
+
 OPENROAD ?= openroad
 SIGNOFF  ?= signoff
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7
@@ -40,7 +47,7 @@ SLICE_REPORTS = $(SLICE_DIR)/orfs/reports/asap7/lme_slice/base
 
 synth-slice:
 	@$(STAGE) $(SLICE_DIR)/synth "$(SLICE_DESIGN) $(SLICE_RTL) $(ROOT)/tools/synth.tcl $(SLICE_SDC)" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-synth-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-synth-slice
 
 do-synth-slice:
 	@test -n "$(SLICE_RTL)" || { echo "no RTL files in $(SLICE_DESIGN)"; exit 1; }
@@ -49,13 +56,12 @@ do-synth-slice:
 	SYNTH_SDC=$(SLICE_SDC) \
 	SYNTH_LIBS="$(foreach macro,$(SLICE_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)" \
 	SYNTH_OUT=$(SLICE_DIR)/synth \
-	SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_RUN) > $(SLICE_DIR)/synth/synth.log 2>&1 || { tail -20 $(SLICE_DIR)/synth/synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(SLICE_DIR)/synth/synth.log
+	@$(call SYNTH_SUMMARY,$(SLICE_DIR)/synth/synth.log)
 
 floorplan-slice: synth-slice
 	@$(STAGE) $(SLICE_DIR)/floorplan "$(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) $(SLICE_HOOKS)" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-floorplan-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-floorplan-slice
 
 do-floorplan-slice:
 	rm -rf $(SLICE_DIR)/orfs
@@ -66,7 +72,7 @@ do-floorplan-slice:
 
 place-slice: floorplan-slice
 	@$(STAGE) $(SLICE_DIR)/place "$(SLICE_DIR)/floorplan/inputs.sha256 $(SLICE_CONFIG) $(SLICE_HOOKS) $(ROOT)/flow/report_place.tcl" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-place-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-place-slice
 
 # The clock tree step starts from 3_place.odb, which the stock flow copies
 # from before the repair step.
@@ -80,7 +86,7 @@ do-place-slice:
 
 cts-slice: place-slice
 	@$(STAGE) $(SLICE_DIR)/cts "$(SLICE_DIR)/place/inputs.sha256 $(ROOT)/flow/report_stage.tcl" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-cts-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-cts-slice
 
 do-cts-slice:
 	$(SLICE_LAYOUT) do-cts
@@ -90,7 +96,7 @@ do-cts-slice:
 # Global routing alone, where a change is judged before detailed routing
 grt-slice: cts-slice
 	@$(STAGE) $(SLICE_DIR)/grt "$(SLICE_DIR)/cts/inputs.sha256" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-grt-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-grt-slice
 
 do-grt-slice:
 	$(SLICE_LAYOUT) do-5_1_grt
@@ -101,7 +107,7 @@ SLICE_ROUTE_LOG = $(SLICE_DIR)/orfs/logs/asap7/lme_slice/base/5_2_route.log
 
 route-slice: grt-slice
 	@$(STAGE) $(SLICE_DIR)/route "$(SLICE_DIR)/grt/inputs.sha256" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-route-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-route-slice
 
 do-route-slice:
 	$(SLICE_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -114,7 +120,7 @@ do-route-slice:
 # with the macros' and cells' layouts
 final-slice: route-slice
 	@$(STAGE) $(SLICE_DIR)/final "$(SLICE_DIR)/route/inputs.sha256" \
-	  "$(TOOL_VERSIONS)" $(MAKE) --no-print-directory do-final-slice
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-final-slice
 
 do-final-slice:
 	$(SLICE_LAYOUT) do-finish
@@ -168,7 +174,7 @@ endef
 
 abstract-slice: $(SLICE_VIEW_STAGE)-slice
 	@$(STAGE) $(SLICE_DIR)/abstract "$(SLICE_DIR)/$(SLICE_VIEW_STAGE)/inputs.sha256 $(SLICE_SDC) $(ROOT)/flow/views.tcl" \
-	  "$(TOOL_VERSIONS) $(SLICE_VIEW_STAGE)" $(MAKE) --no-print-directory do-abstract-slice
+	  "$(STAGE_SETTINGS) $(SLICE_VIEW_STAGE)" $(MAKE) --no-print-directory do-abstract-slice
 
 do-abstract-slice:
 	sed '/set_driving_cell/d' $(SLICE_SDC) > $(SLICE_DIR)/abstract/views.sdc
@@ -182,7 +188,7 @@ slice-image:
 	$(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/image.tcl > $(SLICE_DIR)/image.log 2>&1
 
 early-slice: place-slice
-	$(SIGNOFF) run signoff/lme_slice.toml --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice
+	$(SIGNOFF) run signoff/lme_slice.toml -j $(CHECK_THREADS) --early $(SLICE_PLACED) --out $(BUILD)/signoff_early_slice
 
 SLICE_CHECK = DEF=$(SLICE_PLACED) CONFIG=$(SLICE_CONFIG) LEFS="$(SLICE_LEFS)" \
               $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/check_floorplan.tcl
@@ -206,4 +212,17 @@ check-slice-fails: place-slice
 # The top is synthesized and placed with the placed slice's views.
 synth-top: abstract-slice
 
--include flow/top/top.mk
+include flow/top/top.mk
+
+# =============================================================================
+# Instance counts
+# =============================================================================
+
+.PHONY: counts
+
+COUNTS_SLICE_DEF ?= $(SLICE_DIR)/final/lme_slice.def
+COUNTS_TOP_DEF   ?= $(TOP_DIR)/final/lme_top.def
+COUNTS_OUT       ?= $(BUILD)/counts.txt
+
+counts:
+	python3 $(ROOT)/flow/counts.py --slice $(COUNTS_SLICE_DEF) --top $(COUNTS_TOP_DEF) --out $(COUNTS_OUT)

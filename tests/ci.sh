@@ -5,14 +5,19 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# the function checks of both levels run beside the flow, four cores each
-FLOW_THREADS=${FLOW_THREADS:-6}
-CHECK_THREADS=${CHECK_THREADS:-4}
+# The flow runs at the Makefile's pinned count (8 threads). The other seven
+# cores go to sign-off's function checks, the top's mutants taking four, and
+# the own checks start once their layout is built.
 OUT=build/ci
 mkdir -p "$OUT"
-failures=()
-names=()
+rm -f "$OUT"/*.result
+ci_start=$SECONDS
 
+# =============================================================================
+# Steps
+# =============================================================================
+
+# Each result holds pass or fail and the step's seconds.
 step() {
   local name=$1
   shift
@@ -20,81 +25,100 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" >"$log" 2>&1; then
-    echo "    ok ($((SECONDS - start)) s)"
-    echo pass >"$OUT/$name.result"
+    echo "pass $((SECONDS - start))" >"$OUT/$name.result"
+    echo "    $name ok ($((SECONDS - start)) s)"
   else
-    echo "    FAILED ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    | /'
-    echo fail >"$OUT/$name.result"
+    echo "fail $((SECONDS - start))" >"$OUT/$name.result"
+    echo "    $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed "s/^/    $name | /"
   fi
-  names+=("$name")
 }
 
-# sign-off verdicts: an exit status of 0 is PASS, OPEN or PARTIAL
+# Sign-off groups; an exit status of 0 is PASS, OPEN or PARTIAL
 verdict() {
-  local config=$1
-  local out=$2
-  shift 2
-  signoff run "$config" -j "$CHECK_THREADS" --out "$out" "$@"
-}
-
-# function checks in the background
-function_checks() {
   local level=$1
-  local log="$OUT/${level}_function.log"
-  local start=$SECONDS
-  if verdict "signoff/$level.toml" "$OUT/signoff_$level" --only lock,design,bench,coverage,mutants >"$log" 2>&1; then
-    echo pass >"$OUT/${level}_function.result"
-  else
-    echo fail >"$OUT/${level}_function.result"
-  fi
-  echo "$((SECONDS - start))" >"$OUT/${level}_function.seconds"
+  local out=$2
+  local cores=$3
+  shift 3
+  signoff run "signoff/$level.toml" -j "$cores" --out "$OUT/$out" "$@"
 }
 
-rm -f "$OUT"/*.result
-function_checks lme_slice &
-slice_checks=$!
-function_checks lme_top &
-top_checks=$!
+# =============================================================================
+# Function checks, beside the flow
+# =============================================================================
 
-# flow at full size, through detailed routing and the GDS at both levels; a
-# level goes as far as it gets, since each stage needs the last
-THREADS=$FLOW_THREADS
-step slice_place         make place-slice THREADS="$THREADS"
-step slice_early         make early-slice THREADS="$THREADS"
-step slice_floorplan     make check-slice
-step slice_floorplan_bad make check-slice-fails
-step slice_route         make final-slice THREADS="$THREADS"
-step slice_routed        make check-routed-slice CHECK_THREADS="$THREADS"
-step slice_routed_bad    make check-routed-fails CHECK_THREADS="$THREADS"
-step slice_equivalence   make equiv-slice THREADS="$THREADS"
-step slice_abstract      make abstract-slice THREADS="$THREADS"
-step top_place           make place-top TOP_THREADS="$THREADS"
-step top_early           make early-top TOP_THREADS="$THREADS"
-step top_floorplan       make check-top
-step top_floorplan_bad   make check-top-fails
-step top_route           make final-top TOP_THREADS="$THREADS"
-step top_routed          make check-routed-top CHECK_THREADS="$THREADS"
-step top_equivalence     make equiv-top THREADS="$THREADS"
-step own_checks          make checks-routed CHECK_THREADS="$THREADS"
-step own_checks_bad      make checks-routed-fails CHECK_THREADS="$THREADS"
+step lme_top_mutants verdict lme_top signoff_lme_top_mutants 4 --only mutants &
+step lme_slice_mutants verdict lme_slice signoff_lme_slice_mutants 2 --only mutants &
+(
+  step lme_slice_function verdict lme_slice signoff_lme_slice 1 --only lock,design,bench,coverage
+  step lme_top_function verdict lme_top signoff_lme_top 1 --only lock,design,bench,coverage
+) &
 
-wait "$slice_checks" "$top_checks"
+# =============================================================================
+# Flow
+# =============================================================================
+
+# A level goes as far as it gets, since each stage needs the last. The checks
+# of a built stage run in the background while the flow goes on.
+step slice_place make place-slice
+(
+  step slice_early make early-slice CHECK_THREADS=1
+  step slice_floorplan make check-slice
+  step slice_floorplan_bad make check-slice-fails
+) &
+step slice_route make final-slice
+step slice_abstract make abstract-slice
+(
+  step slice_routed make check-routed-slice CHECK_THREADS=1
+  step slice_routed_bad make check-routed-fails CHECK_THREADS=1
+  step slice_equivalence make equiv-slice CHECK_THREADS=1
+) &
+
+step top_place make place-top
+(
+  step top_early make early-top CHECK_THREADS=1
+  step top_floorplan make check-top
+  step top_floorplan_bad make check-top-fails
+) &
+step top_route make final-top
+
+# The flow's eight cores are free from here on.
+(
+  step top_routed make check-routed-top CHECK_THREADS=4
+  step top_equivalence make equiv-top CHECK_THREADS=4
+) &
+step own_checks make checks-routed CHECK_THREADS=4
+step own_checks_bad make checks-routed-fails CHECK_THREADS=4
+wait
+
+# =============================================================================
+# Summary
+# =============================================================================
+
 for level in lme_slice lme_top; do
-  names+=("${level}_function")
-  echo "=== ${level}_function: $(cat "$OUT/${level}_function.result") ($(cat "$OUT/${level}_function.seconds") s)"
-  grep -E '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|^ +fail ' "$OUT/${level}_function.log" | sed 's/^/    | /'
+  for group in function mutants; do
+    log="$OUT/${level}_$group.log"
+    [ -f "$log" ] && grep -E '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|^ +fail ' "$log" | sed "s/^/    ${level}_$group | /"
+  done
 done
 
+steps="lme_slice_function lme_slice_mutants lme_top_function lme_top_mutants
+       slice_place slice_early slice_floorplan slice_floorplan_bad slice_route slice_abstract
+       slice_routed slice_routed_bad slice_equivalence
+       top_place top_early top_floorplan top_floorplan_bad top_route top_routed top_equivalence
+       own_checks own_checks_bad"
 passed=0
 failed=0
-for name in "${names[@]}"; do
-  if [ "$(cat "$OUT/$name.result")" = pass ]; then
+for name in $steps; do
+  read -r result seconds 2>/dev/null < "$OUT/$name.result" || result="not run"
+  printf '%-22s %-8s %6s s\n' "$name" "$result" "${seconds:-}"
+  if [ "$result" = pass ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    echo "failed: $name"
   fi
+  seconds=
 done
-echo "$passed passed, $failed failed"
+echo "$((SECONDS - ci_start))" > "$OUT/ci.seconds"
+echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s"
 [ "$failed" -eq 0 ]

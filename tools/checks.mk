@@ -2,8 +2,7 @@
 # checks.mk : simulator and layout command lines of the own checks
 # -----------------------------------------------------------------------------
 
-POPPY         ?= poppy
-CHECK_THREADS ?= 2
+POPPY ?= poppy
 
 # =============================================================================
 # Simulation

@@ -4,7 +4,7 @@
 
 POPPY        ?= poppy
 POPPY_BUILD  := $(BUILD)/tb/poppy
-POPPY_JOBS   ?= 3
+POPPY_JOBS   ?= $(CHECK_THREADS)
 POPPY_SEED   ?= 1
 
 .PHONY: bench-poppy

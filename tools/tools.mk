@@ -17,8 +17,13 @@ TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) --ver
 # =============================================================================
 
 # Environment of tools/synth.tcl: SYNTH_TOP, SYNTH_FILES, SYNTH_PARAMS,
-# SYNTH_BLACKBOX, SYNTH_SDC, SYNTH_LIBS, SYNTH_OUT, SYNTH_THREADS.
-SYNTH_RUN = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl
+# SYNTH_BLACKBOX, SYNTH_SDC, SYNTH_LIBS, SYNTH_OUT. The thread count is the
+# flow's own.
+SYNTH_RUN = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_EXE) $(ROOT)/tools/synth.tcl
+
+# Cell count, area and estimated slack from a synthesis log:
+# $(call SYNTH_SUMMARY,log)
+SYNTH_SUMMARY = grep -E '\[FLOW-040\]' $(1)
 
 # =============================================================================
 # Layout
@@ -27,10 +32,10 @@ SYNTH_RUN = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl
 # The stock flow's make, run with the team's layout tool. Hooks and settings
 # come from the level's own config.mk.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+              OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
 # One layout script run in batch, for reports and views
-LAYOUT_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_RUN = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # =============================================================================
 # Equivalence
@@ -47,8 +52,9 @@ space := $(empty) $(empty)
 #         synthesis stages,Liberty files,black boxes,second clock)
 # The scan chains exist only in the layout, so scan_out leaves both designs
 # and scan_en is held at 0. With a second clock the checker's control rule
-# is off, so the crossings between the two are left to their own check. The checker refuses inputs in its own folder and
-# paths through a link, so it runs in the real folder with the inputs below.
+# is off, so the crossings between the two are left to their own check. The
+# checker refuses inputs in its own folder and paths through a link, so it
+# runs in the real folder with the inputs below.
 define EQUIV_NETLIST
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -71,7 +77,7 @@ define EQUIV_NETLIST
 	  $(if $(9),"control_rule: off") \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
+	  "threads: $(CHECK_THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'equiv.log'" > $(1)/job.yaml

@@ -7,7 +7,6 @@
 # =============================================================================
 
 TOP_DIR      = $(BUILD)/top
-TOP_THREADS ?= 4
 TOP_DESIGN   = $(ROOT)/designs/lme_top.json
 TOP_RTL      = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
 TOP_SDC      = $(ROOT)/constraints/lme_top_func.sdc
@@ -35,7 +34,7 @@ TOP_REPORTS = $(TOP_DIR)/orfs/reports/asap7/lme_top/base
 TOP_LOGS    = $(TOP_DIR)/orfs/logs/asap7/lme_top/base
 TOP_LEFS    = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
-TOP_SUB     = $(MAKE) --no-print-directory THREADS=$(TOP_THREADS)
+TOP_SUB     = $(MAKE) --no-print-directory
 
 # =============================================================================
 # Top stages
@@ -46,7 +45,7 @@ TOP_SUB     = $(MAKE) --no-print-directory THREADS=$(TOP_THREADS)
 
 synth-top:
 	@$(STAGE) $(TOP_DIR)/synth "$(TOP_DESIGN) $(TOP_RTL) $(ROOT)/tools/synth.tcl $(TOP_SDC) $(TOP_SLICE_LIB)" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-synth-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-synth-top
 
 # The slice stays a black box, timed by its own view
 do-synth-top:
@@ -57,13 +56,12 @@ do-synth-top:
 	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS=$(TOP_SLICE_LIB) \
 	SYNTH_OUT=$(TOP_DIR)/synth \
-	SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_RUN) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth/synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(TOP_DIR)/synth/synth.log
+	@$(call SYNTH_SUMMARY,$(TOP_DIR)/synth/synth.log)
 
 floorplan-top: synth-top
 	@$(STAGE) $(TOP_DIR)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-floorplan-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-floorplan-top
 
 do-floorplan-top:
 	rm -rf $(TOP_DIR)/orfs
@@ -77,7 +75,7 @@ do-floorplan-top:
 # before that repair.
 place-top: floorplan-top
 	@$(STAGE) $(TOP_DIR)/place "$(TOP_DIR)/floorplan/inputs.sha256 $(TOP_CONFIG) $(TOP_HOOKS)" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-place-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-place-top
 
 do-place-top:
 	$(TOP_LAYOUT) do-place do-3_6_place_repair_timing
@@ -99,7 +97,7 @@ do-place-top:
 
 cts-top: place-top
 	@$(STAGE) $(TOP_DIR)/cts "$(TOP_DIR)/place/inputs.sha256 $(TOP_CONFIG) $(TOP_CTS_HOOKS)" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-cts-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-cts-top
 
 do-cts-top:
 	$(TOP_LAYOUT) do-cts
@@ -109,7 +107,7 @@ do-cts-top:
 # Global routing alone, where a change is judged before detailed routing
 grt-top: cts-top
 	@$(STAGE) $(TOP_DIR)/grt "$(TOP_DIR)/cts/inputs.sha256 $(ROOT)/flow/top/grt_pre.tcl $(ROOT)/flow/top/grt_post.tcl" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-grt-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-grt-top
 
 do-grt-top:
 	$(TOP_LAYOUT) do-5_1_grt
@@ -119,7 +117,7 @@ do-grt-top:
 
 route-top: grt-top
 	@$(STAGE) $(TOP_DIR)/route "$(TOP_DIR)/grt/inputs.sha256" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-route-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-route-top
 
 do-route-top:
 	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -131,7 +129,7 @@ do-route-top:
 final-top: route-top
 	@test -f $(TOP_SLICE_GDS) || { echo "no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
 	@$(STAGE) $(TOP_DIR)/final "$(TOP_DIR)/route/inputs.sha256 $(TOP_SLICE_GDS)" \
-	  "$(TOOL_VERSIONS)" $(TOP_SUB) do-final-top
+	  "$(STAGE_SETTINGS)" $(TOP_SUB) do-final-top
 
 do-final-top:
 	$(TOP_LAYOUT) do-finish
@@ -160,7 +158,7 @@ equiv-top: final-top
 	$(call EQUIV_NETLIST,$(TOP_DIR)/equiv,lme_top,$(TOP_RTL),,$(TOP_DIR)/final/lme_top.v,$(TOP_DIR)/synth/stages,$(TOP_EQUIV_LIBS),lme_slice,hclk)
 
 early-top: place-top
-	$(SIGNOFF) run signoff/lme_top.toml -j $(TOP_THREADS) --early $(TOP_PLACED) --out $(BUILD)/signoff_early_top
+	$(SIGNOFF) run signoff/lme_top.toml -j $(CHECK_THREADS) --early $(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
 check-top: place-top
 	DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" CONFIG=$(TOP_CONFIG) \
@@ -171,3 +169,16 @@ check-top-fails: place-top
 	! DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" CONFIG=$(TOP_CONFIG) \
 	  EDIT=$(ROOT)/tests/cases/top_slice_turned.tcl \
 	  $(OPENROAD) -no_init -no_splash -exit $(ROOT)/flow/top/check.tcl
+
+# =============================================================================
+# Picture of the routed top
+# =============================================================================
+
+.PHONY: top-picture
+
+PYTHON_EXE      ?= python3
+TOP_PICTURE_GDS ?= $(TOP_DIR)/final/lme_top.gds
+TOP_PICTURE     ?= $(TOP_DIR)/final/lme_top_gds.png
+
+top-picture:
+	$(PYTHON_EXE) $(ROOT)/flow/gds_image.py --gds $(TOP_PICTURE_GDS) --png $(TOP_PICTURE) --width 1600
