@@ -58,7 +58,7 @@ SIGNOFF_LEVELS = lme_slice lme_top
 SIGNOFF_BUILD_lme_slice  = final-slice abstract-slice
 SIGNOFF_CHECKS_lme_slice = check-routed-slice
 SIGNOFF_BUILD_lme_top    = final-top
-SIGNOFF_CHECKS_lme_top   = check-routed-top checks-routed
+SIGNOFF_CHECKS_lme_top   = check-routed-top checks-routed check-grid-drop
 
 SIGNOFF_DIR    = $(BUILD)/signoff
 SIGNOFF_CONFIG = $(or $(SIGNOFF_CONFIG_$(LEVEL)),signoff/$(LEVEL).toml)

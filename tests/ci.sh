@@ -47,7 +47,7 @@ verdict() {
 # Function checks, beside the flow
 # =============================================================================
 
-step lme_top_mutants verdict lme_top signoff_lme_top_mutants 4 --only mutants &
+step lme_top_mutants verdict lme_top signoff_lme_top_mutants 5 --only mutants &
 step lme_slice_mutants verdict lme_slice signoff_lme_slice_mutants 2 --only mutants &
 (
   step lme_slice_function verdict lme_slice signoff_lme_slice 1 --only lock,design,bench,coverage
@@ -82,10 +82,19 @@ step top_place make place-top
 ) &
 step top_route make final-top
 
-# The flow's eight cores are free from here on.
+# The flow's eight cores are free from here on. The grid's drop takes the
+# power of the recorded sign-off run (69.6 mW a slice, 13.4 mW of the top's
+# own cells), since CI runs no power analysis.
+GRID_DROP_POWER="--slice-mw 69.6 --top-mw 13.4"
 (
   step top_routed make check-routed-top CHECK_THREADS=4
   step top_equivalence make equiv-top CHECK_THREADS=4
+) &
+(
+  step kit_variant make check-kit-eco
+  step kit_variant_bad make check-kit-eco-fails
+  step grid_drop make check-grid-drop GRID_DROP_POWER="$GRID_DROP_POWER"
+  step grid_drop_bad make check-grid-drop-fails GRID_DROP_POWER="$GRID_DROP_POWER"
 ) &
 step own_checks make checks-routed CHECK_THREADS=4
 step own_checks_bad make checks-routed-fails CHECK_THREADS=4
@@ -106,7 +115,7 @@ steps="lme_slice_function lme_slice_mutants lme_top_function lme_top_mutants
        slice_place slice_early slice_floorplan slice_floorplan_bad slice_route slice_abstract
        slice_routed slice_routed_bad slice_equivalence
        top_place top_early top_floorplan top_floorplan_bad top_route top_routed top_equivalence
-       own_checks own_checks_bad"
+       kit_variant kit_variant_bad grid_drop grid_drop_bad own_checks own_checks_bad"
 passed=0
 failed=0
 for name in $steps; do
