@@ -35,13 +35,14 @@ add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 3.4  -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M9 -width 1.7   -spacing 1.0  -pitch 5.4  -offset $strap_offset
 
 # The wide V6 cuts of the kit's power via rules stand 34 nm apart, against a
-# 45 nm rule, and the stacks' M6 and M7 pads would take the M8 strap's width,
-# over the 640 nm that those layers allow. The stacks therefore use single
-# cuts at a 114 nm pitch and keep M6 and M7 at their minimum width.
+# 45 nm rule, and the stacks' M6 pads would take the M8 strap's width, over
+# the 640 nm that M6 allows. The stacks therefore use single cuts at a 114 nm
+# pitch, five rows of them. Keeping M7 at its minimum width instead left the
+# end cuts of V7 without their 11 nm of M7.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -dont_use_vias {.*wide.*} \
-  -min_width_layers {M6 M7}
+  -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # =============================================================================
