@@ -7,8 +7,9 @@ Ouessant-LME own checks
 
 The sign-off command does not trace scan chains, simulate the netlist from an
 unknown state, time the two levels flat or measure the outline, the Vt mix and
-the clock insertion, and it does not run in CI on the routed levels. Seven
-checks of the project cover these. They read the
+the clock insertion, and it does not run in CI on the routed levels. Its
+drop check draws a hardened slice's current at the centres of the slice's
+pin straps. Eight checks of the project cover these. They read the
 layout of each level as DEF and write their netlists and parasitics from it,
 so the same checks serve the placed and the routed design. Every check prints
 one verdict line (``SCAN PASS``, ``FLAT FAIL func slow`` and so on) and fails
@@ -48,6 +49,9 @@ The checks and their limits are listed below.
                         supply pins, unrouted nets, the router's     LEVEL:slack
                         violation count and the slack of the
                         corner's check
+   check-grid-drop      static drop of the top's mesh on each rail,  2% of 0.7 V (the top's
+                        each slice's current spread along its M6     share)
+                        pin straps
    ===================  ===========================================  ======================
 
 ``make -k checks`` runs the first six on the placed levels, and ``make
@@ -126,6 +130,37 @@ rows that no blockage covers, and a plain channel may be at most 12 um wide.
 The die counts as near 4:3 while its ratio is nearer 4:3 than the
 neighbouring formats 5:4 and 3:2, which gives 1.292 to 1.417.
 
+3.6 Grid drop
+-------------
+
+``flow/checks/grid_drop.py`` builds a resistor network of each rail from the
+routed top's DEF: the M2 rails, the M5 straps, the M8 and M9 straps, every via
+with its cut count, and the slices' M6 pin straps from the slice's LEF. Sheet
+resistance comes from the kit's extraction rules and via resistance from its
+layer values. The rail is held at 0.7 V at the bump points of the sign-off
+configuration. Each slice's current is drawn evenly along every M6 strap of
+the rail, at nodes 1 um apart, and the top's own cells draw from the spine's
+M2 rails. The network is solved by conjugate gradients. The power comes from
+the top's sign-off report, or is given as the power of a slice and of the
+top's own cells. The sign-off check draws a slice's current at the straps'
+centres, joined as one pin, and the same solver with that load reproduces its
+figures, as listed below for the routed top of run 018.
+
+.. table:: Drop of the routed top, % of 0.7 V
+
+   ===============================================  ======  ======
+   Load                                             VDD     VSS
+   ===============================================  ======  ======
+   Sign-off check (centres joined)                  2.52    2.45
+   Own solver, centres joined                       2.29    2.19
+   Own solver, current along the straps (judged)    1.05    1.08
+   Bad input, no M8 over the slices                 1.97    2.75
+   ===============================================  ======  ======
+
+The solver's figures with the centres joined lie 8% under sign-off's, of
+which sign-off's own layer values, M8 and M9 at M7's 0.401 ohm a square
+against the rules' 0.338 and 0.356, explain most.
+
 4 Bad inputs
 ============
 
@@ -150,6 +185,8 @@ Each check was seen to fail on the input below, kept in ``tests/cases/``.
                           port that does not exist, one net's wires  nothing, one unrouted net,
                           removed, slot 1 moved onto slot 0, and     an illegal macro, setup
                           200 ps more setup uncertainty              slack not in the list
+   check-grid-drop-fails  the routed top without its M8 straps over  VSS drop over 2%
+                          the slices
    =====================  =========================================  ===========================
 
 5 Not checked
@@ -161,4 +198,8 @@ idle and does not check multi-bit outputs. The flat check reads parasitics
 estimated from placement until routed SPEF exists, and the names of a few
 ports' nets differ between the written netlist and the SPEF, which leaves those
 nets unannotated. The insertion check does not judge skew, nor the split of
-the budget between the top and the slice.
+the budget between the top and the slice. The grid-drop check leaves out
+the slices' internal drop, which the slice's own sign-off judges, and the
+slices' M5 straps, which tie their M6 straps together, and it spreads a
+slice's current evenly along its straps, so hot spots inside a slice are not
+seen.
