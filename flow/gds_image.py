@@ -13,16 +13,17 @@ import klayout.lay as lay
 
 # ASAP7 layer, datatype, colour and stipple, lowest first. M1 and M2 carry
 # the cells and the rails, which at this scale only fill the rows, so they
-# are left out. The grid's M8 and M9 straps are stippled, so that the slices
-# show through them.
+# are left out. The grid's straps stand 2.7 um apart on M9 and would cover
+# the die at this scale, so M9 is drawn in outline only, and M8 sparsely
+# stippled and transparent, so that the slices show through them.
 LAYERS = [
-    ("M3", 30, 0, 0x1d6a52, 0),
-    ("M4", 40, 0, 0x2a5d8f, 2),
-    ("M5", 50, 0, 0x8e44ad, 3),
-    ("M6", 60, 0, 0xc0392b, 3),
-    ("M7", 70, 0, 0x48c9b0, 3),
-    ("M8", 80, 0, 0xe67e22, 2),
-    ("M9", 90, 0, 0xf7dc6f, 2),
+    ("M3", 30, 0, 0x1d6a52, 0, False),
+    ("M4", 40, 0, 0x2a5d8f, 2, False),
+    ("M5", 50, 0, 0x8e44ad, 3, False),
+    ("M6", 60, 0, 0xc0392b, 3, False),
+    ("M7", 70, 0, 0x48c9b0, 0, False),
+    ("M8", 80, 0, 0xe67e22, 9, True),
+    ("M9", 90, 0, 0x7f7a40, 1, True),
 ]
 
 parser = argparse.ArgumentParser()
@@ -43,13 +44,14 @@ view.max_hier()
 
 # The last entry of the list is drawn on top.
 view.clear_layers()
-for name, layer, datatype, colour, stipple in LAYERS:
+for name, layer, datatype, colour, stipple, transparent in LAYERS:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layer}/{datatype}@1"
     properties.name = name
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = stipple
+    properties.transparent = transparent
     properties.width = 0
     view.insert_layer(view.end_layers(), properties)
 
