@@ -18,8 +18,9 @@ for file in $inputs; do
 done
 
 # Key of the input files' content and the settings text, kept by the last
-# run that passed
-key=$( { sha256sum $inputs; printf '%s\n' "$settings"; } | sha256sum | cut -d' ' -f1 )
+# run that passed. Paths are left out, so that another checkout of the same
+# files finds its stages current.
+key=$( { sha256sum $inputs | cut -d' ' -f1; printf '%s\n' "$settings"; } | sha256sum | cut -d' ' -f1 )
 
 mkdir -p "$folder"
 if [[ -f $folder/inputs.sha256 && $(cat "$folder/inputs.sha256") == "$key" ]]; then
