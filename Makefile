@@ -41,6 +41,7 @@ help:
 	@echo "make synth-slice place-slice synth-top place-top"
 	@echo "make signoff     every level from a clean checkout (RECORD=1 records the figures)"
 	@echo "make counts      placed instances of the routed levels"
+	@echo "make handoff     views of every level for chip integration, into build/handoff"
 	@echo "make top-picture the routed top from its GDS"
 
 # =============================================================================
@@ -112,4 +113,5 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/checks/checks.mk
+include flow/handoff.mk
 include eco/eco.mk

@@ -1,0 +1,312 @@
+==========================================
+Ouessant-LME integration
+==========================================
+
+1 Design
+========
+
+Ouessant-LME is integrated as one hardened block, lme_top, built in ASAP7 and
+closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
+482.76 um. It holds six copies of the hardened slice, lme_slice (205.2 x
+198.45 um), in two rows around a standard-cell spine. The slices route on M1
+to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
+is fed from the chip's bump array.
+
+The block is not signed off yet. The slice passed its whole sign-off in run
+017. The top's whole sign-off of run 017 failed its static drop and three
+deck rules in its power grid. The grid was rebuilt in run 018, whose check of
+the drop alone still reads over the top's share, and both items stay open.
+The whole sign-off of both base levels is that of run 020, and the sign-off
+of the kit-update ECO that of run 021 (section 9). Figures that those runs
+will give are marked so below.
+
+The ports and registers, and every rule of the transfers, are given in the
+Ouessant-LME interface document and are not repeated here.
+
+2 Pins
+======
+
+The pins are placed by interface, on the edge that faces the unit they serve
+in the spine. The sides are listed below (Ouessant-LME specification, section 6.6, which gives
+the order and step of each group).
+
+.. table:: Pin sides
+
+   ===================================  ======  ======  =====
+   Pins                                 Edge    Layers  Count
+   ===================================  ======  ======  =====
+   req_*, rsp_*                         west    M6, M4  1,176
+   axi_*                                east    M6, M4  694
+   ahb_*, hclk, hresetn                 north   M7      88
+   clk, rst_n, scan_*, test_mode        south   M7      58
+   ===================================  ======  ======  =====
+
+The west and east pins lie within the spine's span, 1 um clear of each slice
+row. The north and south pins lie within 16 um of the die's centre line, with
+hclk and clk at the centre.
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The block has two clock pins, clk and hclk, which are asynchronous to each
+other. The chip's test-clock muxes put the scan clock on both pins in shift
+mode. The clocks of each mode are listed below.
+
+.. table:: Clocks at the pins
+
+   =====  ======  ======  ===================  ==================
+   Pin    Mode    Period  Setup uncertainty    Hold uncertainty
+   =====  ======  ======  ===================  ==================
+   clk    func    909 ps  27 ps                8 ps
+   hclk   func    2.5 ns  75 ps                8 ps
+   clk    shift   10 ns   27 ps                8 ps
+   hclk   shift   10 ns   75 ps                8 ps
+   =====  ======  ======  ===================  ==================
+
+Both modes keep the clock names clk and hclk. In functional mode scan_en and
+test_mode must be held at 0, and in shift mode at 1.
+
+3.2 Insertion delay
+-------------------
+
+The block's own clock tree runs from each clock pin to every flop and SRAM
+pin, the slices' included, and must take at most 650 ps (specification,
+section 6.8). The clock climbs on M7 from the south pin to the spine's
+centre, and the top balances its own registers to the mean arrival at the
+slices' registers. The routed levels of run 017 gave the largest insertion
+delays below, from the flat timing of both levels at SS.
+
+.. table:: Insertion delay of clk, run 017
+
+   ===============================  ========
+   Sinks                            SS
+   ===============================  ========
+   Slice flops and SRAMs            537.8 ps
+   Top registers                    531.6 ps
+   ===============================  ========
+
+The arrivals at the slices' clock pins and the mean arrivals at both levels'
+registers, at SS and FF, are listed in the specification, section 6.8. The
+insertion delays at FF, and those of hclk, are given by run 020.
+
+The timing views carry the tree from the pin in their arcs, since they are
+written with the tree propagated and no source latency. The chip's tree ends
+at the clk and hclk pins and must balance them against the chip's other
+sinks with the block's insertion delay as the pins' latency.
+
+4 Scan
+======
+
+The block has 27 scan chains. Chains 0 to 23 pass through the top to the
+slices, four to a slice, and chains 24 to 26 hold the top's own flops
+(specification, sections 6.3 and 6.10). The chain lengths below are those
+that the flow's scan stitching reported for the routed levels.
+
+.. table:: Scan chains
+
+   ==========  =====  ===========================================  ============
+   Chains      Clock  Flops                                        Length
+   ==========  =====  ===========================================  ============
+   4s to 4s+3  clk    slice s, four strips from west to east       4,800, 4,800,
+                                                                   4,800, 4,801
+   24          clk    top, west half of the core-clock flops       7,133
+   25          clk    top, east half of the core-clock flops       7,134
+   26          hclk   top, fabric-clock flops                      1,520
+   ==========  =====  ===========================================  ============
+
+The scan flops are SDFH, which has only an inverted output, so each stage
+inverts the shifted data. Chain ``c`` enters at ``scan_in[c]`` and leaves at
+``scan_out[c]``, and every scan port has a buffer of its own in the spine.
+The reset synchronizers stay out of the chains. In test mode they are
+bypassed, so the tester drives rst_n and hresetn directly.
+
+5 Resets
+========
+
+Both resets are asynchronous and active low (specification, section 2.2).
+Each is asserted asynchronously inside the block and released on the third
+rising edge of its clock after the pin rises, so its clock must run for the
+release. Every ready and valid output falls as soon as its reset pin falls.
+The resets are listed below.
+
+.. table:: Resets
+
+   =======  ======  ===================================================
+   Pin      Clock   Clears
+   =======  ======  ===================================================
+   rst_n    clk     every core flop, the caches and the statistics
+   hresetn  hclk    the configuration registers on the fabric side
+   =======  ======  ===================================================
+
+Either domain can be reset alone (Ouessant-LME interface, section 8.2). After
+a core reset the block resends its configuration without software action,
+and every ``req_ready`` stays low until STATUS.CONFIGURED reads 1. With both
+resets the fabric side sends its reset values once the core is out of reset.
+Software initialises the table in DRAM and sets the configuration before it
+clears CONTROL.DRAIN and sends requests (interface, section 7.4).
+
+A core reset abandons every AXI transaction in flight. The chip must
+therefore reset the AXI fabric port together with rst_n, and the table in
+DRAM must be initialised again, unless a drain has completed first. For an
+orderly core reset, software sets CONTROL.DRAIN, waits for STATUS.DRAINED,
+and only then asserts rst_n (Ouessant-LME interface, section 8.3).
+
+6 Power
+=======
+
+6.1 Grid
+--------
+
+The top's grid is a mesh of M8 and M9 over the whole die, fed from the
+chip's bump array (specification, section 6.7). It is listed below.
+
+.. table:: Top grid
+
+   =====  =========  ===============  ==================================
+   Layer  Width      Pitch, one net   Role
+   =====  =========  ===============  ==================================
+   M8     2.0 um     10.8 um          horizontal, ties the M9 straps
+   M9     1.7 um     5.4 um           vertical, bump layer
+   =====  =========  ===============  ==================================
+
+VDD and VSS straps alternate on M9, 2.7 um from centre to centre, with the
+die's centre line midway between two straps. Each M9 strap reaches the
+slices' M6 supply pins through via stacks, and the spine's M5 straps and
+cell rails through stacks from M5 to M8. The block's LEF gives the grid's
+wires of each net as the pin VDD or VSS.
+
+The chip's bumps must feed the M9 straps as sign-off assumed. Each rail has
+its bumps on a 50 um grid, the VSS grid offset by 25 um in x and y from the
+VDD grid, with 16 um pads. Every M9 strap of the rail that passes under a pad
+is a feed point, 342 on VDD and 324 on VSS. The block drew 431 mW in the
+top's sign-off of run 017, of which each slice draws about 70 mW.
+
+6.2 Static drop
+---------------
+
+The block holds 3% of static drop on each rail, 1% for each slice and 2% for
+the top, since the drops of the two levels add. The figures below take every
+feed point at the ideal supply, so the chip's own bump and package drop comes
+on top.
+
+.. table:: Static drop of each level
+
+   =======  =====  ========================================  ================
+   Level    Share  Analysis                                  Drop
+   =======  =====  ========================================  ================
+   slice    1%     slice sign-off, run 017                   0.42%
+   top      2%     sign-off, each slice's current at its     2.52% VDD,
+                   strap centres, run 018                    2.45% VSS
+   top      2%     own grid-drop check, each slice's         1.05% VDD,
+                   current along its straps, run 018         1.08% VSS
+   =======  =====  ========================================  ================
+
+The sign-off check draws each slice's whole current on a line down the
+slice's middle, which the slice's cells do not draw, so its top figures stand
+as an open item beside the project's own check (Ouessant-LME own checks,
+section 3.6). The own check leaves out the slices' internal drop, which the
+slice's sign-off judges. The top's figures of a whole sign-off are given by
+run 020.
+
+7 Port budgets
+==============
+
+The block's port delays count from the mean clock arrival at its own
+registers. The chip's launch and capture registers are therefore taken to be
+clocked at that mean arrival, and the chip owns the rest of the cycle. Every
+input is driven by a BUFx4_ASAP7_75t_L and every output drives 4 fF. The
+budgets given to the chip are listed below, with the minimum delay at 0 in
+every case.
+
+.. table:: Port budgets at the top
+
+   ======================================  =====  =====  ==================
+   Ports                                   Clock  Mode   Delay outside
+   ======================================  =====  =====  ==================
+   req_*, rsp_*                            clk    func   365 ps
+   axi_*                                   clk    func   455 ps
+   ahb_*                                   hclk   func   1,100 ps
+   scan_en, test_mode, chains 0 to 25      clk    func   90 ps
+   chain 26                                hclk   func   250 ps
+   every port                              both   shift  4,000 ps
+   ======================================  =====  =====  ==================
+
+rst_n and hresetn are bounded to two periods of their clock from the pin to
+the synchronizers, and have no hold check (specification, section 6.9). The
+slices' own port budgets, which split each link between
+the top and a slice, are internal to the block (specification, section 6.2)
+and matter only where the chip times the block flat.
+
+8 Views
+=======
+
+8.1 Files
+---------
+
+``make handoff`` brings every level up to date and writes its views into a
+folder of its own under ``build/handoff``, with a manifest that gives each
+file's size, SHA-256 and content. The files of each level are listed below
+for lme_top. The slice's folder holds the same set for lme_slice.
+
+.. table:: Views of each level
+
+   ========================  ==================================  ==============================
+   File                      Content                             Made by
+   ========================  ==================================  ==============================
+   lme_top.gds               layout, the six slices merged in    the flow's final stage, copied
+   lme_top.lef               abstract                            written from the routed layout
+   lme_top.v                 routed netlist, without fill and    the flow's final stage, copied
+                             tap cells
+   lme_top_slow.lib          timing view, SS, 0.63 V, 100 C      one session a corner
+   lme_top_typical.lib       timing view, TT, 0.70 V             one session a corner
+   lme_top_fast.lib          timing view, FF, 0.77 V             one session a corner
+   lme_top_slow.spef,        parasitics                          the final extraction, once
+   _typical, _fast
+   lme_top_func.sdc          constraints, functional mode        the block's constraints
+   lme_top_shift.sdc         constraints, scan shift mode        the block's constraints
+   ========================  ==================================  ==============================
+
+The top's GDS holds the six slices, so the slice's files are needed only for
+flat timing. The top's netlist instantiates lme_slice, which the slice's
+netlist defines, and each copy's SPEF is read at its instance path.
+
+8.2 How the views were made
+---------------------------
+
+The slice's LEF and timing views are those that its flow writes for the top.
+The top's are written the same way. Each corner is written in a session of
+its own, because with several corners loaded every view takes the slow
+clock-to-output, which hides hold at the level above. The views read the
+functional constraints without set_driving_cell, since the timing model
+would otherwise count the input driver into every arc. The model leaves out
+exceptions given with ``-to``, which at the top are the bounds between clk
+and hclk, so the top's views can be tighter than its constraints on those
+paths. The timing views are of functional mode only, and shift mode is timed
+from the netlist, SPEF and shift constraints.
+
+ASAP7 has one set of extraction rules, so one extraction of each level is
+written under each corner's name.
+
+The SRAM macros have typical Liberty only. Sign-off derates their cell delays
+by 10% either way at every corner, and the slice's views carry that derate,
+so SRAM timing at SS and FF is an estimate. The constraints take the mean
+clock arrival from a helper procedure of the sign-off installation, which a
+chip-level timing run must source the same way.
+
+9 Kit update
+============
+
+The kit update bans the SLVT flops, latches and clock gates and every
+inverter and buffer of drive x1 or less, and raises the wire capacitance of
+M1 to M7 by 10% (specification, section 6.12). It is applied as an ECO on the
+routed levels, which keeps every pin and the outline. The ECO levels are
+lme_slice_eco and lme_top_eco. Their views are written as in section 8, from
+the variant kit's Liberty and extraction rules, and ``make handoff`` packages
+them beside the base levels once their build targets exist.
+
+The ECO levels are the ones to integrate once they are signed off. Their
+figures, timing, drop and banned-cell count included, are given by run 021.
+Until then the base levels of run 020 stand.
