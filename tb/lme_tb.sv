@@ -545,6 +545,30 @@ module lme_tb;
     end
   end
 
+  // read data rate
+  // Read beats and write responses share a slice's link credits. A beat
+  // taken after eight cycles with neither finds every credit back. Unless a
+  // write response comes in with it or just behind it, rready must then be
+  // high again two edges later, for one beat every two cycles.
+  localparam int R_QUIET = 8;
+
+  longint link_last_taken = -100;
+  longint r_check_at      = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      link_last_taken = -100;
+      r_check_at      = -1;
+    end else begin
+      if (checks_on && cycle == r_check_at && !axi_rready) begin
+        fail("axi_rready low two cycles after a read beat taken with every credit free");
+      end
+      if (axi_rvalid && axi_rready && cycle - link_last_taken > R_QUIET) r_check_at = cycle + 2;
+      if (axi_bvalid && axi_bready) r_check_at = -1;
+      if ((axi_rvalid && axi_rready) || (axi_bvalid && axi_bready)) link_last_taken = cycle;
+    end
+  end
+
   // ready and valid outputs fall with the reset input, not at the next edge
   always @(negedge rst_n) begin
     #0.001;
@@ -760,6 +784,32 @@ module lme_tb;
     #0.05;
     rst_n = 1'b1;
     ready_after = cycle + READY_HOLD;
+  endtask
+
+  // In test mode rst_n drives the core directly, so every part of it leaves
+  // reset at the first edge after the pin rises. The AXI readies then rise
+  // at that edge, their hold registers being empty. test_mode falls only
+  // after the synchronizers have released too, or the core would go back
+  // into reset.
+  task automatic reset_core_test_mode();
+    @(posedge clk);
+    #(period_ns * 0.35);
+    test_mode = 1'b1;
+    rst_n     = 1'b0;
+    core_reset_taken(1'b0);
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+    ready_after = cycle + READY_HOLD;
+    @(posedge clk);
+    #(DRIVE_NS);
+    if (axi_rready !== 1'b1 || axi_bready !== 1'b1) begin
+      fail($sformatf("test mode: rready %b bready %b after the first edge out of reset",
+                     axi_rready, axi_bready));
+    end
+    repeat (6) @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
   endtask
 
   task automatic reset_fabric();
@@ -1324,6 +1374,17 @@ module lme_tb;
     gen_left = 200;
     gen_on   = 1'b1;
     while (gen_left > 0) @(posedge clk);
+    gen_on = 1'b0;
+    wait_idle();
+
+    // core reset in test mode, with traffic before and after
+    gen_left = 1 << 30;
+    gen_on   = 1'b1;
+    repeat (300) @(posedge clk);
+    reset_core_test_mode();
+    reload_heads();
+    check_configuration("after rst_n in test mode");
+    repeat (400) @(posedge clk);
     gen_on = 1'b0;
     wait_idle();
   endtask
