@@ -43,6 +43,7 @@ help:
 	@echo "make counts      placed instances of the routed levels"
 	@echo "make handoff     views of every level for chip integration, into build/handoff"
 	@echo "make top-picture the routed top from its GDS"
+	@echo "make eco-top     kit-update ECO of the slice, its views and the top"
 
 # =============================================================================
 # Sign-off

@@ -9,7 +9,8 @@ The sign-off command does not trace scan chains, simulate the netlist from an
 unknown state, time the two levels flat or measure the outline, the Vt mix and
 the clock insertion, and it does not run in CI on the routed levels. Its
 drop check draws a hardened slice's current at the centres of the slice's
-pin straps. Eight checks of the project cover these. They read the
+pin straps. Eight checks of the project cover these, and a ninth looks for
+the cells that the kit update bans. They read the
 layout of each level as DEF and write their netlists and parasitics from it,
 so the same checks serve the placed and the routed design. Every check prints
 one verdict line (``SCAN PASS``, ``FLAT FAIL func slow`` and so on) and fails
@@ -52,6 +53,9 @@ The checks and their limits are listed below.
    check-grid-drop      static drop of the top's mesh on each rail,  2% of 0.7 V (the top's
                         each slice's current spread along its M6     share)
                         pin straps
+   check-banned-eco     cells that the kit update bans, in the       none
+                        slice's and the top's netlists and in the
+                        top linked flat with its six slices
    ===================  ===========================================  ======================
 
 ``make -k checks`` runs the first six on the placed levels, and ``make
@@ -60,6 +64,11 @@ on which the outline is sized. ``make checks-fail``, ``make
 checks-routed-fails`` and ``make check-routed-fails`` run each check on its
 bad input (section 4). Without ``-k`` make stops at the first check that
 fails.
+
+``make checks-routed-eco`` runs the same checks on both levels after the kit
+update's ECO, with the variant Liberty, the slice's ECO views and the ECO's
+own extraction, and the banned-cell check besides. The outline check reads
+the placed DEFs there too, since the ECO keeps the outline.
 
 3 Rules
 =======
@@ -187,6 +196,8 @@ Each check was seen to fail on the input below, kept in ``tests/cases/``.
                           200 ps more setup uncertainty              slack not in the list
    check-grid-drop-fails  the routed top without its M8 straps over  VSS drop over 2%
                           the slices
+   check-banned-fails     a slice of two flops, one of them SLVT     one DFFHQNx1_ASAP7_75t_SL
+                                                                     in lme_slice
    =====================  =========================================  ===========================
 
 5 Not checked

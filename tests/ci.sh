@@ -93,6 +93,7 @@ GRID_DROP_POWER="--slice-mw 69.6 --top-mw 13.4"
 (
   step kit_variant make check-kit-eco
   step kit_variant_bad make check-kit-eco-fails
+  step banned_bad make check-banned-fails
   step grid_drop make check-grid-drop GRID_DROP_POWER="$GRID_DROP_POWER"
   step grid_drop_bad make check-grid-drop-fails GRID_DROP_POWER="$GRID_DROP_POWER"
 ) &
@@ -115,7 +116,7 @@ steps="lme_slice_function lme_slice_mutants lme_top_function lme_top_mutants
        slice_place slice_early slice_floorplan slice_floorplan_bad slice_route slice_abstract
        slice_routed slice_routed_bad slice_equivalence
        top_place top_early top_floorplan top_floorplan_bad top_route top_routed top_equivalence
-       kit_variant kit_variant_bad grid_drop grid_drop_bad own_checks own_checks_bad"
+       kit_variant kit_variant_bad banned_bad grid_drop grid_drop_bad own_checks own_checks_bad"
 passed=0
 failed=0
 for name in $steps; do
