@@ -34,6 +34,12 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    016  top, reset choice rebuilt  final         87.1      0.0         7.1   0         0    254,681
    017  slice, frozen RTL          sign-off      24.8      0.0         10.7  0         0    26,790
    017  top, frozen RTL            sign-off      52.4      0.0         2.6   0         0    254,709
+   018  top, grid rebuilt          sign-off      45.5      0.0         --    0         0    --
+   019  mutant survivors           bench         --        --          --    --        --   --
+   020  slice, clean build          sign-off      24.8      0.0         10.7  0         0    26,790
+   020  top, clean build           sign-off      43.0      0.0         16.7  0         0    255,941
+   021  slice, kit-update ECO      sign-off      22.3      0.0         13.1  0         0    26,790
+   021  top, kit-update ECO        slack only    36.2      0.0         19.5  0         0    255,941
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -56,3 +62,22 @@ track of the reserve on 55 gcell edges. Run 017's timing is sign-off's; its
 DRC column counts the router's violations, and the top's sign-off deck found
 11,258 markers in the top's power grid (record 017). The wide rule on the
 top's long port nets raised its reserve use to 286 gcell edges.
+
+Run 018's figures are those of its last grid, from sign-off's slack check
+(hold not read there) and the routed flow. Run 019 changed the testbench
+only. From run 020 on, the top's area is sign-off's cell area with the six
+slices. Run 020 is ``make signoff`` from an empty build folder, and its
+figures are sign-off's. Run 021's slice row is the ECO's whole sign-off,
+and its top row sign-off's slack check of the ECO on run 020's top.
+
+CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
+
+.. table:: CI
+
+   =========  ======  =====  ================================================
+   Commit     Steps   Time   Note
+   =========  ======  =====  ================================================
+   422a2a9    20      58 m   three flow threads, two a function check, beside
+                             other runs
+   0237d7d    27      37 m   flow at eight threads, beside run 020's top
+   =========  ======  =====  ================================================

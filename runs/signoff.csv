@@ -21,17 +21,17 @@ lme_top,bench_cycles,7936
 lme_top,bench_lanes,1
 lme_top,bench_lookups_per_kcycle,3000
 lme_top,bench_random_lookups_per_kcycle,2454
-lme_top,cell_area_um2,11317.1
+lme_top,cell_area_um2,11609.1
 lme_top,core_area_um2,51408.1
 lme_top,die_area_um2,311369
 lme_top,excepted_endpoints,5906
 lme_top,exceptions,15
-lme_top,hold_slack_ns,0.002581
+lme_top,hold_slack_ns,0.016704
 lme_top,lookups_per_lane_kcycle,3000
 lme_top,max_delays_ns,17.727
 lme_top,period_ns,0.909
-lme_top,power_mw,431.108
-lme_top,setup_slack_ns,0.052411
+lme_top,power_mw,431.497
+lme_top,setup_slack_ns,0.043023
 lme_top,synth_cells,44697
 lme_top,timed_endpoints,68754
-lme_top,wire_length_um,1.27467e+06
+lme_top,wire_length_um,1.27045e+06
