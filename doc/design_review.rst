@@ -135,3 +135,72 @@ Findings of the project's own models, benches and runs are listed below.
                   commit writes the bucket's slot under the   to the chain.                                 reach the case.
                   wrong tag, so keys are lost.
    ===  ========  ==========================================  ============================================  ==========================================
+
+5 Closure findings
+==================
+
+Reading the runs of the first full pass gave the findings below, about the
+flow, the project's checks and its records rather than the design. Each has
+its fix and the run or test that shows it.
+
+.. table:: Closure findings
+
+   ===  ==========================================  ============================================  ==========================================
+   ID   Finding                                     Fix                                           Covered by
+   ===  ==========================================  ============================================  ==========================================
+   C1   The top's static drop was 6.31% on VDD and  M8 straps over the slices, M9 every 2.7 um,   Run 018; own check check-grid-drop. The
+        7.83% on VSS against 2%: M8 ran in the      stacks of 3 x 6 cuts (specification,          drop in sign-off stays open as a tool
+        spine only, so the M9 straps over the       section 6.7).                                 item (signoff/pending), since the check
+        slices were tied together nowhere.                                                        draws each slice's current on one line.
+   C2   The top's grid broke V6 spacing and the     Single 32 nm cuts at a 114 nm pitch, no       Run 018 (deck windows); the deck of the
+        640 nm width of M6 and M7 in its via        pad over 0.6 um, and five rows of cuts in     top's whole sign-off in run 020.
+        stacks.                                     the spine's stacks.
+   C3   make signoff was named in the help but      A rule that builds every level to GDS,        Run 020.
+        had no rule.                                signs each off whole, runs the own checks
+                                                    and prints one verdict line a level.
+   C4   The flow ran at eight threads in the        FLOW_THREADS pinned at 8 for every flow       Run 018: the rebuilt slice equals run
+        Makefile and six in CI, and the router      run and folded into each stage's key; make    017's byte for byte. CI and run 020 use
+        and placer differ between the two.          refuses another count.                        the same count.
+   C5   The flow's makefiles read a message id of   The summary line is read through              tools/tools.mk (SYNTH_SUMMARY).
+        the synthesis tool.                         SYNTH_SUMMARY in tools/.
+   C6   Four mutants survived at each level,        New bench checks and proofs of the mutated    Run 019: top mutants 8 and 12 killed,
+        called equivalent without a proof.          modules with the equivalence checker.         slice 100 proved, nine open with their
+                                                                                                  reasons.
+   C7   The README gave cells at first synthesis    make counts reads the routed DEFs.            README, block size.
+        only.
+   C8   CI took 58 minutes at reduced threads.      Function checks split from the mutants and    Run table, CI rows.
+                                                    run beside the flow; each level's checks
+                                                    start once its layout exists.
+   C9   The Makefile's -include skipped a missing   include.                                      Makefile.
+        part of the build without a word.
+   C10  The README's picture showed the slices as   make top-picture draws the routed top from    README picture.
+        empty boxes.                                its GDS, the slices' layouts included.
+   C11  Stage keys held the inputs' paths, so       Keys from the inputs' content only.           flow/stage.sh.
+        another checkout of the same files
+        rebuilt every stage.
+   ===  ==========================================  ============================================  ==========================================
+
+6 Kit update
+============
+
+The kit update's cases and the test or run of each are listed below
+(specification, section 6.12).
+
+.. table:: Kit-update cases
+
+   ===  ==========================================  ============================================  ==========================================
+   ID   Case                                        Handling                                      Covered by
+   ===  ==========================================  ============================================  ==========================================
+   K1   A banned cell in a netlist of either        The banned cells are removed from the         check-banned-eco on both ECO netlists
+        level or in the flat block.                 variant Liberty, barred in every repair,      and the flat block; its bad input
+                                                    and any instance of one is swapped.           (check-banned-fails).
+   K2   The variant kit is not what the update      The variant is built from the platform by     check-kit-eco and its three bad variants
+        says.                                       make kit-eco.                                 (check-kit-eco-fails), in CI.
+   K3   Wire capacitance 10% higher on M1 to M7     Repair of setup at SS and hold at FF in       Run 021: the slice's ECO sign-off.
+        moves slack and slew.                       both modes on the routed databases, then
+                                                    an incremental route.
+   K4   The ECO moves pins or the outline, so the   [frozen] keeps ports, pins, pin order,        Run 021, the frozen check.
+        top's floorplan no longer holds.            outline and logic.
+   K5   The top's hold (+2.6 ps in run 017) falls   The top's ECO repairs hold below 5 ps.        Run 021 (open for the top of run 018's
+        with the higher capacitance.                                                              grid).
+   ===  ==========================================  ============================================  ==========================================

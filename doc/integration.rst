@@ -12,13 +12,10 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The block is not signed off yet. The slice passed its whole sign-off in run
-017. The top's whole sign-off of run 017 failed its static drop and three
-deck rules in its power grid. The grid was rebuilt in run 018, whose check of
-the drop alone still reads over the top's share, and both items stay open.
-The whole sign-off of both base levels is that of run 020, and the sign-off
-of the kit-update ECO that of run 021 (section 9). Figures that those runs
-will give are marked so below.
+The block is not signed off yet. Both base levels were rebuilt from an empty
+build folder and signed off whole in run 020: the slice passed, and the top
+passed every check but its static drop, which stays open as a tool item
+(section 6.2). The kit-update ECO of both levels is in run 021 (section 9).
 
 The ports and registers, and every rule of the transfers, are given in the
 Ouessant-LME interface document and are not repeated here.
@@ -76,21 +73,21 @@ The block's own clock tree runs from each clock pin to every flop and SRAM
 pin, the slices' included, and must take at most 650 ps (specification,
 section 6.8). The clock climbs on M7 from the south pin to the spine's
 centre, and the top balances its own registers to the mean arrival at the
-slices' registers. The routed levels of run 017 gave the largest insertion
-delays below, from the flat timing of both levels at SS.
+slices' registers. The routed levels of run 020 gave the largest insertion
+delays below, from the flat timing of both levels.
 
-.. table:: Insertion delay of clk, run 017
+.. table:: Insertion delay of clk, run 020
 
-   ===============================  ========
-   Sinks                            SS
-   ===============================  ========
-   Slice flops and SRAMs            537.8 ps
-   Top registers                    531.6 ps
-   ===============================  ========
+   ===============================  ========  ========  ========
+   Sinks                            SS        TT        FF
+   ===============================  ========  ========  ========
+   Slice flops and SRAMs            532.7 ps  394.0 ps  322.7 ps
+   Top registers                    516.0 ps  391.6 ps  321.6 ps
+   ===============================  ========  ========  ========
 
 The arrivals at the slices' clock pins and the mean arrivals at both levels'
-registers, at SS and FF, are listed in the specification, section 6.8. The
-insertion delays at FF, and those of hclk, are given by run 020.
+registers are listed in the specification, section 6.8. The insertion of
+hclk is not measured by the project's checks.
 
 The timing views carry the tree from the pin in their arcs, since they are
 written with the tree propagated and no source latency. The chip's tree ends
@@ -197,9 +194,9 @@ on top.
    =======  =====  ========================================  ================
    Level    Share  Analysis                                  Drop
    =======  =====  ========================================  ================
-   slice    1%     slice sign-off, run 017                   0.42%
+   slice    1%     slice sign-off, run 020                   0.42%
    top      2%     sign-off, each slice's current at its     2.52% VDD,
-                   strap centres, run 018                    2.45% VSS
+                   strap centres, run 020                    2.45% VSS
    top      2%     own grid-drop check, each slice's         1.05% VDD,
                    current along its straps, run 018         1.08% VSS
    =======  =====  ========================================  ================
@@ -208,8 +205,7 @@ The sign-off check draws each slice's whole current on a line down the
 slice's middle, which the slice's cells do not draw, so its top figures stand
 as an open item beside the project's own check (Ouessant-LME own checks,
 section 3.6). The own check leaves out the slices' internal drop, which the
-slice's sign-off judges. The top's figures of a whole sign-off are given by
-run 020.
+slice's sign-off judges.
 
 7 Port budgets
 ==============
@@ -307,6 +303,8 @@ lme_slice_eco and lme_top_eco. Their views are written as in section 8, from
 the variant kit's Liberty and extraction rules, and ``make handoff`` packages
 them beside the base levels once their build targets exist.
 
-The ECO levels are the ones to integrate once they are signed off. Their
-figures, timing, drop and banned-cell count included, are given by run 021.
-Until then the base levels of run 020 stand.
+The ECO levels are the ones to integrate once they are signed off. Run 021
+gives their figures so far: the slice's ECO resized three clock drivers and
+passed every check of its whole sign-off but the record, which had no row
+yet, and the top needed no change on the grid of run 018. Until both ECO
+levels are signed off whole, the base levels of run 020 stand.

@@ -188,34 +188,55 @@ passes, while an ECO that starts to repair data paths fails. The top's goals
 are 0 for each count, because its ECO changed nothing on the frozen top of
 run 017.
 
-8 Open items
+8 On the top of run 020
+=======================
+
+The ECO was run again at the pinned eight threads, after the top's grid of
+run 018, in the project's own build folder (``make eco-top``). The slice's
+ECO came out byte for byte the same as at four threads (DEF and netlist
+checksums equal), with the same three clock drivers resized, one cell moved
+and ten nets routed again, so the slice's sign-off above stands for it. On
+the top of run 020 every scene was again above its margins and the ECO
+changed nothing::
+
+   func_slow   setup  34.6 ps   hold 37.0 ps
+   func_fast   setup 214.3 ps   hold 22.6 ps
+   shift_fast  setup 1399.2 ps  hold 20.3 ps
+
+Its sign-off for slack, limits and the frozen comparison, with the slice's
+ECO views, passed::
+
+   PASS  frozen       5 of 5 items passed, 256 s
+   PASS  electrical   13 of 13 items passed, 646 s
+   PASS  slack        45 of 45 items passed, 649 s
+   figures: period_ns=0.909 setup_slack_ns=0.036214 hold_slack_ns=0.019525
+
+Setup is +36.2 ps at SS and hold +19.5 ps at FF, against +43.0 and +16.7 ps
+for the same layout on the original kit (run 020).
+
+9 Open items
 ============
 
-The top's whole sign-off was not run, nor were the equivalence, DRC, LVS,
-drop and crossings checks of the top's ECO layout. The pending list names
-``lme_top:ir`` and ``lme_top:drc``, which do not cover the configuration
-``lme_top_eco``, so its whole run fails both until the top's grid is mended
-or the rows are given for it too.
+Neither ECO level has a whole sign-off with ``--record`` yet, and the top's
+has had no whole sign-off at all (equivalence, DRC, LVS, drop, crossings and
+levels of its layout). The top's configuration reads the slice's ECO run
+from ``build/signoff/lme_slice_eco``, where ``make signoff`` writes it, so
+that the two ECO levels run in that order. The pending list gives
+``lme_top_eco:ir`` the same tool item as ``lme_top:ir``.
 
-The ECO ran on the frozen top of run 017. The top's grid on M8 and M9 is
-being rebuilt for its drop and DRC, and ``make eco-top`` must run again on
-that database. Its goals of no change hold only if the new grid leaves every
-scene above the margins.
+The ECO stages are make rules on files, redone when an input is newer, not
+by the content keys of the flow's stages.
 
 The slice's whole run failed only the record, because ``runs/signoff.csv``
 had no row for ``lme_slice_eco``. A second whole run with ``--record`` was
 stopped six minutes in, after lvs, when the machine ran out of memory and its
-process was killed, and ``runs/signoff.csv`` was left unchanged. The rows
-still have to be written by a whole run with ``--record``, whose report the
-top's levels check then reads (the top's configuration names the folder of
-the slice's run, ``build/so_slice_eco``, as ``slice_run``). Until then the
-top's whole run fails its levels check too.
-
-Twelve minutes into the slice's first whole run, after its slack, limits,
-equivalence and LVS checks but before its DRC step, a make target rebuilt the
-slice's ECO files from the same inputs. A third build gave a bit-identical
-DEF, netlist and SPEF, and the GDS is merged from that DEF, so the run's
-figures are taken to stand, but the record run is the one to trust.
+process was killed, and a third, on the eight-thread ECO, was stopped to give
+the base levels' run 020 the machine. Twelve minutes into the slice's first
+whole run, after its slack, limits, equivalence and LVS checks but before its
+DRC step, a make target rebuilt the slice's ECO files from the same inputs.
+A third build gave a bit-identical DEF, netlist and SPEF, and the GDS is
+merged from that DEF, so the run's figures are taken to stand, but the
+record run is the one to trust.
 
 The hold repair was not exercised, because no scene missed its margin. On a
 layout that needs it, the repair also pads endpoints that meet hold narrowly
