@@ -1147,7 +1147,7 @@ two M6 pairs holds one 2.0 um strap with 1.0 um on each side, and every
 pair must keep its stacks. The remaining drop is that of the line load,
 which a slice does not draw, so the project's own estimate with each slice's
 current spread along its M6 straps stands beside the sign-off figure
-(Ouessant-LME own checks, section 3).
+(Ouessant-LME own checks, section 3.6).
 
 6.8 Clock insertion
 -------------------

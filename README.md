@@ -14,9 +14,9 @@ times, and the top.
 ## Status
 
 The design is not signed off. The figures below come from run 020, one
-`make signoff` from an empty build folder at commit `3ee499d`, whose top
+`make signoff` from an empty build folder at commit `3ee499d`. Its top
 level ran on the testbench of commit `019169b` (two new checks; no layout
-input changed). The RTL is frozen at commit `1e0f474`.
+input changed), its slice level on the earlier testbench. The RTL is frozen at commit `1e0f474`.
 
 | Level | Verdict of run 020 | Own checks |
 |---|---|---|
@@ -43,8 +43,8 @@ Open:
   the top's 2%, in `signoff/pending` as a tool item. The check draws each
   slice's whole current at the centres of its M6 pin straps, a line down the
   slice's middle, which the slice's cells do not draw. The project's own
-  solver of the same grid, which reproduces sign-off's figures with that load,
-  reads 1.05% and 1.08% with the current along the straps (`make
+  solver of the same grid, which comes within 10% of sign-off's figures with
+  that load, reads 1.05% and 1.08% with the current along the straps (`make
   check-grid-drop`, runs/018).
 - The kit update (specification, section 6.12): the variant kit and its
   check, the ECO scripts of both levels, their sign-off configurations and
