@@ -88,7 +88,7 @@ one through the drain and a later core reset.
                   32 entries, so no step can start.           one insertion in progress; LIMIT is at most   directed and bulk_writes (78% full).
                                                               8.
    S5   high      A core reset after a drain loses the keys   As P8 in section 4: the heads and the record  Bench run mem_errors (drain and core
-                  in overflow chains, whose heads live only   count are written through to a head area in  reset with chains kept).
+                  in overflow chains, whose heads live only   count are written through to a head area in   reset with chains kept).
                   in the slice's macro.                       DRAM and read back once OVF_RECORDS is
                                                               written after the reset.
    ===  ========  ==========================================  ============================================  ==========================================

@@ -1,6 +1,6 @@
-===============================
+==================================
 018 Top power grid, drop and rules
-===============================
+==================================
 
 1 Cause
 =======

@@ -1,6 +1,6 @@
-=========================================
+============================================
 020 Both levels from a clean build, sign-off
-=========================================
+============================================
 
 1 Cause
 =======

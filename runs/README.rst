@@ -36,7 +36,7 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    017  top, frozen RTL            sign-off      52.4      0.0         2.6   0         0    254,709
    018  top, grid rebuilt          sign-off      45.5      0.0         --    0         0    --
    019  mutant survivors           bench         --        --          --    --        --   --
-   020  slice, clean build          sign-off      24.8      0.0         10.7  0         0    26,790
+   020  slice, clean build         sign-off      24.8      0.0         10.7  0         0    26,790
    020  top, clean build           sign-off      43.0      0.0         16.7  0         0    255,941
    021  slice, kit-update ECO      sign-off      22.3      0.0         13.1  0         0    26,790
    021  top, kit-update ECO        slack only    36.2      0.0         19.5  0         0    255,941
