@@ -19,10 +19,9 @@ The first count is about a third above the plan and well inside both bounds.
 The register count is high because the crossbars, the memory port and the
 port skid buffers hold their words in flops.
 
-::
-
-   Note: [FLOW-040] 40920 cells, 14195 of them registers, area 198105.5;
-   the clock of 909 ps is missed by 176 ps, at clk, by an estimate of the layout
+The synthesis log's summary gave 40,920 cells, 14,195 of them registers, an
+area of 198,105.5 um2 and the clock of 909 ps missed by 176 ps at clk, by an
+estimate of the layout (``tools/logs/top_synth.txt``).
 
 The figures of this run and of the RTL's later edits are listed below.
 
