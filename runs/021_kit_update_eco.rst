@@ -214,11 +214,24 @@ ECO views, passed::
 Setup is +36.2 ps at SS and hold +19.5 ps at FF, against +43.0 and +16.7 ps
 for the same layout on the original kit (run 020).
 
-9 Open items
-============
+9 Record of the slice
+=====================
 
-Neither ECO level has a whole sign-off with ``--record`` yet, and the top's
-has had no whole sign-off at all (equivalence, DRC, LVS, drop, crossings and
+The slice's ECO was then signed off whole with ``--record`` into
+``build/signoff/lme_slice_eco``, where the top's configuration reads it::
+
+   PASS  frozen, slack, electrical, corners, lvs, routing, ir, drc, mutants
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: setup_slack_ns=0.022299 power_mw=69.906 wire_length_um=8.0634e+05
+   SIGNOFF PASS lme_slice_eco: 29 passed; not applicable: antenna, rebuilt,
+          levels, faults, record
+
+Its rows stand in ``runs/signoff.csv``.
+
+10 Open items
+=============
+
+The top's ECO level has had no whole sign-off (equivalence, DRC, LVS, drop, crossings and
 levels of its layout). The top's configuration reads the slice's ECO run
 from ``build/signoff/lme_slice_eco``, where ``make signoff`` writes it, so
 that the two ECO levels run in that order. The pending list gives
@@ -227,11 +240,12 @@ that the two ECO levels run in that order. The pending list gives
 The ECO stages are make rules on files, redone when an input is newer, not
 by the content keys of the flow's stages.
 
-The slice's whole run failed only the record, because ``runs/signoff.csv``
-had no row for ``lme_slice_eco``. A second whole run with ``--record`` was
-stopped six minutes in, after lvs, when the machine ran out of memory and its
-process was killed, and a third, on the eight-thread ECO, was stopped to give
-the base levels' run 020 the machine. Twelve minutes into the slice's first
+The slice's first whole run failed only the record, because
+``runs/signoff.csv`` had no row for ``lme_slice_eco``. A second whole run
+with ``--record`` was stopped six minutes in, after lvs, when the machine ran
+out of memory and its process was killed, and a third, on the eight-thread
+ECO, was stopped to give the base levels' run 020 the machine; the fourth,
+in section 9, passed. Twelve minutes into the slice's first
 whole run, after its slack, limits, equivalence and LVS checks but before its
 DRC step, a make target rebuilt the slice's ECO files from the same inputs.
 A third build gave a bit-identical DEF, netlist and SPEF, and the GDS is

@@ -67,7 +67,7 @@ Run 018's figures are those of its last grid, from sign-off's slack check
 (hold not read there) and the routed flow. Run 019 changed the testbench
 only. From run 020 on, the top's area is sign-off's cell area with the six
 slices. Run 020 is ``make signoff`` from an empty build folder, and its
-figures are sign-off's. Run 021's slice row is the ECO's whole sign-off,
+figures are sign-off's. Run 021's slice row is the ECO's whole sign-off (SIGNOFF PASS, recorded),
 and its top row sign-off's slack check of the ECO on run 020's top.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.

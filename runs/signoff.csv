@@ -16,6 +16,23 @@ lme_slice,setup_slack_ns,0.024806
 lme_slice,synth_cells,60663
 lme_slice,timed_endpoints,80264
 lme_slice,wire_length_um,806339
+lme_slice_eco,bench_bulk_writes_per_kcycle,363
+lme_slice_eco,bench_cycles,7936
+lme_slice_eco,bench_lanes,1
+lme_slice_eco,bench_lookups_per_kcycle,3000
+lme_slice_eco,bench_random_lookups_per_kcycle,2454
+lme_slice_eco,cell_area_um2,13249.6
+lme_slice_eco,core_area_um2,40074
+lme_slice_eco,die_area_um2,40721.9
+lme_slice_eco,excepted_endpoints,0
+lme_slice_eco,exceptions,3
+lme_slice_eco,hold_slack_ns,0.013109
+lme_slice_eco,period_ns,0.909
+lme_slice_eco,power_mw,69.9062
+lme_slice_eco,setup_slack_ns,0.022299
+lme_slice_eco,synth_cells,60663
+lme_slice_eco,timed_endpoints,80264
+lme_slice_eco,wire_length_um,806335
 lme_top,bench_bulk_writes_per_kcycle,363
 lme_top,bench_cycles,7936
 lme_top,bench_lanes,1

@@ -48,10 +48,11 @@ Open:
   check-grid-drop`, runs/018).
 - The kit update (specification, section 6.12): the variant kit and its
   check, the ECO scripts of both levels, their sign-off configurations and
-  the hand-off views are built. The slice's ECO (3 clock drivers resized) and
-  the top's (no change needed on run 018's grid) are in runs/021; the whole
-  sign-off of both ECO levels, `make handoff` with them, and release 1.0 are
-  open.
+  the hand-off views are built. The slice's ECO (3 clock drivers resized)
+  is signed off whole (SIGNOFF PASS, recorded) and the top's needed no change
+  on run 020's top, whose slack check passes on the updated kit (runs/021).
+  The top's whole ECO sign-off, `make handoff` with the ECO levels, one
+  `make signoff` of all four levels and release 1.0 are open.
 - Nine mutants that neither a test kills nor a proof settles, each with its
   reason in runs/019.
 
