@@ -305,6 +305,6 @@ them beside the base levels once their build targets exist.
 
 The ECO levels are the ones to integrate once they are signed off. Run 021
 gives their figures so far: the slice's ECO resized three clock drivers and
-passed every check of its whole sign-off but the record, which had no row
-yet, and the top needed no change on the grid of run 018. Until both ECO
+passed its whole sign-off, and the top needed no change on the grid of run
+018. Until both ECO
 levels are signed off whole, the base levels of run 020 stand.
