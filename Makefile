@@ -39,7 +39,8 @@ help:
 	@echo "make test        bench, lock and early sign-off checks (CI)"
 	@echo "make model       protocol and pipeline models"
 	@echo "make synth-slice place-slice synth-top place-top"
-	@echo "make signoff     every level from a clean checkout (RECORD=1 records the figures)"
+	@echo "make signoff     every level from a clean checkout (RECORD=1 records the figures,"
+	@echo "                 RELEASE=1 signs off the ECO levels with the release bars)"
 	@echo "make counts      placed instances of the routed levels"
 	@echo "make handoff     views of every level for chip integration, into build/handoff"
 	@echo "make top-picture the routed top from its GDS"
@@ -69,25 +70,45 @@ SIGNOFF_CONFIG = $(or $(SIGNOFF_CONFIG_$(LEVEL)),signoff/$(LEVEL).toml)
 
 # A failed sign-off or check does not stop the next level, so that one run
 # shows every miss. A failed build does.
+#
+# The layouts are built one at a time, in the order that SIGNOFF_BUILD_AFTER
+# gives, each run at FLOW_THREADS. A level's sign-off starts once its own
+# build has ended and the level whose report it reads (SIGNOFF_AFTER) is
+# signed off, so that up to SIGNOFF_LANES sign-offs run side by side, each
+# with SIGNOFF_JOBS jobs.
+SIGNOFF_LANES ?= 2
+
+# RELEASE=1 runs the levels of SIGNOFF_RELEASE_LEVELS with the release bars,
+# under which an item on the pending list fails.
+SIGNOFF_RELEASE_LEVELS = lme_slice_eco lme_top_eco
+SIGNOFF_AFTER_lme_top       = lme_slice
+SIGNOFF_BUILD_AFTER_lme_top = lme_slice
+
 signoff:
 	@test "$(abspath $(BUILD))" = "$(ROOT)/build" || { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }
-	+for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-level LEVEL=$$level || exit 1; done
+	@mkdir -p $(SIGNOFF_DIR)
+	+$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 	+@$(MAKE) --no-print-directory signoff-summary
 
 # The own checks are called through SIGNOFF_MAKE, which make -n leaves
 # alone, so that a dry run writes no status.
-SIGNOFF_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
+# A level alone: its build, the command with its report, then its own checks.
+# Within make signoff the build has already run (SIGNOFF_BUILT=1).
 signoff-level:
 	@rm -f $(SIGNOFF_DIR)/$(LEVEL).log $(SIGNOFF_DIR)/$(LEVEL)_checks.*
-	+$(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(LEVEL))
+	$(if $(SIGNOFF_BUILT),,+$(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD_$(LEVEL)))
 	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: $(LEVEL) started $$(date -u '+%F %T') UTC"
 	cd $(ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(LEVEL) \
-	  $(if $(filter 1,$(RECORD)),--record) $(SIGNOFF_ARGS_$(LEVEL)) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log \
+	  $(if $(filter 1,$(RECORD)),--record) $(if $(and $(filter 1,$(RELEASE)),$(filter $(LEVEL),$(SIGNOFF_RELEASE_LEVELS))),--release) \
+	  $(SIGNOFF_ARGS_$(LEVEL)) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log \
 	  | grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF) |^ +fail '; true
 	$(SIGNOFF_MAKE) -k $(SIGNOFF_CHECKS_$(LEVEL)) > $(SIGNOFF_DIR)/$(LEVEL)_checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/$(LEVEL)_checks.status; \
 	  grep -E '^[A-Z]+ (PASS|FAIL)|^[a-z_]+: FAIL' $(SIGNOFF_DIR)/$(LEVEL)_checks.log; true
+	@echo "signoff: $(LEVEL) ended $$(date -u '+%F %T') UTC"
 
 # One line a level, from the logs that the run left. Only SIGNOFF PASS and
 # own checks that ended with status 0 pass.
@@ -116,3 +137,23 @@ include flow/flow.mk
 include flow/checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+
+# =============================================================================
+# Sign-off order
+# =============================================================================
+
+# Written after the makefiles, which add levels. The builds form one chain,
+# each with -j1 inside, and the sign-offs wait for their builds.
+define SIGNOFF_ORDER
+signoff-build-$(1): $(addprefix signoff-build-,$(SIGNOFF_BUILD_AFTER_$(1)))
+	@echo "signoff: build of $(1) started $$$$(date -u '+%F %T') UTC"
+	+$$(MAKE) --no-print-directory -j1 $$(SIGNOFF_BUILD_$(1))
+	@echo "signoff: build of $(1) ended $$$$(date -u '+%F %T') UTC"
+
+signoff-run-$(1): signoff-build-$(1) $(addprefix signoff-run-,$(SIGNOFF_AFTER_$(1)))
+	+$$(MAKE) --no-print-directory -j1 signoff-level LEVEL=$(1) SIGNOFF_BUILT=1 > $$(SIGNOFF_DIR)/$(1).lane.log 2>&1; \
+	  status=$$$$?; cat $$(SIGNOFF_DIR)/$(1).lane.log; exit $$$$status
+
+.PHONY: signoff-build-$(1) signoff-run-$(1)
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call SIGNOFF_ORDER,$(level))))

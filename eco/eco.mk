@@ -56,14 +56,39 @@ define ECO_GDS
 	cp $(2)/orfs/results/asap7/$(3)/base/6_final.gds $(2)/final/$(3).gds
 endef
 
-.PHONY: eco-slice eco-slice-views eco-top eco-gds eco-changes eco-force
+.PHONY: eco-slice eco-slice-views eco-top eco-gds eco-changes do-eco-step do-eco-final do-eco-slice-views
 
-# A level's settings are kept in a file that changes only with them, so that
-# new margins redo its steps and other edits of this file do not
-$(ECO_DIR)/%/settings.txt: eco-force
-	@mkdir -p $(@D)
-	@echo '$(if $(filter slice,$*),$(ECO_SLICE_SETTINGS),$(ECO_TOP_SETTINGS))' | cmp -s - $@ \
-	  || echo '$(if $(filter slice,$*),$(ECO_SLICE_SETTINGS),$(ECO_TOP_SETTINGS))' > $@
+# Each step is a stage of the flow's kind (flow/stage.sh): it is redone when
+# the content of its inputs or its settings change, not their dates. A step's
+# inputs are the key of the step before, its script and the files that it
+# reads; its settings are the level's margins and names without their paths,
+# so that another checkout of the same files finds its steps current.
+# $(call ECO_STAGE,level,step,inputs,target and variables)
+define ECO_STAGE
+	@$(STAGE) $(ECO_$(1))/stages/$(2) "$(3) $(ECO_STEPS) $(ECO_SCRIPTS)/$(2).tcl" "$(ECO_$(1)_KEY)" \
+	  $(MAKE) --no-print-directory $(4)
+endef
+
+# One step of the level ECO_LEVEL (SLICE or TOP), from ECO_IN into ECO_OUT
+do-eco-step:
+	$(call ECO_STEP,$(ECO_$(ECO_LEVEL)),$(ECO_$(ECO_LEVEL)_SETTINGS),$(ECO_STEP_NAME),$(ECO_IN),$(ECO_OUT))
+
+# The last step writes the final files and the GDS
+do-eco-final:
+	$(call ECO_STEP,$(ECO_$(ECO_LEVEL)),$(ECO_$(ECO_LEVEL)_SETTINGS),final,$(ECO_$(ECO_LEVEL))/3_route.odb,)
+	@test ! -s $(ECO_$(ECO_LEVEL))/reports/electrical.txt || { cat $(ECO_$(ECO_LEVEL))/reports/electrical.txt; exit 1; }
+	$(call ECO_GDS,$(ECO_$(ECO_LEVEL)_LAYOUT),$(ECO_$(ECO_LEVEL)),$(ECO_$(ECO_LEVEL)_DESIGN))
+
+# Steps two and three of a level
+define ECO_MIDDLE_STAGES
+	$(call ECO_STAGE,$(1),repair,$(ECO_$(1))/stages/swap/inputs.sha256,do-eco-step ECO_LEVEL=$(1) ECO_STEP_NAME=repair ECO_IN=$(ECO_$(1))/1_swap.odb ECO_OUT=$(ECO_$(1))/2_repair.odb)
+	$(call ECO_STAGE,$(1),route,$(ECO_$(1))/stages/repair/inputs.sha256,do-eco-step ECO_LEVEL=$(1) ECO_STEP_NAME=route ECO_IN=$(ECO_$(1))/2_repair.odb ECO_OUT=$(ECO_$(1))/3_route.odb)
+	$(call ECO_STAGE,$(1),final,$(ECO_$(1))/stages/route/inputs.sha256,do-eco-final ECO_LEVEL=$(1))
+endef
+
+# Margins and names of a level's key
+ECO_KEY = $(STAGE_SETTINGS) setup=$(ECO_SETUP_MARGIN) hold=$(1) slew=$(ECO_SLEW_MARGIN) \
+          cap=$(ECO_CAP_MARGIN) clock_slew=$(2) layers=$(3) banned=$(KIT_ECO_BANNED) fill=$(ECO_FILL_CELLS)
 
 # =============================================================================
 # Slice
@@ -72,6 +97,8 @@ $(ECO_DIR)/%/settings.txt: eco-force
 ECO_SLICE       = $(ECO_DIR)/slice
 ECO_SLICE_START = $(SLICE_RESULTS)/6_final.odb
 ECO_SLICE_FINAL = $(ECO_SLICE)/final/lme_slice
+ECO_SLICE_DESIGN = lme_slice
+ECO_SLICE_LAYOUT = $(LAYOUT_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG)
 ECO_SLICE_SDCS  = $(ROOT)/constraints/lme_slice_func.sdc $(ROOT)/constraints/lme_slice_shift.sdc
 
 ECO_SLICE_SETTINGS = ECO_SLOW_LIBS="$(KIT_ECO_SS_LIBS) $(ECO_MACRO_LIBS)" \
@@ -84,29 +111,16 @@ ECO_SLICE_SETTINGS = ECO_SLOW_LIBS="$(KIT_ECO_SS_LIBS) $(ECO_MACRO_LIBS)" \
   ECO_CLOCK_SLEW=$(call ECO_CLOCK_SLEW,$(word 1,$(ECO_SLICE_SDCS))) \
   ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FINAL=$(ECO_SLICE_FINAL)
 
+ECO_SLICE_KEY = $(call ECO_KEY,$(ECO_SLICE_HOLD_MARGIN),$(call ECO_CLOCK_SLEW,$(word 1,$(ECO_SLICE_SDCS))),$(call ECO_LAYERS,$(SLICE_CONFIG)))
+
 # The variant kit is brought up to date first, apart, so that an unchanged
 # kit redoes no step.
-eco-slice:
+eco-slice: final-slice
 	@$(MAKE) --no-print-directory kit-eco
-	@$(MAKE) --no-print-directory $(ECO_SLICE_FINAL).gds
+	$(call ECO_STAGE,SLICE,swap,$(SLICE_DIR)/final/inputs.sha256 $(KIT_ECO_DIR)/inputs.sha256 $(ECO_SLICE_SDCS) $(ECO_MACRO_LIBS),do-eco-step ECO_LEVEL=SLICE ECO_STEP_NAME=swap ECO_IN=$(ECO_SLICE_START) ECO_OUT=$(ECO_SLICE)/1_swap.odb)
+	$(call ECO_MIDDLE_STAGES,SLICE)
 	@cat $(ECO_SLICE)/reports/banned.txt | tail -1
 	@paste $(ECO_SLICE)/reports/before.txt $(ECO_SLICE)/reports/after.txt | awk 'NR == 1 {print "scene check before after"} NR > 1 {print $$1, $$2, $$3, $$7}'
-
-$(ECO_SLICE)/1_swap.odb: $(ECO_SLICE_START) $(ECO_SLICE)/settings.txt $(ECO_SLICE_SDCS) $(ECO_KIT_FILES) $(ECO_STEPS) $(ECO_SCRIPTS)/swap.tcl
-	$(call ECO_STEP,$(ECO_SLICE),$(ECO_SLICE_SETTINGS),swap,$<,$@)
-
-$(ECO_SLICE)/2_repair.odb: $(ECO_SLICE)/1_swap.odb $(ECO_SCRIPTS)/repair.tcl
-	$(call ECO_STEP,$(ECO_SLICE),$(ECO_SLICE_SETTINGS),repair,$<,$@)
-
-$(ECO_SLICE)/3_route.odb: $(ECO_SLICE)/2_repair.odb $(ECO_SCRIPTS)/route.tcl
-	$(call ECO_STEP,$(ECO_SLICE),$(ECO_SLICE_SETTINGS),route,$<,$@)
-
-$(ECO_SLICE_FINAL).def: $(ECO_SLICE)/3_route.odb $(ECO_SCRIPTS)/final.tcl
-	$(call ECO_STEP,$(ECO_SLICE),$(ECO_SLICE_SETTINGS),final,$<,)
-	@test ! -s $(ECO_SLICE)/reports/electrical.txt || { cat $(ECO_SLICE)/reports/electrical.txt; exit 1; }
-
-$(ECO_SLICE_FINAL).gds: $(ECO_SLICE_FINAL).def
-	$(call ECO_GDS,$(LAYOUT_MAKE) DESIGN_CONFIG=$(SLICE_CONFIG),$(ECO_SLICE),lme_slice)
 
 # =============================================================================
 # Slice views
@@ -126,9 +140,10 @@ define ECO_SLICE_VIEW
 endef
 
 eco-slice-views: eco-slice
-	@$(MAKE) --no-print-directory $(ECO_VIEWS)/lme_slice_fast.lib
+	@$(STAGE) $(ECO_SLICE)/stages/views "$(ECO_SLICE)/stages/final/inputs.sha256 $(ROOT)/flow/views.tcl $(word 1,$(ECO_SLICE_SDCS))" \
+	  "$(STAGE_SETTINGS)" $(MAKE) --no-print-directory do-eco-slice-views
 
-$(ECO_VIEWS)/lme_slice_fast.lib: $(ECO_SLICE_FINAL).def $(ROOT)/flow/views.tcl $(word 1,$(ECO_SLICE_SDCS))
+do-eco-slice-views:
 	mkdir -p $(ECO_VIEWS)
 	sed '/set_driving_cell/d' $(word 1,$(ECO_SLICE_SDCS)) > $(ECO_VIEWS)/views.sdc
 	$(call ECO_SLICE_VIEW,slow,$(KIT_ECO_SS_LIBS))
@@ -143,6 +158,7 @@ $(ECO_VIEWS)/lme_slice_fast.lib: $(ECO_SLICE_FINAL).def $(ROOT)/flow/views.tcl $
 ECO_TOP       = $(ECO_DIR)/top
 ECO_TOP_START = $(TOP_RESULTS)/6_final.odb
 ECO_TOP_FINAL = $(ECO_TOP)/final/lme_top
+ECO_TOP_DESIGN = lme_top
 ECO_TOP_SDCS  = $(ROOT)/constraints/lme_top_func.sdc $(ROOT)/constraints/lme_top_shift.sdc
 
 ECO_TOP_SETTINGS = ECO_SLOW_LIBS="$(KIT_ECO_SS_LIBS) $(ECO_VIEWS)/lme_slice_slow.lib" \
@@ -155,32 +171,20 @@ ECO_TOP_SETTINGS = ECO_SLOW_LIBS="$(KIT_ECO_SS_LIBS) $(ECO_VIEWS)/lme_slice_slow
   ECO_CLOCK_SLEW=$(call ECO_CLOCK_SLEW,$(word 1,$(ECO_TOP_SDCS))) \
   ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FINAL=$(ECO_TOP_FINAL)
 
+ECO_TOP_KEY = $(call ECO_KEY,$(ECO_TOP_HOLD_MARGIN),$(call ECO_CLOCK_SLEW,$(word 1,$(ECO_TOP_SDCS))),$(call ECO_LAYERS,$(TOP_CONFIG)))
+
 # The slice's new abstract replaces the frozen one in the GDS merge and the
 # outline, which stay the same because the slice keeps its pins and size.
 ECO_TOP_LAYOUT = $(LAYOUT_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
                  TOP_SLICE_LEF=$(ECO_VIEWS)/lme_slice.lef TOP_SLICE_LIB=$(ECO_VIEWS)/lme_slice_slow.lib \
                  TOP_SLICE_FAST_LIB=$(ECO_VIEWS)/lme_slice_fast.lib TOP_SLICE_GDS=$(ECO_SLICE_FINAL).gds
 
-eco-top: eco-slice-views
-	@$(MAKE) --no-print-directory $(ECO_TOP_FINAL).gds
+# The slice's views stage stands for its final files and GDS, which it follows.
+eco-top: eco-slice-views final-top
+	$(call ECO_STAGE,TOP,swap,$(TOP_DIR)/final/inputs.sha256 $(ECO_SLICE)/stages/views/inputs.sha256 $(KIT_ECO_DIR)/inputs.sha256 $(ECO_TOP_SDCS),do-eco-step ECO_LEVEL=TOP ECO_STEP_NAME=swap ECO_IN=$(ECO_TOP_START) ECO_OUT=$(ECO_TOP)/1_swap.odb)
+	$(call ECO_MIDDLE_STAGES,TOP)
 	@cat $(ECO_TOP)/reports/banned.txt | tail -1
 	@paste $(ECO_TOP)/reports/before.txt $(ECO_TOP)/reports/after.txt | awk 'NR == 1 {print "scene check before after"} NR > 1 {print $$1, $$2, $$3, $$7}'
-
-$(ECO_TOP)/1_swap.odb: $(ECO_TOP_START) $(ECO_TOP)/settings.txt $(ECO_VIEWS)/lme_slice_fast.lib $(ECO_TOP_SDCS) $(ECO_KIT_FILES) $(ECO_STEPS) $(ECO_SCRIPTS)/swap.tcl
-	$(call ECO_STEP,$(ECO_TOP),$(ECO_TOP_SETTINGS),swap,$<,$@)
-
-$(ECO_TOP)/2_repair.odb: $(ECO_TOP)/1_swap.odb $(ECO_SCRIPTS)/repair.tcl
-	$(call ECO_STEP,$(ECO_TOP),$(ECO_TOP_SETTINGS),repair,$<,$@)
-
-$(ECO_TOP)/3_route.odb: $(ECO_TOP)/2_repair.odb $(ECO_SCRIPTS)/route.tcl
-	$(call ECO_STEP,$(ECO_TOP),$(ECO_TOP_SETTINGS),route,$<,$@)
-
-$(ECO_TOP_FINAL).def: $(ECO_TOP)/3_route.odb $(ECO_SCRIPTS)/final.tcl
-	$(call ECO_STEP,$(ECO_TOP),$(ECO_TOP_SETTINGS),final,$<,)
-	@test ! -s $(ECO_TOP)/reports/electrical.txt || { cat $(ECO_TOP)/reports/electrical.txt; exit 1; }
-
-$(ECO_TOP_FINAL).gds: $(ECO_TOP_FINAL).def $(ECO_SLICE_FINAL).gds
-	$(call ECO_GDS,$(ECO_TOP_LAYOUT),$(ECO_TOP),lme_top)
 
 # =============================================================================
 # GDS and changes
@@ -188,7 +192,7 @@ $(ECO_TOP_FINAL).gds: $(ECO_TOP_FINAL).def $(ECO_SLICE_FINAL).gds
 
 # Both levels before and after the ECO. The frozen ones are those of the
 # flow's final stages (final-slice, final-top), which the ECO only reads.
-eco-gds: eco-top $(SLICE_DIR)/final/lme_slice.gds $(TOP_DIR)/final/lme_top.gds
+eco-gds: eco-top final-slice final-top
 	@ls -l $(SLICE_DIR)/final/lme_slice.gds $(TOP_DIR)/final/lme_top.gds $(ECO_SLICE_FINAL).gds $(ECO_TOP_FINAL).gds
 
 # Cells added, resized and moved, nets routed again, and slack before and
@@ -268,6 +272,14 @@ SIGNOFF_LEVELS += lme_slice_eco lme_top_eco
 SIGNOFF_BUILD_lme_slice_eco  = eco-slice-views
 SIGNOFF_CHECKS_lme_slice_eco = check-routed-eco-slice
 SIGNOFF_BUILD_lme_top_eco    = eco-top
+
+# The slice's ECO is built before the top, so that its sign-off runs while
+# the top builds; each ECO level's sign-off reads its base level's views
+# only through its build, and the top ECO's reads the slice ECO's report.
+SIGNOFF_BUILD_AFTER_lme_slice_eco = lme_slice
+SIGNOFF_BUILD_AFTER_lme_top       = lme_slice_eco
+SIGNOFF_BUILD_AFTER_lme_top_eco   = lme_top
+SIGNOFF_AFTER_lme_top_eco         = lme_slice_eco
 SIGNOFF_CHECKS_lme_top_eco   = checks-routed-eco
 
 HANDOFF_LEVELS += lme_slice_eco lme_top_eco
