@@ -74,13 +74,17 @@ SIGNOFF_CONFIG = $(or $(SIGNOFF_CONFIG_$(LEVEL)),signoff/$(LEVEL).toml)
 # The layouts are built one at a time, in the order that SIGNOFF_BUILD_AFTER
 # gives, each run at FLOW_THREADS. A level's sign-off starts once its own
 # build has ended and the level whose report it reads (SIGNOFF_AFTER) is
-# signed off, so that up to SIGNOFF_LANES sign-offs run side by side, each
-# with SIGNOFF_JOBS jobs.
+# signed off. The build chain and the sign-offs share SIGNOFF_LANES make
+# jobs, so that once the layouts are built that many sign-offs run side by
+# side, each with SIGNOFF_JOBS jobs.
 SIGNOFF_LANES ?= 2
 
 # RELEASE=1 runs the levels of SIGNOFF_RELEASE_LEVELS with the release bars,
-# under which an item on the pending list fails.
+# under which an item on the pending list fails. A release compares its
+# figures with runs/signoff.csv and records none, so RECORD=1 then records
+# the other levels only.
 SIGNOFF_RELEASE_LEVELS = lme_slice_eco lme_top_eco
+SIGNOFF_RELEASED = $(and $(filter 1,$(RELEASE)),$(filter $(LEVEL),$(SIGNOFF_RELEASE_LEVELS)))
 SIGNOFF_AFTER_lme_top       = lme_slice
 SIGNOFF_BUILD_AFTER_lme_top = lme_slice
 
@@ -102,7 +106,7 @@ signoff-level:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $(LEVEL) started $$(date -u '+%F %T') UTC"
 	cd $(ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(LEVEL) \
-	  $(if $(filter 1,$(RECORD)),--record) $(if $(and $(filter 1,$(RELEASE)),$(filter $(LEVEL),$(SIGNOFF_RELEASE_LEVELS))),--release) \
+	  $(if $(SIGNOFF_RELEASED),--release,$(if $(filter 1,$(RECORD)),--record)) \
 	  $(SIGNOFF_ARGS_$(LEVEL)) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log \
 	  | grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF) |^ +fail '; true
 	$(SIGNOFF_MAKE) -k $(SIGNOFF_CHECKS_$(LEVEL)) > $(SIGNOFF_DIR)/$(LEVEL)_checks.log 2>&1; \

@@ -219,7 +219,8 @@ ECO_CHECK_SETTINGS = CHECK_DIR=$(ECO_CHECK_DIR) \
   CHECK_SLICE_LEF=$(ECO_VIEWS)/lme_slice.lef CHECK_SLICE_LIB=$(ECO_VIEWS)/lme_slice_slow.lib \
   'CHECK_LIBS=$$(call ECO_CHECK_LIBS,$$(1))'
 
-.PHONY: checks-routed-eco check-banned-eco check-banned-fails check-routed-eco-slice check-routed-eco-top
+.PHONY: checks-routed-eco check-banned-eco check-banned-fails check-routed-eco-slice check-routed-eco-top \
+        check-grid-drop-eco
 
 # The ECO keeps the outline, which is sized on the placed levels, so the
 # outline check reads the placed DEFs, as after routing.
@@ -260,6 +261,14 @@ check-routed-eco-top:
 	done; \
 	exit $$failed
 
+# The own grid-drop check on the ECO top, whose grid is the frozen one, with
+# the ECO slice's abstract and the power of the ECO top's sign-off
+check-grid-drop-eco:
+	@$(MAKE) --no-print-directory check-grid-drop CHECK_DIR=$(ECO_CHECK_DIR) \
+	  GRID_DROP_DEF=$(ECO_TOP_FINAL).def GRID_DROP_LEF=$(ECO_VIEWS)/lme_slice.lef \
+	  GRID_DROP_CONFIG=$(ROOT)/signoff/lme_top_eco.toml \
+	  GRID_DROP_POWER="--report $(BUILD)/signoff/lme_top_eco/report.json"
+
 include eco/kit.mk
 
 # =============================================================================
@@ -280,6 +289,6 @@ SIGNOFF_BUILD_AFTER_lme_slice_eco = lme_slice
 SIGNOFF_BUILD_AFTER_lme_top       = lme_slice_eco
 SIGNOFF_BUILD_AFTER_lme_top_eco   = lme_top
 SIGNOFF_AFTER_lme_top_eco         = lme_slice_eco
-SIGNOFF_CHECKS_lme_top_eco   = checks-routed-eco
+SIGNOFF_CHECKS_lme_top_eco   = checks-routed-eco check-grid-drop-eco
 
 HANDOFF_LEVELS += lme_slice_eco lme_top_eco
