@@ -289,6 +289,11 @@ SIGNOFF_BUILD_AFTER_lme_slice_eco = lme_slice
 SIGNOFF_BUILD_AFTER_lme_top       = lme_slice_eco
 SIGNOFF_BUILD_AFTER_lme_top_eco   = lme_top
 SIGNOFF_AFTER_lme_top_eco         = lme_slice_eco
+
+# The slice ECO's sign-off waits for the slice's, so that the two tops'
+# sign-offs start about half an hour apart: each times its six scenes at
+# once, about 5 GB a scene, which two tops together would not fit.
+SIGNOFF_AFTER_lme_slice_eco       = lme_slice
 SIGNOFF_CHECKS_lme_top_eco   = checks-routed-eco check-grid-drop-eco
 
 HANDOFF_LEVELS += lme_slice_eco lme_top_eco

@@ -179,6 +179,7 @@ check-top-fails: place-top
 PYTHON_EXE      ?= python3
 TOP_PICTURE_GDS ?= $(TOP_DIR)/final/lme_top.gds
 TOP_PICTURE     ?= $(TOP_DIR)/final/lme_top_gds.png
+TOP_PICTURE_WIDTH ?= 1600
 
 top-picture:
-	$(PYTHON_EXE) $(ROOT)/flow/gds_image.py --gds $(TOP_PICTURE_GDS) --png $(TOP_PICTURE) --width 1600
+	$(PYTHON_EXE) $(ROOT)/flow/gds_image.py --gds $(TOP_PICTURE_GDS) --png $(TOP_PICTURE) --width $(TOP_PICTURE_WIDTH)
