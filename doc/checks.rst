@@ -50,8 +50,8 @@ The checks and their limits are listed below.
                         supply pins, unrouted nets, the router's     LEVEL:slack
                         violation count and the slack of the
                         corner's check
-   check-grid-drop      static drop of the top's mesh on each rail,  2% of 0.7 V (the top's
-                        each slice's current spread along its M6     share)
+   check-grid-drop,     static drop of the top's mesh on each rail,  2% of 0.7 V (the top's
+   check-grid-drop-eco  each slice's current spread along its M6     share)
                         pin straps
    check-banned-eco     cells that the kit update bans, in the       none
                         slice's and the top's netlists and in the
@@ -169,6 +169,12 @@ figures, as listed below for the routed top of run 018.
 The solver's figures with the centres joined lie 8% under sign-off's, of
 which sign-off's own layer values, M8 and M9 at M7's 0.401 ohm a square
 against the rules' 0.338 and 0.356, explain most.
+
+On the kit update's ECO top, whose grid is the frozen one, the same check
+runs as ``check-grid-drop-eco``, with the ECO slice's abstract and the power
+of the ECO top's sign-off report. M8 and M9 keep their values in the update,
+and M5 to M7 change only in capacitance, so the network is the same and only
+the load changes.
 
 4 Bad inputs
 ============

@@ -52,3 +52,22 @@ lme_top,setup_slack_ns,0.043023
 lme_top,synth_cells,44697
 lme_top,timed_endpoints,68754
 lme_top,wire_length_um,1.27045e+06
+lme_top_eco,bench_bulk_writes_per_kcycle,363
+lme_top_eco,bench_cycles,7936
+lme_top_eco,bench_lanes,1
+lme_top_eco,bench_lookups_per_kcycle,3000
+lme_top_eco,bench_random_lookups_per_kcycle,2454
+lme_top_eco,cell_area_um2,11609.1
+lme_top_eco,core_area_um2,51408.1
+lme_top_eco,die_area_um2,311369
+lme_top_eco,excepted_endpoints,5906
+lme_top_eco,exceptions,15
+lme_top_eco,hold_slack_ns,0.019525
+lme_top_eco,lookups_per_lane_kcycle,3000
+lme_top_eco,max_delays_ns,17.727
+lme_top_eco,period_ns,0.909
+lme_top_eco,power_mw,433.368
+lme_top_eco,setup_slack_ns,0.036214
+lme_top_eco,synth_cells,44697
+lme_top_eco,timed_endpoints,68754
+lme_top_eco,wire_length_um,1.27045e+06
