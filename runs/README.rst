@@ -40,6 +40,10 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    020  top, clean build           sign-off      43.0      0.0         16.7  0         0    255,941
    021  slice, kit-update ECO      sign-off      22.3      0.0         13.1  0         0    26,790
    021  top, kit-update ECO        slack only    36.2      0.0         19.5  0         0    255,941
+   022  slice, release build       sign-off      24.8      0.0         10.7  0         0    26,790
+   022  slice ECO, release         sign-off      22.3      0.0         13.1  0         0    26,790
+   022  top, release build         sign-off      43.0      0.0         16.7  0         0    255,941
+   022  top ECO, release           sign-off      36.2      0.0         19.5  0         0    255,941
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -69,6 +73,9 @@ only. From run 020 on, the top's area is sign-off's cell area with the six
 slices. Run 020 is ``make signoff`` from an empty build folder, and its
 figures are sign-off's. Run 021's slice row is the ECO's whole sign-off (SIGNOFF PASS, recorded),
 and its top row sign-off's slack check of the ECO on run 020's top.
+Run 022 is the release, ``make signoff RELEASE=1`` from an empty build
+folder, with the ECO levels under the release bars; its figures are
+sign-off's.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
 
@@ -80,4 +87,6 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
    422a2a9    20      58 m   three flow threads, two a function check, beside
                              other runs
    0237d7d    27      37 m   flow at eight threads, beside run 020's top
+   05ae479    27      36 m   beside the first release attempt of run 022 and
+                             the ECO top's record run
    =========  ======  =====  ================================================
