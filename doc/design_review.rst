@@ -184,7 +184,9 @@ its fix and the run or test that shows it.
 ============
 
 The kit update's cases and the test or run of each are listed below
-(specification, section 6.12).
+(specification, section 6.12). Run 022 is the release run, ``make signoff
+RELEASE=1`` from an empty build folder, with the ECO levels under the
+release bars.
 
 .. table:: Kit-update cases
 
@@ -192,15 +194,26 @@ The kit update's cases and the test or run of each are listed below
    ID   Case                                        Handling                                      Covered by
    ===  ==========================================  ============================================  ==========================================
    K1   A banned cell in a netlist of either        The banned cells are removed from the         check-banned-eco on both ECO netlists
-        level or in the flat block.                 variant Liberty, barred in every repair,      and the flat block; its bad input
-                                                    and any instance of one is swapped.           (check-banned-fails).
+        level or in the flat block.                 variant Liberty, barred in every repair,      and the flat block in run 022; its bad
+                                                    and any instance of one is swapped.           input (check-banned-fails), in CI.
    K2   The variant kit is not what the update      The variant is built from the platform by     check-kit-eco and its three bad variants
         says.                                       make kit-eco.                                 (check-kit-eco-fails), in CI.
-   K3   Wire capacitance 10% higher on M1 to M7     Repair of setup at SS and hold at FF in       Run 021: the slice's ECO sign-off.
-        moves slack and slew.                       both modes on the routed databases, then
-                                                    an incremental route.
-   K4   The ECO moves pins or the outline, so the   [frozen] keeps ports, pins, pin order,        Run 021, the frozen check.
-        top's floorplan no longer holds.            outline and logic.
-   K5   The top's hold (+2.6 ps in run 017) falls   The top's ECO repairs hold below 5 ps.        Run 021 (open for the top of run 018's
-        with the higher capacitance.                                                              grid).
+   K3   Wire capacitance 10% higher on M1 to M7     Repair of setup at SS and hold at FF in       Run 022: slack of both ECO levels at SS,
+        moves slack and slew.                       both modes on the routed databases, then      TT and FF, and flat timing of the ECO
+                                                    an incremental route.                         layouts (check-flat).
+   K4   The ECO moves pins or the outline, so the   [frozen] keeps ports, pins, pin order,        Run 022, the frozen check of both ECO
+        top's floorplan no longer holds.            outline and logic.                            levels.
+   K5   The top's hold falls with the higher        The top's ECO repairs hold below 5 ps.        Run 022: the ECO top's hold at FF in
+        capacitance.                                                                              sign-off and in flat timing.
+   K6   A slice's timing views written with         Each corner's view is written in a            Run 022: the ECO top's sign-off reads
+        several corners loaded give the fast        session of its own (eco-slice-views), as      the views; check-flat times both
+        view the slow clock-to-output, which        the flow writes the slice's.                  levels flat from their netlists and
+        hides hold at the top.                                                                    SPEF, which does not rest on the views.
+   K7   The ECO stages are redone for a file's      ECO steps are stages keyed on content, as     Run 022: the ECO levels built in a
+        date, or kept after a change of content.    the flow's are.                               checkout of their own, byte for byte
+                                                                                                  equal to the project's build folder.
+   K8   A release run records its own figures, so   The ECO levels are released against the       Run 022: record check of both ECO levels
+        it is compared with nothing.                record in runs/signoff.csv, written by        under the release bars.
+                                                    runs of their own; the command refuses
+                                                    --record beside --release.
    ===  ==========================================  ============================================  ==========================================

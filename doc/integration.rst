@@ -12,10 +12,12 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The block is not signed off yet. Both base levels were rebuilt from an empty
-build folder and signed off whole in run 020: the slice passed, and the top
-passed every check but its static drop, which stays open as a tool item
-(section 6.2). The kit-update ECO of both levels is in run 021 (section 9).
+The block is released as version 1.0 after the kit update of the
+specification, section 6.12, and the levels to integrate are the ECO levels,
+lme_slice_eco and lme_top_eco (section 9). It is not signed off: in the
+release run (run 022) the ECO slice passed sign-off under the release bars,
+and the ECO top passed every check but its static drop, which stays open as
+a tool item (section 6.2).
 
 The ports and registers, and every rule of the transfers, are given in the
 Ouessant-LME interface document and are not repeated here.
@@ -73,16 +75,19 @@ The block's own clock tree runs from each clock pin to every flop and SRAM
 pin, the slices' included, and must take at most 650 ps (specification,
 section 6.8). The clock climbs on M7 from the south pin to the spine's
 centre, and the top balances its own registers to the mean arrival at the
-slices' registers. The routed levels of run 020 gave the largest insertion
-delays below, from the flat timing of both levels.
+slices' registers. The routed levels of run 022 gave the largest insertion
+delays below, from the flat timing of both levels, before and after the
+kit-update ECO.
 
-.. table:: Insertion delay of clk, run 020
+.. table:: Insertion delay of clk, run 022
 
    ===============================  ========  ========  ========
    Sinks                            SS        TT        FF
    ===============================  ========  ========  ========
    Slice flops and SRAMs            532.7 ps  394.0 ps  322.7 ps
    Top registers                    516.0 ps  391.6 ps  321.6 ps
+   Slice flops and SRAMs, ECO       553.2 ps  408.6 ps  336.9 ps
+   Top registers, ECO               532.9 ps  404.4 ps  332.4 ps
    ===============================  ========  ========  ========
 
 The arrivals at the slices' clock pins and the mean arrivals at both levels'
@@ -178,8 +183,9 @@ wires of each net as the pin VDD or VSS.
 The chip's bumps must feed the M9 straps as sign-off assumed. Each rail has
 its bumps on a 50 um grid, the VSS grid offset by 25 um in x and y from the
 VDD grid, with 16 um pads. Every M9 strap of the rail that passes under a pad
-is a feed point, 342 on VDD and 324 on VSS. The block drew 431 mW in the
-top's sign-off of run 017, of which each slice draws about 70 mW.
+is a feed point, 342 on VDD and 324 on VSS. The block drew 431.5 mW in the
+top's sign-off of run 022 (433.4 mW after the ECO), of which each slice
+draws about 70 mW.
 
 6.2 Static drop
 ---------------
@@ -194,11 +200,15 @@ on top.
    =======  =====  ========================================  ================
    Level    Share  Analysis                                  Drop
    =======  =====  ========================================  ================
-   slice    1%     slice sign-off, run 020                   0.42%
+   slice    1%     slice sign-off, run 022, base and ECO     0.42%
    top      2%     sign-off, each slice's current at its     2.52% VDD,
-                   strap centres, run 020                    2.45% VSS
+                   strap centres, run 022, base              2.45% VSS
+   top      2%     the same, ECO                             2.53% VDD,
+                                                             2.46% VSS
    top      2%     own grid-drop check, each slice's         1.05% VDD,
-                   current along its straps, run 018         1.08% VSS
+                   current along its straps, run 022, base   1.08% VSS
+   top      2%     the same, ECO                             1.06% VDD,
+                                                             1.08% VSS
    =======  =====  ========================================  ================
 
 The sign-off check draws each slice's whole current on a line down the
@@ -245,7 +255,9 @@ and matter only where the chip times the block flat.
 ``make handoff`` brings every level up to date and writes its views into a
 folder of its own under ``build/handoff``, with a manifest that gives each
 file's size, SHA-256 and content. The files of each level are listed below
-for lme_top. The slice's folder holds the same set for lme_slice.
+for lme_top. The slice's folder holds the same set for lme_slice, and the
+folders lme_slice_eco and lme_top_eco hold the same sets after the
+kit-update ECO.
 
 .. table:: Views of each level
 
@@ -298,13 +310,30 @@ chip-level timing run must source the same way.
 The kit update bans the SLVT flops, latches and clock gates and every
 inverter and buffer of drive x1 or less, and raises the wire capacitance of
 M1 to M7 by 10% (specification, section 6.12). It is applied as an ECO on the
-routed levels, which keeps every pin and the outline. The ECO levels are
+routed levels, which keeps every pin, the pin order and the outline, so the
+floorplan and the pins of sections 2 and 6 hold unchanged. The ECO levels are
 lme_slice_eco and lme_top_eco. Their views are written as in section 8, from
-the variant kit's Liberty and extraction rules, and ``make handoff`` packages
-them beside the base levels once their build targets exist.
+the variant kit's Liberty and extraction rules, and ``make handoff``
+packages them beside the base levels, in ``build/handoff/lme_slice_eco`` and
+``build/handoff/lme_top_eco``, under the same file names.
 
-The ECO levels are the ones to integrate once they are signed off. Run 021
-gives their figures so far: the slice's ECO resized three clock drivers and
-passed its whole sign-off, and the top needed no change on the grid of run
-018. Until both ECO
-levels are signed off whole, the base levels of run 020 stand.
+The ECO levels are the ones to integrate. The slice's ECO resized three clock
+drivers and moved one of them to a legal site, and the top's changed nothing
+(run 022). Their figures are listed below beside the base levels'.
+
+.. table:: Base and ECO levels, run 022
+
+   ================================  ================  ================
+   Figure                            Base              ECO
+   ================================  ================  ================
+   Slice setup, SS / hold, FF        +24.8 / +10.7 ps  +22.3 / +13.1 ps
+   Top setup, SS / hold, FF          +43.0 / +16.7 ps  +36.2 / +19.5 ps
+   Flat setup, SS / hold, FF, func   +37.4 / +15.1 ps  +29.6 / +15.0 ps
+   Insertion of clk, SS, largest     532.7 ps          553.2 ps
+   Power, block                      431.5 mW          433.4 mW
+   Static drop, slice                0.42%             0.42%
+   ================================  ================  ================
+
+A chip-level timing run of the ECO levels must read the variant kit's
+Liberty (``make kit-eco``), in which the banned cells do not exist, and its
+extraction rules.

@@ -7,77 +7,93 @@ through a 6x6 crossbar; each slice caches its buckets in 13 SRAM macros, and
 all slices share one 256-bit AXI4 port to DRAM. Configuration and statistics
 sit behind an AHB-Lite port. The block is built in ASAP7 at 1.1 GHz (909 ps at
 SS, 0.63 V, 100 C) in two levels: the slice, hardened once and placed six
-times, and the top.
+times, and the top. After its first sign-off it was carried by ECO onto the
+kit update of the specification, section 6.12 (banned cells, 10% more wire
+capacitance on M1 to M7).
 
-![Top level, routed, from its GDS](runs/img/020_top_routed.png)
+![Top level after the kit-update ECO, routed, from its GDS](runs/img/022_top_eco_routed.png)
 
-## Status
+## Release 1.0
 
-The design is not signed off. The figures below come from run 020, one
-`make signoff` from an empty build folder at commit `3ee499d`. Its top
-level ran on the testbench of commit `019169b` (two new checks; no layout
-input changed), its slice level on the earlier testbench. The RTL is frozen at commit `1e0f474`.
+Release 1.0 is commit `171277a`. Its figures come from run 022, one
+`make signoff RELEASE=1` in a clean checkout of that commit with an empty
+build folder: both levels built to GDS, the kit-update ECO of both levels,
+all four levels signed off whole with `signoff`, the two ECO levels under
+the release bars, and the project's own checks on each routed level. Later
+commits change documents, run records and the wording of the pending list
+only. The tag `v1.0` marks the commit.
 
-| Level | Verdict of run 020 | Own checks |
+**The design is not signed off.** The ECO slice passes its release run.
+The ECO top passes every check of its release run but the static drop,
+which stays on the pending list as a tool item (below), and the release
+bars fail an open item. The base levels are built byte for byte as in run
+020 and give its figures; the base top is open on the same item.
+
+| Level | Run 022 verdict | Own checks |
 |---|---|---|
-| lme_slice | SIGNOFF PASS, 28 checks | pass |
-| lme_top | SIGNOFF FAIL, 27 checks passed: drc failed only on its pending row, under which nothing failed any more (removed since), and ir is open as a tool item | pass, grid drop 1.05% VDD and 1.08% VSS |
+| lme_slice | SIGNOFF PASS, 29 checks | pass |
+| lme_top | SIGNOFF OPEN, 29 checks pass, ir open (tool item) | pass |
+| lme_slice_eco, release bars | SIGNOFF PASS, 30 checks | pass |
+| lme_top_eco, release bars | SIGNOFF FAIL, 30 checks pass, ir fails as an open item (tool item) | pass |
 
 Closed:
 
-- Trial netlist, first full pass and RTL freeze (runs 001 to 017).
-- The top's power grid (run 018): M8 over the slices, M9 every 2.7 um, via
-  stacks within the deck's width and spacing rules. The deck's rules pass
-  on the top (run 020).
-- `make signoff`: every level built to GDS from an empty build folder, signed
-  off whole with `signoff`, the own checks run on the routed levels, one
-  verdict line a level.
-- One flow thread count (8) for every flow run, folded into each stage's key.
-- Surviving mutants: two killed by new bench checks, one proved equivalent
-  (run 019).
-- CI in 37 minutes, 27 steps (run table).
+- The kit update (specification, section 6.12): the variant kit and its
+  check, the ECO of both levels as content-keyed stages on the routed
+  databases, the slice's views written one corner a session, the banned-cell
+  check, and the ECO levels' sign-off configurations with `[frozen]` and
+  goals (runs 021 and 022).
+- `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each
+  corner and SDC for each mode, of all four levels, with a manifest (44
+  files; `doc/integration.rst`).
+- `make signoff` of all four levels from a clean checkout, the layouts built
+  one at a time and two sign-offs side by side (run 022).
+- The top's power grid, its DRC and hold, and the surviving mutants of the
+  earlier passes (runs 018 to 020).
 
 Open:
 
-- The top's static drop in sign-off, 2.52% on VDD and 2.45% on VSS against
-  the top's 2%, in `signoff/pending` as a tool item. The check draws each
-  slice's whole current at the centres of its M6 pin straps, a line down the
-  slice's middle, which the slice's cells do not draw. The project's own
-  solver of the same grid, which comes within 10% of sign-off's figures with
-  that load, reads 1.05% and 1.08% with the current along the straps (`make
-  check-grid-drop`, runs/018).
-- The kit update (specification, section 6.12): the variant kit and its
-  check, the ECO scripts of both levels, their sign-off configurations and
-  the hand-off views are built. The slice's ECO (3 clock drivers resized)
-  is signed off whole (SIGNOFF PASS, recorded) and the top's needed no change
-  on run 020's top, whose slack check passes on the updated kit (runs/021).
-  The top's whole ECO sign-off, `make handoff` with the ECO levels, one
-  `make signoff` of all four levels and release 1.0 are open.
+- The top's static drop in sign-off, 2.53% on VDD and 2.46% on VSS on the
+  ECO top (2.52% and 2.45% on the base top) against the top's 2%, in
+  `signoff/pending` as a tool item for both top levels. The check draws
+  each slice's whole current at the centres of its M6 pin straps, joined as
+  one pin, a line down the slice's middle that the slice's cells do not
+  draw. Three grid changes (runs 018: 6.31/7.83%, 3.70/3.80%, 2.52/2.45%)
+  brought it to the density limit of M8 over the slices. The project's own
+  solver of the same grid reads 1.06% on VDD and 1.08% on VSS on the ECO
+  top (1.05% and 1.08% on the base top) with the current along the straps
+  (`make check-grid-drop-eco`), and stands in.
 - Nine mutants that neither a test kills nor a proof settles, each with its
   reason in runs/019.
 
 ## Targets
 
-Figures of run 020 unless another run is named. Timing includes scan flops,
-clock gates, 5% derates, the 10% SRAM derate and the uncertainty; SRAM
-figures rest on typical-only views and are estimates.
+Figures of the updated design, the ECO levels of run 022 (`make signoff
+RELEASE=1` at commit `171277a`), beside the base levels of the same run
+where they differ. Timing includes scan flops, clock gates, 5% derates, the
+10% SRAM derate and the uncertainty; SRAM figures rest on typical-only views
+and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured after the ECO (run 022) | Before the ECO (run 022) |
 |---|---|---|---|
-| Setup at SS, both modes | 909 ps | slice +24.8 ps, top +43.0 ps (sign-off) | 020 |
-| Hold at FF | 0 ps | slice +10.7 ps, top +16.7 ps (sign-off) | 020 |
-| Flat timing across both levels | 0 ps | func: setup +37.4 ps at SS, hold +15.1 ps at FF; shift: +962.6 ps, +15.1 ps | 020 |
-| Insertion delay | at most 650 ps | 532.7 ps at most (slice flops, SS), 516.0 ps for the top's registers | 020 |
-| SLVT share | at most 35% | 3.2% of the block | 020 |
-| Static drop, slice | 1% | 0.42% | 020 |
-| Static drop, top | 2% | 2.52% VDD, 2.45% VSS in sign-off (open, tool item); 1.05% and 1.08% in the own solver | 018 |
-| DRC | no rule beyond a stock block's | slice and top clean | 020 |
-| Power | -- | slice 69.6 mW, block 431.5 mW | 020 |
-| Outline | slice 40,722 um2, die 311,369 um2 | slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34) | 020 |
-| Slice utilization | 62% | 62.3% placed, 66.9% routed | 020 |
-| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | 020 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 28 of 30, 16 of 20 | 020 |
-| Coverage | -- | slice 98.9% lines, 96.5% branches; top 98.9% lines, 96.9% branches | 020 |
+| Setup, sign-off, func | 0 ps at 909 ps | slice +22.3 / +118.9 / +164.5 ps at SS / TT / FF; top +36.2 / +154.0 / +215.2 ps | slice +24.8, top +43.0 ps at SS |
+| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,487.5 ps, top +1,004.3 ps at SS | slice +3,498.2, top +1,049.0 ps |
+| Hold, sign-off, both modes | 0 ps | slice +25.8 / +18.0 / +13.1 ps at SS / TT / FF; top +37.3 / +30.6 / +19.5 ps | slice +10.7, top +16.7 ps at FF |
+| Flat timing across both levels | 0 ps | func: setup +29.6 ps at SS, hold +15.0 ps at FF; shift: +911.4 ps, +15.0 ps | func +37.4 ps SS, +15.1 ps FF |
+| Insertion delay | at most 650 ps | 553.2 ps at most (slice flops, SS), 532.9 ps for the top's registers | 532.7 ps (SS) |
+| SLVT share | at most 35% | 3.2% of the block (slice 3.1%, top 3.9%) | 3.2% of the block |
+| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | 4 and 27 chains |
+| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | 20 outputs known |
+| Static drop, slice | 1% | 0.42% (sign-off) | 0.42% |
+| Static drop, top | 2% | 2.53% VDD, 2.46% VSS in sign-off (open, tool item); 1.06% and 1.08% in the own solver | 2.52% / 2.45% in sign-off |
+| DRC | no rule beyond a stock block's | slice and top: none (the top on 637 of 3,185 windows, as sign-off samples) | none |
+| Banned instances | none | 0 in the slice (90,391 cells), the top (84,125) and the flat block (626,465) | -- |
+| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same |
+| Slice utilization | 62% | 62.3% placed | 62.3% |
+| Power | -- | slice 69.9 mW, block 433.4 mW | slice 69.6 mW, block 431.5 mW |
+| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 28 of 30, 16 of 20 | slice 29 / 17, top 28 / 16 |
+| Coverage | -- | slice 98.9% lines, 96.5% branches; top 98.9% lines, 96.9% branches | same |
 
 ## Size
 
@@ -92,7 +108,9 @@ at the top.
 | top, its own cells | 1,372,321 | 84,119 | 0 |
 | block, six slices and the top | 4,221,697 | 626,465 | 78 |
 
-The block has about twice the estimated instances without fill and taps:
+The ECO adds and removes no cell at either level, so the ECO levels hold
+the same counts (run 022). The block has about twice the estimated
+instances without fill and taps:
 each slice carries 19,201 registers, and scan, the clock trees and repair
 add about 30,000 cells to the 60,663 of synthesis (specification, section
 7.1).
@@ -110,11 +128,12 @@ project's own checks on the routed levels, each check with its failing cases.
 | Command | What it does |
 |---|---|
 | `make test` | landing checks (CI) |
-| `make signoff` | every level from GDS to sign-off and own checks; `RECORD=1` records the figures |
+| `make signoff` | every level built to GDS, signed off whole and checked by the own checks, two levels at a time; `RELEASE=1` signs off the ECO levels with the release bars, `RECORD=1` records the others' figures |
 | `make final-slice`, `make final-top` | each level from synthesis to GDS |
 | `make checks-routed`, `make check-grid-drop` | the project's own checks on the routed levels |
 | `make kit-eco`, `make eco-top` | the kit update's variant kit and the ECO of both levels |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
+| `make checks-routed-eco`, `make check-grid-drop-eco`, `make eco-changes` | the own checks on the ECO layouts, and what the ECO changed |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, before and after the ECO, with a manifest |
 | `make counts`, `make top-picture` | placed instances, and the picture above |
 | `make model` | message and pipeline models, outside CI |
 
