@@ -89,4 +89,5 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
    0237d7d    27      37 m   flow at eight threads, beside run 020's top
    05ae479    27      36 m   beside the first release attempt of run 022 and
                              the ECO top's record run
+   d07c08a    27      28 m   alone, after run 022
    =========  ======  =====  ================================================
