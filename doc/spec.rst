@@ -1103,12 +1103,29 @@ Since a mirrored slice's pairs lie at another phase of the 5.4 um grid, the
 two slice rows have grids of their own. The top holds 2% of the 3% static
 drop of each rail.
 
-The bump array feeds the M9 mesh. Each rail has its bumps on a 50 um grid,
-the VSS grid offset by 25 um in x and y from the VDD grid, and every pad is
-16 um wide. Every M9 strap of the rail that passes under a pad is a feed
-point, which gives 342 points on VDD and 324 on VSS. The points are printed
-from the routed DEF by ``flow/top/bumps.tcl`` and stand in the sign-off
-configuration.
+The bump array feeds the M9 mesh. Its pads are 16 um wide and stand on a
+triangular lattice that follows the slices:
+
+- Columns stand 30.981 um apart, a seventh of the slice pitch of
+  216.864 um, and one column lies on every slice's supply line, the line
+  through the centres of its M6 pin straps (x = 105.624, 322.488 and
+  539.352 um). Columns and pads fill the die wherever a whole pad fits,
+  from x = 12.7 to 632.3 um.
+- Along a column the pads stand 35.4 um apart and alternate between the
+  rails, VDD first at y = 12 um; every other column is shifted up by
+  17.7 um.
+- No two pads are closer than 35.4 um (the array before had 35.36 um), and
+  each rail has a pad on every slice's supply line every 70.8 um, with the
+  next columns 31 um to each side.
+
+This gives 283 pads, 147 on VDD and 136 on VSS, in 21 columns. Every M9
+strap of the rail that passes under a pad is a feed point, which gives 427
+points on VDD and 401 on VSS. The points are printed from the routed DEF and
+the slice's abstract by ``flow/top/bumps.tcl`` and stand in the sign-off
+configuration. Until run 022 each rail had its bumps on a 50 um grid, the
+VSS grid offset by 25 um in x and y from the VDD grid, 225 pads with 342
+and 324 feed points; the nearest columns then stood 18 um (VDD) and 23 um
+(VSS) from a slice's supply line.
 
 The drop was estimated before each grid was built. A slice draws about
 99 mA (70 mW at 0.7 V) over 0.0407 mm2, so J = 2.4 uA/um2. M8 and M9 have a
@@ -1144,10 +1161,28 @@ listed below.
 
 M8 over a slice is at the most that the rules allow, since each gap between
 two M6 pairs holds one 2.0 um strap with 1.0 um on each side, and every
-pair must keep its stacks. The remaining drop is that of the line load,
-which a slice does not draw, so the project's own estimate with each slice's
-current spread along its M6 straps stands beside the sign-off figure
-(Ouessant-LME own checks, section 3.6).
+pair must keep its stacks. What was left to change was the distance from the
+line load to the bumps: with the bump columns on the supply lines the
+current no longer crosses the mesh sideways on M8 (run 023). The own solver
+shows what remains. With a feed point on every M9 strap every 10 um, the
+line load still drops 4.5 to 6.7 mV, in the slice's M6 pin straps between
+the line and the nearest stack of the rail, and in the stacks. That part
+follows the M9 phase: the three slice columns stand 0.864 um apart in the
+5.4 um phase of M9 (216.864 um is 40.16 pitches), the centre column with its
+line midway between a VDD and a VSS strap (1.35 um from each), and the
+outer ones 0.49 um from one rail's strap and 2.21 um from the other's. The
+present phase is the best that one pitch of 5.4 um allows; an M9 pitch of
+5.424 um would put every line midway (about 6.0 mV on both rails), a grid
+change that the drop did not need. The new array has not yet been through sign-off's drop
+check with the slices' load: two runs of ``--only ir`` in run 023 drew the
+slices at zero power, because a run without the power check does not read
+the slice's power. The own solver with sign-off's joined load and sign-off's
+sheet values for M8 and M9 (0.401 ohm a square), which read 2.47% and 2.37%
+for the old array against sign-off's 2.52% and 2.45%, reads 1.71% on VDD and
+1.77% on VSS for the new one, and 0.43% and 0.71% with each slice's current
+spread along its straps (run 023). The project's own estimate with each
+slice's current spread along its M6 straps stands beside the sign-off
+figure (Ouessant-LME own checks, section 3.6).
 
 6.8 Clock insertion
 -------------------

@@ -67,680 +67,844 @@ gds   = "$top_eco/final/lme_top.gds"
 # Supply
 # =============================================================================
 
-# The bump array of the chip feeds the M9 mesh. Each rail has its bumps on a
-# 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, with
-# 16 um pads. Every M9 strap of the rail under a pad is a feed point. The
-# points are printed by flow/top/bumps.tcl from the routed DEF.
+# The bump array of the chip feeds the M9 mesh (specification, section 6.7,
+# as the block plans it): 16 um pads on a triangular lattice whose columns
+# stand a seventh of the slice pitch apart, one on each slice's supply line,
+# with the rails alternating 35.4 um apart along each column. Every M9 strap
+# of the rail under a pad is a feed point. The points are printed by
+# flow/top/bumps.tcl from the routed DEF and the slice's abstract.
 [power]
 sources.VDD = [
-  ["M9", 21.438, 25.0],
-  ["M9", 26.838, 25.0],
-  ["M9", 32.238, 25.0],
-  ["M9", 70.038, 25.0],
-  ["M9", 75.438, 25.0],
-  ["M9", 80.838, 25.0],
-  ["M9", 118.638, 25.0],
-  ["M9", 124.038, 25.0],
-  ["M9", 129.438, 25.0],
-  ["M9", 167.238, 25.0],
-  ["M9", 172.638, 25.0],
-  ["M9", 178.038, 25.0],
-  ["M9", 221.238, 25.0],
-  ["M9", 226.638, 25.0],
-  ["M9", 232.038, 25.0],
-  ["M9", 269.838, 25.0],
-  ["M9", 275.238, 25.0],
-  ["M9", 280.638, 25.0],
-  ["M9", 318.438, 25.0],
-  ["M9", 323.838, 25.0],
-  ["M9", 329.238, 25.0],
-  ["M9", 367.038, 25.0],
-  ["M9", 372.438, 25.0],
-  ["M9", 377.838, 25.0],
-  ["M9", 421.038, 25.0],
-  ["M9", 426.438, 25.0],
-  ["M9", 431.838, 25.0],
-  ["M9", 469.638, 25.0],
-  ["M9", 475.038, 25.0],
-  ["M9", 480.438, 25.0],
-  ["M9", 518.238, 25.0],
-  ["M9", 523.638, 25.0],
-  ["M9", 529.038, 25.0],
-  ["M9", 572.238, 25.0],
-  ["M9", 577.638, 25.0],
-  ["M9", 620.838, 25.0],
-  ["M9", 626.238, 25.0],
-  ["M9", 631.638, 25.0],
-  ["M9", 21.438, 75.0],
-  ["M9", 26.838, 75.0],
-  ["M9", 32.238, 75.0],
-  ["M9", 70.038, 75.0],
-  ["M9", 75.438, 75.0],
-  ["M9", 80.838, 75.0],
-  ["M9", 118.638, 75.0],
-  ["M9", 124.038, 75.0],
-  ["M9", 129.438, 75.0],
-  ["M9", 167.238, 75.0],
-  ["M9", 172.638, 75.0],
-  ["M9", 178.038, 75.0],
-  ["M9", 221.238, 75.0],
-  ["M9", 226.638, 75.0],
-  ["M9", 232.038, 75.0],
-  ["M9", 269.838, 75.0],
-  ["M9", 275.238, 75.0],
-  ["M9", 280.638, 75.0],
-  ["M9", 318.438, 75.0],
-  ["M9", 323.838, 75.0],
-  ["M9", 329.238, 75.0],
-  ["M9", 367.038, 75.0],
-  ["M9", 372.438, 75.0],
-  ["M9", 377.838, 75.0],
-  ["M9", 421.038, 75.0],
-  ["M9", 426.438, 75.0],
-  ["M9", 431.838, 75.0],
-  ["M9", 469.638, 75.0],
-  ["M9", 475.038, 75.0],
-  ["M9", 480.438, 75.0],
-  ["M9", 518.238, 75.0],
-  ["M9", 523.638, 75.0],
-  ["M9", 529.038, 75.0],
-  ["M9", 572.238, 75.0],
-  ["M9", 577.638, 75.0],
-  ["M9", 620.838, 75.0],
-  ["M9", 626.238, 75.0],
-  ["M9", 631.638, 75.0],
-  ["M9", 21.438, 125.0],
-  ["M9", 26.838, 125.0],
-  ["M9", 32.238, 125.0],
-  ["M9", 70.038, 125.0],
-  ["M9", 75.438, 125.0],
-  ["M9", 80.838, 125.0],
-  ["M9", 118.638, 125.0],
-  ["M9", 124.038, 125.0],
-  ["M9", 129.438, 125.0],
-  ["M9", 167.238, 125.0],
-  ["M9", 172.638, 125.0],
-  ["M9", 178.038, 125.0],
-  ["M9", 221.238, 125.0],
-  ["M9", 226.638, 125.0],
-  ["M9", 232.038, 125.0],
-  ["M9", 269.838, 125.0],
-  ["M9", 275.238, 125.0],
-  ["M9", 280.638, 125.0],
-  ["M9", 318.438, 125.0],
-  ["M9", 323.838, 125.0],
-  ["M9", 329.238, 125.0],
-  ["M9", 367.038, 125.0],
-  ["M9", 372.438, 125.0],
-  ["M9", 377.838, 125.0],
-  ["M9", 421.038, 125.0],
-  ["M9", 426.438, 125.0],
-  ["M9", 431.838, 125.0],
-  ["M9", 469.638, 125.0],
-  ["M9", 475.038, 125.0],
-  ["M9", 480.438, 125.0],
-  ["M9", 518.238, 125.0],
-  ["M9", 523.638, 125.0],
-  ["M9", 529.038, 125.0],
-  ["M9", 572.238, 125.0],
-  ["M9", 577.638, 125.0],
-  ["M9", 620.838, 125.0],
-  ["M9", 626.238, 125.0],
-  ["M9", 631.638, 125.0],
-  ["M9", 21.438, 175.0],
-  ["M9", 26.838, 175.0],
-  ["M9", 32.238, 175.0],
-  ["M9", 70.038, 175.0],
-  ["M9", 75.438, 175.0],
-  ["M9", 80.838, 175.0],
-  ["M9", 118.638, 175.0],
-  ["M9", 124.038, 175.0],
-  ["M9", 129.438, 175.0],
-  ["M9", 167.238, 175.0],
-  ["M9", 172.638, 175.0],
-  ["M9", 178.038, 175.0],
-  ["M9", 221.238, 175.0],
-  ["M9", 226.638, 175.0],
-  ["M9", 232.038, 175.0],
-  ["M9", 269.838, 175.0],
-  ["M9", 275.238, 175.0],
-  ["M9", 280.638, 175.0],
-  ["M9", 318.438, 175.0],
-  ["M9", 323.838, 175.0],
-  ["M9", 329.238, 175.0],
-  ["M9", 367.038, 175.0],
-  ["M9", 372.438, 175.0],
-  ["M9", 377.838, 175.0],
-  ["M9", 421.038, 175.0],
-  ["M9", 426.438, 175.0],
-  ["M9", 431.838, 175.0],
-  ["M9", 469.638, 175.0],
-  ["M9", 475.038, 175.0],
-  ["M9", 480.438, 175.0],
-  ["M9", 518.238, 175.0],
-  ["M9", 523.638, 175.0],
-  ["M9", 529.038, 175.0],
-  ["M9", 572.238, 175.0],
-  ["M9", 577.638, 175.0],
-  ["M9", 620.838, 175.0],
-  ["M9", 626.238, 175.0],
-  ["M9", 631.638, 175.0],
-  ["M9", 21.438, 225.0],
-  ["M9", 26.838, 225.0],
-  ["M9", 32.238, 225.0],
-  ["M9", 70.038, 225.0],
-  ["M9", 75.438, 225.0],
-  ["M9", 80.838, 225.0],
-  ["M9", 118.638, 225.0],
-  ["M9", 124.038, 225.0],
-  ["M9", 129.438, 225.0],
-  ["M9", 167.238, 225.0],
-  ["M9", 172.638, 225.0],
-  ["M9", 178.038, 225.0],
-  ["M9", 221.238, 225.0],
-  ["M9", 226.638, 225.0],
-  ["M9", 232.038, 225.0],
-  ["M9", 269.838, 225.0],
-  ["M9", 275.238, 225.0],
-  ["M9", 280.638, 225.0],
-  ["M9", 318.438, 225.0],
-  ["M9", 323.838, 225.0],
-  ["M9", 329.238, 225.0],
-  ["M9", 367.038, 225.0],
-  ["M9", 372.438, 225.0],
-  ["M9", 377.838, 225.0],
-  ["M9", 421.038, 225.0],
-  ["M9", 426.438, 225.0],
-  ["M9", 431.838, 225.0],
-  ["M9", 469.638, 225.0],
-  ["M9", 475.038, 225.0],
-  ["M9", 480.438, 225.0],
-  ["M9", 518.238, 225.0],
-  ["M9", 523.638, 225.0],
-  ["M9", 529.038, 225.0],
-  ["M9", 572.238, 225.0],
-  ["M9", 577.638, 225.0],
-  ["M9", 620.838, 225.0],
-  ["M9", 626.238, 225.0],
-  ["M9", 631.638, 225.0],
-  ["M9", 21.438, 275.0],
-  ["M9", 26.838, 275.0],
-  ["M9", 32.238, 275.0],
-  ["M9", 70.038, 275.0],
-  ["M9", 75.438, 275.0],
-  ["M9", 80.838, 275.0],
-  ["M9", 118.638, 275.0],
-  ["M9", 124.038, 275.0],
-  ["M9", 129.438, 275.0],
-  ["M9", 167.238, 275.0],
-  ["M9", 172.638, 275.0],
-  ["M9", 178.038, 275.0],
-  ["M9", 221.238, 275.0],
-  ["M9", 226.638, 275.0],
-  ["M9", 232.038, 275.0],
-  ["M9", 269.838, 275.0],
-  ["M9", 275.238, 275.0],
-  ["M9", 280.638, 275.0],
-  ["M9", 318.438, 275.0],
-  ["M9", 323.838, 275.0],
-  ["M9", 329.238, 275.0],
-  ["M9", 367.038, 275.0],
-  ["M9", 372.438, 275.0],
-  ["M9", 377.838, 275.0],
-  ["M9", 421.038, 275.0],
-  ["M9", 426.438, 275.0],
-  ["M9", 431.838, 275.0],
-  ["M9", 469.638, 275.0],
-  ["M9", 475.038, 275.0],
-  ["M9", 480.438, 275.0],
-  ["M9", 518.238, 275.0],
-  ["M9", 523.638, 275.0],
-  ["M9", 529.038, 275.0],
-  ["M9", 572.238, 275.0],
-  ["M9", 577.638, 275.0],
-  ["M9", 620.838, 275.0],
-  ["M9", 626.238, 275.0],
-  ["M9", 631.638, 275.0],
-  ["M9", 21.438, 325.0],
-  ["M9", 26.838, 325.0],
-  ["M9", 32.238, 325.0],
-  ["M9", 70.038, 325.0],
-  ["M9", 75.438, 325.0],
-  ["M9", 80.838, 325.0],
-  ["M9", 118.638, 325.0],
-  ["M9", 124.038, 325.0],
-  ["M9", 129.438, 325.0],
-  ["M9", 167.238, 325.0],
-  ["M9", 172.638, 325.0],
-  ["M9", 178.038, 325.0],
-  ["M9", 221.238, 325.0],
-  ["M9", 226.638, 325.0],
-  ["M9", 232.038, 325.0],
-  ["M9", 269.838, 325.0],
-  ["M9", 275.238, 325.0],
-  ["M9", 280.638, 325.0],
-  ["M9", 318.438, 325.0],
-  ["M9", 323.838, 325.0],
-  ["M9", 329.238, 325.0],
-  ["M9", 367.038, 325.0],
-  ["M9", 372.438, 325.0],
-  ["M9", 377.838, 325.0],
-  ["M9", 421.038, 325.0],
-  ["M9", 426.438, 325.0],
-  ["M9", 431.838, 325.0],
-  ["M9", 469.638, 325.0],
-  ["M9", 475.038, 325.0],
-  ["M9", 480.438, 325.0],
-  ["M9", 518.238, 325.0],
-  ["M9", 523.638, 325.0],
-  ["M9", 529.038, 325.0],
-  ["M9", 572.238, 325.0],
-  ["M9", 577.638, 325.0],
-  ["M9", 620.838, 325.0],
-  ["M9", 626.238, 325.0],
-  ["M9", 631.638, 325.0],
-  ["M9", 21.438, 375.0],
-  ["M9", 26.838, 375.0],
-  ["M9", 32.238, 375.0],
-  ["M9", 70.038, 375.0],
-  ["M9", 75.438, 375.0],
-  ["M9", 80.838, 375.0],
-  ["M9", 118.638, 375.0],
-  ["M9", 124.038, 375.0],
-  ["M9", 129.438, 375.0],
-  ["M9", 167.238, 375.0],
-  ["M9", 172.638, 375.0],
-  ["M9", 178.038, 375.0],
-  ["M9", 221.238, 375.0],
-  ["M9", 226.638, 375.0],
-  ["M9", 232.038, 375.0],
-  ["M9", 269.838, 375.0],
-  ["M9", 275.238, 375.0],
-  ["M9", 280.638, 375.0],
-  ["M9", 318.438, 375.0],
-  ["M9", 323.838, 375.0],
-  ["M9", 329.238, 375.0],
-  ["M9", 367.038, 375.0],
-  ["M9", 372.438, 375.0],
-  ["M9", 377.838, 375.0],
-  ["M9", 421.038, 375.0],
-  ["M9", 426.438, 375.0],
-  ["M9", 431.838, 375.0],
-  ["M9", 469.638, 375.0],
-  ["M9", 475.038, 375.0],
-  ["M9", 480.438, 375.0],
-  ["M9", 518.238, 375.0],
-  ["M9", 523.638, 375.0],
-  ["M9", 529.038, 375.0],
-  ["M9", 572.238, 375.0],
-  ["M9", 577.638, 375.0],
-  ["M9", 620.838, 375.0],
-  ["M9", 626.238, 375.0],
-  ["M9", 631.638, 375.0],
-  ["M9", 21.438, 425.0],
-  ["M9", 26.838, 425.0],
-  ["M9", 32.238, 425.0],
-  ["M9", 70.038, 425.0],
-  ["M9", 75.438, 425.0],
-  ["M9", 80.838, 425.0],
-  ["M9", 118.638, 425.0],
-  ["M9", 124.038, 425.0],
-  ["M9", 129.438, 425.0],
-  ["M9", 167.238, 425.0],
-  ["M9", 172.638, 425.0],
-  ["M9", 178.038, 425.0],
-  ["M9", 221.238, 425.0],
-  ["M9", 226.638, 425.0],
-  ["M9", 232.038, 425.0],
-  ["M9", 269.838, 425.0],
-  ["M9", 275.238, 425.0],
-  ["M9", 280.638, 425.0],
-  ["M9", 318.438, 425.0],
-  ["M9", 323.838, 425.0],
-  ["M9", 329.238, 425.0],
-  ["M9", 367.038, 425.0],
-  ["M9", 372.438, 425.0],
-  ["M9", 377.838, 425.0],
-  ["M9", 421.038, 425.0],
-  ["M9", 426.438, 425.0],
-  ["M9", 431.838, 425.0],
-  ["M9", 469.638, 425.0],
-  ["M9", 475.038, 425.0],
-  ["M9", 480.438, 425.0],
-  ["M9", 518.238, 425.0],
-  ["M9", 523.638, 425.0],
-  ["M9", 529.038, 425.0],
-  ["M9", 572.238, 425.0],
-  ["M9", 577.638, 425.0],
-  ["M9", 620.838, 425.0],
-  ["M9", 626.238, 425.0],
-  ["M9", 631.638, 425.0]
+  ["M9", 37.638, 12.0],
+  ["M9", 43.038, 12.0],
+  ["M9", 48.438, 12.0],
+  ["M9", 102.438, 12.0],
+  ["M9", 107.838, 12.0],
+  ["M9", 113.238, 12.0],
+  ["M9", 161.838, 12.0],
+  ["M9", 167.238, 12.0],
+  ["M9", 172.638, 12.0],
+  ["M9", 226.638, 12.0],
+  ["M9", 232.038, 12.0],
+  ["M9", 237.438, 12.0],
+  ["M9", 286.038, 12.0],
+  ["M9", 291.438, 12.0],
+  ["M9", 296.838, 12.0],
+  ["M9", 350.838, 12.0],
+  ["M9", 356.238, 12.0],
+  ["M9", 410.238, 12.0],
+  ["M9", 415.638, 12.0],
+  ["M9", 421.038, 12.0],
+  ["M9", 469.638, 12.0],
+  ["M9", 475.038, 12.0],
+  ["M9", 480.438, 12.0],
+  ["M9", 534.438, 12.0],
+  ["M9", 539.838, 12.0],
+  ["M9", 545.238, 12.0],
+  ["M9", 593.838, 12.0],
+  ["M9", 599.238, 12.0],
+  ["M9", 604.638, 12.0],
+  ["M9", 10.638, 29.7],
+  ["M9", 16.038, 29.7],
+  ["M9", 70.038, 29.7],
+  ["M9", 75.438, 29.7],
+  ["M9", 80.838, 29.7],
+  ["M9", 129.438, 29.7],
+  ["M9", 134.838, 29.7],
+  ["M9", 140.238, 29.7],
+  ["M9", 194.238, 29.7],
+  ["M9", 199.638, 29.7],
+  ["M9", 205.038, 29.7],
+  ["M9", 253.638, 29.7],
+  ["M9", 259.038, 29.7],
+  ["M9", 264.438, 29.7],
+  ["M9", 318.438, 29.7],
+  ["M9", 323.838, 29.7],
+  ["M9", 329.238, 29.7],
+  ["M9", 377.838, 29.7],
+  ["M9", 383.238, 29.7],
+  ["M9", 388.638, 29.7],
+  ["M9", 442.638, 29.7],
+  ["M9", 448.038, 29.7],
+  ["M9", 453.438, 29.7],
+  ["M9", 502.038, 29.7],
+  ["M9", 507.438, 29.7],
+  ["M9", 512.838, 29.7],
+  ["M9", 566.838, 29.7],
+  ["M9", 572.238, 29.7],
+  ["M9", 577.638, 29.7],
+  ["M9", 626.238, 29.7],
+  ["M9", 631.638, 29.7],
+  ["M9", 637.038, 29.7],
+  ["M9", 37.638, 82.8],
+  ["M9", 43.038, 82.8],
+  ["M9", 48.438, 82.8],
+  ["M9", 102.438, 82.8],
+  ["M9", 107.838, 82.8],
+  ["M9", 113.238, 82.8],
+  ["M9", 161.838, 82.8],
+  ["M9", 167.238, 82.8],
+  ["M9", 172.638, 82.8],
+  ["M9", 226.638, 82.8],
+  ["M9", 232.038, 82.8],
+  ["M9", 237.438, 82.8],
+  ["M9", 286.038, 82.8],
+  ["M9", 291.438, 82.8],
+  ["M9", 296.838, 82.8],
+  ["M9", 350.838, 82.8],
+  ["M9", 356.238, 82.8],
+  ["M9", 410.238, 82.8],
+  ["M9", 415.638, 82.8],
+  ["M9", 421.038, 82.8],
+  ["M9", 469.638, 82.8],
+  ["M9", 475.038, 82.8],
+  ["M9", 480.438, 82.8],
+  ["M9", 534.438, 82.8],
+  ["M9", 539.838, 82.8],
+  ["M9", 545.238, 82.8],
+  ["M9", 593.838, 82.8],
+  ["M9", 599.238, 82.8],
+  ["M9", 604.638, 82.8],
+  ["M9", 10.638, 100.5],
+  ["M9", 16.038, 100.5],
+  ["M9", 70.038, 100.5],
+  ["M9", 75.438, 100.5],
+  ["M9", 80.838, 100.5],
+  ["M9", 129.438, 100.5],
+  ["M9", 134.838, 100.5],
+  ["M9", 140.238, 100.5],
+  ["M9", 194.238, 100.5],
+  ["M9", 199.638, 100.5],
+  ["M9", 205.038, 100.5],
+  ["M9", 253.638, 100.5],
+  ["M9", 259.038, 100.5],
+  ["M9", 264.438, 100.5],
+  ["M9", 318.438, 100.5],
+  ["M9", 323.838, 100.5],
+  ["M9", 329.238, 100.5],
+  ["M9", 377.838, 100.5],
+  ["M9", 383.238, 100.5],
+  ["M9", 388.638, 100.5],
+  ["M9", 442.638, 100.5],
+  ["M9", 448.038, 100.5],
+  ["M9", 453.438, 100.5],
+  ["M9", 502.038, 100.5],
+  ["M9", 507.438, 100.5],
+  ["M9", 512.838, 100.5],
+  ["M9", 566.838, 100.5],
+  ["M9", 572.238, 100.5],
+  ["M9", 577.638, 100.5],
+  ["M9", 626.238, 100.5],
+  ["M9", 631.638, 100.5],
+  ["M9", 637.038, 100.5],
+  ["M9", 37.638, 153.6],
+  ["M9", 43.038, 153.6],
+  ["M9", 48.438, 153.6],
+  ["M9", 102.438, 153.6],
+  ["M9", 107.838, 153.6],
+  ["M9", 113.238, 153.6],
+  ["M9", 161.838, 153.6],
+  ["M9", 167.238, 153.6],
+  ["M9", 172.638, 153.6],
+  ["M9", 226.638, 153.6],
+  ["M9", 232.038, 153.6],
+  ["M9", 237.438, 153.6],
+  ["M9", 286.038, 153.6],
+  ["M9", 291.438, 153.6],
+  ["M9", 296.838, 153.6],
+  ["M9", 350.838, 153.6],
+  ["M9", 356.238, 153.6],
+  ["M9", 410.238, 153.6],
+  ["M9", 415.638, 153.6],
+  ["M9", 421.038, 153.6],
+  ["M9", 469.638, 153.6],
+  ["M9", 475.038, 153.6],
+  ["M9", 480.438, 153.6],
+  ["M9", 534.438, 153.6],
+  ["M9", 539.838, 153.6],
+  ["M9", 545.238, 153.6],
+  ["M9", 593.838, 153.6],
+  ["M9", 599.238, 153.6],
+  ["M9", 604.638, 153.6],
+  ["M9", 10.638, 171.3],
+  ["M9", 16.038, 171.3],
+  ["M9", 70.038, 171.3],
+  ["M9", 75.438, 171.3],
+  ["M9", 80.838, 171.3],
+  ["M9", 129.438, 171.3],
+  ["M9", 134.838, 171.3],
+  ["M9", 140.238, 171.3],
+  ["M9", 194.238, 171.3],
+  ["M9", 199.638, 171.3],
+  ["M9", 205.038, 171.3],
+  ["M9", 253.638, 171.3],
+  ["M9", 259.038, 171.3],
+  ["M9", 264.438, 171.3],
+  ["M9", 318.438, 171.3],
+  ["M9", 323.838, 171.3],
+  ["M9", 329.238, 171.3],
+  ["M9", 377.838, 171.3],
+  ["M9", 383.238, 171.3],
+  ["M9", 388.638, 171.3],
+  ["M9", 442.638, 171.3],
+  ["M9", 448.038, 171.3],
+  ["M9", 453.438, 171.3],
+  ["M9", 502.038, 171.3],
+  ["M9", 507.438, 171.3],
+  ["M9", 512.838, 171.3],
+  ["M9", 566.838, 171.3],
+  ["M9", 572.238, 171.3],
+  ["M9", 577.638, 171.3],
+  ["M9", 626.238, 171.3],
+  ["M9", 631.638, 171.3],
+  ["M9", 637.038, 171.3],
+  ["M9", 37.638, 224.4],
+  ["M9", 43.038, 224.4],
+  ["M9", 48.438, 224.4],
+  ["M9", 102.438, 224.4],
+  ["M9", 107.838, 224.4],
+  ["M9", 113.238, 224.4],
+  ["M9", 161.838, 224.4],
+  ["M9", 167.238, 224.4],
+  ["M9", 172.638, 224.4],
+  ["M9", 226.638, 224.4],
+  ["M9", 232.038, 224.4],
+  ["M9", 237.438, 224.4],
+  ["M9", 286.038, 224.4],
+  ["M9", 291.438, 224.4],
+  ["M9", 296.838, 224.4],
+  ["M9", 350.838, 224.4],
+  ["M9", 356.238, 224.4],
+  ["M9", 410.238, 224.4],
+  ["M9", 415.638, 224.4],
+  ["M9", 421.038, 224.4],
+  ["M9", 469.638, 224.4],
+  ["M9", 475.038, 224.4],
+  ["M9", 480.438, 224.4],
+  ["M9", 534.438, 224.4],
+  ["M9", 539.838, 224.4],
+  ["M9", 545.238, 224.4],
+  ["M9", 593.838, 224.4],
+  ["M9", 599.238, 224.4],
+  ["M9", 604.638, 224.4],
+  ["M9", 10.638, 242.1],
+  ["M9", 16.038, 242.1],
+  ["M9", 70.038, 242.1],
+  ["M9", 75.438, 242.1],
+  ["M9", 80.838, 242.1],
+  ["M9", 129.438, 242.1],
+  ["M9", 134.838, 242.1],
+  ["M9", 140.238, 242.1],
+  ["M9", 194.238, 242.1],
+  ["M9", 199.638, 242.1],
+  ["M9", 205.038, 242.1],
+  ["M9", 253.638, 242.1],
+  ["M9", 259.038, 242.1],
+  ["M9", 264.438, 242.1],
+  ["M9", 318.438, 242.1],
+  ["M9", 323.838, 242.1],
+  ["M9", 329.238, 242.1],
+  ["M9", 377.838, 242.1],
+  ["M9", 383.238, 242.1],
+  ["M9", 388.638, 242.1],
+  ["M9", 442.638, 242.1],
+  ["M9", 448.038, 242.1],
+  ["M9", 453.438, 242.1],
+  ["M9", 502.038, 242.1],
+  ["M9", 507.438, 242.1],
+  ["M9", 512.838, 242.1],
+  ["M9", 566.838, 242.1],
+  ["M9", 572.238, 242.1],
+  ["M9", 577.638, 242.1],
+  ["M9", 626.238, 242.1],
+  ["M9", 631.638, 242.1],
+  ["M9", 637.038, 242.1],
+  ["M9", 37.638, 295.2],
+  ["M9", 43.038, 295.2],
+  ["M9", 48.438, 295.2],
+  ["M9", 102.438, 295.2],
+  ["M9", 107.838, 295.2],
+  ["M9", 113.238, 295.2],
+  ["M9", 161.838, 295.2],
+  ["M9", 167.238, 295.2],
+  ["M9", 172.638, 295.2],
+  ["M9", 226.638, 295.2],
+  ["M9", 232.038, 295.2],
+  ["M9", 237.438, 295.2],
+  ["M9", 286.038, 295.2],
+  ["M9", 291.438, 295.2],
+  ["M9", 296.838, 295.2],
+  ["M9", 350.838, 295.2],
+  ["M9", 356.238, 295.2],
+  ["M9", 410.238, 295.2],
+  ["M9", 415.638, 295.2],
+  ["M9", 421.038, 295.2],
+  ["M9", 469.638, 295.2],
+  ["M9", 475.038, 295.2],
+  ["M9", 480.438, 295.2],
+  ["M9", 534.438, 295.2],
+  ["M9", 539.838, 295.2],
+  ["M9", 545.238, 295.2],
+  ["M9", 593.838, 295.2],
+  ["M9", 599.238, 295.2],
+  ["M9", 604.638, 295.2],
+  ["M9", 10.638, 312.9],
+  ["M9", 16.038, 312.9],
+  ["M9", 70.038, 312.9],
+  ["M9", 75.438, 312.9],
+  ["M9", 80.838, 312.9],
+  ["M9", 129.438, 312.9],
+  ["M9", 134.838, 312.9],
+  ["M9", 140.238, 312.9],
+  ["M9", 194.238, 312.9],
+  ["M9", 199.638, 312.9],
+  ["M9", 205.038, 312.9],
+  ["M9", 253.638, 312.9],
+  ["M9", 259.038, 312.9],
+  ["M9", 264.438, 312.9],
+  ["M9", 318.438, 312.9],
+  ["M9", 323.838, 312.9],
+  ["M9", 329.238, 312.9],
+  ["M9", 377.838, 312.9],
+  ["M9", 383.238, 312.9],
+  ["M9", 388.638, 312.9],
+  ["M9", 442.638, 312.9],
+  ["M9", 448.038, 312.9],
+  ["M9", 453.438, 312.9],
+  ["M9", 502.038, 312.9],
+  ["M9", 507.438, 312.9],
+  ["M9", 512.838, 312.9],
+  ["M9", 566.838, 312.9],
+  ["M9", 572.238, 312.9],
+  ["M9", 577.638, 312.9],
+  ["M9", 626.238, 312.9],
+  ["M9", 631.638, 312.9],
+  ["M9", 637.038, 312.9],
+  ["M9", 37.638, 366.0],
+  ["M9", 43.038, 366.0],
+  ["M9", 48.438, 366.0],
+  ["M9", 102.438, 366.0],
+  ["M9", 107.838, 366.0],
+  ["M9", 113.238, 366.0],
+  ["M9", 161.838, 366.0],
+  ["M9", 167.238, 366.0],
+  ["M9", 172.638, 366.0],
+  ["M9", 226.638, 366.0],
+  ["M9", 232.038, 366.0],
+  ["M9", 237.438, 366.0],
+  ["M9", 286.038, 366.0],
+  ["M9", 291.438, 366.0],
+  ["M9", 296.838, 366.0],
+  ["M9", 350.838, 366.0],
+  ["M9", 356.238, 366.0],
+  ["M9", 410.238, 366.0],
+  ["M9", 415.638, 366.0],
+  ["M9", 421.038, 366.0],
+  ["M9", 469.638, 366.0],
+  ["M9", 475.038, 366.0],
+  ["M9", 480.438, 366.0],
+  ["M9", 534.438, 366.0],
+  ["M9", 539.838, 366.0],
+  ["M9", 545.238, 366.0],
+  ["M9", 593.838, 366.0],
+  ["M9", 599.238, 366.0],
+  ["M9", 604.638, 366.0],
+  ["M9", 10.638, 383.7],
+  ["M9", 16.038, 383.7],
+  ["M9", 70.038, 383.7],
+  ["M9", 75.438, 383.7],
+  ["M9", 80.838, 383.7],
+  ["M9", 129.438, 383.7],
+  ["M9", 134.838, 383.7],
+  ["M9", 140.238, 383.7],
+  ["M9", 194.238, 383.7],
+  ["M9", 199.638, 383.7],
+  ["M9", 205.038, 383.7],
+  ["M9", 253.638, 383.7],
+  ["M9", 259.038, 383.7],
+  ["M9", 264.438, 383.7],
+  ["M9", 318.438, 383.7],
+  ["M9", 323.838, 383.7],
+  ["M9", 329.238, 383.7],
+  ["M9", 377.838, 383.7],
+  ["M9", 383.238, 383.7],
+  ["M9", 388.638, 383.7],
+  ["M9", 442.638, 383.7],
+  ["M9", 448.038, 383.7],
+  ["M9", 453.438, 383.7],
+  ["M9", 502.038, 383.7],
+  ["M9", 507.438, 383.7],
+  ["M9", 512.838, 383.7],
+  ["M9", 566.838, 383.7],
+  ["M9", 572.238, 383.7],
+  ["M9", 577.638, 383.7],
+  ["M9", 626.238, 383.7],
+  ["M9", 631.638, 383.7],
+  ["M9", 637.038, 383.7],
+  ["M9", 37.638, 436.8],
+  ["M9", 43.038, 436.8],
+  ["M9", 48.438, 436.8],
+  ["M9", 102.438, 436.8],
+  ["M9", 107.838, 436.8],
+  ["M9", 113.238, 436.8],
+  ["M9", 161.838, 436.8],
+  ["M9", 167.238, 436.8],
+  ["M9", 172.638, 436.8],
+  ["M9", 226.638, 436.8],
+  ["M9", 232.038, 436.8],
+  ["M9", 237.438, 436.8],
+  ["M9", 286.038, 436.8],
+  ["M9", 291.438, 436.8],
+  ["M9", 296.838, 436.8],
+  ["M9", 350.838, 436.8],
+  ["M9", 356.238, 436.8],
+  ["M9", 410.238, 436.8],
+  ["M9", 415.638, 436.8],
+  ["M9", 421.038, 436.8],
+  ["M9", 469.638, 436.8],
+  ["M9", 475.038, 436.8],
+  ["M9", 480.438, 436.8],
+  ["M9", 534.438, 436.8],
+  ["M9", 539.838, 436.8],
+  ["M9", 545.238, 436.8],
+  ["M9", 593.838, 436.8],
+  ["M9", 599.238, 436.8],
+  ["M9", 604.638, 436.8],
+  ["M9", 10.638, 454.5],
+  ["M9", 16.038, 454.5],
+  ["M9", 70.038, 454.5],
+  ["M9", 75.438, 454.5],
+  ["M9", 80.838, 454.5],
+  ["M9", 129.438, 454.5],
+  ["M9", 134.838, 454.5],
+  ["M9", 140.238, 454.5],
+  ["M9", 194.238, 454.5],
+  ["M9", 199.638, 454.5],
+  ["M9", 205.038, 454.5],
+  ["M9", 253.638, 454.5],
+  ["M9", 259.038, 454.5],
+  ["M9", 264.438, 454.5],
+  ["M9", 318.438, 454.5],
+  ["M9", 323.838, 454.5],
+  ["M9", 329.238, 454.5],
+  ["M9", 377.838, 454.5],
+  ["M9", 383.238, 454.5],
+  ["M9", 388.638, 454.5],
+  ["M9", 442.638, 454.5],
+  ["M9", 448.038, 454.5],
+  ["M9", 453.438, 454.5],
+  ["M9", 502.038, 454.5],
+  ["M9", 507.438, 454.5],
+  ["M9", 512.838, 454.5],
+  ["M9", 566.838, 454.5],
+  ["M9", 572.238, 454.5],
+  ["M9", 577.638, 454.5],
+  ["M9", 626.238, 454.5],
+  ["M9", 631.638, 454.5],
+  ["M9", 637.038, 454.5]
 ]
 sources.VSS = [
-  ["M9", 45.738, 50.0],
-  ["M9", 51.138, 50.0],
-  ["M9", 56.538, 50.0],
-  ["M9", 94.338, 50.0],
-  ["M9", 99.738, 50.0],
-  ["M9", 105.138, 50.0],
-  ["M9", 142.938, 50.0],
-  ["M9", 148.338, 50.0],
-  ["M9", 153.738, 50.0],
-  ["M9", 196.938, 50.0],
-  ["M9", 202.338, 50.0],
-  ["M9", 207.738, 50.0],
-  ["M9", 245.538, 50.0],
-  ["M9", 250.938, 50.0],
-  ["M9", 256.338, 50.0],
-  ["M9", 294.138, 50.0],
-  ["M9", 299.538, 50.0],
-  ["M9", 304.938, 50.0],
-  ["M9", 342.738, 50.0],
-  ["M9", 348.138, 50.0],
-  ["M9", 353.538, 50.0],
-  ["M9", 396.738, 50.0],
-  ["M9", 402.138, 50.0],
-  ["M9", 407.538, 50.0],
-  ["M9", 445.338, 50.0],
-  ["M9", 450.738, 50.0],
-  ["M9", 456.138, 50.0],
-  ["M9", 493.938, 50.0],
-  ["M9", 499.338, 50.0],
-  ["M9", 504.738, 50.0],
-  ["M9", 542.538, 50.0],
-  ["M9", 547.938, 50.0],
-  ["M9", 553.338, 50.0],
-  ["M9", 596.538, 50.0],
-  ["M9", 601.938, 50.0],
-  ["M9", 607.338, 50.0],
-  ["M9", 45.738, 100.0],
-  ["M9", 51.138, 100.0],
-  ["M9", 56.538, 100.0],
-  ["M9", 94.338, 100.0],
-  ["M9", 99.738, 100.0],
-  ["M9", 105.138, 100.0],
-  ["M9", 142.938, 100.0],
-  ["M9", 148.338, 100.0],
-  ["M9", 153.738, 100.0],
-  ["M9", 196.938, 100.0],
-  ["M9", 202.338, 100.0],
-  ["M9", 207.738, 100.0],
-  ["M9", 245.538, 100.0],
-  ["M9", 250.938, 100.0],
-  ["M9", 256.338, 100.0],
-  ["M9", 294.138, 100.0],
-  ["M9", 299.538, 100.0],
-  ["M9", 304.938, 100.0],
-  ["M9", 342.738, 100.0],
-  ["M9", 348.138, 100.0],
-  ["M9", 353.538, 100.0],
-  ["M9", 396.738, 100.0],
-  ["M9", 402.138, 100.0],
-  ["M9", 407.538, 100.0],
-  ["M9", 445.338, 100.0],
-  ["M9", 450.738, 100.0],
-  ["M9", 456.138, 100.0],
-  ["M9", 493.938, 100.0],
-  ["M9", 499.338, 100.0],
-  ["M9", 504.738, 100.0],
-  ["M9", 542.538, 100.0],
-  ["M9", 547.938, 100.0],
-  ["M9", 553.338, 100.0],
-  ["M9", 596.538, 100.0],
-  ["M9", 601.938, 100.0],
-  ["M9", 607.338, 100.0],
-  ["M9", 45.738, 150.0],
-  ["M9", 51.138, 150.0],
-  ["M9", 56.538, 150.0],
-  ["M9", 94.338, 150.0],
-  ["M9", 99.738, 150.0],
-  ["M9", 105.138, 150.0],
-  ["M9", 142.938, 150.0],
-  ["M9", 148.338, 150.0],
-  ["M9", 153.738, 150.0],
-  ["M9", 196.938, 150.0],
-  ["M9", 202.338, 150.0],
-  ["M9", 207.738, 150.0],
-  ["M9", 245.538, 150.0],
-  ["M9", 250.938, 150.0],
-  ["M9", 256.338, 150.0],
-  ["M9", 294.138, 150.0],
-  ["M9", 299.538, 150.0],
-  ["M9", 304.938, 150.0],
-  ["M9", 342.738, 150.0],
-  ["M9", 348.138, 150.0],
-  ["M9", 353.538, 150.0],
-  ["M9", 396.738, 150.0],
-  ["M9", 402.138, 150.0],
-  ["M9", 407.538, 150.0],
-  ["M9", 445.338, 150.0],
-  ["M9", 450.738, 150.0],
-  ["M9", 456.138, 150.0],
-  ["M9", 493.938, 150.0],
-  ["M9", 499.338, 150.0],
-  ["M9", 504.738, 150.0],
-  ["M9", 542.538, 150.0],
-  ["M9", 547.938, 150.0],
-  ["M9", 553.338, 150.0],
-  ["M9", 596.538, 150.0],
-  ["M9", 601.938, 150.0],
-  ["M9", 607.338, 150.0],
-  ["M9", 45.738, 200.0],
-  ["M9", 51.138, 200.0],
-  ["M9", 56.538, 200.0],
-  ["M9", 94.338, 200.0],
-  ["M9", 99.738, 200.0],
-  ["M9", 105.138, 200.0],
-  ["M9", 142.938, 200.0],
-  ["M9", 148.338, 200.0],
-  ["M9", 153.738, 200.0],
-  ["M9", 196.938, 200.0],
-  ["M9", 202.338, 200.0],
-  ["M9", 207.738, 200.0],
-  ["M9", 245.538, 200.0],
-  ["M9", 250.938, 200.0],
-  ["M9", 256.338, 200.0],
-  ["M9", 294.138, 200.0],
-  ["M9", 299.538, 200.0],
-  ["M9", 304.938, 200.0],
-  ["M9", 342.738, 200.0],
-  ["M9", 348.138, 200.0],
-  ["M9", 353.538, 200.0],
-  ["M9", 396.738, 200.0],
-  ["M9", 402.138, 200.0],
-  ["M9", 407.538, 200.0],
-  ["M9", 445.338, 200.0],
-  ["M9", 450.738, 200.0],
-  ["M9", 456.138, 200.0],
-  ["M9", 493.938, 200.0],
-  ["M9", 499.338, 200.0],
-  ["M9", 504.738, 200.0],
-  ["M9", 542.538, 200.0],
-  ["M9", 547.938, 200.0],
-  ["M9", 553.338, 200.0],
-  ["M9", 596.538, 200.0],
-  ["M9", 601.938, 200.0],
-  ["M9", 607.338, 200.0],
-  ["M9", 45.738, 250.0],
-  ["M9", 51.138, 250.0],
-  ["M9", 56.538, 250.0],
-  ["M9", 94.338, 250.0],
-  ["M9", 99.738, 250.0],
-  ["M9", 105.138, 250.0],
-  ["M9", 142.938, 250.0],
-  ["M9", 148.338, 250.0],
-  ["M9", 153.738, 250.0],
-  ["M9", 196.938, 250.0],
-  ["M9", 202.338, 250.0],
-  ["M9", 207.738, 250.0],
-  ["M9", 245.538, 250.0],
-  ["M9", 250.938, 250.0],
-  ["M9", 256.338, 250.0],
-  ["M9", 294.138, 250.0],
-  ["M9", 299.538, 250.0],
-  ["M9", 304.938, 250.0],
-  ["M9", 342.738, 250.0],
-  ["M9", 348.138, 250.0],
-  ["M9", 353.538, 250.0],
-  ["M9", 396.738, 250.0],
-  ["M9", 402.138, 250.0],
-  ["M9", 407.538, 250.0],
-  ["M9", 445.338, 250.0],
-  ["M9", 450.738, 250.0],
-  ["M9", 456.138, 250.0],
-  ["M9", 493.938, 250.0],
-  ["M9", 499.338, 250.0],
-  ["M9", 504.738, 250.0],
-  ["M9", 542.538, 250.0],
-  ["M9", 547.938, 250.0],
-  ["M9", 553.338, 250.0],
-  ["M9", 596.538, 250.0],
-  ["M9", 601.938, 250.0],
-  ["M9", 607.338, 250.0],
-  ["M9", 45.738, 300.0],
-  ["M9", 51.138, 300.0],
-  ["M9", 56.538, 300.0],
-  ["M9", 94.338, 300.0],
-  ["M9", 99.738, 300.0],
-  ["M9", 105.138, 300.0],
-  ["M9", 142.938, 300.0],
-  ["M9", 148.338, 300.0],
-  ["M9", 153.738, 300.0],
-  ["M9", 196.938, 300.0],
-  ["M9", 202.338, 300.0],
-  ["M9", 207.738, 300.0],
-  ["M9", 245.538, 300.0],
-  ["M9", 250.938, 300.0],
-  ["M9", 256.338, 300.0],
-  ["M9", 294.138, 300.0],
-  ["M9", 299.538, 300.0],
-  ["M9", 304.938, 300.0],
-  ["M9", 342.738, 300.0],
-  ["M9", 348.138, 300.0],
-  ["M9", 353.538, 300.0],
-  ["M9", 396.738, 300.0],
-  ["M9", 402.138, 300.0],
-  ["M9", 407.538, 300.0],
-  ["M9", 445.338, 300.0],
-  ["M9", 450.738, 300.0],
-  ["M9", 456.138, 300.0],
-  ["M9", 493.938, 300.0],
-  ["M9", 499.338, 300.0],
-  ["M9", 504.738, 300.0],
-  ["M9", 542.538, 300.0],
-  ["M9", 547.938, 300.0],
-  ["M9", 553.338, 300.0],
-  ["M9", 596.538, 300.0],
-  ["M9", 601.938, 300.0],
-  ["M9", 607.338, 300.0],
-  ["M9", 45.738, 350.0],
-  ["M9", 51.138, 350.0],
-  ["M9", 56.538, 350.0],
-  ["M9", 94.338, 350.0],
-  ["M9", 99.738, 350.0],
-  ["M9", 105.138, 350.0],
-  ["M9", 142.938, 350.0],
-  ["M9", 148.338, 350.0],
-  ["M9", 153.738, 350.0],
-  ["M9", 196.938, 350.0],
-  ["M9", 202.338, 350.0],
-  ["M9", 207.738, 350.0],
-  ["M9", 245.538, 350.0],
-  ["M9", 250.938, 350.0],
-  ["M9", 256.338, 350.0],
-  ["M9", 294.138, 350.0],
-  ["M9", 299.538, 350.0],
-  ["M9", 304.938, 350.0],
-  ["M9", 342.738, 350.0],
-  ["M9", 348.138, 350.0],
-  ["M9", 353.538, 350.0],
-  ["M9", 396.738, 350.0],
-  ["M9", 402.138, 350.0],
-  ["M9", 407.538, 350.0],
-  ["M9", 445.338, 350.0],
-  ["M9", 450.738, 350.0],
-  ["M9", 456.138, 350.0],
-  ["M9", 493.938, 350.0],
-  ["M9", 499.338, 350.0],
-  ["M9", 504.738, 350.0],
-  ["M9", 542.538, 350.0],
-  ["M9", 547.938, 350.0],
-  ["M9", 553.338, 350.0],
-  ["M9", 596.538, 350.0],
-  ["M9", 601.938, 350.0],
-  ["M9", 607.338, 350.0],
-  ["M9", 45.738, 400.0],
-  ["M9", 51.138, 400.0],
-  ["M9", 56.538, 400.0],
-  ["M9", 94.338, 400.0],
-  ["M9", 99.738, 400.0],
-  ["M9", 105.138, 400.0],
-  ["M9", 142.938, 400.0],
-  ["M9", 148.338, 400.0],
-  ["M9", 153.738, 400.0],
-  ["M9", 196.938, 400.0],
-  ["M9", 202.338, 400.0],
-  ["M9", 207.738, 400.0],
-  ["M9", 245.538, 400.0],
-  ["M9", 250.938, 400.0],
-  ["M9", 256.338, 400.0],
-  ["M9", 294.138, 400.0],
-  ["M9", 299.538, 400.0],
-  ["M9", 304.938, 400.0],
-  ["M9", 342.738, 400.0],
-  ["M9", 348.138, 400.0],
-  ["M9", 353.538, 400.0],
-  ["M9", 396.738, 400.0],
-  ["M9", 402.138, 400.0],
-  ["M9", 407.538, 400.0],
-  ["M9", 445.338, 400.0],
-  ["M9", 450.738, 400.0],
-  ["M9", 456.138, 400.0],
-  ["M9", 493.938, 400.0],
-  ["M9", 499.338, 400.0],
-  ["M9", 504.738, 400.0],
-  ["M9", 542.538, 400.0],
-  ["M9", 547.938, 400.0],
-  ["M9", 553.338, 400.0],
-  ["M9", 596.538, 400.0],
-  ["M9", 601.938, 400.0],
-  ["M9", 607.338, 400.0],
-  ["M9", 45.738, 450.0],
-  ["M9", 51.138, 450.0],
-  ["M9", 56.538, 450.0],
-  ["M9", 94.338, 450.0],
-  ["M9", 99.738, 450.0],
-  ["M9", 105.138, 450.0],
-  ["M9", 142.938, 450.0],
-  ["M9", 148.338, 450.0],
-  ["M9", 153.738, 450.0],
-  ["M9", 196.938, 450.0],
-  ["M9", 202.338, 450.0],
-  ["M9", 207.738, 450.0],
-  ["M9", 245.538, 450.0],
-  ["M9", 250.938, 450.0],
-  ["M9", 256.338, 450.0],
-  ["M9", 294.138, 450.0],
-  ["M9", 299.538, 450.0],
-  ["M9", 304.938, 450.0],
-  ["M9", 342.738, 450.0],
-  ["M9", 348.138, 450.0],
-  ["M9", 353.538, 450.0],
-  ["M9", 396.738, 450.0],
-  ["M9", 402.138, 450.0],
-  ["M9", 407.538, 450.0],
-  ["M9", 445.338, 450.0],
-  ["M9", 450.738, 450.0],
-  ["M9", 456.138, 450.0],
-  ["M9", 493.938, 450.0],
-  ["M9", 499.338, 450.0],
-  ["M9", 504.738, 450.0],
-  ["M9", 542.538, 450.0],
-  ["M9", 547.938, 450.0],
-  ["M9", 553.338, 450.0],
-  ["M9", 596.538, 450.0],
-  ["M9", 601.938, 450.0],
-  ["M9", 607.338, 450.0]
+  ["M9", 40.338, 47.4],
+  ["M9", 45.738, 47.4],
+  ["M9", 51.138, 47.4],
+  ["M9", 99.738, 47.4],
+  ["M9", 105.138, 47.4],
+  ["M9", 110.538, 47.4],
+  ["M9", 164.538, 47.4],
+  ["M9", 169.938, 47.4],
+  ["M9", 175.338, 47.4],
+  ["M9", 223.938, 47.4],
+  ["M9", 229.338, 47.4],
+  ["M9", 234.738, 47.4],
+  ["M9", 288.738, 47.4],
+  ["M9", 294.138, 47.4],
+  ["M9", 348.138, 47.4],
+  ["M9", 353.538, 47.4],
+  ["M9", 358.938, 47.4],
+  ["M9", 407.538, 47.4],
+  ["M9", 412.938, 47.4],
+  ["M9", 418.338, 47.4],
+  ["M9", 472.338, 47.4],
+  ["M9", 477.738, 47.4],
+  ["M9", 483.138, 47.4],
+  ["M9", 531.738, 47.4],
+  ["M9", 537.138, 47.4],
+  ["M9", 542.538, 47.4],
+  ["M9", 596.538, 47.4],
+  ["M9", 601.938, 47.4],
+  ["M9", 607.338, 47.4],
+  ["M9", 7.938, 65.1],
+  ["M9", 13.338, 65.1],
+  ["M9", 18.738, 65.1],
+  ["M9", 67.338, 65.1],
+  ["M9", 72.738, 65.1],
+  ["M9", 78.138, 65.1],
+  ["M9", 132.138, 65.1],
+  ["M9", 137.538, 65.1],
+  ["M9", 142.938, 65.1],
+  ["M9", 191.538, 65.1],
+  ["M9", 196.938, 65.1],
+  ["M9", 202.338, 65.1],
+  ["M9", 256.338, 65.1],
+  ["M9", 261.738, 65.1],
+  ["M9", 267.138, 65.1],
+  ["M9", 315.738, 65.1],
+  ["M9", 321.138, 65.1],
+  ["M9", 326.538, 65.1],
+  ["M9", 380.538, 65.1],
+  ["M9", 385.938, 65.1],
+  ["M9", 391.338, 65.1],
+  ["M9", 439.938, 65.1],
+  ["M9", 445.338, 65.1],
+  ["M9", 450.738, 65.1],
+  ["M9", 504.738, 65.1],
+  ["M9", 510.138, 65.1],
+  ["M9", 515.538, 65.1],
+  ["M9", 564.138, 65.1],
+  ["M9", 569.538, 65.1],
+  ["M9", 574.938, 65.1],
+  ["M9", 628.938, 65.1],
+  ["M9", 634.338, 65.1],
+  ["M9", 639.738, 65.1],
+  ["M9", 40.338, 118.2],
+  ["M9", 45.738, 118.2],
+  ["M9", 51.138, 118.2],
+  ["M9", 99.738, 118.2],
+  ["M9", 105.138, 118.2],
+  ["M9", 110.538, 118.2],
+  ["M9", 164.538, 118.2],
+  ["M9", 169.938, 118.2],
+  ["M9", 175.338, 118.2],
+  ["M9", 223.938, 118.2],
+  ["M9", 229.338, 118.2],
+  ["M9", 234.738, 118.2],
+  ["M9", 288.738, 118.2],
+  ["M9", 294.138, 118.2],
+  ["M9", 348.138, 118.2],
+  ["M9", 353.538, 118.2],
+  ["M9", 358.938, 118.2],
+  ["M9", 407.538, 118.2],
+  ["M9", 412.938, 118.2],
+  ["M9", 418.338, 118.2],
+  ["M9", 472.338, 118.2],
+  ["M9", 477.738, 118.2],
+  ["M9", 483.138, 118.2],
+  ["M9", 531.738, 118.2],
+  ["M9", 537.138, 118.2],
+  ["M9", 542.538, 118.2],
+  ["M9", 596.538, 118.2],
+  ["M9", 601.938, 118.2],
+  ["M9", 607.338, 118.2],
+  ["M9", 7.938, 135.9],
+  ["M9", 13.338, 135.9],
+  ["M9", 18.738, 135.9],
+  ["M9", 67.338, 135.9],
+  ["M9", 72.738, 135.9],
+  ["M9", 78.138, 135.9],
+  ["M9", 132.138, 135.9],
+  ["M9", 137.538, 135.9],
+  ["M9", 142.938, 135.9],
+  ["M9", 191.538, 135.9],
+  ["M9", 196.938, 135.9],
+  ["M9", 202.338, 135.9],
+  ["M9", 256.338, 135.9],
+  ["M9", 261.738, 135.9],
+  ["M9", 267.138, 135.9],
+  ["M9", 315.738, 135.9],
+  ["M9", 321.138, 135.9],
+  ["M9", 326.538, 135.9],
+  ["M9", 380.538, 135.9],
+  ["M9", 385.938, 135.9],
+  ["M9", 391.338, 135.9],
+  ["M9", 439.938, 135.9],
+  ["M9", 445.338, 135.9],
+  ["M9", 450.738, 135.9],
+  ["M9", 504.738, 135.9],
+  ["M9", 510.138, 135.9],
+  ["M9", 515.538, 135.9],
+  ["M9", 564.138, 135.9],
+  ["M9", 569.538, 135.9],
+  ["M9", 574.938, 135.9],
+  ["M9", 628.938, 135.9],
+  ["M9", 634.338, 135.9],
+  ["M9", 639.738, 135.9],
+  ["M9", 40.338, 189.0],
+  ["M9", 45.738, 189.0],
+  ["M9", 51.138, 189.0],
+  ["M9", 99.738, 189.0],
+  ["M9", 105.138, 189.0],
+  ["M9", 110.538, 189.0],
+  ["M9", 164.538, 189.0],
+  ["M9", 169.938, 189.0],
+  ["M9", 175.338, 189.0],
+  ["M9", 223.938, 189.0],
+  ["M9", 229.338, 189.0],
+  ["M9", 234.738, 189.0],
+  ["M9", 288.738, 189.0],
+  ["M9", 294.138, 189.0],
+  ["M9", 348.138, 189.0],
+  ["M9", 353.538, 189.0],
+  ["M9", 358.938, 189.0],
+  ["M9", 407.538, 189.0],
+  ["M9", 412.938, 189.0],
+  ["M9", 418.338, 189.0],
+  ["M9", 472.338, 189.0],
+  ["M9", 477.738, 189.0],
+  ["M9", 483.138, 189.0],
+  ["M9", 531.738, 189.0],
+  ["M9", 537.138, 189.0],
+  ["M9", 542.538, 189.0],
+  ["M9", 596.538, 189.0],
+  ["M9", 601.938, 189.0],
+  ["M9", 607.338, 189.0],
+  ["M9", 7.938, 206.7],
+  ["M9", 13.338, 206.7],
+  ["M9", 18.738, 206.7],
+  ["M9", 67.338, 206.7],
+  ["M9", 72.738, 206.7],
+  ["M9", 78.138, 206.7],
+  ["M9", 132.138, 206.7],
+  ["M9", 137.538, 206.7],
+  ["M9", 142.938, 206.7],
+  ["M9", 191.538, 206.7],
+  ["M9", 196.938, 206.7],
+  ["M9", 202.338, 206.7],
+  ["M9", 256.338, 206.7],
+  ["M9", 261.738, 206.7],
+  ["M9", 267.138, 206.7],
+  ["M9", 315.738, 206.7],
+  ["M9", 321.138, 206.7],
+  ["M9", 326.538, 206.7],
+  ["M9", 380.538, 206.7],
+  ["M9", 385.938, 206.7],
+  ["M9", 391.338, 206.7],
+  ["M9", 439.938, 206.7],
+  ["M9", 445.338, 206.7],
+  ["M9", 450.738, 206.7],
+  ["M9", 504.738, 206.7],
+  ["M9", 510.138, 206.7],
+  ["M9", 515.538, 206.7],
+  ["M9", 564.138, 206.7],
+  ["M9", 569.538, 206.7],
+  ["M9", 574.938, 206.7],
+  ["M9", 628.938, 206.7],
+  ["M9", 634.338, 206.7],
+  ["M9", 639.738, 206.7],
+  ["M9", 40.338, 259.8],
+  ["M9", 45.738, 259.8],
+  ["M9", 51.138, 259.8],
+  ["M9", 99.738, 259.8],
+  ["M9", 105.138, 259.8],
+  ["M9", 110.538, 259.8],
+  ["M9", 164.538, 259.8],
+  ["M9", 169.938, 259.8],
+  ["M9", 175.338, 259.8],
+  ["M9", 223.938, 259.8],
+  ["M9", 229.338, 259.8],
+  ["M9", 234.738, 259.8],
+  ["M9", 288.738, 259.8],
+  ["M9", 294.138, 259.8],
+  ["M9", 348.138, 259.8],
+  ["M9", 353.538, 259.8],
+  ["M9", 358.938, 259.8],
+  ["M9", 407.538, 259.8],
+  ["M9", 412.938, 259.8],
+  ["M9", 418.338, 259.8],
+  ["M9", 472.338, 259.8],
+  ["M9", 477.738, 259.8],
+  ["M9", 483.138, 259.8],
+  ["M9", 531.738, 259.8],
+  ["M9", 537.138, 259.8],
+  ["M9", 542.538, 259.8],
+  ["M9", 596.538, 259.8],
+  ["M9", 601.938, 259.8],
+  ["M9", 607.338, 259.8],
+  ["M9", 7.938, 277.5],
+  ["M9", 13.338, 277.5],
+  ["M9", 18.738, 277.5],
+  ["M9", 67.338, 277.5],
+  ["M9", 72.738, 277.5],
+  ["M9", 78.138, 277.5],
+  ["M9", 132.138, 277.5],
+  ["M9", 137.538, 277.5],
+  ["M9", 142.938, 277.5],
+  ["M9", 191.538, 277.5],
+  ["M9", 196.938, 277.5],
+  ["M9", 202.338, 277.5],
+  ["M9", 256.338, 277.5],
+  ["M9", 261.738, 277.5],
+  ["M9", 267.138, 277.5],
+  ["M9", 315.738, 277.5],
+  ["M9", 321.138, 277.5],
+  ["M9", 326.538, 277.5],
+  ["M9", 380.538, 277.5],
+  ["M9", 385.938, 277.5],
+  ["M9", 391.338, 277.5],
+  ["M9", 439.938, 277.5],
+  ["M9", 445.338, 277.5],
+  ["M9", 450.738, 277.5],
+  ["M9", 504.738, 277.5],
+  ["M9", 510.138, 277.5],
+  ["M9", 515.538, 277.5],
+  ["M9", 564.138, 277.5],
+  ["M9", 569.538, 277.5],
+  ["M9", 574.938, 277.5],
+  ["M9", 628.938, 277.5],
+  ["M9", 634.338, 277.5],
+  ["M9", 639.738, 277.5],
+  ["M9", 40.338, 330.6],
+  ["M9", 45.738, 330.6],
+  ["M9", 51.138, 330.6],
+  ["M9", 99.738, 330.6],
+  ["M9", 105.138, 330.6],
+  ["M9", 110.538, 330.6],
+  ["M9", 164.538, 330.6],
+  ["M9", 169.938, 330.6],
+  ["M9", 175.338, 330.6],
+  ["M9", 223.938, 330.6],
+  ["M9", 229.338, 330.6],
+  ["M9", 234.738, 330.6],
+  ["M9", 288.738, 330.6],
+  ["M9", 294.138, 330.6],
+  ["M9", 348.138, 330.6],
+  ["M9", 353.538, 330.6],
+  ["M9", 358.938, 330.6],
+  ["M9", 407.538, 330.6],
+  ["M9", 412.938, 330.6],
+  ["M9", 418.338, 330.6],
+  ["M9", 472.338, 330.6],
+  ["M9", 477.738, 330.6],
+  ["M9", 483.138, 330.6],
+  ["M9", 531.738, 330.6],
+  ["M9", 537.138, 330.6],
+  ["M9", 542.538, 330.6],
+  ["M9", 596.538, 330.6],
+  ["M9", 601.938, 330.6],
+  ["M9", 607.338, 330.6],
+  ["M9", 7.938, 348.3],
+  ["M9", 13.338, 348.3],
+  ["M9", 18.738, 348.3],
+  ["M9", 67.338, 348.3],
+  ["M9", 72.738, 348.3],
+  ["M9", 78.138, 348.3],
+  ["M9", 132.138, 348.3],
+  ["M9", 137.538, 348.3],
+  ["M9", 142.938, 348.3],
+  ["M9", 191.538, 348.3],
+  ["M9", 196.938, 348.3],
+  ["M9", 202.338, 348.3],
+  ["M9", 256.338, 348.3],
+  ["M9", 261.738, 348.3],
+  ["M9", 267.138, 348.3],
+  ["M9", 315.738, 348.3],
+  ["M9", 321.138, 348.3],
+  ["M9", 326.538, 348.3],
+  ["M9", 380.538, 348.3],
+  ["M9", 385.938, 348.3],
+  ["M9", 391.338, 348.3],
+  ["M9", 439.938, 348.3],
+  ["M9", 445.338, 348.3],
+  ["M9", 450.738, 348.3],
+  ["M9", 504.738, 348.3],
+  ["M9", 510.138, 348.3],
+  ["M9", 515.538, 348.3],
+  ["M9", 564.138, 348.3],
+  ["M9", 569.538, 348.3],
+  ["M9", 574.938, 348.3],
+  ["M9", 628.938, 348.3],
+  ["M9", 634.338, 348.3],
+  ["M9", 639.738, 348.3],
+  ["M9", 40.338, 401.4],
+  ["M9", 45.738, 401.4],
+  ["M9", 51.138, 401.4],
+  ["M9", 99.738, 401.4],
+  ["M9", 105.138, 401.4],
+  ["M9", 110.538, 401.4],
+  ["M9", 164.538, 401.4],
+  ["M9", 169.938, 401.4],
+  ["M9", 175.338, 401.4],
+  ["M9", 223.938, 401.4],
+  ["M9", 229.338, 401.4],
+  ["M9", 234.738, 401.4],
+  ["M9", 288.738, 401.4],
+  ["M9", 294.138, 401.4],
+  ["M9", 348.138, 401.4],
+  ["M9", 353.538, 401.4],
+  ["M9", 358.938, 401.4],
+  ["M9", 407.538, 401.4],
+  ["M9", 412.938, 401.4],
+  ["M9", 418.338, 401.4],
+  ["M9", 472.338, 401.4],
+  ["M9", 477.738, 401.4],
+  ["M9", 483.138, 401.4],
+  ["M9", 531.738, 401.4],
+  ["M9", 537.138, 401.4],
+  ["M9", 542.538, 401.4],
+  ["M9", 596.538, 401.4],
+  ["M9", 601.938, 401.4],
+  ["M9", 607.338, 401.4],
+  ["M9", 7.938, 419.1],
+  ["M9", 13.338, 419.1],
+  ["M9", 18.738, 419.1],
+  ["M9", 67.338, 419.1],
+  ["M9", 72.738, 419.1],
+  ["M9", 78.138, 419.1],
+  ["M9", 132.138, 419.1],
+  ["M9", 137.538, 419.1],
+  ["M9", 142.938, 419.1],
+  ["M9", 191.538, 419.1],
+  ["M9", 196.938, 419.1],
+  ["M9", 202.338, 419.1],
+  ["M9", 256.338, 419.1],
+  ["M9", 261.738, 419.1],
+  ["M9", 267.138, 419.1],
+  ["M9", 315.738, 419.1],
+  ["M9", 321.138, 419.1],
+  ["M9", 326.538, 419.1],
+  ["M9", 380.538, 419.1],
+  ["M9", 385.938, 419.1],
+  ["M9", 391.338, 419.1],
+  ["M9", 439.938, 419.1],
+  ["M9", 445.338, 419.1],
+  ["M9", 450.738, 419.1],
+  ["M9", 504.738, 419.1],
+  ["M9", 510.138, 419.1],
+  ["M9", 515.538, 419.1],
+  ["M9", 564.138, 419.1],
+  ["M9", 569.538, 419.1],
+  ["M9", 574.938, 419.1],
+  ["M9", 628.938, 419.1],
+  ["M9", 634.338, 419.1],
+  ["M9", 639.738, 419.1],
+  ["M9", 40.338, 472.2],
+  ["M9", 45.738, 472.2],
+  ["M9", 51.138, 472.2],
+  ["M9", 99.738, 472.2],
+  ["M9", 105.138, 472.2],
+  ["M9", 110.538, 472.2],
+  ["M9", 164.538, 472.2],
+  ["M9", 169.938, 472.2],
+  ["M9", 175.338, 472.2],
+  ["M9", 223.938, 472.2],
+  ["M9", 229.338, 472.2],
+  ["M9", 234.738, 472.2],
+  ["M9", 288.738, 472.2],
+  ["M9", 294.138, 472.2],
+  ["M9", 348.138, 472.2],
+  ["M9", 353.538, 472.2],
+  ["M9", 358.938, 472.2],
+  ["M9", 407.538, 472.2],
+  ["M9", 412.938, 472.2],
+  ["M9", 418.338, 472.2],
+  ["M9", 472.338, 472.2],
+  ["M9", 477.738, 472.2],
+  ["M9", 483.138, 472.2],
+  ["M9", 531.738, 472.2],
+  ["M9", 537.138, 472.2],
+  ["M9", 542.538, 472.2],
+  ["M9", 596.538, 472.2],
+  ["M9", 601.938, 472.2],
+  ["M9", 607.338, 472.2]
 ]
 
 # =============================================================================

@@ -265,15 +265,18 @@ CHECK_GRID_DROP = ( mkdir -p $(dir $(2)) && \
 check-grid-drop:
 	@$(call CHECK_GRID_DROP,$(GRID_DROP_DEF),$(CHECK_DIR)/grid_drop/lme_top.log)
 
-# The M8 straps over the slices removed
-CHECK_GRID_DROP_CASE = $(CHECK_DIR)/cases/grid_drop_no_m8
+# A bump array that feeds the mesh only from the die's lower edge: the
+# configuration's feed points above 50 um dropped. (With the present bump
+# array the earlier case, the M8 straps over the slices removed, reads 0.56%
+# and 0.89% and no longer fails.)
+CHECK_GRID_DROP_CASE = $(CHECK_DIR)/cases/grid_drop_edge_bumps
 
 check-grid-drop-fails:
 	@mkdir -p $(CHECK_GRID_DROP_CASE)
-	awk -f $(CHECK_CASES)/grid_drop_no_m8.awk $(GRID_DROP_LEF) $(GRID_DROP_DEF) > $(CHECK_GRID_DROP_CASE)/lme_top.def
-	@! $(call CHECK_GRID_DROP,$(CHECK_GRID_DROP_CASE)/lme_top.def,$(CHECK_GRID_DROP_CASE)/lme_top.log)
-	grep -E '^GRID_DROP FAIL .*VSS spread [2-9]\.[0-9]+%' $(CHECK_GRID_DROP_CASE)/lme_top.log
-	rm -f $(CHECK_GRID_DROP_CASE)/lme_top.def
+	awk -f $(CHECK_CASES)/grid_drop_edge_bumps.awk $(GRID_DROP_CONFIG) > $(CHECK_GRID_DROP_CASE)/lme_top.toml
+	@! $(MAKE) --no-print-directory check-grid-drop GRID_DROP_CONFIG=$(CHECK_GRID_DROP_CASE)/lme_top.toml \
+	  CHECK_DIR=$(CHECK_GRID_DROP_CASE) GRID_DROP_POWER="$(GRID_DROP_POWER)"
+	grep -E '^GRID_DROP FAIL .*VSS spread [0-9]{2}\.[0-9]+%' $(CHECK_GRID_DROP_CASE)/grid_drop/lme_top.log
 
 # =============================================================================
 # Routed levels

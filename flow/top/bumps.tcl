@@ -2,11 +2,15 @@
 # bumps.tcl : supply feed points of the bump array
 # -----------------------------------------------------------------------------
 
-# tclsh bumps.tcl TOP.def prints the [power] sources of the sign-off
-# configuration, one point on every M9 strap of a rail under each bump pad.
+# tclsh bumps.tcl TOP.def SLICE.lef prints the [power] sources of the
+# sign-off configuration, one point on every M9 strap of a rail under each
+# bump pad.
 
 set file [open [lindex $argv 0]]
 set def [read $file]
+close $file
+set file [open [lindex $argv 1]]
+set lef [read $file]
 close $file
 
 regexp {UNITS DISTANCE MICRONS (\d+)} $def -> dbu
@@ -15,14 +19,66 @@ set die_width  [expr {$die_x / double($dbu)}]
 set die_height [expr {$die_y / double($dbu)}]
 
 # =============================================================================
+# Slices' supply lines
+# =============================================================================
+
+# A slice draws its current over its M6 pin straps, whose centres lie on one
+# line down the slice. The line's place comes from the slice's abstract, and
+# the slices' columns from their placements, which are all unmirrored in x.
+if {![regexp {PIN VDD\M(.*?)END VDD} $lef -> pin]} {
+  error "bumps: no pin VDD in [lindex $argv 1]"
+}
+set pin_left  Inf
+set pin_right -Inf
+foreach {- x1 x2} [regexp -all -inline {RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;} $pin] {
+  set pin_left  [expr {min($pin_left, $x1)}]
+  set pin_right [expr {max($pin_right, $x2)}]
+}
+set pin_centre [expr {($pin_left + $pin_right) / 2.0}]
+
+set columns {}
+foreach {- x orient} [regexp -all -inline {\- \S+ lme_slice \+ (?:FIXED|PLACED) \( (-?\d+) -?\d+ \) (\S+)} $def] {
+  if {$orient ni {N FS}} {
+    error "bumps: a slice placed $orient, mirrored in x"
+  }
+  lappend columns [expr {$x / double($dbu)}]
+}
+set columns [lsort -real -unique $columns]
+if {[llength $columns] < 2} {
+  error "bumps: fewer than two columns of slices in [lindex $argv 0]"
+}
+set slice_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set centre_line [expr {[lindex $columns 0] + $pin_centre}]
+
+# =============================================================================
 # Bump array
 # =============================================================================
 
-# Each rail has its bumps on a 50 um grid, and the two grids are offset by
-# half a pitch in x and y. A pad is 16 um wide.
-set pitch 50.0
-set pad   16.0
-set first [dict create VDD 25.0 VSS 50.0]
+# The bumps stand on a triangular lattice of columns a seventh of the slice
+# pitch apart, one column on every slice's supply line. Along a column they
+# stand 35.4 um apart and alternate between the rails, starting with VDD at
+# 12 um; every other column is shifted by half that. No two pads are then
+# closer than 35.4 um, and each rail has a bump on every slice's line every
+# 70.8 um, and on the next columns 31 um to each side. A pad is 16 um wide
+# and lies inside the die.
+set column_pitch [expr {$slice_pitch / 7.0}]
+set row_pitch    35.4
+set first_row    12.0
+set pad          16.0
+
+set bumps [dict create VDD {} VSS {}]
+set column [expr {int(ceil(($pad / 2 - $centre_line) / $column_pitch))}]
+for {} {$centre_line + $column * $column_pitch + $pad / 2 <= $die_width} {incr column} {
+  set bump_x [expr {$centre_line + $column * $column_pitch}]
+  set shift  [expr {($column % 2) ? $row_pitch / 2 : 0.0}]
+  for {set row 0} {1} {incr row} {
+    set bump_y [expr {$first_row + $shift + $row * $row_pitch}]
+    if {$bump_y + $pad / 2 > $die_height} {
+      break
+    }
+    dict lappend bumps [expr {$row % 2 ? "VSS" : "VDD"}] [list $bump_x $bump_y]
+  }
+}
 
 # =============================================================================
 # Straps
@@ -53,13 +109,12 @@ foreach net {VDD VSS} {
 puts "\[power\]"
 foreach net {VDD VSS} {
   set points {}
-  for {set bump_y [dict get $first $net]} {$bump_y + $pad / 2 <= $die_height} {set bump_y [expr {$bump_y + $pitch}]} {
-    for {set bump_x [dict get $first $net]} {$bump_x + $pad / 2 <= $die_width} {set bump_x [expr {$bump_x + $pitch}]} {
-      foreach strap [dict get $straps $net] {
-        lassign $strap x y1 y2
-        if {abs($x - $bump_x) <= $pad / 2 && $bump_y >= $y1 && $bump_y <= $y2} {
-          lappend points [list $x $bump_y]
-        }
+  foreach bump [dict get $bumps $net] {
+    lassign $bump bump_x bump_y
+    foreach strap [dict get $straps $net] {
+      lassign $strap x y1 y2
+      if {abs($x - $bump_x) <= $pad / 2 && $bump_y >= $y1 && $bump_y <= $y2} {
+        lappend points [list $x $bump_y]
       }
     }
   }
