@@ -40,7 +40,7 @@ help:
 	@echo "make model       protocol and pipeline models"
 	@echo "make synth-slice place-slice synth-top place-top"
 	@echo "make signoff     every level from a clean checkout (RECORD=1 records the figures,"
-	@echo "                 RELEASE=1 signs off the ECO levels with the release bars)"
+	@echo "                 RELEASE=1 signs off the ECO levels with the release bars and runs make handoff)"
 	@echo "make counts      placed instances of the routed levels"
 	@echo "make handoff     views of every level for chip integration, into build/handoff"
 	@echo "make top-picture the routed top from its GDS"
@@ -80,7 +80,8 @@ SIGNOFF_CONFIG = $(or $(SIGNOFF_CONFIG_$(LEVEL)),signoff/$(LEVEL).toml)
 SIGNOFF_LANES ?= 2
 
 # RELEASE=1 runs the levels of SIGNOFF_RELEASE_LEVELS with the release bars,
-# under which an item on the pending list fails. A release compares its
+# under which an item on the pending list fails, and then packages the
+# hand-off views of every level from the same build (make handoff). A release compares its
 # figures with runs/signoff.csv and records none, so RECORD=1 then records
 # the other levels only.
 SIGNOFF_RELEASE_LEVELS = lme_slice_eco lme_top_eco
@@ -92,6 +93,9 @@ signoff:
 	@test "$(abspath $(BUILD))" = "$(ROOT)/build" || { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	+$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+	$(if $(filter 1,$(RELEASE)),+$(MAKE) --no-print-directory handoff > $(SIGNOFF_DIR)/handoff.log 2>&1 \
+	  && echo "handoff: $$(grep -c . $(BUILD)/handoff/manifest.txt) files, manifest build/handoff/manifest.txt" \
+	  || { tail -20 $(SIGNOFF_DIR)/handoff.log; echo "handoff: FAIL"; exit 1; })
 	+@$(MAKE) --no-print-directory signoff-summary
 
 # The own checks are called through SIGNOFF_MAKE, which make -n leaves
