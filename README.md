@@ -53,16 +53,22 @@ Closed:
 
 Open:
 
-- The top's static drop in sign-off, 2.53% on VDD and 2.46% on VSS on the
-  ECO top (2.52% and 2.45% on the base top) against the top's 2%, in
-  `signoff/pending` as a tool item for both top levels. The check draws
-  each slice's whole current at the centres of its M6 pin straps, joined as
-  one pin, a line down the slice's middle that the slice's cells do not
-  draw. Three grid changes (runs 018: 6.31/7.83%, 3.70/3.80%, 2.52/2.45%)
-  brought it to the density limit of M8 over the slices. The project's own
-  solver of the same grid reads 1.06% on VDD and 1.08% on VSS on the ECO
-  top (1.05% and 1.08% on the base top) with the current along the straps
-  (`make check-grid-drop-eco`), and stands in.
+- The top's static drop in sign-off against the top's 2%: 2.53% on VDD and
+  2.46% on VSS on the ECO top with the bump array of run 022 (2.52% and
+  2.45% on the base top), in `signoff/pending` for both tops. Since commit
+  `3f58605` the bump array has a column on every slice's supply line
+  (specification, section 6.7; runs/023). The own solver with sign-off's
+  joined load and layer values reads 1.71% and 1.77% for it (2.47% and
+  2.37% for the old array), but sign-off's figure for it is not yet
+  measured with the slices' load, so the rows stay. Sign-off draws each
+  slice at about 70 mW, of which 41.7 mW is the kit's placeholder SRAM
+  Liberty power; at the specification's SRAM figures a slice draws about
+  28 mW and the block about 182 mW, not 433 mW (runs/023).
+- Release 1.1 (`make signoff RELEASE=1`, which now also runs `make
+  handoff`) has not been run; the figures below are still run 022's.
+- The slice's worst setup path carries four hold buffers from a 0 ps
+  minimum input budget on its configuration inputs (runs/023); the budget
+  is unchanged.
 - Nine mutants that neither a test kills nor a proof settles, each with its
   reason in runs/019.
 
