@@ -153,22 +153,33 @@ M2 rails. The network is solved by conjugate gradients. The power comes from
 the top's sign-off report, or is given as the power of a slice and of the
 top's own cells. The sign-off check draws a slice's current at the straps'
 centres, joined as one pin, and the same solver with that load reproduces its
-figures, as listed below for the routed top of run 018.
+figures, as listed below for the routed top of run 022 with the bump array
+of that run and with the array of run 023 (specification, section 6.7); the
+layout is the same in both. Sign-off's figure for the array of run 023 is
+that of run 024.
 
-.. table:: Drop of the routed top, % of 0.7 V
+.. table:: Drop of the routed top, % of 0.7 V, VDD / VSS
 
-   ===============================================  ======  ======
-   Load                                             VDD     VSS
-   ===============================================  ======  ======
-   Sign-off check (centres joined)                  2.52    2.45
-   Own solver, centres joined                       2.29    2.19
-   Own solver, current along the straps (judged)    1.05    1.08
-   Bad input, no M8 over the slices                 1.97    2.75
-   ===============================================  ======  ======
+   ===============================================  ===========  ===========
+   Load                                             Run 022      Run 023
+                                                    array        array
+   ===============================================  ===========  ===========
+   Sign-off check (centres joined)                  2.52 / 2.45  @SIGNOFF@
+   Own solver, centres joined, sign-off's M8 and    2.47 / 2.37  1.71 / 1.77
+   M9 values (--sheet M8=0.401,M9=0.401)
+   Own solver, centres joined, the rules' values    2.29 / 2.19  1.62 / 1.67
+   Own solver, current along the straps (judged)    1.05 / 1.08  0.43 / 0.71
+   Bad input, no M8 over the slices                 1.97 / 2.75  0.56 / 0.89
+   Bad input, feed points above 50 um dropped       --           36.28 / 34.10
+   ===============================================  ===========  ===========
 
-The solver's figures with the centres joined lie 8% under sign-off's, of
-which sign-off's own layer values, M8 and M9 at M7's 0.401 ohm a square
-against the rules' 0.338 and 0.356, explain most.
+With the rules' values the solver's figures with the centres joined lie 8%
+under sign-off's; sign-off's own layer values, M8 and M9 at M7's 0.401 ohm
+a square against the rules' 0.338 and 0.356, explain most of it, and with
+them the solver comes within 2% (run 022's array). With the bump array of
+run 023 the top without its M8 straps over the slices no longer fails, so
+the bad input is now the array cut down to the feed points within 50 um of
+the die's lower edge (``tests/cases/grid_drop_edge_bumps.awk``).
 
 On the kit update's ECO top, whose grid is the frozen one, the same check
 runs as ``check-grid-drop-eco``, with the ECO slice's abstract and the power
@@ -200,8 +211,9 @@ Each check was seen to fail on the input below, kept in ``tests/cases/``.
                           port that does not exist, one net's wires  nothing, one unrouted net,
                           removed, slot 1 moved onto slot 0, and     an illegal macro, setup
                           200 ps more setup uncertainty              slack not in the list
-   check-grid-drop-fails  the routed top without its M8 straps over  VSS drop over 2%
-                          the slices
+   check-grid-drop-fails  the routed top fed only from the bump       VSS drop of 10% or more
+                          points within 50 um of the die's lower
+                          edge
    check-banned-fails     a slice of two flops, one of them SLVT     one DFFHQNx1_ASAP7_75t_SL
                                                                      in lme_slice
    =====================  =========================================  ===========================

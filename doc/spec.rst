@@ -1157,6 +1157,7 @@ listed below.
    M8 in the spine only, M9 1.6 um at 10.8 um           6.31%   7.83%   run 017
    M8 2.0 um over the slices too, M9 2.0 um at 10.8 um  3.70%   3.80%   run 018
    M9 1.7 um at 5.4 um, stacks of 3 x 6 cuts            2.52%   2.45%   run 018
+   The same grid, bump columns on the supply lines      1.76%   1.94%   run 024
    ===================================================  ======  ======  ========
 
 M8 over a slice is at the most that the rules allow, since each gap between
@@ -1173,14 +1174,14 @@ line midway between a VDD and a VSS strap (1.35 um from each), and the
 outer ones 0.49 um from one rail's strap and 2.21 um from the other's. The
 present phase is the best that one pitch of 5.4 um allows; an M9 pitch of
 5.424 um would put every line midway (about 6.0 mV on both rails), a grid
-change that the drop did not need. The new array has not yet been through sign-off's drop
-check with the slices' load: two runs of ``--only ir`` in run 023 drew the
-slices at zero power, because a run without the power check does not read
-the slice's power. The own solver with sign-off's joined load and sign-off's
-sheet values for M8 and M9 (0.401 ohm a square), which read 2.47% and 2.37%
-for the old array against sign-off's 2.52% and 2.45%, reads 1.71% on VDD and
-1.77% on VSS for the new one, and 0.43% and 0.71% with each slice's current
-spread along its straps (run 023). The project's own estimate with each
+change that the drop did not need. In sign-off, with each slice drawn at its
+own run's 69.65 mW, the new array reads 1.76% on VDD and 1.94% on VSS on the
+base top, under the top's 2% (run 024). The own solver with sign-off's
+joined load and sign-off's sheet values for M8 and M9 (0.401 ohm a square)
+read 1.71% and 1.77% for it beforehand, and 2.47% and 2.37% for the old
+array against sign-off's 2.52% and 2.45%; it now lies 3% and 9% under
+sign-off. With each slice's current spread along its straps it reads 0.43%
+and 0.71% (run 023). The project's own estimate with each
 slice's current spread along its M6 straps stands beside the sign-off
 figure (Ouessant-LME own checks, section 3.6).
 
