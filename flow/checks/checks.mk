@@ -243,6 +243,16 @@ check-outline-fails:
 	@! $(call CHECK_OUTLINE,top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),$(CHECK_CASES)/top_die_square.tcl,$(CHECK_DIR)/cases/outline_die_square.log)
 	grep -E '^outline: FAIL aspect 1\.000' $(CHECK_DIR)/cases/outline_die_square.log
 
+# A report, not a check: the worst hold path through each group of the
+# slices' inputs, timed flat on the routed levels at FF, with the delay of its
+# hold buffers (flow/checks/input_hold.tcl)
+.PHONY: report-input-hold report-input-hold-views
+report-input-hold: final-top
+	@$(MAKE) --no-print-directory report-input-hold-views $(CHECK_ROUTED_SETTINGS)
+
+report-input-hold-views: check-views
+	@$(call CHECK_FLAT,input_hold.tcl,func,fast,FF,$(CHECK_DIR)/input_hold,)
+
 # =============================================================================
 # Grid drop
 # =============================================================================
