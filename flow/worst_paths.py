@@ -6,7 +6,8 @@
 # python3 worst_paths.py RUN_FOLDER [LABEL]
 #
 # Reads timing/func/SS/setup.rpt and timing/func/FF/hold.rpt of a sign-off
-# output folder and prints each report's first path: its ends, its slack,
+# output folder and prints each report's worst path, the one with the least
+# slack of all its path groups: its ends, its slack,
 # the clock latencies at both ends, and the data path stage by stage. The
 # reports list output pins only, so each stage's delay holds the wire to the
 # cell's input and the cell's own arc together.
@@ -24,24 +25,35 @@ def fail(text):
     sys.exit(1)
 
 
-def first_path(path):
+def worst_path(path):
     if not path.is_file():
         fail(f"no report {path}")
     text = path.read_text()
-    end = text.find("slack (")
-    if end < 0:
-        fail(f"no path with a slack in {path}")
-    block = text[:text.find("\n", end)]
+    # Each path runs from its Startpoint line to its slack line; the path
+    # groups come one after another, so the worst is the least slack of all.
+    blocks = [("Startpoint:" + part) for part in text.split("Startpoint:")[1:]]
+    if not blocks:
+        fail(f"no path in {path}")
+    worst = None
+    for block in blocks:
+        end = block.find("slack (")
+        slack = re.search(r"(-?\d+\.\d+)\s+slack \((\w+)\)", block)
+        if end < 0 or not slack:
+            fail(f"a path without a slack in {path}")
+        block = block[:block.find("\n", end) if block.find("\n", end) >= 0 else len(block)]
+        if worst is None or float(slack.group(1)) < worst[0]:
+            worst = (float(slack.group(1)), block)
+    block = worst[1]
     start = re.search(r"Startpoint: (\S+)", block)
     finish = re.search(r"Endpoint: (\S+)", block)
     slack = re.search(r"(-?\d+\.\d+)\s+slack \((\w+)\)", block)
     if not (start and finish and slack):
-        fail(f"cannot read the first path of {path}")
+        fail(f"cannot read the worst path of {path}")
     lines = block.splitlines()
-    marks = [index for index, line in enumerate(lines) if "clock clk (rise edge)" in line]
+    marks = [index for index, line in enumerate(lines) if re.search(r"clock \S+ \((rise|fall) edge\)", line)]
     arrival = next(index for index, line in enumerate(lines) if "data arrival time" in line)
     if len(marks) < 2:
-        fail(f"no capture clock in the first path of {path}")
+        fail(f"no launch and capture clock in the worst path of {path}")
     launch, data, capture = [], [], []
     section = launch
     for line in lines[marks[0]:arrival]:
@@ -72,7 +84,7 @@ def first_path(path):
 
 
 def show(title, path):
-    found = first_path(path)
+    found = worst_path(path)
     print(f"{title}: {found['start']} -> {found['end']}, slack {found['slack'] * 1000:+.1f} ps ({found['met']})")
     launch = sum(item[3] for item in found["launch"])
     capture = sum(item[3] for item in found["capture"])
