@@ -66,7 +66,7 @@ SIGNOFF_CHECKS_lme_top   = check-routed-top checks-routed check-grid-drop
 SIGNOFF_DIR    = $(BUILD)/signoff
 SIGNOFF_CONFIG = $(or $(SIGNOFF_CONFIG_$(LEVEL)),signoff/$(LEVEL).toml)
 
-.PHONY: signoff signoff-level signoff-summary
+.PHONY: signoff signoff-level signoff-summary signoff-handoff
 
 # A failed sign-off or check does not stop the next level, so that one run
 # shows every miss. A failed build does.
@@ -93,10 +93,15 @@ signoff:
 	@test "$(abspath $(BUILD))" = "$(ROOT)/build" || { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	+$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
-	$(if $(filter 1,$(RELEASE)),+$(MAKE) --no-print-directory handoff > $(SIGNOFF_DIR)/handoff.log 2>&1 \
-	  && echo "handoff: $$(grep -c . $(BUILD)/handoff/manifest.txt) files, manifest build/handoff/manifest.txt" \
-	  || { tail -20 $(SIGNOFF_DIR)/handoff.log; echo "handoff: FAIL"; exit 1; })
+	$(if $(filter 1,$(RELEASE)),+$(MAKE) --no-print-directory signoff-handoff)
 	+@$(MAKE) --no-print-directory signoff-summary
+
+# The hand-off views of a release, from the same build. A rule of its own,
+# since a comma in the text of $(if) would end its branch.
+signoff-handoff:
+	+@$(MAKE) --no-print-directory handoff > $(SIGNOFF_DIR)/handoff.log 2>&1 \
+	  && echo "handoff: $$(grep -c . $(BUILD)/handoff/manifest.txt) files in build/handoff/manifest.txt" \
+	  || { tail -20 $(SIGNOFF_DIR)/handoff.log; echo "handoff: FAIL"; exit 1; }
 
 # The own checks are called through SIGNOFF_MAKE, which make -n leaves
 # alone, so that a dry run writes no status.
