@@ -217,3 +217,43 @@ release bars.
                                                     runs of their own; the command refuses
                                                     --record beside --release.
    ===  ==========================================  ============================================  ==========================================
+
+7 Release 1.1
+=============
+
+Reading the release record of run 022 gave the findings below. Each has its
+fix, or the reason for none, and the run or test that shows it. Run 024 is
+the release run of 1.1, ``make signoff RELEASE=1`` from a clean checkout
+with an empty build folder.
+
+.. table:: Findings on release 1.0
+
+   ===  ==========================================  ============================================  ==========================================
+   ID   Finding                                     Fix                                           Covered by
+   ===  ==========================================  ============================================  ==========================================
+   R1   Both tops read 2.52% / 2.45% (VDD / VSS)    The bump array re-planned from the load: a    Own solver in runs/023 (1.71% / 1.77%
+        of static drop in sign-off, against the     column on every slice's supply line, the      with sign-off's load and layer values);
+        top's 2%. The slices' load lies on their    rails alternating 35.4 um apart along it      run 024: 1.76% / 1.94% on lme_top,
+        supply lines, and the nearest bump          (specification, section 6.7). Grid and        1.77% / 1.94% on lme_top_eco, both
+        columns stood 18 um and 23 um from them,    layouts unchanged.                            SIGNOFF PASS; check-grid-drop 0.43% /
+        across an M8 mesh at its density limit.                                                   0.71%.
+   R2   The README and the integration notes gave   The split is given: logic 13.0 mW, SRAMs at   runs/023, from power/instances.tsv of
+        69.9 mW a slice without saying that         the kit's Liberty 41.7 mW, SRAMs at the       the slices' power runs; the integration
+        41.7 mW of it is the kit's placeholder      specification's figures 15.0 mW; about        notes, section 6.1.
+        SRAM power.                                 28 mW a slice and 182 mW for the block at
+                                                    the specification's figures.
+   R3   The release record listed no worst path.    ``flow/worst_paths.py`` gives the worst       Run 024: the worst paths of all four
+                                                    setup path at SS in func and the worst hold   levels, in its record.
+                                                    path at FF of a sign-off run.
+   R4   The slice's worst setup path carries four   None in this release: the reason is given,    Run 024, sections 4 and 5; make
+        hold buffers (153 ps) on the                and the fix named (a minimum input budget     report-input-hold: +41.0 ps of flat
+        configuration input cfg_addr.               from flat timing), which changes the          hold at FF without any padding on the
+                                                    slice's layout.                               configuration inputs. Open.
+   R5   The hand-off views of release 1.0 came      ``make signoff RELEASE=1`` runs ``make        Run 024: the manifest's checksums in
+        from the build folder at an earlier         handoff`` after sign-off, from the same       its record. The step failed in the run
+        commit.                                     build.                                        on a fault of the rule, fixed in
+                                                                                                  3fdfb8a, and ran on the same build.
+   R6   The README's drop row gave each level's     The README gives, per rail, the sum of the    README, Targets; run 024.
+        share but not the requirement's 3% for      slice's and the top's drop against 3%, as
+        the sum.                                    a bound made by adding two figures.
+   ===  ==========================================  ============================================  ==========================================

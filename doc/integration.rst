@@ -12,12 +12,12 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The block is released as version 1.0 after the kit update of the
+The block is released as version 1.1 after the kit update of the
 specification, section 6.12, and the levels to integrate are the ECO levels,
-lme_slice_eco and lme_top_eco (section 9). It is not signed off: in the
-release run (run 022) the ECO slice passed sign-off under the release bars,
-and the ECO top passed every check but its static drop, which stays open as
-a tool item (section 6.2).
+lme_slice_eco and lme_top_eco (section 9). In the release run (run 024)
+both ECO levels gave SIGNOFF PASS under the release bars, and both base
+levels SIGNOFF PASS. Release 1.1 differs from 1.0 in the chip's bump array
+(section 6.1), which the top's static drop needed; the layouts are the same.
 
 The ports and registers, and every rule of the transfers, are given in the
 Ouessant-LME interface document and are not repeated here.
@@ -75,11 +75,11 @@ The block's own clock tree runs from each clock pin to every flop and SRAM
 pin, the slices' included, and must take at most 650 ps (specification,
 section 6.8). The clock climbs on M7 from the south pin to the spine's
 centre, and the top balances its own registers to the mean arrival at the
-slices' registers. The routed levels of run 022 gave the largest insertion
+slices' registers. The routed levels of runs 022 and 024 gave the largest insertion
 delays below, from the flat timing of both levels, before and after the
 kit-update ECO.
 
-.. table:: Insertion delay of clk, run 022
+.. table:: Insertion delay of clk, runs 022 and 024
 
    ===============================  ========  ========  ========
    Sinks                            SS        TT        FF
@@ -180,42 +180,75 @@ slices' M6 supply pins through via stacks, and the spine's M5 straps and
 cell rails through stacks from M5 to M8. The block's LEF gives the grid's
 wires of each net as the pin VDD or VSS.
 
-The chip's bumps must feed the M9 straps as sign-off assumed. Each rail has
-its bumps on a 50 um grid, the VSS grid offset by 25 um in x and y from the
-VDD grid, with 16 um pads. Every M9 strap of the rail that passes under a pad
-is a feed point, 342 on VDD and 324 on VSS. The block drew 431.5 mW in the
-top's sign-off of run 022 (433.4 mW after the ECO), of which each slice
-draws about 70 mW.
+The chip's bumps must feed the M9 straps as sign-off assumed
+(specification, section 6.7). The pads are 16 um wide, on a triangular
+lattice: columns 30.981 um apart, a seventh of the slice pitch, with one
+column on each slice's supply line (x = 105.624, 322.488 and 539.352 um);
+along a column the pads stand 35.4 um apart and alternate VDD and VSS from
+VDD at y = 12 um, every other column shifted up by 17.7 um. No two pads are
+closer than 35.4 um. That gives 283 pads, 147 on VDD and 136 on VSS. Every
+M9 strap of the rail that passes under a pad is a feed point, 427 on VDD and
+401 on VSS; ``flow/top/bumps.tcl`` prints them from the routed DEF.
+
+.. table:: Power of one slice, mW (runs/023, sign-off's power check at TT)
+
+   =========================================  =========  =========
+   Part                                       Slice      Slice ECO
+   =========================================  =========  =========
+   Logic, clock tree and registers            12.98      13.11
+   13 SRAMs at the kit's Liberty              41.66      41.80
+   SRAMs at the specification's figures       15.00      15.00
+   (8 x 1.5 mW + 5 x 0.6 mW)
+   Sign-off's figure (all three rows)         69.65      69.91
+   Budget figure (without the kit's SRAM      27.98      28.11
+   Liberty power)
+   =========================================  =========  =========
+
+Sign-off takes each SRAM at the power that the kit's placeholder Liberty
+gives it, about 3.1 mW whatever its size, and adds the specification's
+figure on top, since the command has no setting that replaces a macro's
+Liberty power. The block's sign-off figure, 433.4 mW after the ECO with the top's own
+14.0 mW, therefore takes a slice's SRAMs at 56.7 mW against their
+15.0 mW. For the
+chip's power budget take the SRAMs at the specification's figures: about
+28 mW a slice and 6 x 28.11 + 13.96 = 182.6 mW for the ECO block at the
+workload's activity (181.5 mW for the base levels). The static drop below is judged at sign-off's higher load, which
+errs on the safe side.
 
 6.2 Static drop
 ---------------
 
 The block holds 3% of static drop on each rail, 1% for each slice and 2% for
-the top, since the drops of the two levels add. The figures below take every
-feed point at the ideal supply, so the chip's own bump and package drop comes
-on top.
+the top, since the drops of the two levels add.
 
-.. table:: Static drop of each level
+.. table:: Static drop of each level, run 024
 
-   =======  =====  ========================================  ================
-   Level    Share  Analysis                                  Drop
-   =======  =====  ========================================  ================
-   slice    1%     slice sign-off, run 022, base and ECO     0.42%
-   top      2%     sign-off, each slice's current at its     2.52% VDD,
-                   strap centres, run 022, base              2.45% VSS
-   top      2%     the same, ECO                             2.53% VDD,
-                                                             2.46% VSS
-   top      2%     own grid-drop check, each slice's         1.05% VDD,
-                   current along its straps, run 022, base   1.08% VSS
-   top      2%     the same, ECO                             1.06% VDD,
-                                                             1.08% VSS
-   =======  =====  ========================================  ================
+   =========  =====  ============================================  ===============  ===============
+   Level      Share  Analysis                                      VDD              VSS
+   =========  =====  ============================================  ===============  ===============
+   slice      1%     slice sign-off, base                          0.42%            0.31%
+   slice ECO  1%     the same, ECO                                 0.42%            0.31%
+   top        2%     sign-off, each slice's current at its strap   1.76%            1.94%
+                     centres, base
+   top ECO    2%     the same, ECO                                 1.77%            1.94%
+   top        2%     own grid-drop check, each slice's current     0.43%            0.71%
+                     along its straps, base
+   top ECO    2%     the same, ECO                                 0.43%            0.71%
+   block      3%     bound: slice plus top sign-off, base          2.18%            2.24%
+   block ECO  3%     bound: slice plus top sign-off, ECO           2.19%            2.25%
+   =========  =====  ============================================  ===============  ===============
 
-The sign-off check draws each slice's whole current on a line down the
-slice's middle, which the slice's cells do not draw, so its top figures stand
-as an open item beside the project's own check (Ouessant-LME own checks,
-section 3.6). The own check leaves out the slices' internal drop, which the
-slice's sign-off judges.
+The block's figure is a bound made by adding the two levels' worst drops,
+which lie at different places: the top's worst point is where a slice's
+current enters its M6 pins, and the slice's is inside the slice. Both
+analyses take every feed point at the ideal supply, so the chip's own bump
+and package drop comes on top. The top's sign-off draws each slice's whole
+current at the centres of its M6 pin straps, which errs on the safe side;
+the own check spreads it along the straps (Ouessant-LME own checks,
+section 3.6) and leaves out the slices' internal drop, which the slice's
+sign-off judges. Both sign-off figures take the SRAMs at the kit's Liberty
+power plus the specification's figures (section 6.1), about 2.5 times the
+slice's load at the specification's figures.
 
 7 Port budgets
 ==============
@@ -319,9 +352,9 @@ packages them beside the base levels, in ``build/handoff/lme_slice_eco`` and
 
 The ECO levels are the ones to integrate. The slice's ECO resized three clock
 drivers and moved one of them to a legal site, and the top's changed nothing
-(run 022). Their figures are listed below beside the base levels'.
+(runs 022 and 024). Their figures are listed below beside the base levels'.
 
-.. table:: Base and ECO levels, run 022
+.. table:: Base and ECO levels, run 024 (release 1.1)
 
    ================================  ================  ================
    Figure                            Base              ECO
@@ -330,8 +363,11 @@ drivers and moved one of them to a legal site, and the top's changed nothing
    Top setup, SS / hold, FF          +43.0 / +16.7 ps  +36.2 / +19.5 ps
    Flat setup, SS / hold, FF, func   +37.4 / +15.1 ps  +29.6 / +15.0 ps
    Insertion of clk, SS, largest     532.7 ps          553.2 ps
-   Power, block                      431.5 mW          433.4 mW
-   Static drop, slice                0.42%             0.42%
+   Power, block, sign-off            431.5 mW          433.4 mW
+   Power, block, SRAMs at the        181.5 mW          182.6 mW
+   specification's figures
+   Static drop, slice, VDD / VSS     0.42% / 0.31%     0.42% / 0.31%
+   Static drop, top, VDD / VSS       1.76% / 1.94%     1.77% / 1.94%
    ================================  ================  ================
 
 A chip-level timing run of the ECO levels must read the variant kit's
