@@ -44,6 +44,11 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    022  slice ECO, release         sign-off      22.3      0.0         13.1  0         0    26,790
    022  top, release build         sign-off      43.0      0.0         16.7  0         0    255,941
    022  top ECO, release           sign-off      36.2      0.0         19.5  0         0    255,941
+   023  top, bump array            own solver    --        --          --    --        --   --
+   024  slice, release 1.1         sign-off      24.8      0.0         10.7  0         0    26,790
+   024  slice ECO, release 1.1     sign-off      22.3      0.0         13.1  0         0    26,790
+   024  top, release 1.1           sign-off      43.0      0.0         16.7  0         0    255,941
+   024  top ECO, release 1.1       sign-off      36.2      0.0         19.5  0         0    255,941
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -75,7 +80,10 @@ figures are sign-off's. Run 021's slice row is the ECO's whole sign-off (SIGNOFF
 and its top row sign-off's slack check of the ECO on run 020's top.
 Run 022 is the release, ``make signoff RELEASE=1`` from an empty build
 folder, with the ECO levels under the release bars; its figures are
-sign-off's.
+sign-off's. Run 023 judged bump arrays with the own solver on run 022's
+layouts. Run 024 is release 1.1, ``make signoff RELEASE=1`` from an empty
+build folder with the bump array of run 023, on layouts byte for byte those
+of run 022; every level gave SIGNOFF PASS.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
 
@@ -90,4 +98,6 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
    05ae479    27      36 m   beside the first release attempt of run 022 and
                              the ECO top's record run
    d07c08a    27      28 m   alone, after run 022
+   ab63120    --      36 m   at the landing after run 023 (2,152 s); the
+                             step count was not kept
    =========  ======  =====  ================================================

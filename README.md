@@ -11,76 +11,97 @@ times, and the top. After its first sign-off it was carried by ECO onto the
 kit update of the specification, section 6.12 (banned cells, 10% more wire
 capacitance on M1 to M7).
 
-![Top level after the kit-update ECO, routed, from its GDS](runs/img/022_top_eco_routed.png)
+![Top level after the kit-update ECO, routed, from its GDS (run 022; run 024 built the same layout)](runs/img/022_top_eco_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `171277a`. Its figures come from run 022, one
-`make signoff RELEASE=1` in a clean checkout of that commit with an empty
-build folder: both levels built to GDS, the kit-update ECO of both levels,
-all four levels signed off whole with `signoff`, the two ECO levels under
-the release bars, and the project's own checks on each routed level. Later
-commits change documents, run records and the wording of the pending list
-only. The tag `v1.0` marks the commit.
+Release 1.1 is tagged `v1.1`. Its figures come from run 024
+(`runs/024_release.rst`), one `make signoff RELEASE=1` in a clean checkout
+of commit `2d0c6a8` with an empty build folder: both levels built to GDS,
+the kit-update ECO of both levels, all four levels signed off whole with
+`signoff`, the two ECO levels under the release bars, and the project's own
+checks on each routed level. The run's last step, `make handoff`, failed on
+a fault in the rule (a comma inside make's `$(if)`); commit `3fdfb8a`
+fixed the rule alone, and the hand-off ran on the same build folder at that
+commit (44 files, checksums in `runs/024_manifest.txt`). Later commits add
+documents, the run record, a report (`make report-input-hold`) and a fix to
+the worst-path excerpt script; none changes a layout, a constraint or a
+sign-off configuration.
 
-**The design is not signed off.** The ECO slice passes its release run.
-The ECO top passes every check of its release run but the static drop,
-which stays on the pending list as a tool item (below), and the release
-bars fail an open item. The base levels are built byte for byte as in run
-020 and give its figures; the base top is open on the same item.
+**The design is signed off.** All four levels gave SIGNOFF PASS, and the
+pending list (`signoff/pending`) is empty.
 
-| Level | Run 022 verdict | Own checks |
+| Level | Run 024 verdict | Own checks |
 |---|---|---|
-| lme_slice | SIGNOFF PASS, 29 checks | pass |
-| lme_top | SIGNOFF OPEN, 29 checks pass, ir open (tool item) | pass |
-| lme_slice_eco, release bars | SIGNOFF PASS, 30 checks | pass |
-| lme_top_eco, release bars | SIGNOFF FAIL, 30 checks pass, ir fails as an open item (tool item) | pass |
+| lme_slice | SIGNOFF PASS, 28 checks | pass |
+| lme_top | SIGNOFF PASS, 29 checks | pass |
+| lme_slice_eco, release bars | SIGNOFF PASS, 29 checks | pass |
+| lme_top_eco, release bars | SIGNOFF PASS, 30 checks | pass |
+
+Each level ran one check fewer than in release 1.0: the checkout stood
+outside the project's parent folder, so sign-off found no locked files and
+gave its lock check as not applicable. `signoff lock` in the project's own
+checkout at the same sign-off files gave LOCK PASS; CI runs the lock check on
+every landing.
+
+What changed since release 1.0 (commit `171277a`, run 022):
+
+- The bump array (specification, section 6.7; runs/023): 16 um pads on a
+  triangular lattice, columns 30.981 um apart with one on each slice's
+  supply line, the rails alternating 35.4 um apart along a column; 283 pads,
+  427 feed points on VDD and 401 on VSS. The top's static drop in sign-off
+  fell from 2.53% / 2.46% to 1.77% / 1.94% (ECO top, VDD / VSS), under the
+  top's 2%, and the two pending drop rows were removed. Grid and layouts are
+  byte for byte those of release 1.0.
+- `make signoff RELEASE=1` packages the hand-off views from the same build.
+- The power split, and the block's power with the SRAMs at the
+  specification's figures (below; Ouessant-LME integration, section 6.1).
+- The worst setup and hold path of each level in the release record
+  (`flow/worst_paths.py`), and the slices' input hold budget timed flat
+  (`make report-input-hold`).
 
 Closed:
 
+- The top's static drop (runs 023 and 024).
 - The kit update (specification, section 6.12): the variant kit and its
   check, the ECO of both levels as content-keyed stages on the routed
   databases, the slice's views written one corner a session, the banned-cell
   check, and the ECO levels' sign-off configurations with `[frozen]` and
-  goals (runs 021 and 022).
+  goals (runs 021, 022 and 024).
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each
   corner and SDC for each mode, of all four levels, with a manifest (44
   files; `doc/integration.rst`).
-- `make signoff` of all four levels from a clean checkout, the layouts built
-  one at a time and two sign-offs side by side (run 022).
 - The top's power grid, its DRC and hold, and the surviving mutants of the
   earlier passes (runs 018 to 020).
 
 Open:
 
-- The top's static drop in sign-off against the top's 2%: 2.53% on VDD and
-  2.46% on VSS on the ECO top with the bump array of run 022 (2.52% and
-  2.45% on the base top), in `signoff/pending` for both tops. Since commit
-  `3f58605` the bump array has a column on every slice's supply line
-  (specification, section 6.7; runs/023). The own solver with sign-off's
-  joined load and layer values reads 1.71% and 1.77% for it (2.47% and
-  2.37% for the old array), but sign-off's figure for it is not yet
-  measured with the slices' load, so the rows stay. Sign-off draws each
-  slice at about 70 mW, of which 41.7 mW is the kit's placeholder SRAM
-  Liberty power; at the specification's SRAM figures a slice draws about
-  28 mW and the block about 182 mW, not 433 mW (runs/023).
-- Release 1.1 (`make signoff RELEASE=1`, which now also runs `make
-  handoff`) has not been run; the figures below are still run 022's.
-- The slice's worst setup path carries four hold buffers from a 0 ps
-  minimum input budget on its configuration inputs (runs/023); the budget
-  is unchanged.
+- The slice's worst setup path (+22.3 ps after the ECO) carries four hold
+  buffers, 153 ps, from the 0 ps minimum input budget of its configuration
+  inputs. Timed flat, those inputs keep at least +41.0 ps of hold at FF
+  without any hold buffer (`make report-input-hold`, run 024), so a minimum
+  budget taken from flat timing is the fix; it changes the slice's layout
+  and is not in this release. The report could not read 979 of the ring
+  group's and 45 of the stat group's paths through the tool's path objects.
+- The VSS drop of the top has 0.06% of margin (1.94% against 2%), at the
+  supply line of u_slice5, where the M9 phase leaves the nearest VSS strap
+  2.21 um away (specification, section 6.7).
+- Sign-off takes each SRAM at the kit's placeholder Liberty power (about
+  3.1 mW) plus the specification's figure, since the command has no setting
+  that replaces a macro's Liberty power: 56.7 mW of SRAM a slice against
+  15.0 mW. Power and drop figures are therefore on the safe side.
 - Nine mutants that neither a test kills nor a proof settles, each with its
   reason in runs/019.
 
 ## Targets
 
-Figures of the updated design, the ECO levels of run 022 (`make signoff
-RELEASE=1` at commit `171277a`), beside the base levels of the same run
+Figures of the updated design, the ECO levels of run 024 (`make signoff
+RELEASE=1` at commit `2d0c6a8`), beside the base levels of the same run
 where they differ. Timing includes scan flops, clock gates, 5% derates, the
 10% SRAM derate and the uncertainty; SRAM figures rest on typical-only views
 and are estimates.
 
-| Target | Limit | Measured after the ECO (run 022) | Before the ECO (run 022) |
+| Target | Limit | Measured after the ECO (run 024) | Before the ECO (run 024) |
 |---|---|---|---|
 | Setup, sign-off, func | 0 ps at 909 ps | slice +22.3 / +118.9 / +164.5 ps at SS / TT / FF; top +36.2 / +154.0 / +215.2 ps | slice +24.8, top +43.0 ps at SS |
 | Setup, sign-off, shift | 0 ps at 10 ns | slice +3,487.5 ps, top +1,004.3 ps at SS | slice +3,498.2, top +1,049.0 ps |
@@ -90,13 +111,15 @@ and are estimates.
 | SLVT share | at most 35% | 3.2% of the block (slice 3.1%, top 3.9%) | 3.2% of the block |
 | Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | 4 and 27 chains |
 | Reset from X | no control output unknown | 20 control outputs known for 300 cycles | 20 outputs known |
-| Static drop, slice | 1% | 0.42% (sign-off) | 0.42% |
-| Static drop, top | 2% | 2.53% VDD, 2.46% VSS in sign-off (open, tool item); 1.06% and 1.08% in the own solver | 2.52% / 2.45% in sign-off |
+| Static drop, slice | 1% | 0.42% VDD, 0.31% VSS (sign-off) | the same |
+| Static drop, top | 2% | 1.77% VDD, 1.94% VSS (sign-off, each slice's current at its strap centres); 0.43% and 0.71% in the own solver with the current along the straps | 1.76% / 1.94% in sign-off |
+| Static drop, block: slice plus top | 3% | at most 2.19% VDD, 2.25% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 2.18% / 2.24% |
 | DRC | no rule beyond a stock block's | slice and top: none (the top on 637 of 3,185 windows, as sign-off samples) | none |
 | Banned instances | none | 0 in the slice (90,391 cells), the top (84,125) and the flat block (626,465) | -- |
 | Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same |
 | Slice utilization | 62% | 62.3% placed | 62.3% |
-| Power | -- | slice 69.9 mW, block 433.4 mW | slice 69.6 mW, block 431.5 mW |
+| Power, sign-off | -- | slice 69.9 mW, block 433.4 mW; of each slice, 13.1 mW logic, 41.8 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.6 mW, block 431.5 mW |
+| Power, SRAMs at the specification's figures | -- | slice 28.1 mW, block 182.6 mW (sign-off's figure less the SRAM Liberty power) | slice 28.0 mW, block 181.5 mW |
 | Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 28 of 30, 16 of 20 | slice 29 / 17, top 28 / 16 |
 | Coverage | -- | slice 98.9% lines, 96.5% branches; top 98.9% lines, 96.9% branches | same |
@@ -115,7 +138,7 @@ at the top.
 | block, six slices and the top | 4,221,697 | 626,465 | 78 |
 
 The ECO adds and removes no cell at either level, so the ECO levels hold
-the same counts (run 022). The block has about twice the estimated
+the same counts (runs 022 and 024). The block has about twice the estimated
 instances without fill and taps:
 each slice carries 19,201 registers, and scan, the clock trees and repair
 add about 30,000 cells to the 60,663 of synthesis (specification, section
@@ -137,6 +160,7 @@ project's own checks on the routed levels, each check with its failing cases.
 | `make signoff` | every level built to GDS, signed off whole and checked by the own checks, two levels at a time; `RELEASE=1` signs off the ECO levels with the release bars, `RECORD=1` records the others' figures |
 | `make final-slice`, `make final-top` | each level from synthesis to GDS |
 | `make checks-routed`, `make check-grid-drop` | the project's own checks on the routed levels |
+| `make report-input-hold` | the slices' input hold paths timed flat at FF, with their hold-buffer delay |
 | `make kit-eco`, `make eco-top` | the kit update's variant kit and the ECO of both levels |
 | `make checks-routed-eco`, `make check-grid-drop-eco`, `make eco-changes` | the own checks on the ECO layouts, and what the ECO changed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, before and after the ECO, with a manifest |
