@@ -164,7 +164,7 @@ that of run 024.
    Load                                             Run 022      Run 023
                                                     array        array
    ===============================================  ===========  ===========
-   Sign-off check (centres joined)                  2.52 / 2.45  @SIGNOFF@
+   Sign-off check (centres joined)                  2.52 / 2.45  1.76 / 1.94
    Own solver, centres joined, sign-off's M8 and    2.47 / 2.37  1.71 / 1.77
    M9 values (--sheet M8=0.401,M9=0.401)
    Own solver, centres joined, the rules' values    2.29 / 2.19  1.62 / 1.67
@@ -176,7 +176,8 @@ that of run 024.
 With the rules' values the solver's figures with the centres joined lie 8%
 under sign-off's; sign-off's own layer values, M8 and M9 at M7's 0.401 ohm
 a square against the rules' 0.338 and 0.356, explain most of it, and with
-them the solver comes within 2% (run 022's array). With the bump array of
+them the solver comes within 2% on run 022's array, and 3% (VDD) and 9%
+(VSS) under sign-off on run 023's. With the bump array of
 run 023 the top without its M8 straps over the slices no longer fails, so
 the bad input is now the array cut down to the feed points within 50 um of
 the die's lower edge (``tests/cases/grid_drop_edge_bumps.awk``).
