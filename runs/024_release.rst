@@ -303,8 +303,9 @@ held a comma inside make's ``$(if ...)``, which ended the branch there, and
 the shell refused the cut command (``unexpected EOF while looking for
 matching '"'``). The four sign-offs and their own checks had all ended by
 then. Commit ``3fdfb8a`` moved the step into a rule of its own
-(``signoff-handoff``) and changed nothing else. The release checkout was
-brought to that commit, and ``make signoff-handoff RELEASE=1`` ran in it on
+(``signoff-handoff``) and changed nothing else; the commits between
+``2d0c6a8`` and it add documents, a report target and a fix to the
+worst-path script. The release checkout was brought to that commit, and ``make signoff-handoff RELEASE=1`` ran in it on
 the same build folder, keeping every stage, then ``make signoff-summary``::
 
    handoff: 44 files in build/handoff/manifest.txt

@@ -21,11 +21,12 @@ of commit `2d0c6a8` with an empty build folder: both levels built to GDS,
 the kit-update ECO of both levels, all four levels signed off whole with
 `signoff`, the two ECO levels under the release bars, and the project's own
 checks on each routed level. The run's last step, `make handoff`, failed on
-a fault in the rule (a comma inside make's `$(if)`); commit `3fdfb8a`
-fixed the rule alone, and the hand-off ran on the same build folder at that
-commit (44 files, checksums in `runs/024_manifest.txt`). Later commits add
-documents, the run record, a report (`make report-input-hold`) and a fix to
-the worst-path excerpt script; none changes a layout, a constraint or a
+a fault in the rule (a comma inside make's `$(if)`). Commit `3fdfb8a`
+fixed the rule, and the hand-off ran at that commit on the same build
+folder, keeping every stage (44 files, checksums in
+`runs/024_manifest.txt`). The commits after `2d0c6a8` add documents, the
+run record, a report (`make report-input-hold`), a fix to the worst-path
+excerpt script and that rule fix; none changes a layout, a constraint or a
 sign-off configuration.
 
 **The design is signed off.** All four levels gave SIGNOFF PASS, and the
