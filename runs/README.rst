@@ -100,4 +100,6 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
    d07c08a    27      28 m   alone, after run 022
    ab63120    --      36 m   at the landing after run 023 (2,152 s); the
                              step count was not kept
+   8e44fb5    27      39 m   a clean clone on this machine, alone, after
+                             run 024 (27 passed, 2,357 s)
    =========  ======  =====  ================================================
