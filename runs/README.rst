@@ -102,4 +102,10 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
                              step count was not kept
    8e44fb5    27      39 m   a clean clone on this machine, alone, after
                              run 024 (27 passed, 2,357 s)
+   06ae944    --      12 m   at the landing after run 024: failed after
+                             715 s, since the machine's disk was full (the
+                             build folders of run 024 and of the local clone
+                             above were still there); the steps stopped on
+                             "No space left on device". The folders were
+                             removed.
    =========  ======  =====  ================================================

@@ -82,7 +82,13 @@ Open:
   inputs. Timed flat, those inputs keep at least +41.0 ps of hold at FF
   without any hold buffer (`make report-input-hold`, run 024), so a minimum
   budget taken from flat timing is the fix; it changes the slice's layout
-  and is not in this release. The report could not read 979 of the ring
+  and is not in this release. That fix stands on the branch `input-budget` (a 30 ps
+  minimum on cfg\_\*, stat_addr and drain, and the slice's scan_en tree
+  repaired again on the global routes). Its release run, run 025 there,
+  gave SIGNOFF PASS on lme_slice, lme_slice_eco and lme_top, and failed
+  lme_top_eco on its goals: they hold the ECO to zero changes, and on the
+  rebuilt top the ECO added four slew buffers. It is not merged, and the
+  figures of this README are still those of release 1.1. The report could not read 979 of the ring
   group's and 45 of the stat group's paths through the tool's path objects.
 - The VSS drop of the top has 0.06% of margin (1.94% against 2%), at the
   supply line of u_slice5, where the M9 phase leaves the nearest VSS strap
