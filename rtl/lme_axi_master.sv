@@ -558,17 +558,9 @@ module lme_axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_accept) begin
-      for (int s = 0; s < SLICES; s++) begin
-        r_slice_q[s] <= axi_rid[AXI_ID_W-1 -: PORT_W] == PORT_W'(s);
-      end
-      r_id_q    <= axi_rid[ML_ID_W-1:0];
-      r_err_q   <= (axi_rresp == 2'b10) | (axi_rresp == 2'b11);
-      r_last_q  <= axi_rlast;
-    end
-  end
-
+  // The whole beat loads through the clock gate. With an enable mux in front
+  // of the ID and flag registers, hold padding of the short axi_rid paths sat
+  // behind the mux, on the late axi_rvalid path as well.
   lme_clock_gate u_rdata_gate (
     .clk       (clk),
     .enable    (r_accept),
@@ -577,6 +569,12 @@ module lme_axi_master
   );
 
   always_ff @(posedge rdata_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      r_slice_q[s] <= axi_rid[AXI_ID_W-1 -: PORT_W] == PORT_W'(s);
+    end
+    r_id_q   <= axi_rid[ML_ID_W-1:0];
+    r_err_q  <= (axi_rresp == 2'b10) | (axi_rresp == 2'b11);
+    r_last_q <= axi_rlast;
     r_data_q <= axi_rdata;
   end
 
