@@ -58,9 +58,12 @@ set outside    [at_mean_arrival clk]
 set top_share  545
 set hold_share 0
 
-# Request and response links
-set_input_delay  {*}$outside -max $top_share  [get_ports {in_valid in_data* out_credit}]
-set_input_delay  {*}$outside -min $hold_share [get_ports {in_valid in_data* out_credit}]
+# Request and response links. Their registers at the top stand in the
+# crossbars, whose wires along the spine arrive after the slice's mean clock,
+# so the inputs take the minimum budget of the specification, section 6.2.
+set ring_hold_share 20
+set_input_delay  {*}$outside -max $top_share       [get_ports {in_valid in_data* out_credit}]
+set_input_delay  {*}$outside -min $ring_hold_share [get_ports {in_valid in_data* out_credit}]
 set_output_delay {*}$outside -max $top_share  [get_ports {out_valid out_data* in_credit}]
 set_output_delay {*}$outside -min $hold_share [get_ports {out_valid out_data* in_credit}]
 
@@ -70,9 +73,17 @@ set_input_delay  {*}$outside -min $hold_share [get_ports {mrsp_valid mrsp_write 
 set_output_delay {*}$outside -max $top_share  [get_ports {mreq_valid mreq_write mreq_id* mreq_addr* mreq_data* mreq_last mrsp_credit}]
 set_output_delay {*}$outside -min $hold_share [get_ports {mreq_valid mreq_write mreq_id* mreq_addr* mreq_data* mreq_last mrsp_credit}]
 
-# Configuration, statistics and drain
-set_input_delay  {*}$outside -max $top_share  [get_ports {cfg_* stat_addr* drain}]
-set_input_delay  {*}$outside -min $hold_share [get_ports {cfg_* stat_addr* drain}]
+# Configuration, statistics and drain. The configuration and statistics
+# address registers stand at the top's clock crossing, whose wires arrive
+# after the slice's mean clock as well. The flat timing check reads the
+# budgets below by name.
+set cfg_hold_share   5
+set stat_hold_share  20
+set drain_hold_share 30
+set_input_delay  {*}$outside -max $top_share        [get_ports {cfg_* stat_addr* drain}]
+set_input_delay  {*}$outside -min $cfg_hold_share   [get_ports cfg_*]
+set_input_delay  {*}$outside -min $stat_hold_share  [get_ports stat_addr*]
+set_input_delay  {*}$outside -min $drain_hold_share [get_ports drain]
 set_output_delay {*}$outside -max $top_share  [get_ports {stat_data* drained}]
 set_output_delay {*}$outside -min $hold_share [get_ports {stat_data* drained}]
 

@@ -59,11 +59,23 @@ set outside    [at_mean_arrival clk]
 set top_share  [expr {0.6 * $period}]
 set hold_share 0
 
-set link_inputs [get_ports {in_valid in_data* out_credit mrsp_valid mrsp_write mrsp_id* mrsp_data* mrsp_err mrsp_last mreq_credit cfg_* stat_addr* drain rst_n scan_in*}]
+set link_inputs [get_ports {mrsp_valid mrsp_write mrsp_id* mrsp_data* mrsp_err mrsp_last mreq_credit rst_n scan_in*}]
 set link_outputs [get_ports {out_valid out_data* in_credit mreq_valid mreq_write mreq_id* mreq_addr* mreq_data* mreq_last mrsp_credit stat_data* drained scan_out*}]
 
-# Request, response, memory and configuration links, reset and scan data
+# Memory link, reset and scan data, and every output
 set_input_delay  {*}$outside -max $top_share  $link_inputs
 set_input_delay  {*}$outside -min $hold_share $link_inputs
 set_output_delay {*}$outside -max $top_share  $link_outputs
 set_output_delay {*}$outside -min $hold_share $link_outputs
+
+# Request and response links, configuration, statistics address and drain,
+# with the functional minimum budgets
+set ring_hold_share  20
+set cfg_hold_share   5
+set stat_hold_share  20
+set drain_hold_share 30
+set_input_delay  {*}$outside -max $top_share        [get_ports {in_valid in_data* out_credit cfg_* stat_addr* drain}]
+set_input_delay  {*}$outside -min $ring_hold_share  [get_ports {in_valid in_data* out_credit}]
+set_input_delay  {*}$outside -min $cfg_hold_share   [get_ports cfg_*]
+set_input_delay  {*}$outside -min $stat_hold_share  [get_ports stat_addr*]
+set_input_delay  {*}$outside -min $drain_hold_share [get_ports drain]

@@ -22,8 +22,10 @@ sdc  = ["constraints/lme_slice_shift.sdc"]
 # =============================================================================
 
 # The slice's own budgets, derived in the specification's section 6.2: the
-# top takes 60% of each one-cycle link and the slice the rest. The driver and
-# load are the top's.
+# top takes 60% of each one-cycle link and the slice the rest. The request,
+# response, configuration, statistics address and drain inputs have the
+# minimums that flat timing at FF gives less a margin.
+# The driver and load are the top's.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -37,13 +39,13 @@ input_ns = [0.0, 0.364]
 [[timing.port]]
 name      = "in_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name      = "out_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
@@ -61,18 +63,18 @@ output_ns = [0.0, 0.545]
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.005, 0.545]
 
 [[timing.port]]
 name      = "stat_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name      = "drain*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.030, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
@@ -86,7 +88,38 @@ name      = "test_mode"
 modes     = ["func"]
 input_ns  = [0.0, 0.545]
 
-# In shift mode the same split of the 10 ns scan clock
+# In shift mode the same split of the 10 ns scan clock, the request,
+# response, configuration and statistics address inputs with their
+# functional minimums. The first entry that names a port holds.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.005, 6.0]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["shift"]
+input_ns  = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "drain*"
+modes     = ["shift"]
+input_ns  = [0.030, 6.0]
+output_ns = [0.0, 6.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

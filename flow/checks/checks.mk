@@ -169,6 +169,7 @@ check-reset-fails: $(CHECK_CELLS)/cells.f check-views
 CHECK_FLAT = mkdir -p $(5) && \
   LIBS="$(call CHECK_LIBS,$(4))" TOP_NETLIST=$(CHECK_DIR)/top/netlist.v SLICE_NETLIST=$(CHECK_DIR)/slice/netlist.v \
   TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(CHECK_SLICE_SPEF) SDC=$(ROOT)/constraints/lme_top_$(2).sdc \
+  SLICE_SDC=$(ROOT)/constraints/lme_slice_$(2).sdc \
   CLOCK_TREE=$(CHECK_CLOCK_TREE) MODE=$(2) CORNER=$(3) REPORT=$(5)/$(2)_$(3).txt $(6) \
   $(CHECK_LAYOUT_RUN) $(CHECK_FLOW)/$(1) > $(5)/$(2)_$(3).log 2>&1; \
   status=$$?; grep -E '^(flat|insertion|FLAT|INSERTION)' $(5)/$(2)_$(3).log; \
@@ -184,12 +185,26 @@ check-flat: check-views
 	done; \
 	exit $$failed
 
-# A missing slice SPEF, and an output left without its output delay
+# A missing slice SPEF, an output left without its output delay, a slice SDC
+# whose configuration budget has another name, and that budget raised past
+# the flat figure
+CHECK_FLAT_BUDGET_CASES = $(CHECK_DIR)/cases/flat_budget
+
 check-flat-fails: check-views
 	@! ( $(call CHECK_FLAT,flat_timing.tcl,func,slow,SS,$(CHECK_DIR)/cases/flat_missing,SLICE_SPEF=$(CHECK_DIR)/slice/missing.spef) )
 	grep 'flat: cannot read .*missing.spef' $(CHECK_DIR)/cases/flat_missing/func_slow.log
 	@! ( $(call CHECK_FLAT,flat_timing.tcl,func,slow,SS,$(CHECK_DIR)/cases/flat_output_free,EDIT=$(CHECK_CASES)/flat_output_free.tcl) )
 	grep -E '^FLAT FAIL .*1 unconstrained endpoints' $(CHECK_DIR)/cases/flat_output_free/func_slow.log
+	@mkdir -p $(CHECK_FLAT_BUDGET_CASES)/unnamed $(CHECK_FLAT_BUDGET_CASES)/high
+	sed 's/cfg_hold_share/config_hold_share/g' $(ROOT)/constraints/lme_slice_func.sdc > $(CHECK_FLAT_BUDGET_CASES)/unnamed/lme_slice_func.sdc
+	@! ( $(call CHECK_FLAT,flat_timing.tcl,func,fast,FF,$(CHECK_FLAT_BUDGET_CASES)/unnamed,SLICE_SDC=$(CHECK_FLAT_BUDGET_CASES)/unnamed/lme_slice_func.sdc) )
+	grep -E 'flat: .* sets no cfg_hold_share' $(CHECK_FLAT_BUDGET_CASES)/unnamed/func_fast.log
+	sed -f $(CHECK_CASES)/flat_budget_high.sed $(ROOT)/constraints/lme_slice_func.sdc > $(CHECK_FLAT_BUDGET_CASES)/high/lme_slice_func.sdc
+	grep -q '^set cfg_hold_share  *90$$' $(CHECK_FLAT_BUDGET_CASES)/high/lme_slice_func.sdc
+	@! ( $(call CHECK_FLAT,flat_timing.tcl,func,fast,FF,$(CHECK_FLAT_BUDGET_CASES)/high,SLICE_SDC=$(CHECK_FLAT_BUDGET_CASES)/high/lme_slice_func.sdc) )
+	grep -E '^flat: budget cfg +least +[0-9.]+ ps at u_slice[0-5]/cfg_' $(CHECK_FLAT_BUDGET_CASES)/high/func_fast.log
+	grep -E '^FLAT FAIL func fast: .*cfg input u_slice[0-5]/cfg_[a-z_]+(\[[0-9]+\])? arrives [0-9.]+ ps after its mean clock, under its 90 ps budget' \
+	  $(CHECK_FLAT_BUDGET_CASES)/high/func_fast.log
 
 # =============================================================================
 # Insertion delay
@@ -252,6 +267,18 @@ report-input-hold: final-top
 
 report-input-hold-views: check-views
 	@$(call CHECK_FLAT,input_hold.tcl,func,fast,FF,$(CHECK_DIR)/input_hold,)
+
+# Without the spare search, the paths whose point handles the layout tool
+# cannot resolve must stop the report
+.PHONY: report-input-hold-fails report-input-hold-fails-views
+CHECK_INPUT_HOLD_CASE = $(CHECK_DIR)/cases/input_hold_no_spare
+
+report-input-hold-fails: final-top
+	@$(MAKE) --no-print-directory report-input-hold-fails-views $(CHECK_ROUTED_SETTINGS)
+
+report-input-hold-fails-views: check-views
+	@! ( $(call CHECK_FLAT,input_hold.tcl,func,fast,FF,$(CHECK_INPUT_HOLD_CASE),EDIT=$(CHECK_CASES)/input_hold_no_spare.tcl) )
+	grep -E 'flat: input hold: the points of the path .* -> .* could not be read' $(CHECK_INPUT_HOLD_CASE)/func_fast.log
 
 # =============================================================================
 # Grid drop

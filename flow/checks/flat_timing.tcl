@@ -2,6 +2,9 @@
 # flat_timing.tcl : setup and hold across both levels
 # -----------------------------------------------------------------------------
 
+# The slice's budgets are read first, so that a fault in its SDC stops the
+# session before the long link
+source [file join [file dirname [info script]] slice_budgets.tcl]
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set corner $::env(CORNER)
@@ -51,10 +54,16 @@ if {[llength $listed] > 0} {
 }
 
 # =============================================================================
+# Slice input budgets
+# =============================================================================
+
+source [file join [file dirname [info script]] input_budget.tcl]
+
+# =============================================================================
 # Verdict
 # =============================================================================
 
-set failures {}
+set failures $budget_failures
 if {$setup_slack eq "INF" || $hold_slack eq "INF"} {
   lappend failures "no path was timed"
 }
