@@ -112,6 +112,7 @@ export HOLD_SLACK_MARGIN = 20
 # =============================================================================
 
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/route_post.tcl
 export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_post.tcl
 
 # Fillers only. Decaps put in after routing can break spacing to the wires.
