@@ -55,6 +55,11 @@ TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/die_area.tcl $(TOP_SLICE_LEF))
 export DIE_AREA  = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 
+# M9 pitch of one net, in um. The slice pitch of 216.864 um over 40, on the
+# 2 nm grid, puts every slice's supply line midway between a VDD and a VSS
+# strap, as the die's centre line (grid and pins).
+export TOP_M9_PITCH = 5.422
+
 export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/dont_use.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl

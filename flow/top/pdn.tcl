@@ -21,18 +21,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 
 # The die's centre line is kept midway between two M9 straps, where the north
-# and south pins climb on M7 (pins.tcl).
+# and south pins climb on M7 (pins.tcl), and the pitch puts every slice's
+# supply line midway too. A quarter pitch is rounded to the 1 nm grid.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
 set core_lx  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set strap_offset [expr {fmod($centre_x - $core_lx - 1.35, 5.4)}]
+set m9_pitch   $::env(TOP_M9_PITCH)
+set m9_quarter [expr {floor($m9_pitch / 4 * $dbu) / $dbu}]
+set m9_spacing [expr {round(($m9_pitch / 2 - 1.7) * $dbu) / double($dbu)}]
+set strap_offset [expr {fmod($centre_x - $core_lx - $m9_quarter, $m9_pitch)}]
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 2.58 -pitch 5.4  -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 3.4  -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.7   -spacing 1.0  -pitch 5.4  -offset $strap_offset
+add_pdn_stripe -grid top -layer M9 -width 1.7   -spacing $m9_spacing -pitch $m9_pitch -offset $strap_offset
 
 # The wide V6 cuts of the kit's power via rules stand 34 nm apart, against a
 # 45 nm rule, and the stacks' M6 pads would take the M8 strap's width, over

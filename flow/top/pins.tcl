@@ -117,14 +117,15 @@ proc place_edge {names x y_top y_bottom} {
 # every second track, centred on the die, with the clock pin in the middle.
 # Over a slice the grid's via stacks from M9 down to the slice's M6 straps
 # close M7 for 0.6 um at the centre of every M9 strap, so the pins keep
-# 0.3 um clear of them. The straps of pdn.tcl stand one every 2.7 um, with
-# the die's centre line midway between two of them.
+# 0.3 um clear of them. The straps of pdn.tcl stand one every half of the M9
+# pitch, with the die's centre line midway between two of them.
 proc strap_free {x middle} {
-  set offset [expr {fmod($x - $middle - 1.35, 2.7)}]
+  set half [expr {$::env(TOP_M9_PITCH) / 2}]
+  set offset [expr {fmod($x - $middle - $half / 2, $half)}]
   if {$offset < 0} {
-    set offset [expr {$offset + 2.7}]
+    set offset [expr {$offset + $half}]
   }
-  expr {min($offset, 2.7 - $offset) >= 0.3 + 0.3}
+  expr {min($offset, $half - $offset) >= 0.3 + 0.3}
 }
 
 proc place_centre {names y centre_name die_width} {
