@@ -118,6 +118,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # budgets 4 ps earlier again. The margin is 30 ps.
 export HOLD_SLACK_MARGIN      = 30
 
+# Hold repair of the AXI inputs padded the stem of axi_awready, which also
+# carries the late enable path of the AW hold registers, down to 19 ps of
+# setup. With a setup margin the padding goes on the branches to the short
+# paths' registers instead.
+export SETUP_SLACK_MARGIN     = 40
+
 # =============================================================================
 # Routing
 # =============================================================================
