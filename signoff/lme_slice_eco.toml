@@ -53,8 +53,10 @@ sdc  = ["constraints/lme_slice_shift.sdc"]
 # =============================================================================
 
 # The slice's own budgets, derived in the specification's section 6.2: the
-# top takes 60% of each one-cycle link and the slice the rest. The driver and
-# load are the top's.
+# top takes 60% of each one-cycle link and the slice the rest. The request,
+# response, configuration, statistics address and drain inputs have the
+# minimums that flat timing at FF gives less a margin.
+# The driver and load are the top's.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -68,13 +70,13 @@ input_ns = [0.0, 0.364]
 [[timing.port]]
 name      = "in_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name      = "out_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
@@ -92,18 +94,18 @@ output_ns = [0.0, 0.545]
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.005, 0.545]
 
 [[timing.port]]
 name      = "stat_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name      = "drain*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.030, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
@@ -117,7 +119,38 @@ name      = "test_mode"
 modes     = ["func"]
 input_ns  = [0.0, 0.545]
 
-# In shift mode the same split of the 10 ns scan clock
+# In shift mode the same split of the 10 ns scan clock, the request,
+# response, configuration and statistics address inputs with their
+# functional minimums. The first entry that names a port holds.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.005, 6.0]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["shift"]
+input_ns  = [0.020, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "drain*"
+modes     = ["shift"]
+input_ns  = [0.030, 6.0]
+output_ns = [0.0, 6.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -188,14 +221,15 @@ keep  = ["ports", "pins", "pin_order", "outline", "logic"]
 # ECO goals
 # =============================================================================
 
-# The variant kit left setup and hold above the repair margins, so the ECO
-# adds no cell. Three clock drivers whose pins came within 10% of the 75 ps
-# clock-path limit take the next drive up, and one of them moves 0.2 um to a
-# legal site. The bounds are twice these counts, rounded up, with four nets a
-# resized cell.
+# The ECO's plan bounds what it may change (specification, section 6.12):
+# the variant kit moves slews and delays by less than 10%, so only cells
+# near a limit or a margin change, and none is taken out. The budget is one
+# cell in 1,000 of the slice's 88,524 cells for each of the added, resized
+# and moved cells, and the nets at their pins, two for each added buffer and
+# four for each resized or moved cell.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 88
 
 [[goal]]
 figure = "cells_removed"
@@ -203,12 +237,12 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 6
+max    = 88
 
 [[goal]]
 figure = "cells_moved"
-max    = 2
+max    = 88
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 24
+max    = 880

@@ -75,836 +75,857 @@ gds   = "$top_eco/final/lme_top.gds"
 # flow/top/bumps.tcl from the routed DEF and the slice's abstract.
 [power]
 sources.VDD = [
-  ["M9", 37.638, 12.0],
-  ["M9", 43.038, 12.0],
-  ["M9", 48.438, 12.0],
-  ["M9", 102.438, 12.0],
-  ["M9", 107.838, 12.0],
-  ["M9", 113.238, 12.0],
-  ["M9", 161.838, 12.0],
-  ["M9", 167.238, 12.0],
-  ["M9", 172.638, 12.0],
-  ["M9", 226.638, 12.0],
-  ["M9", 232.038, 12.0],
-  ["M9", 237.438, 12.0],
-  ["M9", 286.038, 12.0],
-  ["M9", 291.438, 12.0],
-  ["M9", 296.838, 12.0],
-  ["M9", 350.838, 12.0],
-  ["M9", 356.238, 12.0],
-  ["M9", 410.238, 12.0],
-  ["M9", 415.638, 12.0],
-  ["M9", 421.038, 12.0],
-  ["M9", 469.638, 12.0],
-  ["M9", 475.038, 12.0],
-  ["M9", 480.438, 12.0],
-  ["M9", 534.438, 12.0],
-  ["M9", 539.838, 12.0],
-  ["M9", 545.238, 12.0],
-  ["M9", 593.838, 12.0],
-  ["M9", 599.238, 12.0],
-  ["M9", 604.638, 12.0],
-  ["M9", 10.638, 29.7],
-  ["M9", 16.038, 29.7],
-  ["M9", 70.038, 29.7],
-  ["M9", 75.438, 29.7],
-  ["M9", 80.838, 29.7],
-  ["M9", 129.438, 29.7],
-  ["M9", 134.838, 29.7],
-  ["M9", 140.238, 29.7],
-  ["M9", 194.238, 29.7],
-  ["M9", 199.638, 29.7],
-  ["M9", 205.038, 29.7],
-  ["M9", 253.638, 29.7],
-  ["M9", 259.038, 29.7],
-  ["M9", 264.438, 29.7],
-  ["M9", 318.438, 29.7],
-  ["M9", 323.838, 29.7],
-  ["M9", 329.238, 29.7],
-  ["M9", 377.838, 29.7],
-  ["M9", 383.238, 29.7],
-  ["M9", 388.638, 29.7],
-  ["M9", 442.638, 29.7],
-  ["M9", 448.038, 29.7],
-  ["M9", 453.438, 29.7],
-  ["M9", 502.038, 29.7],
-  ["M9", 507.438, 29.7],
-  ["M9", 512.838, 29.7],
-  ["M9", 566.838, 29.7],
-  ["M9", 572.238, 29.7],
-  ["M9", 577.638, 29.7],
-  ["M9", 626.238, 29.7],
-  ["M9", 631.638, 29.7],
-  ["M9", 637.038, 29.7],
-  ["M9", 37.638, 82.8],
-  ["M9", 43.038, 82.8],
-  ["M9", 48.438, 82.8],
-  ["M9", 102.438, 82.8],
-  ["M9", 107.838, 82.8],
-  ["M9", 113.238, 82.8],
-  ["M9", 161.838, 82.8],
-  ["M9", 167.238, 82.8],
-  ["M9", 172.638, 82.8],
-  ["M9", 226.638, 82.8],
-  ["M9", 232.038, 82.8],
-  ["M9", 237.438, 82.8],
-  ["M9", 286.038, 82.8],
-  ["M9", 291.438, 82.8],
-  ["M9", 296.838, 82.8],
-  ["M9", 350.838, 82.8],
-  ["M9", 356.238, 82.8],
-  ["M9", 410.238, 82.8],
-  ["M9", 415.638, 82.8],
-  ["M9", 421.038, 82.8],
-  ["M9", 469.638, 82.8],
-  ["M9", 475.038, 82.8],
-  ["M9", 480.438, 82.8],
-  ["M9", 534.438, 82.8],
-  ["M9", 539.838, 82.8],
-  ["M9", 545.238, 82.8],
-  ["M9", 593.838, 82.8],
-  ["M9", 599.238, 82.8],
-  ["M9", 604.638, 82.8],
-  ["M9", 10.638, 100.5],
-  ["M9", 16.038, 100.5],
-  ["M9", 70.038, 100.5],
-  ["M9", 75.438, 100.5],
-  ["M9", 80.838, 100.5],
-  ["M9", 129.438, 100.5],
-  ["M9", 134.838, 100.5],
-  ["M9", 140.238, 100.5],
-  ["M9", 194.238, 100.5],
-  ["M9", 199.638, 100.5],
-  ["M9", 205.038, 100.5],
-  ["M9", 253.638, 100.5],
-  ["M9", 259.038, 100.5],
-  ["M9", 264.438, 100.5],
-  ["M9", 318.438, 100.5],
-  ["M9", 323.838, 100.5],
-  ["M9", 329.238, 100.5],
-  ["M9", 377.838, 100.5],
-  ["M9", 383.238, 100.5],
-  ["M9", 388.638, 100.5],
-  ["M9", 442.638, 100.5],
-  ["M9", 448.038, 100.5],
-  ["M9", 453.438, 100.5],
-  ["M9", 502.038, 100.5],
-  ["M9", 507.438, 100.5],
-  ["M9", 512.838, 100.5],
-  ["M9", 566.838, 100.5],
-  ["M9", 572.238, 100.5],
-  ["M9", 577.638, 100.5],
-  ["M9", 626.238, 100.5],
-  ["M9", 631.638, 100.5],
-  ["M9", 637.038, 100.5],
-  ["M9", 37.638, 153.6],
-  ["M9", 43.038, 153.6],
-  ["M9", 48.438, 153.6],
-  ["M9", 102.438, 153.6],
-  ["M9", 107.838, 153.6],
-  ["M9", 113.238, 153.6],
-  ["M9", 161.838, 153.6],
-  ["M9", 167.238, 153.6],
-  ["M9", 172.638, 153.6],
-  ["M9", 226.638, 153.6],
-  ["M9", 232.038, 153.6],
-  ["M9", 237.438, 153.6],
-  ["M9", 286.038, 153.6],
-  ["M9", 291.438, 153.6],
-  ["M9", 296.838, 153.6],
-  ["M9", 350.838, 153.6],
-  ["M9", 356.238, 153.6],
-  ["M9", 410.238, 153.6],
-  ["M9", 415.638, 153.6],
-  ["M9", 421.038, 153.6],
-  ["M9", 469.638, 153.6],
-  ["M9", 475.038, 153.6],
-  ["M9", 480.438, 153.6],
-  ["M9", 534.438, 153.6],
-  ["M9", 539.838, 153.6],
-  ["M9", 545.238, 153.6],
-  ["M9", 593.838, 153.6],
-  ["M9", 599.238, 153.6],
-  ["M9", 604.638, 153.6],
-  ["M9", 10.638, 171.3],
-  ["M9", 16.038, 171.3],
-  ["M9", 70.038, 171.3],
-  ["M9", 75.438, 171.3],
-  ["M9", 80.838, 171.3],
-  ["M9", 129.438, 171.3],
-  ["M9", 134.838, 171.3],
-  ["M9", 140.238, 171.3],
-  ["M9", 194.238, 171.3],
-  ["M9", 199.638, 171.3],
-  ["M9", 205.038, 171.3],
-  ["M9", 253.638, 171.3],
-  ["M9", 259.038, 171.3],
-  ["M9", 264.438, 171.3],
-  ["M9", 318.438, 171.3],
-  ["M9", 323.838, 171.3],
-  ["M9", 329.238, 171.3],
-  ["M9", 377.838, 171.3],
-  ["M9", 383.238, 171.3],
-  ["M9", 388.638, 171.3],
-  ["M9", 442.638, 171.3],
-  ["M9", 448.038, 171.3],
-  ["M9", 453.438, 171.3],
-  ["M9", 502.038, 171.3],
-  ["M9", 507.438, 171.3],
-  ["M9", 512.838, 171.3],
-  ["M9", 566.838, 171.3],
-  ["M9", 572.238, 171.3],
-  ["M9", 577.638, 171.3],
-  ["M9", 626.238, 171.3],
-  ["M9", 631.638, 171.3],
-  ["M9", 637.038, 171.3],
-  ["M9", 37.638, 224.4],
-  ["M9", 43.038, 224.4],
-  ["M9", 48.438, 224.4],
-  ["M9", 102.438, 224.4],
-  ["M9", 107.838, 224.4],
-  ["M9", 113.238, 224.4],
-  ["M9", 161.838, 224.4],
-  ["M9", 167.238, 224.4],
-  ["M9", 172.638, 224.4],
-  ["M9", 226.638, 224.4],
-  ["M9", 232.038, 224.4],
-  ["M9", 237.438, 224.4],
-  ["M9", 286.038, 224.4],
-  ["M9", 291.438, 224.4],
-  ["M9", 296.838, 224.4],
-  ["M9", 350.838, 224.4],
-  ["M9", 356.238, 224.4],
-  ["M9", 410.238, 224.4],
-  ["M9", 415.638, 224.4],
-  ["M9", 421.038, 224.4],
-  ["M9", 469.638, 224.4],
-  ["M9", 475.038, 224.4],
-  ["M9", 480.438, 224.4],
-  ["M9", 534.438, 224.4],
-  ["M9", 539.838, 224.4],
-  ["M9", 545.238, 224.4],
-  ["M9", 593.838, 224.4],
-  ["M9", 599.238, 224.4],
-  ["M9", 604.638, 224.4],
-  ["M9", 10.638, 242.1],
-  ["M9", 16.038, 242.1],
-  ["M9", 70.038, 242.1],
-  ["M9", 75.438, 242.1],
-  ["M9", 80.838, 242.1],
-  ["M9", 129.438, 242.1],
-  ["M9", 134.838, 242.1],
-  ["M9", 140.238, 242.1],
-  ["M9", 194.238, 242.1],
-  ["M9", 199.638, 242.1],
-  ["M9", 205.038, 242.1],
-  ["M9", 253.638, 242.1],
-  ["M9", 259.038, 242.1],
-  ["M9", 264.438, 242.1],
-  ["M9", 318.438, 242.1],
-  ["M9", 323.838, 242.1],
-  ["M9", 329.238, 242.1],
-  ["M9", 377.838, 242.1],
-  ["M9", 383.238, 242.1],
-  ["M9", 388.638, 242.1],
-  ["M9", 442.638, 242.1],
-  ["M9", 448.038, 242.1],
-  ["M9", 453.438, 242.1],
-  ["M9", 502.038, 242.1],
-  ["M9", 507.438, 242.1],
-  ["M9", 512.838, 242.1],
-  ["M9", 566.838, 242.1],
-  ["M9", 572.238, 242.1],
-  ["M9", 577.638, 242.1],
-  ["M9", 626.238, 242.1],
-  ["M9", 631.638, 242.1],
-  ["M9", 637.038, 242.1],
-  ["M9", 37.638, 295.2],
-  ["M9", 43.038, 295.2],
-  ["M9", 48.438, 295.2],
-  ["M9", 102.438, 295.2],
-  ["M9", 107.838, 295.2],
-  ["M9", 113.238, 295.2],
-  ["M9", 161.838, 295.2],
-  ["M9", 167.238, 295.2],
-  ["M9", 172.638, 295.2],
-  ["M9", 226.638, 295.2],
-  ["M9", 232.038, 295.2],
-  ["M9", 237.438, 295.2],
-  ["M9", 286.038, 295.2],
-  ["M9", 291.438, 295.2],
-  ["M9", 296.838, 295.2],
-  ["M9", 350.838, 295.2],
-  ["M9", 356.238, 295.2],
-  ["M9", 410.238, 295.2],
-  ["M9", 415.638, 295.2],
-  ["M9", 421.038, 295.2],
-  ["M9", 469.638, 295.2],
-  ["M9", 475.038, 295.2],
-  ["M9", 480.438, 295.2],
-  ["M9", 534.438, 295.2],
-  ["M9", 539.838, 295.2],
-  ["M9", 545.238, 295.2],
-  ["M9", 593.838, 295.2],
-  ["M9", 599.238, 295.2],
-  ["M9", 604.638, 295.2],
-  ["M9", 10.638, 312.9],
-  ["M9", 16.038, 312.9],
-  ["M9", 70.038, 312.9],
-  ["M9", 75.438, 312.9],
-  ["M9", 80.838, 312.9],
-  ["M9", 129.438, 312.9],
-  ["M9", 134.838, 312.9],
-  ["M9", 140.238, 312.9],
-  ["M9", 194.238, 312.9],
-  ["M9", 199.638, 312.9],
-  ["M9", 205.038, 312.9],
-  ["M9", 253.638, 312.9],
-  ["M9", 259.038, 312.9],
-  ["M9", 264.438, 312.9],
-  ["M9", 318.438, 312.9],
-  ["M9", 323.838, 312.9],
-  ["M9", 329.238, 312.9],
-  ["M9", 377.838, 312.9],
-  ["M9", 383.238, 312.9],
-  ["M9", 388.638, 312.9],
-  ["M9", 442.638, 312.9],
-  ["M9", 448.038, 312.9],
-  ["M9", 453.438, 312.9],
-  ["M9", 502.038, 312.9],
-  ["M9", 507.438, 312.9],
-  ["M9", 512.838, 312.9],
-  ["M9", 566.838, 312.9],
-  ["M9", 572.238, 312.9],
-  ["M9", 577.638, 312.9],
-  ["M9", 626.238, 312.9],
-  ["M9", 631.638, 312.9],
-  ["M9", 637.038, 312.9],
-  ["M9", 37.638, 366.0],
-  ["M9", 43.038, 366.0],
-  ["M9", 48.438, 366.0],
-  ["M9", 102.438, 366.0],
-  ["M9", 107.838, 366.0],
-  ["M9", 113.238, 366.0],
-  ["M9", 161.838, 366.0],
-  ["M9", 167.238, 366.0],
-  ["M9", 172.638, 366.0],
-  ["M9", 226.638, 366.0],
-  ["M9", 232.038, 366.0],
-  ["M9", 237.438, 366.0],
-  ["M9", 286.038, 366.0],
-  ["M9", 291.438, 366.0],
-  ["M9", 296.838, 366.0],
-  ["M9", 350.838, 366.0],
-  ["M9", 356.238, 366.0],
-  ["M9", 410.238, 366.0],
-  ["M9", 415.638, 366.0],
-  ["M9", 421.038, 366.0],
-  ["M9", 469.638, 366.0],
-  ["M9", 475.038, 366.0],
-  ["M9", 480.438, 366.0],
-  ["M9", 534.438, 366.0],
-  ["M9", 539.838, 366.0],
-  ["M9", 545.238, 366.0],
-  ["M9", 593.838, 366.0],
-  ["M9", 599.238, 366.0],
-  ["M9", 604.638, 366.0],
-  ["M9", 10.638, 383.7],
-  ["M9", 16.038, 383.7],
-  ["M9", 70.038, 383.7],
-  ["M9", 75.438, 383.7],
-  ["M9", 80.838, 383.7],
-  ["M9", 129.438, 383.7],
-  ["M9", 134.838, 383.7],
-  ["M9", 140.238, 383.7],
-  ["M9", 194.238, 383.7],
-  ["M9", 199.638, 383.7],
-  ["M9", 205.038, 383.7],
-  ["M9", 253.638, 383.7],
-  ["M9", 259.038, 383.7],
-  ["M9", 264.438, 383.7],
-  ["M9", 318.438, 383.7],
-  ["M9", 323.838, 383.7],
-  ["M9", 329.238, 383.7],
-  ["M9", 377.838, 383.7],
-  ["M9", 383.238, 383.7],
-  ["M9", 388.638, 383.7],
-  ["M9", 442.638, 383.7],
-  ["M9", 448.038, 383.7],
-  ["M9", 453.438, 383.7],
-  ["M9", 502.038, 383.7],
-  ["M9", 507.438, 383.7],
-  ["M9", 512.838, 383.7],
-  ["M9", 566.838, 383.7],
-  ["M9", 572.238, 383.7],
-  ["M9", 577.638, 383.7],
-  ["M9", 626.238, 383.7],
-  ["M9", 631.638, 383.7],
-  ["M9", 637.038, 383.7],
-  ["M9", 37.638, 436.8],
-  ["M9", 43.038, 436.8],
-  ["M9", 48.438, 436.8],
-  ["M9", 102.438, 436.8],
-  ["M9", 107.838, 436.8],
-  ["M9", 113.238, 436.8],
-  ["M9", 161.838, 436.8],
-  ["M9", 167.238, 436.8],
-  ["M9", 172.638, 436.8],
-  ["M9", 226.638, 436.8],
-  ["M9", 232.038, 436.8],
-  ["M9", 237.438, 436.8],
-  ["M9", 286.038, 436.8],
-  ["M9", 291.438, 436.8],
-  ["M9", 296.838, 436.8],
-  ["M9", 350.838, 436.8],
-  ["M9", 356.238, 436.8],
-  ["M9", 410.238, 436.8],
-  ["M9", 415.638, 436.8],
-  ["M9", 421.038, 436.8],
-  ["M9", 469.638, 436.8],
-  ["M9", 475.038, 436.8],
-  ["M9", 480.438, 436.8],
-  ["M9", 534.438, 436.8],
-  ["M9", 539.838, 436.8],
-  ["M9", 545.238, 436.8],
-  ["M9", 593.838, 436.8],
-  ["M9", 599.238, 436.8],
-  ["M9", 604.638, 436.8],
-  ["M9", 10.638, 454.5],
-  ["M9", 16.038, 454.5],
-  ["M9", 70.038, 454.5],
-  ["M9", 75.438, 454.5],
-  ["M9", 80.838, 454.5],
-  ["M9", 129.438, 454.5],
-  ["M9", 134.838, 454.5],
-  ["M9", 140.238, 454.5],
-  ["M9", 194.238, 454.5],
-  ["M9", 199.638, 454.5],
-  ["M9", 205.038, 454.5],
-  ["M9", 253.638, 454.5],
-  ["M9", 259.038, 454.5],
-  ["M9", 264.438, 454.5],
-  ["M9", 318.438, 454.5],
-  ["M9", 323.838, 454.5],
-  ["M9", 329.238, 454.5],
-  ["M9", 377.838, 454.5],
-  ["M9", 383.238, 454.5],
-  ["M9", 388.638, 454.5],
-  ["M9", 442.638, 454.5],
-  ["M9", 448.038, 454.5],
-  ["M9", 453.438, 454.5],
-  ["M9", 502.038, 454.5],
-  ["M9", 507.438, 454.5],
-  ["M9", 512.838, 454.5],
-  ["M9", 566.838, 454.5],
-  ["M9", 572.238, 454.5],
-  ["M9", 577.638, 454.5],
-  ["M9", 626.238, 454.5],
-  ["M9", 631.638, 454.5],
-  ["M9", 637.038, 454.5]
+  ["M9", 36.478, 12.0],
+  ["M9", 41.900, 12.0],
+  ["M9", 47.322, 12.0],
+  ["M9", 101.542, 12.0],
+  ["M9", 106.964, 12.0],
+  ["M9", 112.386, 12.0],
+  ["M9", 161.184, 12.0],
+  ["M9", 166.606, 12.0],
+  ["M9", 172.028, 12.0],
+  ["M9", 226.248, 12.0],
+  ["M9", 231.670, 12.0],
+  ["M9", 237.092, 12.0],
+  ["M9", 285.890, 12.0],
+  ["M9", 291.312, 12.0],
+  ["M9", 296.734, 12.0],
+  ["M9", 345.532, 12.0],
+  ["M9", 350.954, 12.0],
+  ["M9", 356.376, 12.0],
+  ["M9", 410.596, 12.0],
+  ["M9", 416.018, 12.0],
+  ["M9", 421.440, 12.0],
+  ["M9", 470.238, 12.0],
+  ["M9", 475.660, 12.0],
+  ["M9", 481.082, 12.0],
+  ["M9", 535.302, 12.0],
+  ["M9", 540.724, 12.0],
+  ["M9", 546.146, 12.0],
+  ["M9", 594.944, 12.0],
+  ["M9", 600.366, 12.0],
+  ["M9", 605.788, 12.0],
+  ["M9", 9.368, 29.7],
+  ["M9", 14.790, 29.7],
+  ["M9", 20.212, 29.7],
+  ["M9", 69.010, 29.7],
+  ["M9", 74.432, 29.7],
+  ["M9", 79.854, 29.7],
+  ["M9", 128.652, 29.7],
+  ["M9", 134.074, 29.7],
+  ["M9", 139.496, 29.7],
+  ["M9", 193.716, 29.7],
+  ["M9", 199.138, 29.7],
+  ["M9", 204.560, 29.7],
+  ["M9", 253.358, 29.7],
+  ["M9", 258.780, 29.7],
+  ["M9", 264.202, 29.7],
+  ["M9", 318.422, 29.7],
+  ["M9", 323.844, 29.7],
+  ["M9", 329.266, 29.7],
+  ["M9", 378.064, 29.7],
+  ["M9", 383.486, 29.7],
+  ["M9", 388.908, 29.7],
+  ["M9", 443.128, 29.7],
+  ["M9", 448.550, 29.7],
+  ["M9", 453.972, 29.7],
+  ["M9", 502.770, 29.7],
+  ["M9", 508.192, 29.7],
+  ["M9", 513.614, 29.7],
+  ["M9", 562.412, 29.7],
+  ["M9", 567.834, 29.7],
+  ["M9", 573.256, 29.7],
+  ["M9", 627.476, 29.7],
+  ["M9", 632.898, 29.7],
+  ["M9", 638.320, 29.7],
+  ["M9", 36.478, 82.8],
+  ["M9", 41.900, 82.8],
+  ["M9", 47.322, 82.8],
+  ["M9", 101.542, 82.8],
+  ["M9", 106.964, 82.8],
+  ["M9", 112.386, 82.8],
+  ["M9", 161.184, 82.8],
+  ["M9", 166.606, 82.8],
+  ["M9", 172.028, 82.8],
+  ["M9", 226.248, 82.8],
+  ["M9", 231.670, 82.8],
+  ["M9", 237.092, 82.8],
+  ["M9", 285.890, 82.8],
+  ["M9", 291.312, 82.8],
+  ["M9", 296.734, 82.8],
+  ["M9", 345.532, 82.8],
+  ["M9", 350.954, 82.8],
+  ["M9", 356.376, 82.8],
+  ["M9", 410.596, 82.8],
+  ["M9", 416.018, 82.8],
+  ["M9", 421.440, 82.8],
+  ["M9", 470.238, 82.8],
+  ["M9", 475.660, 82.8],
+  ["M9", 481.082, 82.8],
+  ["M9", 535.302, 82.8],
+  ["M9", 540.724, 82.8],
+  ["M9", 546.146, 82.8],
+  ["M9", 594.944, 82.8],
+  ["M9", 600.366, 82.8],
+  ["M9", 605.788, 82.8],
+  ["M9", 9.368, 100.5],
+  ["M9", 14.790, 100.5],
+  ["M9", 20.212, 100.5],
+  ["M9", 69.010, 100.5],
+  ["M9", 74.432, 100.5],
+  ["M9", 79.854, 100.5],
+  ["M9", 128.652, 100.5],
+  ["M9", 134.074, 100.5],
+  ["M9", 139.496, 100.5],
+  ["M9", 193.716, 100.5],
+  ["M9", 199.138, 100.5],
+  ["M9", 204.560, 100.5],
+  ["M9", 253.358, 100.5],
+  ["M9", 258.780, 100.5],
+  ["M9", 264.202, 100.5],
+  ["M9", 318.422, 100.5],
+  ["M9", 323.844, 100.5],
+  ["M9", 329.266, 100.5],
+  ["M9", 378.064, 100.5],
+  ["M9", 383.486, 100.5],
+  ["M9", 388.908, 100.5],
+  ["M9", 443.128, 100.5],
+  ["M9", 448.550, 100.5],
+  ["M9", 453.972, 100.5],
+  ["M9", 502.770, 100.5],
+  ["M9", 508.192, 100.5],
+  ["M9", 513.614, 100.5],
+  ["M9", 562.412, 100.5],
+  ["M9", 567.834, 100.5],
+  ["M9", 573.256, 100.5],
+  ["M9", 627.476, 100.5],
+  ["M9", 632.898, 100.5],
+  ["M9", 638.320, 100.5],
+  ["M9", 36.478, 153.6],
+  ["M9", 41.900, 153.6],
+  ["M9", 47.322, 153.6],
+  ["M9", 101.542, 153.6],
+  ["M9", 106.964, 153.6],
+  ["M9", 112.386, 153.6],
+  ["M9", 161.184, 153.6],
+  ["M9", 166.606, 153.6],
+  ["M9", 172.028, 153.6],
+  ["M9", 226.248, 153.6],
+  ["M9", 231.670, 153.6],
+  ["M9", 237.092, 153.6],
+  ["M9", 285.890, 153.6],
+  ["M9", 291.312, 153.6],
+  ["M9", 296.734, 153.6],
+  ["M9", 345.532, 153.6],
+  ["M9", 350.954, 153.6],
+  ["M9", 356.376, 153.6],
+  ["M9", 410.596, 153.6],
+  ["M9", 416.018, 153.6],
+  ["M9", 421.440, 153.6],
+  ["M9", 470.238, 153.6],
+  ["M9", 475.660, 153.6],
+  ["M9", 481.082, 153.6],
+  ["M9", 535.302, 153.6],
+  ["M9", 540.724, 153.6],
+  ["M9", 546.146, 153.6],
+  ["M9", 594.944, 153.6],
+  ["M9", 600.366, 153.6],
+  ["M9", 605.788, 153.6],
+  ["M9", 9.368, 171.3],
+  ["M9", 14.790, 171.3],
+  ["M9", 20.212, 171.3],
+  ["M9", 69.010, 171.3],
+  ["M9", 74.432, 171.3],
+  ["M9", 79.854, 171.3],
+  ["M9", 128.652, 171.3],
+  ["M9", 134.074, 171.3],
+  ["M9", 139.496, 171.3],
+  ["M9", 193.716, 171.3],
+  ["M9", 199.138, 171.3],
+  ["M9", 204.560, 171.3],
+  ["M9", 253.358, 171.3],
+  ["M9", 258.780, 171.3],
+  ["M9", 264.202, 171.3],
+  ["M9", 318.422, 171.3],
+  ["M9", 323.844, 171.3],
+  ["M9", 329.266, 171.3],
+  ["M9", 378.064, 171.3],
+  ["M9", 383.486, 171.3],
+  ["M9", 388.908, 171.3],
+  ["M9", 443.128, 171.3],
+  ["M9", 448.550, 171.3],
+  ["M9", 453.972, 171.3],
+  ["M9", 502.770, 171.3],
+  ["M9", 508.192, 171.3],
+  ["M9", 513.614, 171.3],
+  ["M9", 562.412, 171.3],
+  ["M9", 567.834, 171.3],
+  ["M9", 573.256, 171.3],
+  ["M9", 627.476, 171.3],
+  ["M9", 632.898, 171.3],
+  ["M9", 638.320, 171.3],
+  ["M9", 36.478, 224.4],
+  ["M9", 41.900, 224.4],
+  ["M9", 47.322, 224.4],
+  ["M9", 101.542, 224.4],
+  ["M9", 106.964, 224.4],
+  ["M9", 112.386, 224.4],
+  ["M9", 161.184, 224.4],
+  ["M9", 166.606, 224.4],
+  ["M9", 172.028, 224.4],
+  ["M9", 226.248, 224.4],
+  ["M9", 231.670, 224.4],
+  ["M9", 237.092, 224.4],
+  ["M9", 285.890, 224.4],
+  ["M9", 291.312, 224.4],
+  ["M9", 296.734, 224.4],
+  ["M9", 345.532, 224.4],
+  ["M9", 350.954, 224.4],
+  ["M9", 356.376, 224.4],
+  ["M9", 410.596, 224.4],
+  ["M9", 416.018, 224.4],
+  ["M9", 421.440, 224.4],
+  ["M9", 470.238, 224.4],
+  ["M9", 475.660, 224.4],
+  ["M9", 481.082, 224.4],
+  ["M9", 535.302, 224.4],
+  ["M9", 540.724, 224.4],
+  ["M9", 546.146, 224.4],
+  ["M9", 594.944, 224.4],
+  ["M9", 600.366, 224.4],
+  ["M9", 605.788, 224.4],
+  ["M9", 9.368, 242.1],
+  ["M9", 14.790, 242.1],
+  ["M9", 20.212, 242.1],
+  ["M9", 69.010, 242.1],
+  ["M9", 74.432, 242.1],
+  ["M9", 79.854, 242.1],
+  ["M9", 128.652, 242.1],
+  ["M9", 134.074, 242.1],
+  ["M9", 139.496, 242.1],
+  ["M9", 193.716, 242.1],
+  ["M9", 199.138, 242.1],
+  ["M9", 204.560, 242.1],
+  ["M9", 253.358, 242.1],
+  ["M9", 258.780, 242.1],
+  ["M9", 264.202, 242.1],
+  ["M9", 318.422, 242.1],
+  ["M9", 323.844, 242.1],
+  ["M9", 329.266, 242.1],
+  ["M9", 378.064, 242.1],
+  ["M9", 383.486, 242.1],
+  ["M9", 388.908, 242.1],
+  ["M9", 443.128, 242.1],
+  ["M9", 448.550, 242.1],
+  ["M9", 453.972, 242.1],
+  ["M9", 502.770, 242.1],
+  ["M9", 508.192, 242.1],
+  ["M9", 513.614, 242.1],
+  ["M9", 562.412, 242.1],
+  ["M9", 567.834, 242.1],
+  ["M9", 573.256, 242.1],
+  ["M9", 627.476, 242.1],
+  ["M9", 632.898, 242.1],
+  ["M9", 638.320, 242.1],
+  ["M9", 36.478, 295.2],
+  ["M9", 41.900, 295.2],
+  ["M9", 47.322, 295.2],
+  ["M9", 101.542, 295.2],
+  ["M9", 106.964, 295.2],
+  ["M9", 112.386, 295.2],
+  ["M9", 161.184, 295.2],
+  ["M9", 166.606, 295.2],
+  ["M9", 172.028, 295.2],
+  ["M9", 226.248, 295.2],
+  ["M9", 231.670, 295.2],
+  ["M9", 237.092, 295.2],
+  ["M9", 285.890, 295.2],
+  ["M9", 291.312, 295.2],
+  ["M9", 296.734, 295.2],
+  ["M9", 345.532, 295.2],
+  ["M9", 350.954, 295.2],
+  ["M9", 356.376, 295.2],
+  ["M9", 410.596, 295.2],
+  ["M9", 416.018, 295.2],
+  ["M9", 421.440, 295.2],
+  ["M9", 470.238, 295.2],
+  ["M9", 475.660, 295.2],
+  ["M9", 481.082, 295.2],
+  ["M9", 535.302, 295.2],
+  ["M9", 540.724, 295.2],
+  ["M9", 546.146, 295.2],
+  ["M9", 594.944, 295.2],
+  ["M9", 600.366, 295.2],
+  ["M9", 605.788, 295.2],
+  ["M9", 9.368, 312.9],
+  ["M9", 14.790, 312.9],
+  ["M9", 20.212, 312.9],
+  ["M9", 69.010, 312.9],
+  ["M9", 74.432, 312.9],
+  ["M9", 79.854, 312.9],
+  ["M9", 128.652, 312.9],
+  ["M9", 134.074, 312.9],
+  ["M9", 139.496, 312.9],
+  ["M9", 193.716, 312.9],
+  ["M9", 199.138, 312.9],
+  ["M9", 204.560, 312.9],
+  ["M9", 253.358, 312.9],
+  ["M9", 258.780, 312.9],
+  ["M9", 264.202, 312.9],
+  ["M9", 318.422, 312.9],
+  ["M9", 323.844, 312.9],
+  ["M9", 329.266, 312.9],
+  ["M9", 378.064, 312.9],
+  ["M9", 383.486, 312.9],
+  ["M9", 388.908, 312.9],
+  ["M9", 443.128, 312.9],
+  ["M9", 448.550, 312.9],
+  ["M9", 453.972, 312.9],
+  ["M9", 502.770, 312.9],
+  ["M9", 508.192, 312.9],
+  ["M9", 513.614, 312.9],
+  ["M9", 562.412, 312.9],
+  ["M9", 567.834, 312.9],
+  ["M9", 573.256, 312.9],
+  ["M9", 627.476, 312.9],
+  ["M9", 632.898, 312.9],
+  ["M9", 638.320, 312.9],
+  ["M9", 36.478, 366.0],
+  ["M9", 41.900, 366.0],
+  ["M9", 47.322, 366.0],
+  ["M9", 101.542, 366.0],
+  ["M9", 106.964, 366.0],
+  ["M9", 112.386, 366.0],
+  ["M9", 161.184, 366.0],
+  ["M9", 166.606, 366.0],
+  ["M9", 172.028, 366.0],
+  ["M9", 226.248, 366.0],
+  ["M9", 231.670, 366.0],
+  ["M9", 237.092, 366.0],
+  ["M9", 285.890, 366.0],
+  ["M9", 291.312, 366.0],
+  ["M9", 296.734, 366.0],
+  ["M9", 345.532, 366.0],
+  ["M9", 350.954, 366.0],
+  ["M9", 356.376, 366.0],
+  ["M9", 410.596, 366.0],
+  ["M9", 416.018, 366.0],
+  ["M9", 421.440, 366.0],
+  ["M9", 470.238, 366.0],
+  ["M9", 475.660, 366.0],
+  ["M9", 481.082, 366.0],
+  ["M9", 535.302, 366.0],
+  ["M9", 540.724, 366.0],
+  ["M9", 546.146, 366.0],
+  ["M9", 594.944, 366.0],
+  ["M9", 600.366, 366.0],
+  ["M9", 605.788, 366.0],
+  ["M9", 9.368, 383.7],
+  ["M9", 14.790, 383.7],
+  ["M9", 20.212, 383.7],
+  ["M9", 69.010, 383.7],
+  ["M9", 74.432, 383.7],
+  ["M9", 79.854, 383.7],
+  ["M9", 128.652, 383.7],
+  ["M9", 134.074, 383.7],
+  ["M9", 139.496, 383.7],
+  ["M9", 193.716, 383.7],
+  ["M9", 199.138, 383.7],
+  ["M9", 204.560, 383.7],
+  ["M9", 253.358, 383.7],
+  ["M9", 258.780, 383.7],
+  ["M9", 264.202, 383.7],
+  ["M9", 318.422, 383.7],
+  ["M9", 323.844, 383.7],
+  ["M9", 329.266, 383.7],
+  ["M9", 378.064, 383.7],
+  ["M9", 383.486, 383.7],
+  ["M9", 388.908, 383.7],
+  ["M9", 443.128, 383.7],
+  ["M9", 448.550, 383.7],
+  ["M9", 453.972, 383.7],
+  ["M9", 502.770, 383.7],
+  ["M9", 508.192, 383.7],
+  ["M9", 513.614, 383.7],
+  ["M9", 562.412, 383.7],
+  ["M9", 567.834, 383.7],
+  ["M9", 573.256, 383.7],
+  ["M9", 627.476, 383.7],
+  ["M9", 632.898, 383.7],
+  ["M9", 638.320, 383.7],
+  ["M9", 36.478, 436.8],
+  ["M9", 41.900, 436.8],
+  ["M9", 47.322, 436.8],
+  ["M9", 101.542, 436.8],
+  ["M9", 106.964, 436.8],
+  ["M9", 112.386, 436.8],
+  ["M9", 161.184, 436.8],
+  ["M9", 166.606, 436.8],
+  ["M9", 172.028, 436.8],
+  ["M9", 226.248, 436.8],
+  ["M9", 231.670, 436.8],
+  ["M9", 237.092, 436.8],
+  ["M9", 285.890, 436.8],
+  ["M9", 291.312, 436.8],
+  ["M9", 296.734, 436.8],
+  ["M9", 345.532, 436.8],
+  ["M9", 350.954, 436.8],
+  ["M9", 356.376, 436.8],
+  ["M9", 410.596, 436.8],
+  ["M9", 416.018, 436.8],
+  ["M9", 421.440, 436.8],
+  ["M9", 470.238, 436.8],
+  ["M9", 475.660, 436.8],
+  ["M9", 481.082, 436.8],
+  ["M9", 535.302, 436.8],
+  ["M9", 540.724, 436.8],
+  ["M9", 546.146, 436.8],
+  ["M9", 594.944, 436.8],
+  ["M9", 600.366, 436.8],
+  ["M9", 605.788, 436.8],
+  ["M9", 9.368, 454.5],
+  ["M9", 14.790, 454.5],
+  ["M9", 20.212, 454.5],
+  ["M9", 69.010, 454.5],
+  ["M9", 74.432, 454.5],
+  ["M9", 79.854, 454.5],
+  ["M9", 128.652, 454.5],
+  ["M9", 134.074, 454.5],
+  ["M9", 139.496, 454.5],
+  ["M9", 193.716, 454.5],
+  ["M9", 199.138, 454.5],
+  ["M9", 204.560, 454.5],
+  ["M9", 253.358, 454.5],
+  ["M9", 258.780, 454.5],
+  ["M9", 264.202, 454.5],
+  ["M9", 318.422, 454.5],
+  ["M9", 323.844, 454.5],
+  ["M9", 329.266, 454.5],
+  ["M9", 378.064, 454.5],
+  ["M9", 383.486, 454.5],
+  ["M9", 388.908, 454.5],
+  ["M9", 443.128, 454.5],
+  ["M9", 448.550, 454.5],
+  ["M9", 453.972, 454.5],
+  ["M9", 502.770, 454.5],
+  ["M9", 508.192, 454.5],
+  ["M9", 513.614, 454.5],
+  ["M9", 562.412, 454.5],
+  ["M9", 567.834, 454.5],
+  ["M9", 573.256, 454.5],
+  ["M9", 627.476, 454.5],
+  ["M9", 632.898, 454.5],
+  ["M9", 638.320, 454.5]
 ]
 sources.VSS = [
-  ["M9", 40.338, 47.4],
-  ["M9", 45.738, 47.4],
-  ["M9", 51.138, 47.4],
-  ["M9", 99.738, 47.4],
-  ["M9", 105.138, 47.4],
-  ["M9", 110.538, 47.4],
-  ["M9", 164.538, 47.4],
-  ["M9", 169.938, 47.4],
-  ["M9", 175.338, 47.4],
-  ["M9", 223.938, 47.4],
-  ["M9", 229.338, 47.4],
-  ["M9", 234.738, 47.4],
-  ["M9", 288.738, 47.4],
-  ["M9", 294.138, 47.4],
-  ["M9", 348.138, 47.4],
-  ["M9", 353.538, 47.4],
-  ["M9", 358.938, 47.4],
-  ["M9", 407.538, 47.4],
-  ["M9", 412.938, 47.4],
-  ["M9", 418.338, 47.4],
-  ["M9", 472.338, 47.4],
-  ["M9", 477.738, 47.4],
-  ["M9", 483.138, 47.4],
-  ["M9", 531.738, 47.4],
-  ["M9", 537.138, 47.4],
-  ["M9", 542.538, 47.4],
-  ["M9", 596.538, 47.4],
-  ["M9", 601.938, 47.4],
-  ["M9", 607.338, 47.4],
-  ["M9", 7.938, 65.1],
-  ["M9", 13.338, 65.1],
-  ["M9", 18.738, 65.1],
-  ["M9", 67.338, 65.1],
-  ["M9", 72.738, 65.1],
-  ["M9", 78.138, 65.1],
-  ["M9", 132.138, 65.1],
-  ["M9", 137.538, 65.1],
-  ["M9", 142.938, 65.1],
-  ["M9", 191.538, 65.1],
-  ["M9", 196.938, 65.1],
-  ["M9", 202.338, 65.1],
-  ["M9", 256.338, 65.1],
-  ["M9", 261.738, 65.1],
-  ["M9", 267.138, 65.1],
-  ["M9", 315.738, 65.1],
-  ["M9", 321.138, 65.1],
-  ["M9", 326.538, 65.1],
-  ["M9", 380.538, 65.1],
-  ["M9", 385.938, 65.1],
-  ["M9", 391.338, 65.1],
-  ["M9", 439.938, 65.1],
-  ["M9", 445.338, 65.1],
-  ["M9", 450.738, 65.1],
-  ["M9", 504.738, 65.1],
-  ["M9", 510.138, 65.1],
-  ["M9", 515.538, 65.1],
-  ["M9", 564.138, 65.1],
-  ["M9", 569.538, 65.1],
-  ["M9", 574.938, 65.1],
-  ["M9", 628.938, 65.1],
-  ["M9", 634.338, 65.1],
-  ["M9", 639.738, 65.1],
-  ["M9", 40.338, 118.2],
-  ["M9", 45.738, 118.2],
-  ["M9", 51.138, 118.2],
-  ["M9", 99.738, 118.2],
-  ["M9", 105.138, 118.2],
-  ["M9", 110.538, 118.2],
-  ["M9", 164.538, 118.2],
-  ["M9", 169.938, 118.2],
-  ["M9", 175.338, 118.2],
-  ["M9", 223.938, 118.2],
-  ["M9", 229.338, 118.2],
-  ["M9", 234.738, 118.2],
-  ["M9", 288.738, 118.2],
-  ["M9", 294.138, 118.2],
-  ["M9", 348.138, 118.2],
-  ["M9", 353.538, 118.2],
-  ["M9", 358.938, 118.2],
-  ["M9", 407.538, 118.2],
-  ["M9", 412.938, 118.2],
-  ["M9", 418.338, 118.2],
-  ["M9", 472.338, 118.2],
-  ["M9", 477.738, 118.2],
-  ["M9", 483.138, 118.2],
-  ["M9", 531.738, 118.2],
-  ["M9", 537.138, 118.2],
-  ["M9", 542.538, 118.2],
-  ["M9", 596.538, 118.2],
-  ["M9", 601.938, 118.2],
-  ["M9", 607.338, 118.2],
-  ["M9", 7.938, 135.9],
-  ["M9", 13.338, 135.9],
-  ["M9", 18.738, 135.9],
-  ["M9", 67.338, 135.9],
-  ["M9", 72.738, 135.9],
-  ["M9", 78.138, 135.9],
-  ["M9", 132.138, 135.9],
-  ["M9", 137.538, 135.9],
-  ["M9", 142.938, 135.9],
-  ["M9", 191.538, 135.9],
-  ["M9", 196.938, 135.9],
-  ["M9", 202.338, 135.9],
-  ["M9", 256.338, 135.9],
-  ["M9", 261.738, 135.9],
-  ["M9", 267.138, 135.9],
-  ["M9", 315.738, 135.9],
-  ["M9", 321.138, 135.9],
-  ["M9", 326.538, 135.9],
-  ["M9", 380.538, 135.9],
-  ["M9", 385.938, 135.9],
-  ["M9", 391.338, 135.9],
-  ["M9", 439.938, 135.9],
-  ["M9", 445.338, 135.9],
-  ["M9", 450.738, 135.9],
-  ["M9", 504.738, 135.9],
-  ["M9", 510.138, 135.9],
-  ["M9", 515.538, 135.9],
-  ["M9", 564.138, 135.9],
-  ["M9", 569.538, 135.9],
-  ["M9", 574.938, 135.9],
-  ["M9", 628.938, 135.9],
-  ["M9", 634.338, 135.9],
-  ["M9", 639.738, 135.9],
-  ["M9", 40.338, 189.0],
-  ["M9", 45.738, 189.0],
-  ["M9", 51.138, 189.0],
-  ["M9", 99.738, 189.0],
-  ["M9", 105.138, 189.0],
-  ["M9", 110.538, 189.0],
-  ["M9", 164.538, 189.0],
-  ["M9", 169.938, 189.0],
-  ["M9", 175.338, 189.0],
-  ["M9", 223.938, 189.0],
-  ["M9", 229.338, 189.0],
-  ["M9", 234.738, 189.0],
-  ["M9", 288.738, 189.0],
-  ["M9", 294.138, 189.0],
-  ["M9", 348.138, 189.0],
-  ["M9", 353.538, 189.0],
-  ["M9", 358.938, 189.0],
-  ["M9", 407.538, 189.0],
-  ["M9", 412.938, 189.0],
-  ["M9", 418.338, 189.0],
-  ["M9", 472.338, 189.0],
-  ["M9", 477.738, 189.0],
-  ["M9", 483.138, 189.0],
-  ["M9", 531.738, 189.0],
-  ["M9", 537.138, 189.0],
-  ["M9", 542.538, 189.0],
-  ["M9", 596.538, 189.0],
-  ["M9", 601.938, 189.0],
-  ["M9", 607.338, 189.0],
-  ["M9", 7.938, 206.7],
-  ["M9", 13.338, 206.7],
-  ["M9", 18.738, 206.7],
-  ["M9", 67.338, 206.7],
-  ["M9", 72.738, 206.7],
-  ["M9", 78.138, 206.7],
-  ["M9", 132.138, 206.7],
-  ["M9", 137.538, 206.7],
-  ["M9", 142.938, 206.7],
-  ["M9", 191.538, 206.7],
-  ["M9", 196.938, 206.7],
-  ["M9", 202.338, 206.7],
-  ["M9", 256.338, 206.7],
-  ["M9", 261.738, 206.7],
-  ["M9", 267.138, 206.7],
-  ["M9", 315.738, 206.7],
-  ["M9", 321.138, 206.7],
-  ["M9", 326.538, 206.7],
-  ["M9", 380.538, 206.7],
-  ["M9", 385.938, 206.7],
-  ["M9", 391.338, 206.7],
-  ["M9", 439.938, 206.7],
-  ["M9", 445.338, 206.7],
-  ["M9", 450.738, 206.7],
-  ["M9", 504.738, 206.7],
-  ["M9", 510.138, 206.7],
-  ["M9", 515.538, 206.7],
-  ["M9", 564.138, 206.7],
-  ["M9", 569.538, 206.7],
-  ["M9", 574.938, 206.7],
-  ["M9", 628.938, 206.7],
-  ["M9", 634.338, 206.7],
-  ["M9", 639.738, 206.7],
-  ["M9", 40.338, 259.8],
-  ["M9", 45.738, 259.8],
-  ["M9", 51.138, 259.8],
-  ["M9", 99.738, 259.8],
-  ["M9", 105.138, 259.8],
-  ["M9", 110.538, 259.8],
-  ["M9", 164.538, 259.8],
-  ["M9", 169.938, 259.8],
-  ["M9", 175.338, 259.8],
-  ["M9", 223.938, 259.8],
-  ["M9", 229.338, 259.8],
-  ["M9", 234.738, 259.8],
-  ["M9", 288.738, 259.8],
-  ["M9", 294.138, 259.8],
-  ["M9", 348.138, 259.8],
-  ["M9", 353.538, 259.8],
-  ["M9", 358.938, 259.8],
-  ["M9", 407.538, 259.8],
-  ["M9", 412.938, 259.8],
-  ["M9", 418.338, 259.8],
-  ["M9", 472.338, 259.8],
-  ["M9", 477.738, 259.8],
-  ["M9", 483.138, 259.8],
-  ["M9", 531.738, 259.8],
-  ["M9", 537.138, 259.8],
-  ["M9", 542.538, 259.8],
-  ["M9", 596.538, 259.8],
-  ["M9", 601.938, 259.8],
-  ["M9", 607.338, 259.8],
-  ["M9", 7.938, 277.5],
-  ["M9", 13.338, 277.5],
-  ["M9", 18.738, 277.5],
-  ["M9", 67.338, 277.5],
-  ["M9", 72.738, 277.5],
-  ["M9", 78.138, 277.5],
-  ["M9", 132.138, 277.5],
-  ["M9", 137.538, 277.5],
-  ["M9", 142.938, 277.5],
-  ["M9", 191.538, 277.5],
-  ["M9", 196.938, 277.5],
-  ["M9", 202.338, 277.5],
-  ["M9", 256.338, 277.5],
-  ["M9", 261.738, 277.5],
-  ["M9", 267.138, 277.5],
-  ["M9", 315.738, 277.5],
-  ["M9", 321.138, 277.5],
-  ["M9", 326.538, 277.5],
-  ["M9", 380.538, 277.5],
-  ["M9", 385.938, 277.5],
-  ["M9", 391.338, 277.5],
-  ["M9", 439.938, 277.5],
-  ["M9", 445.338, 277.5],
-  ["M9", 450.738, 277.5],
-  ["M9", 504.738, 277.5],
-  ["M9", 510.138, 277.5],
-  ["M9", 515.538, 277.5],
-  ["M9", 564.138, 277.5],
-  ["M9", 569.538, 277.5],
-  ["M9", 574.938, 277.5],
-  ["M9", 628.938, 277.5],
-  ["M9", 634.338, 277.5],
-  ["M9", 639.738, 277.5],
-  ["M9", 40.338, 330.6],
-  ["M9", 45.738, 330.6],
-  ["M9", 51.138, 330.6],
-  ["M9", 99.738, 330.6],
-  ["M9", 105.138, 330.6],
-  ["M9", 110.538, 330.6],
-  ["M9", 164.538, 330.6],
-  ["M9", 169.938, 330.6],
-  ["M9", 175.338, 330.6],
-  ["M9", 223.938, 330.6],
-  ["M9", 229.338, 330.6],
-  ["M9", 234.738, 330.6],
-  ["M9", 288.738, 330.6],
-  ["M9", 294.138, 330.6],
-  ["M9", 348.138, 330.6],
-  ["M9", 353.538, 330.6],
-  ["M9", 358.938, 330.6],
-  ["M9", 407.538, 330.6],
-  ["M9", 412.938, 330.6],
-  ["M9", 418.338, 330.6],
-  ["M9", 472.338, 330.6],
-  ["M9", 477.738, 330.6],
-  ["M9", 483.138, 330.6],
-  ["M9", 531.738, 330.6],
-  ["M9", 537.138, 330.6],
-  ["M9", 542.538, 330.6],
-  ["M9", 596.538, 330.6],
-  ["M9", 601.938, 330.6],
-  ["M9", 607.338, 330.6],
-  ["M9", 7.938, 348.3],
-  ["M9", 13.338, 348.3],
-  ["M9", 18.738, 348.3],
-  ["M9", 67.338, 348.3],
-  ["M9", 72.738, 348.3],
-  ["M9", 78.138, 348.3],
-  ["M9", 132.138, 348.3],
-  ["M9", 137.538, 348.3],
-  ["M9", 142.938, 348.3],
-  ["M9", 191.538, 348.3],
-  ["M9", 196.938, 348.3],
-  ["M9", 202.338, 348.3],
-  ["M9", 256.338, 348.3],
-  ["M9", 261.738, 348.3],
-  ["M9", 267.138, 348.3],
-  ["M9", 315.738, 348.3],
-  ["M9", 321.138, 348.3],
-  ["M9", 326.538, 348.3],
-  ["M9", 380.538, 348.3],
-  ["M9", 385.938, 348.3],
-  ["M9", 391.338, 348.3],
-  ["M9", 439.938, 348.3],
-  ["M9", 445.338, 348.3],
-  ["M9", 450.738, 348.3],
-  ["M9", 504.738, 348.3],
-  ["M9", 510.138, 348.3],
-  ["M9", 515.538, 348.3],
-  ["M9", 564.138, 348.3],
-  ["M9", 569.538, 348.3],
-  ["M9", 574.938, 348.3],
-  ["M9", 628.938, 348.3],
-  ["M9", 634.338, 348.3],
-  ["M9", 639.738, 348.3],
-  ["M9", 40.338, 401.4],
-  ["M9", 45.738, 401.4],
-  ["M9", 51.138, 401.4],
-  ["M9", 99.738, 401.4],
-  ["M9", 105.138, 401.4],
-  ["M9", 110.538, 401.4],
-  ["M9", 164.538, 401.4],
-  ["M9", 169.938, 401.4],
-  ["M9", 175.338, 401.4],
-  ["M9", 223.938, 401.4],
-  ["M9", 229.338, 401.4],
-  ["M9", 234.738, 401.4],
-  ["M9", 288.738, 401.4],
-  ["M9", 294.138, 401.4],
-  ["M9", 348.138, 401.4],
-  ["M9", 353.538, 401.4],
-  ["M9", 358.938, 401.4],
-  ["M9", 407.538, 401.4],
-  ["M9", 412.938, 401.4],
-  ["M9", 418.338, 401.4],
-  ["M9", 472.338, 401.4],
-  ["M9", 477.738, 401.4],
-  ["M9", 483.138, 401.4],
-  ["M9", 531.738, 401.4],
-  ["M9", 537.138, 401.4],
-  ["M9", 542.538, 401.4],
-  ["M9", 596.538, 401.4],
-  ["M9", 601.938, 401.4],
-  ["M9", 607.338, 401.4],
-  ["M9", 7.938, 419.1],
-  ["M9", 13.338, 419.1],
-  ["M9", 18.738, 419.1],
-  ["M9", 67.338, 419.1],
-  ["M9", 72.738, 419.1],
-  ["M9", 78.138, 419.1],
-  ["M9", 132.138, 419.1],
-  ["M9", 137.538, 419.1],
-  ["M9", 142.938, 419.1],
-  ["M9", 191.538, 419.1],
-  ["M9", 196.938, 419.1],
-  ["M9", 202.338, 419.1],
-  ["M9", 256.338, 419.1],
-  ["M9", 261.738, 419.1],
-  ["M9", 267.138, 419.1],
-  ["M9", 315.738, 419.1],
-  ["M9", 321.138, 419.1],
-  ["M9", 326.538, 419.1],
-  ["M9", 380.538, 419.1],
-  ["M9", 385.938, 419.1],
-  ["M9", 391.338, 419.1],
-  ["M9", 439.938, 419.1],
-  ["M9", 445.338, 419.1],
-  ["M9", 450.738, 419.1],
-  ["M9", 504.738, 419.1],
-  ["M9", 510.138, 419.1],
-  ["M9", 515.538, 419.1],
-  ["M9", 564.138, 419.1],
-  ["M9", 569.538, 419.1],
-  ["M9", 574.938, 419.1],
-  ["M9", 628.938, 419.1],
-  ["M9", 634.338, 419.1],
-  ["M9", 639.738, 419.1],
-  ["M9", 40.338, 472.2],
-  ["M9", 45.738, 472.2],
-  ["M9", 51.138, 472.2],
-  ["M9", 99.738, 472.2],
-  ["M9", 105.138, 472.2],
-  ["M9", 110.538, 472.2],
-  ["M9", 164.538, 472.2],
-  ["M9", 169.938, 472.2],
-  ["M9", 175.338, 472.2],
-  ["M9", 223.938, 472.2],
-  ["M9", 229.338, 472.2],
-  ["M9", 234.738, 472.2],
-  ["M9", 288.738, 472.2],
-  ["M9", 294.138, 472.2],
-  ["M9", 348.138, 472.2],
-  ["M9", 353.538, 472.2],
-  ["M9", 358.938, 472.2],
-  ["M9", 407.538, 472.2],
-  ["M9", 412.938, 472.2],
-  ["M9", 418.338, 472.2],
-  ["M9", 472.338, 472.2],
-  ["M9", 477.738, 472.2],
-  ["M9", 483.138, 472.2],
-  ["M9", 531.738, 472.2],
-  ["M9", 537.138, 472.2],
-  ["M9", 542.538, 472.2],
-  ["M9", 596.538, 472.2],
-  ["M9", 601.938, 472.2],
-  ["M9", 607.338, 472.2]
+  ["M9", 39.189, 47.4],
+  ["M9", 44.611, 47.4],
+  ["M9", 50.033, 47.4],
+  ["M9", 98.831, 47.4],
+  ["M9", 104.253, 47.4],
+  ["M9", 109.675, 47.4],
+  ["M9", 163.895, 47.4],
+  ["M9", 169.317, 47.4],
+  ["M9", 174.739, 47.4],
+  ["M9", 223.537, 47.4],
+  ["M9", 228.959, 47.4],
+  ["M9", 234.381, 47.4],
+  ["M9", 288.601, 47.4],
+  ["M9", 294.023, 47.4],
+  ["M9", 299.445, 47.4],
+  ["M9", 348.243, 47.4],
+  ["M9", 353.665, 47.4],
+  ["M9", 359.087, 47.4],
+  ["M9", 407.885, 47.4],
+  ["M9", 413.307, 47.4],
+  ["M9", 418.729, 47.4],
+  ["M9", 472.949, 47.4],
+  ["M9", 478.371, 47.4],
+  ["M9", 483.793, 47.4],
+  ["M9", 532.591, 47.4],
+  ["M9", 538.013, 47.4],
+  ["M9", 543.435, 47.4],
+  ["M9", 597.655, 47.4],
+  ["M9", 603.077, 47.4],
+  ["M9", 608.499, 47.4],
+  ["M9", 6.657, 65.1],
+  ["M9", 12.079, 65.1],
+  ["M9", 17.501, 65.1],
+  ["M9", 71.721, 65.1],
+  ["M9", 77.143, 65.1],
+  ["M9", 82.565, 65.1],
+  ["M9", 131.363, 65.1],
+  ["M9", 136.785, 65.1],
+  ["M9", 142.207, 65.1],
+  ["M9", 191.005, 65.1],
+  ["M9", 196.427, 65.1],
+  ["M9", 201.849, 65.1],
+  ["M9", 256.069, 65.1],
+  ["M9", 261.491, 65.1],
+  ["M9", 266.913, 65.1],
+  ["M9", 315.711, 65.1],
+  ["M9", 321.133, 65.1],
+  ["M9", 326.555, 65.1],
+  ["M9", 380.775, 65.1],
+  ["M9", 386.197, 65.1],
+  ["M9", 391.619, 65.1],
+  ["M9", 440.417, 65.1],
+  ["M9", 445.839, 65.1],
+  ["M9", 451.261, 65.1],
+  ["M9", 505.481, 65.1],
+  ["M9", 510.903, 65.1],
+  ["M9", 516.325, 65.1],
+  ["M9", 565.123, 65.1],
+  ["M9", 570.545, 65.1],
+  ["M9", 575.967, 65.1],
+  ["M9", 624.765, 65.1],
+  ["M9", 630.187, 65.1],
+  ["M9", 635.609, 65.1],
+  ["M9", 39.189, 118.2],
+  ["M9", 44.611, 118.2],
+  ["M9", 50.033, 118.2],
+  ["M9", 98.831, 118.2],
+  ["M9", 104.253, 118.2],
+  ["M9", 109.675, 118.2],
+  ["M9", 163.895, 118.2],
+  ["M9", 169.317, 118.2],
+  ["M9", 174.739, 118.2],
+  ["M9", 223.537, 118.2],
+  ["M9", 228.959, 118.2],
+  ["M9", 234.381, 118.2],
+  ["M9", 288.601, 118.2],
+  ["M9", 294.023, 118.2],
+  ["M9", 299.445, 118.2],
+  ["M9", 348.243, 118.2],
+  ["M9", 353.665, 118.2],
+  ["M9", 359.087, 118.2],
+  ["M9", 407.885, 118.2],
+  ["M9", 413.307, 118.2],
+  ["M9", 418.729, 118.2],
+  ["M9", 472.949, 118.2],
+  ["M9", 478.371, 118.2],
+  ["M9", 483.793, 118.2],
+  ["M9", 532.591, 118.2],
+  ["M9", 538.013, 118.2],
+  ["M9", 543.435, 118.2],
+  ["M9", 597.655, 118.2],
+  ["M9", 603.077, 118.2],
+  ["M9", 608.499, 118.2],
+  ["M9", 6.657, 135.9],
+  ["M9", 12.079, 135.9],
+  ["M9", 17.501, 135.9],
+  ["M9", 71.721, 135.9],
+  ["M9", 77.143, 135.9],
+  ["M9", 82.565, 135.9],
+  ["M9", 131.363, 135.9],
+  ["M9", 136.785, 135.9],
+  ["M9", 142.207, 135.9],
+  ["M9", 191.005, 135.9],
+  ["M9", 196.427, 135.9],
+  ["M9", 201.849, 135.9],
+  ["M9", 256.069, 135.9],
+  ["M9", 261.491, 135.9],
+  ["M9", 266.913, 135.9],
+  ["M9", 315.711, 135.9],
+  ["M9", 321.133, 135.9],
+  ["M9", 326.555, 135.9],
+  ["M9", 380.775, 135.9],
+  ["M9", 386.197, 135.9],
+  ["M9", 391.619, 135.9],
+  ["M9", 440.417, 135.9],
+  ["M9", 445.839, 135.9],
+  ["M9", 451.261, 135.9],
+  ["M9", 505.481, 135.9],
+  ["M9", 510.903, 135.9],
+  ["M9", 516.325, 135.9],
+  ["M9", 565.123, 135.9],
+  ["M9", 570.545, 135.9],
+  ["M9", 575.967, 135.9],
+  ["M9", 624.765, 135.9],
+  ["M9", 630.187, 135.9],
+  ["M9", 635.609, 135.9],
+  ["M9", 39.189, 189.0],
+  ["M9", 44.611, 189.0],
+  ["M9", 50.033, 189.0],
+  ["M9", 98.831, 189.0],
+  ["M9", 104.253, 189.0],
+  ["M9", 109.675, 189.0],
+  ["M9", 163.895, 189.0],
+  ["M9", 169.317, 189.0],
+  ["M9", 174.739, 189.0],
+  ["M9", 223.537, 189.0],
+  ["M9", 228.959, 189.0],
+  ["M9", 234.381, 189.0],
+  ["M9", 288.601, 189.0],
+  ["M9", 294.023, 189.0],
+  ["M9", 299.445, 189.0],
+  ["M9", 348.243, 189.0],
+  ["M9", 353.665, 189.0],
+  ["M9", 359.087, 189.0],
+  ["M9", 407.885, 189.0],
+  ["M9", 413.307, 189.0],
+  ["M9", 418.729, 189.0],
+  ["M9", 472.949, 189.0],
+  ["M9", 478.371, 189.0],
+  ["M9", 483.793, 189.0],
+  ["M9", 532.591, 189.0],
+  ["M9", 538.013, 189.0],
+  ["M9", 543.435, 189.0],
+  ["M9", 597.655, 189.0],
+  ["M9", 603.077, 189.0],
+  ["M9", 608.499, 189.0],
+  ["M9", 6.657, 206.7],
+  ["M9", 12.079, 206.7],
+  ["M9", 17.501, 206.7],
+  ["M9", 71.721, 206.7],
+  ["M9", 77.143, 206.7],
+  ["M9", 82.565, 206.7],
+  ["M9", 131.363, 206.7],
+  ["M9", 136.785, 206.7],
+  ["M9", 142.207, 206.7],
+  ["M9", 191.005, 206.7],
+  ["M9", 196.427, 206.7],
+  ["M9", 201.849, 206.7],
+  ["M9", 256.069, 206.7],
+  ["M9", 261.491, 206.7],
+  ["M9", 266.913, 206.7],
+  ["M9", 315.711, 206.7],
+  ["M9", 321.133, 206.7],
+  ["M9", 326.555, 206.7],
+  ["M9", 380.775, 206.7],
+  ["M9", 386.197, 206.7],
+  ["M9", 391.619, 206.7],
+  ["M9", 440.417, 206.7],
+  ["M9", 445.839, 206.7],
+  ["M9", 451.261, 206.7],
+  ["M9", 505.481, 206.7],
+  ["M9", 510.903, 206.7],
+  ["M9", 516.325, 206.7],
+  ["M9", 565.123, 206.7],
+  ["M9", 570.545, 206.7],
+  ["M9", 575.967, 206.7],
+  ["M9", 624.765, 206.7],
+  ["M9", 630.187, 206.7],
+  ["M9", 635.609, 206.7],
+  ["M9", 39.189, 259.8],
+  ["M9", 44.611, 259.8],
+  ["M9", 50.033, 259.8],
+  ["M9", 98.831, 259.8],
+  ["M9", 104.253, 259.8],
+  ["M9", 109.675, 259.8],
+  ["M9", 163.895, 259.8],
+  ["M9", 169.317, 259.8],
+  ["M9", 174.739, 259.8],
+  ["M9", 223.537, 259.8],
+  ["M9", 228.959, 259.8],
+  ["M9", 234.381, 259.8],
+  ["M9", 288.601, 259.8],
+  ["M9", 294.023, 259.8],
+  ["M9", 299.445, 259.8],
+  ["M9", 348.243, 259.8],
+  ["M9", 353.665, 259.8],
+  ["M9", 359.087, 259.8],
+  ["M9", 407.885, 259.8],
+  ["M9", 413.307, 259.8],
+  ["M9", 418.729, 259.8],
+  ["M9", 472.949, 259.8],
+  ["M9", 478.371, 259.8],
+  ["M9", 483.793, 259.8],
+  ["M9", 532.591, 259.8],
+  ["M9", 538.013, 259.8],
+  ["M9", 543.435, 259.8],
+  ["M9", 597.655, 259.8],
+  ["M9", 603.077, 259.8],
+  ["M9", 608.499, 259.8],
+  ["M9", 6.657, 277.5],
+  ["M9", 12.079, 277.5],
+  ["M9", 17.501, 277.5],
+  ["M9", 71.721, 277.5],
+  ["M9", 77.143, 277.5],
+  ["M9", 82.565, 277.5],
+  ["M9", 131.363, 277.5],
+  ["M9", 136.785, 277.5],
+  ["M9", 142.207, 277.5],
+  ["M9", 191.005, 277.5],
+  ["M9", 196.427, 277.5],
+  ["M9", 201.849, 277.5],
+  ["M9", 256.069, 277.5],
+  ["M9", 261.491, 277.5],
+  ["M9", 266.913, 277.5],
+  ["M9", 315.711, 277.5],
+  ["M9", 321.133, 277.5],
+  ["M9", 326.555, 277.5],
+  ["M9", 380.775, 277.5],
+  ["M9", 386.197, 277.5],
+  ["M9", 391.619, 277.5],
+  ["M9", 440.417, 277.5],
+  ["M9", 445.839, 277.5],
+  ["M9", 451.261, 277.5],
+  ["M9", 505.481, 277.5],
+  ["M9", 510.903, 277.5],
+  ["M9", 516.325, 277.5],
+  ["M9", 565.123, 277.5],
+  ["M9", 570.545, 277.5],
+  ["M9", 575.967, 277.5],
+  ["M9", 624.765, 277.5],
+  ["M9", 630.187, 277.5],
+  ["M9", 635.609, 277.5],
+  ["M9", 39.189, 330.6],
+  ["M9", 44.611, 330.6],
+  ["M9", 50.033, 330.6],
+  ["M9", 98.831, 330.6],
+  ["M9", 104.253, 330.6],
+  ["M9", 109.675, 330.6],
+  ["M9", 163.895, 330.6],
+  ["M9", 169.317, 330.6],
+  ["M9", 174.739, 330.6],
+  ["M9", 223.537, 330.6],
+  ["M9", 228.959, 330.6],
+  ["M9", 234.381, 330.6],
+  ["M9", 288.601, 330.6],
+  ["M9", 294.023, 330.6],
+  ["M9", 299.445, 330.6],
+  ["M9", 348.243, 330.6],
+  ["M9", 353.665, 330.6],
+  ["M9", 359.087, 330.6],
+  ["M9", 407.885, 330.6],
+  ["M9", 413.307, 330.6],
+  ["M9", 418.729, 330.6],
+  ["M9", 472.949, 330.6],
+  ["M9", 478.371, 330.6],
+  ["M9", 483.793, 330.6],
+  ["M9", 532.591, 330.6],
+  ["M9", 538.013, 330.6],
+  ["M9", 543.435, 330.6],
+  ["M9", 597.655, 330.6],
+  ["M9", 603.077, 330.6],
+  ["M9", 608.499, 330.6],
+  ["M9", 6.657, 348.3],
+  ["M9", 12.079, 348.3],
+  ["M9", 17.501, 348.3],
+  ["M9", 71.721, 348.3],
+  ["M9", 77.143, 348.3],
+  ["M9", 82.565, 348.3],
+  ["M9", 131.363, 348.3],
+  ["M9", 136.785, 348.3],
+  ["M9", 142.207, 348.3],
+  ["M9", 191.005, 348.3],
+  ["M9", 196.427, 348.3],
+  ["M9", 201.849, 348.3],
+  ["M9", 256.069, 348.3],
+  ["M9", 261.491, 348.3],
+  ["M9", 266.913, 348.3],
+  ["M9", 315.711, 348.3],
+  ["M9", 321.133, 348.3],
+  ["M9", 326.555, 348.3],
+  ["M9", 380.775, 348.3],
+  ["M9", 386.197, 348.3],
+  ["M9", 391.619, 348.3],
+  ["M9", 440.417, 348.3],
+  ["M9", 445.839, 348.3],
+  ["M9", 451.261, 348.3],
+  ["M9", 505.481, 348.3],
+  ["M9", 510.903, 348.3],
+  ["M9", 516.325, 348.3],
+  ["M9", 565.123, 348.3],
+  ["M9", 570.545, 348.3],
+  ["M9", 575.967, 348.3],
+  ["M9", 624.765, 348.3],
+  ["M9", 630.187, 348.3],
+  ["M9", 635.609, 348.3],
+  ["M9", 39.189, 401.4],
+  ["M9", 44.611, 401.4],
+  ["M9", 50.033, 401.4],
+  ["M9", 98.831, 401.4],
+  ["M9", 104.253, 401.4],
+  ["M9", 109.675, 401.4],
+  ["M9", 163.895, 401.4],
+  ["M9", 169.317, 401.4],
+  ["M9", 174.739, 401.4],
+  ["M9", 223.537, 401.4],
+  ["M9", 228.959, 401.4],
+  ["M9", 234.381, 401.4],
+  ["M9", 288.601, 401.4],
+  ["M9", 294.023, 401.4],
+  ["M9", 299.445, 401.4],
+  ["M9", 348.243, 401.4],
+  ["M9", 353.665, 401.4],
+  ["M9", 359.087, 401.4],
+  ["M9", 407.885, 401.4],
+  ["M9", 413.307, 401.4],
+  ["M9", 418.729, 401.4],
+  ["M9", 472.949, 401.4],
+  ["M9", 478.371, 401.4],
+  ["M9", 483.793, 401.4],
+  ["M9", 532.591, 401.4],
+  ["M9", 538.013, 401.4],
+  ["M9", 543.435, 401.4],
+  ["M9", 597.655, 401.4],
+  ["M9", 603.077, 401.4],
+  ["M9", 608.499, 401.4],
+  ["M9", 6.657, 419.1],
+  ["M9", 12.079, 419.1],
+  ["M9", 17.501, 419.1],
+  ["M9", 71.721, 419.1],
+  ["M9", 77.143, 419.1],
+  ["M9", 82.565, 419.1],
+  ["M9", 131.363, 419.1],
+  ["M9", 136.785, 419.1],
+  ["M9", 142.207, 419.1],
+  ["M9", 191.005, 419.1],
+  ["M9", 196.427, 419.1],
+  ["M9", 201.849, 419.1],
+  ["M9", 256.069, 419.1],
+  ["M9", 261.491, 419.1],
+  ["M9", 266.913, 419.1],
+  ["M9", 315.711, 419.1],
+  ["M9", 321.133, 419.1],
+  ["M9", 326.555, 419.1],
+  ["M9", 380.775, 419.1],
+  ["M9", 386.197, 419.1],
+  ["M9", 391.619, 419.1],
+  ["M9", 440.417, 419.1],
+  ["M9", 445.839, 419.1],
+  ["M9", 451.261, 419.1],
+  ["M9", 505.481, 419.1],
+  ["M9", 510.903, 419.1],
+  ["M9", 516.325, 419.1],
+  ["M9", 565.123, 419.1],
+  ["M9", 570.545, 419.1],
+  ["M9", 575.967, 419.1],
+  ["M9", 624.765, 419.1],
+  ["M9", 630.187, 419.1],
+  ["M9", 635.609, 419.1],
+  ["M9", 39.189, 472.2],
+  ["M9", 44.611, 472.2],
+  ["M9", 50.033, 472.2],
+  ["M9", 98.831, 472.2],
+  ["M9", 104.253, 472.2],
+  ["M9", 109.675, 472.2],
+  ["M9", 163.895, 472.2],
+  ["M9", 169.317, 472.2],
+  ["M9", 174.739, 472.2],
+  ["M9", 223.537, 472.2],
+  ["M9", 228.959, 472.2],
+  ["M9", 234.381, 472.2],
+  ["M9", 288.601, 472.2],
+  ["M9", 294.023, 472.2],
+  ["M9", 299.445, 472.2],
+  ["M9", 348.243, 472.2],
+  ["M9", 353.665, 472.2],
+  ["M9", 359.087, 472.2],
+  ["M9", 407.885, 472.2],
+  ["M9", 413.307, 472.2],
+  ["M9", 418.729, 472.2],
+  ["M9", 472.949, 472.2],
+  ["M9", 478.371, 472.2],
+  ["M9", 483.793, 472.2],
+  ["M9", 532.591, 472.2],
+  ["M9", 538.013, 472.2],
+  ["M9", 543.435, 472.2],
+  ["M9", 597.655, 472.2],
+  ["M9", 603.077, 472.2],
+  ["M9", 608.499, 472.2]
 ]
 
 # =============================================================================
@@ -1037,13 +1058,15 @@ keep  = ["ports", "pins", "pin_order", "outline", "logic"]
 # ECO goals
 # =============================================================================
 
-# With the slice's ECO views and the variant kit, every scene kept setup
-# above the 10 ps repair margin and hold above the top's 5 ps, and no clock
-# or data pin broke its limit, so the ECO changes no cell and no wire. The
-# bounds are those counts.
+# The ECO's plan bounds what it may change (specification, section 6.12):
+# the variant kit moves slews and delays by less than 10%, so only cells
+# near a limit or a margin change, and none is taken out. The budget is one
+# cell in 1,000 of the top's 84,621 cells for each of the added, resized
+# and moved cells, and the nets at their pins, two for each added buffer and
+# four for each resized or moved cell.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 84
 
 [[goal]]
 figure = "cells_removed"
@@ -1051,12 +1074,12 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 84
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 84
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 840
