@@ -55,3 +55,25 @@ bench-verilator: bench-build
 	done; \
 	echo "runs: $$(echo $(TB_RUNS) | wc -w), failed: $$failed, simulation time: $$total s"; \
 	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+
+PROOF_DIR  := $(BUILD)/tb/proofs
+PROOFS     := insert_free_slot miss_fill_buffer ingress_rq_rows
+
+.PHONY: mutant-proofs
+
+# the jobs name their files relative to tb/proofs
+mutant-proofs:
+	@mkdir -p $(PROOF_DIR)
+	@cd $(ROOT)/tb/proofs && failed=0; \
+	for proof in $(PROOFS); do \
+	  sby -f $$proof.sby -d $(PROOF_DIR)/$$proof > $(PROOF_DIR)/$$proof.log 2>&1; \
+	  verdict=$$(grep -o 'DONE (.*' $(PROOF_DIR)/$$proof.log | tail -1); \
+	  printf '%-20s %s\n' "$$proof" "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "DONE (PASS"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "proofs: $(words $(PROOFS)), failed: $$failed"; \
+	[ $$failed -eq 0 ]
