@@ -224,12 +224,12 @@ keep  = ["ports", "pins", "pin_order", "outline", "logic"]
 # The ECO's plan bounds what it may change (specification, section 6.12):
 # the variant kit moves slews and delays by less than 10%, so only cells
 # near a limit or a margin change, and none is taken out. The budget is one
-# cell in 1,000 of the slice's 88,524 cells for each of the added, resized
+# cell in 1,000 of the slice's 89,647 cells for each of the added, resized
 # and moved cells, and the nets at their pins, two for each added buffer and
 # four for each resized or moved cell.
 [[goal]]
 figure = "cells_added"
-max    = 88
+max    = 89
 
 [[goal]]
 figure = "cells_removed"
@@ -237,12 +237,12 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 88
+max    = 89
 
 [[goal]]
 figure = "cells_moved"
-max    = 88
+max    = 89
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 880
+max    = 890

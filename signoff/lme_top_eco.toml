@@ -1061,7 +1061,7 @@ keep  = ["ports", "pins", "pin_order", "outline", "logic"]
 # The ECO's plan bounds what it may change (specification, section 6.12):
 # the variant kit moves slews and delays by less than 10%, so only cells
 # near a limit or a margin change, and none is taken out. The budget is one
-# cell in 1,000 of the top's 84,621 cells for each of the added, resized
+# cell in 1,000 of the top's 84,069 cells for each of the added, resized
 # and moved cells, and the nets at their pins, two for each added buffer and
 # four for each resized or moved cell.
 [[goal]]
