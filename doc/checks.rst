@@ -37,7 +37,9 @@ The checks and their limits are listed below.
    check-reset          300 core cycles of the top and slices from   no control output
                         X after both resets                          unknown
    check-flat           setup and hold of the top linked with six    slack of 0, no
-                        slices, func and shift, SS and FF            unconstrained endpoint
+                        slices, func and shift, SS and FF, and each  unconstrained endpoint,
+                        slice input group's earliest arrival after   no input before the
+                        the slice's mean clock                       slice's minimum budget
    check-insertion      clock arrival at every flop and macro clock  650 ps, and a clock
                         pin, slices included, SS, TT and FF          tree at every level
    check-vt             SLVT share of instances per level and for    35%
@@ -116,6 +118,26 @@ SDC, because the SDC takes the register nearest the mean clock arrival as the
 reference of its port budgets when it is read, as sign-off does. An input
 port that nothing reads starts no path, so it is listed as an unread input
 and fails nothing; any other unconstrained endpoint fails the check.
+
+Each session also checks the slices' minimum input budgets (specification,
+section 6.2). The budgets are read from the slice's SDC of the mode by their
+variable names (``ring_hold_share``, ``cfg_hold_share``,
+``stat_hold_share``, ``drain_hold_share`` and ``hold_share`` for the memory
+inputs), by running it in an interpreter that records only its port delays,
+and a missing or mismatched variable stops the session. The mean clock
+arrival of each slice is taken over its rising-edge registers, macros, clock
+gates and dividers left out, midway between early and late. The arrival at
+a slice input is read at the output of the top's cell that drives it, since
+the timer keeps none at a hierarchical pin, which errs early by the top's
+wire to the pin. Any input of any slice that arrives before its budget fails
+the check.
+
+``make report-input-hold`` times the slices' input groups flat at FF and
+gives the worst hold path of each group with the delay of its hold buffers.
+The layout tool numbers path ends in one series a session and cannot resolve
+the points of ends 1,024 to 2,047, so the report first searches 2,100 spare
+paths to use up that range. A path whose points still cannot be read is
+searched again to its endpoint, up to three times, and then stops the report.
 
 3.4 Insertion delay
 -------------------
@@ -201,8 +223,13 @@ Each check was seen to fail on the input below, kept in ``tests/cases/``.
    check-scan-fails       chain 0 of the slice bypasses its tenth    chain 0 returns one edge
                           flop                                       early
    check-reset-fails      req_ready[0] without a driver              req_ready[0] unknown
-   check-flat-fails       a missing slice SPEF, and axi_rready       cannot read, and one
-                          without its output delay                   unconstrained endpoint
+   check-flat-fails       a missing slice SPEF, axi_rready without   cannot read, one
+                          its output delay, the slice SDC with       unconstrained endpoint,
+                          cfg_hold_share renamed, and the cfg        no cfg_hold_share, and a
+                          budget raised to 90 ps                     cfg input under its 90 ps
+                                                                     budget
+   report-input-hold-     the report without its spare search        a path whose points
+   fails                                                             cannot be read
    check-insertion-fails  the slice clock behind eight buffers       tree found, insertion over
                                                                      650 ps
    check-vt-fails         a slice of ten cells, four of them SLVT    40.0% in lme_slice

@@ -257,3 +257,57 @@ with an empty build folder.
         share but not the requirement's 3% for      slice's and the top's drop against 3%, as
         the sum.                                    a bound made by adding two figures.
    ===  ==========================================  ============================================  ==========================================
+
+8 Release 1.2
+=============
+
+Release 1.1 left the items below open, and the release attempt of run 025
+added three. Each has its fix and the run or test that covers it. Run 028
+is the release run of 1.2, ``make signoff RELEASE=1`` from a clean checkout
+beside the project's own, with an empty build folder.
+
+.. table:: Findings on release 1.1
+
+   ===  ==========================================  ============================================  ==========================================
+   ID   Finding                                     Fix                                           Covered by
+   ===  ==========================================  ============================================  ==========================================
+   R4   The slice's worst setup path carried four   Minimum input budgets from flat timing at     The flat timing check at FF in func and
+        hold buffers (153 ps) on cfg_addr, since    FF, less 10 ps (specification, section        shift, which fails where a slice input
+        every slice input had a 0 ps minimum.       6.2): 20 ps on the ring inputs and            arrives before its budget, with its bad
+                                                    stat_addr, 5 ps on cfg\_\*, 30 ps on drain.   input (a budget of 90 ps) in
+                                                                                                  check-flat-fails; run 028.
+   R7   The top's worst path, axi_rvalid to         The read beat's ID and flags load through     Run 027: the path at +126.1 ps in the
+        u_axi.r_id_q, carried three hold buffers    the read-data clock gate with its data, so    layout's own timing (build A); run 028.
+        behind the register's enable mux, where     no mux joins the two paths (RTL, with the
+        the short axi_rid paths meet it.            record of run 027 as its reason).
+   R8   Hold repair at the top padded the stem of   The top's repair keeps 40 ps of setup in      Run 027: worst setup of the top from
+        axi_awready, which also carries the AW      hand (SETUP_SLACK_MARGIN), so padding         +19.1 to +63.7 ps in the layout's own
+        hold registers' late enable path.           goes on the branches.                         timing; run 028.
+   R9   The slice's own drop rose to 0.69% /        None needed: a leaf buffer of the main        Run 027: 0.33% / 0.31% in sign-off on
+        0.68% at one clock leaf buffer east of      clock tree stood at a place of the            build F, at a macro clock leaf and an
+        the tag SRAM (run 025).                     rebuilt slice that this build does not        SRAM; run 028.
+                                                    repeat.
+   R10  The ECO top's goals held it to no change,   The goals follow from the ECO's plan:         Run 028, goals of both ECO levels.
+        and the rebuilt top's ECO changed 9         one cell in 1,000 added, resized or moved,
+        cells (run 025).                            none removed, and ten routed nets for each
+                                                    (specification, section 6.12).
+   R11  The top's VSS drop had 0.06% of margin,     The M9 pitch is the slice pitch over 40       Own solver at sign-off's load: 1.61% /
+        where the M9 phase left a slice's supply    (5.422 um), so that every supply line lies    1.76% against 1.71% / 1.77% (run 027);
+        line 2.21 um from the nearest VSS strap.    midway between the rails' straps.             run 028's ir check.
+   R12  The release run of 1.1 gave its lock        The release runs in a clean checkout          Run 028, the lock check of every level.
+        check as not applicable.                    beside the project's own.
+   R13  Three mutant survivors had no test, no      A testbench check or a proof for each         Run 026.
+        proof or no answer (top 105 and 102,        (runs/026).
+        slice 91).
+   R14  The input-hold report left out 1,024        A search of spare paths takes up the          report-input-hold, and its bad input
+        paths whose points it could not read.       path numbers whose points the tool cannot     (report-input-hold-fails), run 027.
+                                                    read, and a path still unread stops the
+                                                    report.
+   ===  ==========================================  ============================================  ==========================================
+
+The 5 ps budget of cfg\_\* leaves some padding that flat timing does not
+need: on the release layout the worst configuration path carries 17.5 ps of
+hold buffers and keeps +45.3 ps of flat hold without them (``make
+report-input-hold``, run 027). The budget is low because build D of run
+027 delivered those inputs 17.4 ps after the slices' mean clock, against
+31.8 ps on run 025's top, and the flat check must hold on every build.

@@ -225,8 +225,8 @@ keep  = ["ports", "pins", "pin_order", "outline", "logic"]
 # the variant kit moves slews and delays by less than 10%, so only cells
 # near a limit or a margin change, and none is taken out. The budget is one
 # cell in 1,000 of the slice's 89,647 cells for each of the added, resized
-# and moved cells, and the nets at their pins, two for each added buffer and
-# four for each resized or moved cell.
+# and moved cells, and ten routed nets for each cell of that budget: those at
+# the changed cells' pins and the neighbours that the router moves for them.
 [[goal]]
 figure = "cells_added"
 max    = 89

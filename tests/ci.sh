@@ -83,9 +83,9 @@ step top_place make place-top
 step top_route make final-top
 
 # The flow's eight cores are free from here on. The grid's drop takes the
-# power of the recorded sign-off run (69.6 mW a slice, 13.4 mW of the top's
+# power of the recorded sign-off run (69.7 mW a slice, 13.4 mW of the top's
 # own cells), since CI runs no power analysis.
-GRID_DROP_POWER="--slice-mw 69.6 --top-mw 13.4"
+GRID_DROP_POWER="--slice-mw 69.7 --top-mw 13.4"
 (
   step top_routed make check-routed-top CHECK_THREADS=4
   step top_equivalence make equiv-top CHECK_THREADS=4
