@@ -869,23 +869,61 @@ clock root at the spine's centre, where the slice's reset pin is nearest, and
 the slice needs the larger part of the cycle to spread the reset to every
 register.
 
+The minimum delays follow from flat timing at FF, where the top's launch
+registers and wires are known. A slice input's earliest arrival after the
+mean clock arrival at that slice's registers is taken at the output of the
+top's cell that drives it, which leaves out the top's wire to the pin and
+so errs early. The flat timing check reads each minimum from the slice's
+constraints and fails where a slice input arrives before it. The least
+arrival over the six slices was measured on two builds of the top, that of
+run 025 and build D of run 027, and the lower of the two, less a margin of
+10 ps, rounded down to 5 ps, is the group's minimum. The margin covers part
+of the spread between builds of the top, whose registers and wires move
+with each build (up to 16 ps between these two), and the 4 to 6 ps by which
+flat timing can read a slice's hold worse than the slice alone.
+
+.. table:: Minimum input budgets from flat timing at FF
+
+   ==========================================  =======  =======  ========  ========
+   Inputs                                      Run 025  Run 027  Less      Minimum
+                                               (ps)     (ps)     10 ps     (ps)
+   ==========================================  =======  =======  ========  ========
+   in_valid, in_data, out_credit (ring)        33.1     34.4     23.1      20
+   cfg\_\* (configuration)                      31.8     17.4     7.4       5
+   stat_addr (statistics address)              30.0     36.6     20.0      20
+   drain                                       59.1     43.3     33.3      30
+   mrsp\_\*, mreq_credit (memory)               22.1     15.9     5.9       0
+   ==========================================  =======  =======  ========  ========
+
+The memory inputs keep 0 ps, since their minimum would be small. Every
+budget is listed below.
+
 .. table:: Port budgets of the slice
 
-   ===================================  =====  ========  ========
-   Ports                                Mode   Max (ps)  Min (ps)
-   ===================================  =====  ========  ========
-   in\_\*, out\_\*, mreq\_\*, mrsp\_\*  func   545       0
-   cfg\_\*, stat\_\*, drain, drained    func   545       0
-   scan_in, scan_out, test_mode         func   545       0
-   rst_n                                func   364       0
-   every port                           shift  6,000     0
-   ===================================  =====  ========  ========
+   ==================================================  =====  ========  ========
+   Ports                                               Mode   Max (ps)  Min (ps)
+   ==================================================  =====  ========  ========
+   in_valid, in_data, out_credit                       func   545       20
+   out_valid, out_data, in_credit (outputs)            func   545       0
+   mreq\_\*, mrsp\_\*                                   func   545       0
+   cfg\_\*                                             func   545       5
+   stat_addr                                           func   545       20
+   drain                                               func   545       30
+   stat_data, drained                                  func   545       0
+   scan_in, scan_out, test_mode                        func   545       0
+   rst_n                                               func   364       0
+   in_valid, in_data, out_credit, stat_addr            shift  6,000     20
+   cfg\_\*                                             shift  6,000     5
+   drain                                               shift  6,000     30
+   every other port                                    shift  6,000     0
+   ==================================================  =====  ========  ========
 
-The minimum delays are 0, so the slice holds its inputs' hold time without
-help from the top. In func mode scan_en is held at 0, so the scan enable tree
-is timed in shift mode only. In shift mode the links keep the same split of
-the 10 ns scan clock. Every input is driven by a BUFx4_ASAP7_75t_L and every
-output drives 4 fF, as at the top's ports.
+Where the minimum is 0, the slice holds its inputs' hold time without help
+from the top. Where it is larger, the top's timing with the slice's views
+and the flat timing check hold the top to it. In func mode scan_en is held
+at 0, so the scan enable tree is timed in shift mode only. In shift mode the
+links keep the same split of the 10 ns scan clock. Every input is driven by
+a BUFx4_ASAP7_75t_L and every output drives 4 fF, as at the top's ports.
 
 6.3 Slice macros, pins, grid and scan
 -------------------------------------
@@ -1083,13 +1121,17 @@ given to sign-off as power sources. The layers are listed below.
    M5     spine           0.12 um    5.4 um          rails to the mesh
    M8     whole die       2.0 um     10.8 um         horizontal mesh, ties the
                                                      M9 straps together
-   M9     whole die       1.7 um     5.4 um          vertical mesh, bump layer
+   M9     whole die       1.7 um     5.422 um        vertical mesh, bump layer
    =====  ==============  =========  ==============  =========================
 
 VDD and VSS straps alternate. Long edges on M8 and M9 need 1.0 um of
-spacing and no strap may be wider than 2.0 um, so the M9 straps stand 1.0 um
-apart, 2.7 um from centre to centre, with the die's centre line midway
-between two of them. A slice's supply pins are its M6 straps, one VDD and one
+spacing and no strap may be wider than 2.0 um, so the M9 straps stand
+1.011 um apart, 2.711 um from centre to centre, with the die's centre line
+midway between two of them. The pitch is the slice pitch of 216.864 um over
+40, rounded to 5.422 um on the 2 nm grid, so that the supply line of every
+slice (below) lies midway between a VDD and a VSS strap as well, 1.355 um
+from one and 1.356 um from the other in the centre column and within 16 nm
+of that in the outer ones. A slice's supply pins are its M6 straps, one VDD and one
 VSS strap every 5.4 um, 0.096 um apart. Over a slice the M8 straps lie in the
 gaps between those pairs, 1.36 um clear of them, and every M9 strap reaches
 the slice's M6 strap of its net through a via stack at each crossing, which
@@ -1158,6 +1200,7 @@ listed below.
    M8 2.0 um over the slices too, M9 2.0 um at 10.8 um  3.70%   3.80%   run 018
    M9 1.7 um at 5.4 um, stacks of 3 x 6 cuts            2.52%   2.45%   run 018
    The same grid, bump columns on the supply lines      1.76%   1.94%   run 024
+   M9 at 5.422 um, every supply line midway             1.64%   1.90%   run 028
    ===================================================  ======  ======  ========
 
 M8 over a slice is at the most that the rules allow, since each gap between
@@ -1168,21 +1211,26 @@ current no longer crosses the mesh sideways on M8 (run 023). The own solver
 shows what remains. With a feed point on every M9 strap every 10 um, the
 line load still drops 4.5 to 6.7 mV, in the slice's M6 pin straps between
 the line and the nearest stack of the rail, and in the stacks. That part
-follows the M9 phase: the three slice columns stand 0.864 um apart in the
-5.4 um phase of M9 (216.864 um is 40.16 pitches), the centre column with its
-line midway between a VDD and a VSS strap (1.35 um from each), and the
-outer ones 0.49 um from one rail's strap and 2.21 um from the other's. The
-present phase is the best that one pitch of 5.4 um allows; an M9 pitch of
-5.424 um would put every line midway (about 6.0 mV on both rails), a grid
-change that the drop did not need. In sign-off, with each slice drawn at its
-own run's 69.65 mW, the new array reads 1.76% on VDD and 1.94% on VSS on the
-base top, under the top's 2% (run 024). The own solver with sign-off's
-joined load and sign-off's sheet values for M8 and M9 (0.401 ohm a square)
-read 1.71% and 1.77% for it beforehand, and 2.47% and 2.37% for the old
-array against sign-off's 2.52% and 2.45%; it now lies 3% and 9% under
-sign-off. With each slice's current spread along its straps it reads 0.43%
-and 0.71% (run 023). The project's own estimate with each
-slice's current spread along its M6 straps stands beside the sign-off
+follows the M9 phase. At a pitch of 5.4 um the three slice columns stood
+0.864 um apart in the phase of M9 (216.864 um is 40.16 pitches), the
+centre column with its line midway between a VDD and a VSS strap and the
+outer ones 0.49 um from one rail's strap and 2.21 um from the other's. In
+sign-off that grid read 1.76% on VDD and 1.94% on VSS on the base top (run
+024), with the worst VSS point on the supply line of u_slice5, and the own
+solver with sign-off's joined load and sign-off's sheet values for M8 and
+M9 (0.401 ohm a square) read 1.71% and 1.77% for it.
+
+The pitch of 5.422 um puts every line midway (run 027). The own solver at
+the same load then reads 1.61% on VDD and 1.76% on VSS, and sign-off 1.64%
+and 1.90% (run 028), which leaves 0.10% of margin on VSS. The worst VSS
+point moves to u_slice4 on the centre line, 102.9 um up the slice in
+sign-off and at its lower edge in the own solver. Every bump column starts
+with a VDD pad, and on the centre column, which is shifted, the VSS pads
+stand at y = 65.1, 135.9 um and so on, 70.8 um apart. Other orders of the rails along the columns move the worst point to VDD at
+the same drop (1.75% to 1.76% in the own solver), so from here on the bump
+array's density bounds the top's drop, not the grid. With each slice's
+current spread along its straps the own solver reads 0.40% and 0.77%. The
+project's own estimate with the current spread stands beside the sign-off
 figure (Ouessant-LME own checks, section 3.6).
 
 6.8 Clock insertion
@@ -1404,6 +1452,30 @@ values is also compared with the platform's, which covers M1, M8 and M9,
 where no signal is routed. ``make check-kit-eco-fails`` builds
 variants without the rise, with the rise on M8 and M9 too, and with INVx1
 left in, and passes only if the check fails on each.
+
+The ECO of each level is a small repair on its routed database, in scripted
+stages. It swaps each banned cell for an allowed cell of the same function,
+repairs slew and capacitance limits with the new wire capacitance and 10% in
+hand, gives a clock driver whose pin comes within 10% of the clock-path
+limit the next drive up, and repairs setup below 10 ps and hold below 10 ps
+(slice) or 5 ps (top) only where some scene misses. A 10% rise of wire
+capacitance moves a net's slew and delay by less than 10%, so only cells
+near a limit or a margin can change, and no cell is taken out. The ECO's
+budget follows from that plan: one cell in 1,000 of the level's cells for
+each of the added, resized and moved cells, no removed cell, and ten routed
+nets for each cell of that budget, for the nets at the changed cells' pins
+and the neighbours that the router moves to make room for them. The
+sign-off configurations of the ECO levels hold these bounds, which
+are listed below for the levels' cell counts without fill and taps.
+
+.. table:: ECO budget
+
+   =====  ======  =====  =======  =======  =====  =============
+   Level  Cells   Added  Removed  Resized  Moved  Nets rerouted
+   =====  ======  =====  =======  =======  =====  =============
+   Slice  89,647  89     0        89       89     890
+   Top    84,069  84     0        84       84     840
+   =====  ======  =====  =======  =======  =====  =============
 
 7 Size
 ======

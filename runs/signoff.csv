@@ -4,70 +4,70 @@ lme_slice,bench_cycles,7936
 lme_slice,bench_lanes,1
 lme_slice,bench_lookups_per_kcycle,3000
 lme_slice,bench_random_lookups_per_kcycle,2454
-lme_slice,cell_area_um2,13249.5
+lme_slice,cell_area_um2,13189.1
 lme_slice,core_area_um2,40074
 lme_slice,die_area_um2,40721.9
 lme_slice,excepted_endpoints,0
 lme_slice,exceptions,3
-lme_slice,hold_slack_ns,0.01066
+lme_slice,hold_slack_ns,0.011425
 lme_slice,period_ns,0.909
-lme_slice,power_mw,69.6458
-lme_slice,setup_slack_ns,0.024806
+lme_slice,power_mw,69.7252
+lme_slice,setup_slack_ns,0.035791
 lme_slice,synth_cells,60663
 lme_slice,timed_endpoints,80264
-lme_slice,wire_length_um,806339
+lme_slice,wire_length_um,807206
 lme_slice_eco,bench_bulk_writes_per_kcycle,363
 lme_slice_eco,bench_cycles,7936
 lme_slice_eco,bench_lanes,1
 lme_slice_eco,bench_lookups_per_kcycle,3000
 lme_slice_eco,bench_random_lookups_per_kcycle,2454
-lme_slice_eco,cell_area_um2,13249.6
+lme_slice_eco,cell_area_um2,13189.1
 lme_slice_eco,core_area_um2,40074
 lme_slice_eco,die_area_um2,40721.9
 lme_slice_eco,excepted_endpoints,0
 lme_slice_eco,exceptions,3
-lme_slice_eco,hold_slack_ns,0.013109
+lme_slice_eco,hold_slack_ns,0.012943
 lme_slice_eco,period_ns,0.909
-lme_slice_eco,power_mw,69.9062
-lme_slice_eco,setup_slack_ns,0.022299
+lme_slice_eco,power_mw,69.9872
+lme_slice_eco,setup_slack_ns,0.029935
 lme_slice_eco,synth_cells,60663
 lme_slice_eco,timed_endpoints,80264
-lme_slice_eco,wire_length_um,806335
+lme_slice_eco,wire_length_um,807206
 lme_top,bench_bulk_writes_per_kcycle,363
 lme_top,bench_cycles,7936
 lme_top,bench_lanes,1
 lme_top,bench_lookups_per_kcycle,3000
 lme_top,bench_random_lookups_per_kcycle,2454
-lme_top,cell_area_um2,11609.1
+lme_top,cell_area_um2,11457.8
 lme_top,core_area_um2,51408.1
 lme_top,die_area_um2,311369
 lme_top,excepted_endpoints,5906
 lme_top,exceptions,15
-lme_top,hold_slack_ns,0.016704
+lme_top,hold_slack_ns,0.013492
 lme_top,lookups_per_lane_kcycle,3000
 lme_top,max_delays_ns,17.727
 lme_top,period_ns,0.909
-lme_top,power_mw,431.497
-lme_top,setup_slack_ns,0.043023
-lme_top,synth_cells,44697
+lme_top,power_mw,431.763
+lme_top,setup_slack_ns,0.062203
+lme_top,synth_cells,43852
 lme_top,timed_endpoints,68754
-lme_top,wire_length_um,1.27045e+06
+lme_top,wire_length_um,1.28344e+06
 lme_top_eco,bench_bulk_writes_per_kcycle,363
 lme_top_eco,bench_cycles,7936
 lme_top_eco,bench_lanes,1
 lme_top_eco,bench_lookups_per_kcycle,3000
 lme_top_eco,bench_random_lookups_per_kcycle,2454
-lme_top_eco,cell_area_um2,11609.1
+lme_top_eco,cell_area_um2,11458.3
 lme_top_eco,core_area_um2,51408.1
 lme_top_eco,die_area_um2,311369
 lme_top_eco,excepted_endpoints,5906
 lme_top_eco,exceptions,15
-lme_top_eco,hold_slack_ns,0.019525
+lme_top_eco,hold_slack_ns,0.014114
 lme_top_eco,lookups_per_lane_kcycle,3000
 lme_top_eco,max_delays_ns,17.727
 lme_top_eco,period_ns,0.909
-lme_top_eco,power_mw,433.368
-lme_top_eco,setup_slack_ns,0.036214
-lme_top_eco,synth_cells,44697
+lme_top_eco,power_mw,433.652
+lme_top_eco,setup_slack_ns,0.058376
+lme_top_eco,synth_cells,43852
 lme_top_eco,timed_endpoints,68754
-lme_top_eco,wire_length_um,1.27045e+06
+lme_top_eco,wire_length_um,1.28348e+06
