@@ -311,3 +311,10 @@ hold buffers and keeps +45.3 ps of flat hold without them (``make
 report-input-hold``, run 027). The budget is low because build D of run
 027 delivered those inputs 17.4 ps after the slices' mean clock, against
 31.8 ps on run 025's top, and the flat check must hold on every build.
+
+Two findings stay partly open on the release layouts. The slice's worst
+setup path, cfg_addr[0] to u_cfg.t2_base[16] (+35.8 ps), still carries two
+hold buffers (71.6 ps) under the 5 ps budget (R4), and the top's worst
+path, axi_awready to u_axi.aw_main_q[22] (+62.2 ps), carries three (128.1
+ps) on the AW enable logic, which the setup margin of R8 bounded but did
+not move (run 028, worst paths).

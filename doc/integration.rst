@@ -12,12 +12,18 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The block is released as version 1.1 after the kit update of the
-specification, section 6.12, and the levels to integrate are the ECO levels,
-lme_slice_eco and lme_top_eco (section 9). In the release run (run 024)
-both ECO levels gave SIGNOFF PASS under the release bars, and both base
-levels SIGNOFF PASS. Release 1.1 differs from 1.0 in the chip's bump array
-(section 6.1), which the top's static drop needed; the layouts are the same.
+The block's last release is 1.1, and release 1.2 is in sign-off. The
+levels to integrate are the ECO levels, lme_slice_eco and lme_top_eco
+(section 9), after the kit update of the specification, section 6.12. In
+release 1.2's release run (run 028) lme_slice and lme_slice_eco gave
+SIGNOFF PASS, with their lock checks and lme_slice_eco under the release
+bars; the tops' sign-offs had not ended when the run was stopped, and their
+figures below come from sign-off runs of the same layouts in run 027. Release 1.1 differed from 1.0
+in the chip's bump array (section 6.1). Release 1.2 changes the block's
+inside: the slices' input budgets, the AXI master's read registers and the
+top's M9 pitch (section 6.1), so every layout and view is new. The pins, the
+outline, the bump array and the chip's port budgets (section 7) are
+unchanged; the bump array's feed points follow the new M9 straps.
 
 The ports and registers, and every rule of the transfers, are given in the
 Ouessant-LME interface document and are not repeated here.
@@ -75,19 +81,17 @@ The block's own clock tree runs from each clock pin to every flop and SRAM
 pin, the slices' included, and must take at most 650 ps (specification,
 section 6.8). The clock climbs on M7 from the south pin to the spine's
 centre, and the top balances its own registers to the mean arrival at the
-slices' registers. The routed levels of runs 022 and 024 gave the largest insertion
+slices' registers. The routed base levels of release 1.2 gave the largest insertion
 delays below, from the flat timing of both levels, before and after the
 kit-update ECO.
 
-.. table:: Insertion delay of clk, runs 022 and 024
+.. table:: Insertion delay of clk, run 027 (build F, the layouts of run 028)
 
    ===============================  ========  ========  ========
    Sinks                            SS        TT        FF
    ===============================  ========  ========  ========
-   Slice flops and SRAMs            532.7 ps  394.0 ps  322.7 ps
-   Top registers                    516.0 ps  391.6 ps  321.6 ps
-   Slice flops and SRAMs, ECO       553.2 ps  408.6 ps  336.9 ps
-   Top registers, ECO               532.9 ps  404.4 ps  332.4 ps
+   Slice flops and SRAMs            528.2 ps  395.5 ps  324.9 ps
+   Top registers                    513.2 ps  386.4 ps  316.0 ps
    ===============================  ========  ========  ========
 
 The arrivals at the slices' clock pins and the mean arrivals at both levels'
@@ -171,11 +175,12 @@ chip's bump array (specification, section 6.7). It is listed below.
    Layer  Width      Pitch, one net   Role
    =====  =========  ===============  ==================================
    M8     2.0 um     10.8 um          horizontal, ties the M9 straps
-   M9     1.7 um     5.4 um           vertical, bump layer
+   M9     1.7 um     5.422 um         vertical, bump layer
    =====  =========  ===============  ==================================
 
-VDD and VSS straps alternate on M9, 2.7 um from centre to centre, with the
-die's centre line midway between two straps. Each M9 strap reaches the
+VDD and VSS straps alternate on M9, 2.711 um from centre to centre, with
+the die's centre line and every slice's supply line midway between two
+straps. Each M9 strap reaches the
 slices' M6 supply pins through via stacks, and the spine's M5 straps and
 cell rails through stacks from M5 to M8. The block's LEF gives the grid's
 wires of each net as the pin VDD or VSS.
@@ -187,32 +192,33 @@ column on each slice's supply line (x = 105.624, 322.488 and 539.352 um);
 along a column the pads stand 35.4 um apart and alternate VDD and VSS from
 VDD at y = 12 um, every other column shifted up by 17.7 um. No two pads are
 closer than 35.4 um. That gives 283 pads, 147 on VDD and 136 on VSS. Every
-M9 strap of the rail that passes under a pad is a feed point, 427 on VDD and
-401 on VSS; ``flow/top/bumps.tcl`` prints them from the routed DEF.
+M9 strap of the rail that passes under a pad is a feed point, 441 on VDD and
+408 on VSS with the M9 pitch of release 1.2; ``flow/top/bumps.tcl`` prints
+them from the routed DEF.
 
-.. table:: Power of one slice, mW (runs/023, sign-off's power check at TT)
+.. table:: Power of one slice, mW (runs 027 and 028, sign-off's power check at TT)
 
    =========================================  =========  =========
    Part                                       Slice      Slice ECO
    =========================================  =========  =========
-   Logic, clock tree and registers            12.98      13.11
-   13 SRAMs at the kit's Liberty              41.66      41.80
+   Logic, clock tree and registers            13.06      13.18
+   13 SRAMs at the kit's Liberty              41.67      41.80
    SRAMs at the specification's figures       15.00      15.00
    (8 x 1.5 mW + 5 x 0.6 mW)
-   Sign-off's figure (all three rows)         69.65      69.91
-   Budget figure (without the kit's SRAM      27.98      28.11
+   Sign-off's figure (all three rows)         69.73      69.99
+   Budget figure (without the kit's SRAM      28.06      28.18
    Liberty power)
    =========================================  =========  =========
 
 Sign-off takes each SRAM at the power that the kit's placeholder Liberty
-gives it, about 3.1 mW whatever its size, and adds the specification's
+gives it, about 3.2 mW whatever its size, and adds the specification's
 figure on top, since the command has no setting that replaces a macro's
-Liberty power. The block's sign-off figure, 433.4 mW after the ECO with the top's own
-14.0 mW, therefore takes a slice's SRAMs at 56.7 mW against their
-15.0 mW. For the
-chip's power budget take the SRAMs at the specification's figures: about
-28 mW a slice and 6 x 28.11 + 13.96 = 182.6 mW for the ECO block at the
-workload's activity (181.5 mW for the base levels). The static drop below is judged at sign-off's higher load, which
+Liberty power. The block's sign-off figure, 433.7 mW after the ECO with
+the top's own 13.7 mW, therefore takes a slice's SRAMs at 56.8 mW against
+their 15.0 mW. For the chip's power budget take the SRAMs at the
+specification's figures: about 28 mW a slice and 6 x 28.18 + 13.73 =
+182.8 mW for the ECO block at the workload's activity (181.8 mW for the base
+levels). The static drop below is judged at sign-off's higher load, which
 errs on the safe side.
 
 6.2 Static drop
@@ -221,21 +227,21 @@ errs on the safe side.
 The block holds 3% of static drop on each rail, 1% for each slice and 2% for
 the top, since the drops of the two levels add.
 
-.. table:: Static drop of each level, run 024
+.. table:: Static drop of each level (slices run 028, tops run 027)
 
    =========  =====  ============================================  ===============  ===============
    Level      Share  Analysis                                      VDD              VSS
    =========  =====  ============================================  ===============  ===============
-   slice      1%     slice sign-off, base                          0.42%            0.31%
-   slice ECO  1%     the same, ECO                                 0.42%            0.31%
-   top        2%     sign-off, each slice's current at its strap   1.76%            1.94%
+   slice      1%     slice sign-off, base                          0.33%            0.31%
+   slice ECO  1%     the same, ECO                                 0.33%            0.31%
+   top        2%     sign-off, each slice's current at its strap   1.64%            1.90%
                      centres, base
-   top ECO    2%     the same, ECO                                 1.77%            1.94%
-   top        2%     own grid-drop check, each slice's current     0.43%            0.71%
+   top ECO    2%     the same, ECO                                 1.65%            1.91%
+   top        2%     own grid-drop check, each slice's current     0.36%            0.68%
                      along its straps, base
-   top ECO    2%     the same, ECO                                 0.43%            0.71%
-   block      3%     bound: slice plus top sign-off, base          2.18%            2.24%
-   block ECO  3%     bound: slice plus top sign-off, ECO           2.19%            2.25%
+   top ECO    2%     the same, ECO                                 not run          not run
+   block      3%     bound: slice plus top sign-off, base          1.97%            2.21%
+   block ECO  3%     bound: slice plus top sign-off, ECO           1.98%            2.22%
    =========  =====  ============================================  ===============  ===============
 
 The block's figure is a bound made by adding the two levels' worst drops,
@@ -277,7 +283,10 @@ rst_n and hresetn are bounded to two periods of their clock from the pin to
 the synchronizers, and have no hold check (specification, section 6.9). The
 slices' own port budgets, which split each link between
 the top and a slice, are internal to the block (specification, section 6.2)
-and matter only where the chip times the block flat.
+and matter only where the chip times the block flat. Since release 1.2 some
+slice inputs have a minimum budget above 0 (5 to 30 ps), which the block's
+own flat timing check holds; a chip that times the block flat and changes
+the top must keep them.
 
 8 Views
 =======
@@ -350,24 +359,25 @@ the variant kit's Liberty and extraction rules, and ``make handoff``
 packages them beside the base levels, in ``build/handoff/lme_slice_eco`` and
 ``build/handoff/lme_top_eco``, under the same file names.
 
-The ECO levels are the ones to integrate. The slice's ECO resized three clock
-drivers and moved one of them to a legal site, and the top's changed nothing
-(runs 022 and 024). Their figures are listed below beside the base levels'.
+The ECO levels are the ones to integrate. In release 1.2 the slice's ECO
+changed no cell, and the top's added 8 buffers and resized 9 cells on long
+nets into the slices, and routed 153 nets again (sign-off's goals check,
+run 027, build F). Their figures are listed below beside the base levels'.
 
-.. table:: Base and ECO levels, run 024 (release 1.1)
+.. table:: Base and ECO levels of release 1.2 (slices run 028, tops run 027)
 
    ================================  ================  ================
    Figure                            Base              ECO
    ================================  ================  ================
-   Slice setup, SS / hold, FF        +24.8 / +10.7 ps  +22.3 / +13.1 ps
-   Top setup, SS / hold, FF          +43.0 / +16.7 ps  +36.2 / +19.5 ps
-   Flat setup, SS / hold, FF, func   +37.4 / +15.1 ps  +29.6 / +15.0 ps
-   Insertion of clk, SS, largest     532.7 ps          553.2 ps
-   Power, block, sign-off            431.5 mW          433.4 mW
-   Power, block, SRAMs at the        181.5 mW          182.6 mW
+   Slice setup, SS / hold, FF        +35.8 / +11.4 ps  +29.9 / +12.9 ps
+   Top setup, SS / hold, FF          +62.2 / +13.5 ps  +58.4 / +14.1 ps
+   Flat setup, SS / hold, FF, func   +30.2 / +10.6 ps  not run
+   Insertion of clk, SS, largest     528.2 ps          not run
+   Power, block, sign-off            431.8 mW          433.7 mW
+   Power, block, SRAMs at the        181.8 mW          182.8 mW
    specification's figures
-   Static drop, slice, VDD / VSS     0.42% / 0.31%     0.42% / 0.31%
-   Static drop, top, VDD / VSS       1.76% / 1.94%     1.77% / 1.94%
+   Static drop, slice, VDD / VSS     0.33% / 0.31%     0.33% / 0.31%
+   Static drop, top, VDD / VSS       1.64% / 1.90%     1.65% / 1.91%
    ================================  ================  ================
 
 A chip-level timing run of the ECO levels must read the variant kit's

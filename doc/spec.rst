@@ -1161,8 +1161,9 @@ triangular lattice that follows the slices:
   next columns 31 um to each side.
 
 This gives 283 pads, 147 on VDD and 136 on VSS, in 21 columns. Every M9
-strap of the rail that passes under a pad is a feed point, which gives 427
-points on VDD and 401 on VSS. The points are printed from the routed DEF and
+strap of the rail that passes under a pad is a feed point, which gives 441
+points on VDD and 408 on VSS at the M9 pitch of 5.422 um (427 and 401 at
+5.4 um). The points are printed from the routed DEF and
 the slice's abstract by ``flow/top/bumps.tcl`` and stand in the sign-off
 configuration. Until run 022 each rail had its bumps on a 50 um grid, the
 VSS grid offset by 25 um in x and y from the VDD grid, 225 pads with 342

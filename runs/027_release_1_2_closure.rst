@@ -45,8 +45,11 @@ The next worst path was of the same kind, ``axi_awready`` to
 ``u_axi.aw_main_q[12]`` at +19.1 ps, with two hold buffers (90 ps at SS) on
 the stem of ``axi_awready``, which the AW channel's skid and valid registers
 needed. With a setup margin of 40 ps in the top's repair
-(``SETUP_SLACK_MARGIN``), hold repair put its padding on the branches, and
-the top's worst path came to +63.7 ps in the same timing.
+(``SETUP_SLACK_MARGIN``) the top's worst path came to +63.7 ps in the same
+timing. The margin bounded what the padding costs rather than moving it: on
+build F the worst path, ``axi_awready`` to ``u_axi.aw_main_q[22]``, still
+carries three hold buffers (128.1 ps) on the shared enable logic, at
++62.2 ps in sign-off.
 
 3 Builds
 ========

@@ -49,6 +49,16 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    024  slice ECO, release 1.1     sign-off      22.3      0.0         13.1  0         0    26,790
    024  top, release 1.1           sign-off      43.0      0.0         16.7  0         0    255,941
    024  top ECO, release 1.1       sign-off      36.2      0.0         19.5  0         0    255,941
+   025  slice, first budgets       sign-off      35.3      0.0         13.9  0         0    26,680
+   025  top, first budgets         sign-off      23.9      0.0         13.7  0         0    255,586
+   025  top ECO, first budgets     sign-off      17.7      0.0         18.2  0         0    255,586
+   026  mutant survivors           proofs        --        --          --    --        --   --
+   027  slice, budgets, build F    flow          30.3      0.0         12.0  0         0    see record
+   027  top, builds A to F         layout        see rec.  --          --    --        --   --
+   028  slice, release 1.2         sign-off      35.8      0.0         11.4  0         0    26,730
+   028  slice ECO, release 1.2     sign-off      29.9      0.0         12.9  0         0    26,730
+   028  top, release 1.2           run 027       62.2      0.0         13.5  0         0    255,789
+   028  top ECO, release 1.2       run 027       58.4      0.0         14.1  0         0    255,790
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -83,7 +93,17 @@ folder, with the ECO levels under the release bars; its figures are
 sign-off's. Run 023 judged bump arrays with the own solver on run 022's
 layouts. Run 024 is release 1.1, ``make signoff RELEASE=1`` from an empty
 build folder with the bump array of run 023, on layouts byte for byte those
-of run 022; every level gave SIGNOFF PASS.
+of run 022; every level gave SIGNOFF PASS. Run 025 was a release run on a side
+branch with the first input budgets, whose commits were not kept; its
+figures are sign-off's, and lme_top_eco failed its goals. Run 026 proved
+three mutant survivors. Run 027's slice row is the flow's own extraction of
+its last build, and its top builds are given in its record. Run 028 is
+release 1.2, ``make signoff RELEASE=1`` in a clean checkout beside the
+project's own, from an empty build folder, on layouts byte for byte those
+of run 027's build F. Both slice levels gave SIGNOFF PASS with their lock
+checks; the run was stopped with the session before the tops' sign-offs
+ended, so the tops' rows give run 027's sign-off figures of the same
+layouts.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
 

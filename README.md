@@ -11,145 +11,166 @@ times, and the top. After its first sign-off it was carried by ECO onto the
 kit update of the specification, section 6.12 (banned cells, 10% more wire
 capacitance on M1 to M7).
 
-![Top level after the kit-update ECO, routed, from its GDS (run 022; run 024 built the same layout)](runs/img/022_top_eco_routed.png)
+![Top level after the kit-update ECO, routed, from its GDS (run 027, build F; run 028 built the same layout)](runs/img/028_top_eco_routed.png)
 
-## Release 1.1
+## Release 1.2, in sign-off
 
-Release 1.1 is tagged `v1.1`. Its figures come from run 024
-(`runs/024_release.rst`), one `make signoff RELEASE=1` in a clean checkout
-of commit `2d0c6a8` with an empty build folder: both levels built to GDS,
-the kit-update ECO of both levels, all four levels signed off whole with
-`signoff`, the two ECO levels under the release bars, and the project's own
-checks on each routed level. The run's last step, `make handoff`, failed on
-a fault in the rule (a comma inside make's `$(if)`). Commit `3fdfb8a`
-fixed the rule, and the hand-off ran at that commit on the same build
-folder, keeping every stage (44 files, checksums in
-`runs/024_manifest.txt`). The commits after `2d0c6a8` add documents, the
-run record, a report (`make report-input-hold`), a fix to the worst-path
-excerpt script and that rule fix; none changes a layout, a constraint or a
+The design at this commit is release 1.2's candidate. Release 1.1 (tag
+`v1.1`, commit `2d0c6a8`, run 024) stays the last release whose four levels
+all gave SIGNOFF PASS in one release run.
+
+Run 028 (`runs/028_release.rst`) is `make signoff RELEASE=1` in a clean
+checkout of commit `973727e`, beside the project's own checkout so that
+sign-off runs its lock check at every level, with an empty build folder.
+It built all four layouts byte for byte as run 027's build F, and signed
+off both slice levels. The run was stopped with the session, after about
+six hours, while the tops' sign-offs were running (lme_top had passed 25
+checks, lme_top_eco 20, none failed), so the tops have no verdict of run
+028 and the hand-off views were not packaged. The tops' figures below come
+from run 027's sign-off runs of the same layouts.
+
+| Level | Run 028 verdict | Own checks | Sign-off runs of the same layout, run 027 |
+|---|---|---|---|
+| lme_slice | SIGNOFF PASS, 29 checks, lock and record included | pass | SIGNOFF PASS, 28 checks (recording) |
+| lme_slice_eco, release bars | SIGNOFF PASS, 30 checks, lock and record included | pass | SIGNOFF PASS, 29 checks (recording) |
+| lme_top | no verdict: 25 checks passed (lock, lvs, ir, slack, routing and 20 more), stopped during mutants and drc | not run | 23 checks pass, among them slack, sdc, clocks, electrical, routing, power, ir and levels; drc, lvs, mutants, gatesim, coverage, rtl and design not run |
+| lme_top_eco, release bars | no verdict: 20 checks passed (lock, frozen, lvs, slack and 16 more), stopped | not run | 23 checks pass, among them frozen and goals, slack, sdc, clocks, routing, power, ir and levels; drc, lvs, mutants, gatesim, coverage, rtl and design not run |
+
+The commits after `973727e` add documents, the run records and the layout
+picture; none changes a layout, a constraint or a
 sign-off configuration.
 
-**The design is signed off.** All four levels gave SIGNOFF PASS, and the
-pending list (`signoff/pending`) is empty.
+What changed since release 1.1 (run 024, commit `2d0c6a8`):
 
-| Level | Run 024 verdict | Own checks |
-|---|---|---|
-| lme_slice | SIGNOFF PASS, 28 checks | pass |
-| lme_top | SIGNOFF PASS, 29 checks | pass |
-| lme_slice_eco, release bars | SIGNOFF PASS, 29 checks | pass |
-| lme_top_eco, release bars | SIGNOFF PASS, 30 checks | pass |
-
-Each level ran one check fewer than in release 1.0: the checkout stood
-outside the project's parent folder, so sign-off found no locked files and
-gave its lock check as not applicable. `signoff lock` in the project's own
-checkout at the same sign-off files gave LOCK PASS; CI runs the lock check on
-every landing.
-
-What changed since release 1.0 (commit `171277a`, run 022):
-
-- The bump array (specification, section 6.7; runs/023): 16 um pads on a
-  triangular lattice, columns 30.981 um apart with one on each slice's
-  supply line, the rails alternating 35.4 um apart along a column; 283 pads,
-  427 feed points on VDD and 401 on VSS. The top's static drop in sign-off
-  fell from 2.53% / 2.46% to 1.77% / 1.94% (ECO top, VDD / VSS), under the
-  top's 2%, and the two pending drop rows were removed. Grid and layouts are
-  byte for byte those of release 1.0.
-- `make signoff RELEASE=1` packages the hand-off views from the same build.
-- The power split, and the block's power with the SRAMs at the
-  specification's figures (below; Ouessant-LME integration, section 6.1).
-- The worst setup and hold path of each level in the release record
-  (`flow/worst_paths.py`), and the slices' input hold budget timed flat
-  (`make report-input-hold`).
+- Slice input budgets (specification, section 6.2; design review, R4). The
+  slice's request and response inputs and stat_addr take a 20 ps minimum
+  input delay after the slice's mean clock, cfg\_\* 5 ps and drain 30 ps,
+  from flat timing at FF less 10 ps; the memory inputs keep 0 ps. The flat
+  timing check reads the budgets from the slice's constraints and fails
+  where a slice input arrives before its budget, which it did once on a
+  real build (run 027, build D). The slice's setup rose from +24.8 to
+  +35.8 ps, and it holds 89,647 cells without fill and taps against 90,391.
+- The AXI master's read beat: its ID, slice and flag registers load through
+  the read-data clock gate with the data, so no enable mux joins the short
+  axi_rid hold paths to the late axi_rvalid path (RTL, with run 027's path
+  report as its reason; R7). The top's flow keeps 40 ps of setup in hand in
+  its repair, so the hold padding of the other AXI inputs goes on their
+  branches (R8).
+- The top's M9 pitch is 5.422 um, the slice pitch over 40, so every slice's
+  supply line lies midway between the rails' straps (specification, section
+  6.7; R11).
+- The ECO levels' goals follow from the ECO's plan (specification, section
+  6.12; R10): one cell in 1,000 added, resized or moved, none removed.
+- The slice's scan_en tree is repaired again on the global routes, and
+  cells at the router's last violations are moved and their nets rerouted
+  as a scripted step of the slice's route.
+- The input-hold report reads every path or stops (R14). Survivors slice 91
+  and top 102 and 105 have proofs (run 026).
+- Every layout is new.
 
 Closed:
 
-- The top's static drop (runs 023 and 024).
-- The kit update (specification, section 6.12): the variant kit and its
-  check, the ECO of both levels as content-keyed stages on the routed
-  databases, the slice's views written one corner a session, the banned-cell
-  check, and the ECO levels' sign-off configurations with `[frozen]` and
-  goals (runs 021, 022 and 024).
-- `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each
-  corner and SDC for each mode, of all four levels, with a manifest (44
-  files; `doc/integration.rst`).
-- The top's power grid, its DRC and hold, and the surviving mutants of the
-  earlier passes (runs 018 to 020).
+- The top's worst setup path behind the AXI read enable (R7), the ECO
+  top's goals (R10), the lock check of the release run (R12: all four
+  levels passed it in run 028) and the input-hold report's unread paths
+  (R14). The slice's input budgets (R4) and the AW path (R8) are
+  improved and partly open, below.
+- The slice's own drop: the rise of run 025 came from one leaf buffer's
+  place in that build, and the rebuilt slice reads 0.33% / 0.31% (R9).
+- Survivors slice 91 and top 102 and 105, each with a passing proof (run 026).
+- The kit update (specification, section 6.12), `make handoff`, the top's
+  power grid, its DRC and hold, and the earlier survivors (runs 018 to 024).
 
 Open:
 
-- The slice's worst setup path (+22.3 ps after the ECO) carries four hold
-  buffers, 153 ps, from the 0 ps minimum input budget of its configuration
-  inputs. Timed flat, those inputs keep at least +41.0 ps of hold at FF
-  without any hold buffer (`make report-input-hold`, run 024), so a minimum
-  budget taken from flat timing is the fix; it changes the slice's layout
-  and is not in this release. That fix stands on the branch `input-budget` (a 30 ps
-  minimum on cfg\_\*, stat_addr and drain, and the slice's scan_en tree
-  repaired again on the global routes). Its release run, run 025 there,
-  gave SIGNOFF PASS on lme_slice, lme_slice_eco and lme_top, and failed
-  lme_top_eco on its goals: they hold the ECO to zero changes, and on the
-  rebuilt top the ECO added four slew buffers. It is not merged, and the
-  figures of this README are still those of release 1.1. The report could not read 979 of the ring
-  group's and 45 of the stat group's paths through the tool's path objects.
-- The VSS drop of the top has 0.06% of margin (1.94% against 2%), at the
-  supply line of u_slice5, where the M9 phase leaves the nearest VSS strap
-  2.21 um away (specification, section 6.7).
+- Release 1.2 itself: the tops' sign-offs of the release run, and with them
+  sign-off's DRC of the top's new M9 pitch, the top's mutants check on the
+  changed AXI master, the tops' own checks on the ECO layouts and the
+  hand-off views. `make signoff RELEASE=1` is to be run again early in a
+  session, in a clean checkout beside this one (about 3.5 hours).
+- The top's VSS drop has 0.10% of margin (1.90% against 2%; ECO 1.91%),
+  not the 0.2% aimed at. The M9 pitch now puts every supply line midway
+  between the rails' straps, and the worst point lies on the centre column's
+  supply line between two VSS pads 70.8 um apart; other orders of the rails
+  along the bump columns move the worst point to VDD at the same drop in the
+  own solver, so the bump array's density limits it (specification, section
+  6.7; run 027).
+- The 5 ps budget of cfg\_\* leaves hold padding on configuration paths
+  that flat timing does not need. The slice's worst setup path,
+  cfg_addr[0] to u_cfg.t2_base[16] (+35.8 ps), still carries two hold
+  buffers (71.6 ps, against four and 153 ps in release 1.1), and the
+  configuration path with the least flat hold keeps +45.3 ps without its
+  17.5 ps of buffers (run 027). The top's builds delivered these inputs
+  between 17.4 and 31.9 ps after the slices' mean clock, and the budget
+  must hold on every build; a budget that the top's flow keeps by itself
+  would let it rise.
+- The top's worst setup path, axi_awready to u_axi.aw_main_q[22] (+62.2 ps,
+  against +43.0 ps on the read path in release 1.1), still carries three
+  hold buffers (128.1 ps) that the AW skid and valid registers' short paths
+  put on the shared enable logic; the 40 ps setup margin of the top's
+  repair bounded them but did not move them (run 028, worst paths).
+- Top hold at FF is +13.5 ps against +16.7 ps in release 1.1, on the
+  top's own scan path from u_req_xbar.g_slice[5].data_q[103] to last_q[5],
+  whose capture flop is clocked 38 ps late (run 028, worst paths).
 - Sign-off takes each SRAM at the kit's placeholder Liberty power (about
-  3.1 mW) plus the specification's figure, since the command has no setting
-  that replaces a macro's Liberty power: 56.7 mW of SRAM a slice against
-  15.0 mW. Power and drop figures are therefore on the safe side.
-- Nine mutants that neither a test kills nor a proof settles, each with its
-  reason in runs/019.
+  3.2 mW) plus the specification's figure, since the command has no setting
+  that replaces a macro's Liberty power: 41.7 mW of SRAM Liberty a slice
+  against 15.0 mW. Power and drop figures are therefore on the safe side.
+- Six mutants that neither a test kills nor a proof settles, each with its
+  reason in runs/019 (slice 2 and 96, top 17, 26, 91 and 95).
 
 ## Targets
 
-Figures of the updated design, the ECO levels of run 024 (`make signoff
-RELEASE=1` at commit `2d0c6a8`), beside the base levels of the same run
-where they differ. Timing includes scan flops, clock gates, 5% derates, the
-10% SRAM derate and the uncertainty; SRAM figures rest on typical-only views
-and are estimates.
+Figures of the release 1.2 candidate after the ECO, beside the base levels.
+The slices' figures are those of run 028 (`make signoff RELEASE=1` at commit
+`973727e`), the tops' those of run 027's sign-off runs on the same layouts
+(byte for byte, DEF checksums in run 028's record), and the own checks'
+those of run 027 on the base levels. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
+derate and the uncertainty; SRAM figures rest on typical-only views and are
+estimates.
 
-| Target | Limit | Measured after the ECO (run 024) | Before the ECO (run 024) |
-|---|---|---|---|
-| Setup, sign-off, func | 0 ps at 909 ps | slice +22.3 / +118.9 / +164.5 ps at SS / TT / FF; top +36.2 / +154.0 / +215.2 ps | slice +24.8, top +43.0 ps at SS |
-| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,487.5 ps, top +1,004.3 ps at SS | slice +3,498.2, top +1,049.0 ps |
-| Hold, sign-off, both modes | 0 ps | slice +25.8 / +18.0 / +13.1 ps at SS / TT / FF; top +37.3 / +30.6 / +19.5 ps | slice +10.7, top +16.7 ps at FF |
-| Flat timing across both levels | 0 ps | func: setup +29.6 ps at SS, hold +15.0 ps at FF; shift: +911.4 ps, +15.0 ps | func +37.4 ps SS, +15.1 ps FF |
-| Insertion delay | at most 650 ps | 553.2 ps at most (slice flops, SS), 532.9 ps for the top's registers | 532.7 ps (SS) |
-| SLVT share | at most 35% | 3.2% of the block (slice 3.1%, top 3.9%) | 3.2% of the block |
-| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | 4 and 27 chains |
-| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | 20 outputs known |
-| Static drop, slice | 1% | 0.42% VDD, 0.31% VSS (sign-off) | the same |
-| Static drop, top | 2% | 1.77% VDD, 1.94% VSS (sign-off, each slice's current at its strap centres); 0.43% and 0.71% in the own solver with the current along the straps | 1.76% / 1.94% in sign-off |
-| Static drop, block: slice plus top | 3% | at most 2.19% VDD, 2.25% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 2.18% / 2.24% |
-| DRC | no rule beyond a stock block's | slice and top: none (the top on 637 of 3,185 windows, as sign-off samples) | none |
-| Banned instances | none | 0 in the slice (90,391 cells), the top (84,125) and the flat block (626,465) | -- |
-| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same |
-| Slice utilization | 62% | 62.3% placed | 62.3% |
-| Power, sign-off | -- | slice 69.9 mW, block 433.4 mW; of each slice, 13.1 mW logic, 41.8 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.6 mW, block 431.5 mW |
-| Power, SRAMs at the specification's figures | -- | slice 28.1 mW, block 182.6 mW (sign-off's figure less the SRAM Liberty power) | slice 28.0 mW, block 181.5 mW |
-| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 28 of 30, 16 of 20 | slice 29 / 17, top 28 / 16 |
-| Coverage | -- | slice 98.9% lines, 96.5% branches; top 98.9% lines, 96.9% branches | same |
+| Target | Limit | After the ECO | Before the ECO | Release 1.1, after the ECO (run 024) |
+|---|---|---|---|---|
+| Setup, sign-off, func | 0 ps at 909 ps | slice +29.9 / +121.0 / +166.1 ps at SS / TT / FF; top +58.4 / +168.0 / +223.5 ps | slice +35.8, top +62.2 ps at SS | slice +22.3, top +36.2 ps |
+| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,489.8 ps, top +811.1 ps at SS | slice +3,502.0, top +820.6 ps | slice +3,487.5, top +1,004.3 ps |
+| Hold, sign-off, both modes | 0 ps | slice +35.1 / +22.8 / +12.9 ps at SS / TT / FF; top +31.6 / +22.6 / +14.1 ps | slice +11.4, top +13.5 ps at FF | slice +13.1, top +19.5 ps |
+| Flat timing across both levels | 0 ps | func: setup +not run on the ECO levels (run 028 ended first) | func +30.2 / +10.6 ps | +29.6 / +15.0 ps |
+| Slice input budgets, flat at FF | no input before its budget | not run on the ECO levels | ring 34.7 ps (20), cfg 31.9 (5), stat 46.1 (20), drain 54.1 (30) | -- |
+| Insertion delay | at most 650 ps | not run on the ECO levels | 528.2 ps at most (slice flops, SS), 513.2 ps for the top's registers (run 027) | 553.2 ps |
+| SLVT share | at most 35% | not run on the ECO levels | 4.5% of the block (slice 4.2%, top 6.5%; run 027) | 3.2% |
+| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same |
+| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same |
+| Static drop, slice | 1% | 0.33% VDD, 0.31% VSS (sign-off) | 0.33% / 0.31% | 0.42% / 0.31% |
+| Static drop, top | 2% | 1.65% VDD, 1.91% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% on the base top in the own solver with the current along the straps (run 027, CI's power figures) in the own solver with the current along the straps | 1.64% / 1.90% | 1.77% / 1.94% |
+| Static drop, block: slice plus top | 3% | at most 1.98% VDD, 2.22% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.97% / 2.21% | 2.19% / 2.25% |
+| DRC | no rule beyond a stock block's | slice and top: none | none | none |
+| Banned instances | none | not checked on the ECO netlists in run 028; the ECO's swap step found and replaced no banned instance at either level (run 027, build F) | -- | 0 |
+| ECO changes | one cell in 1,000 added, resized or moved, none removed | slice none; top 8 added, 9 resized, 153 nets rerouted | -- | none |
+| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same |
+| Power, sign-off | -- | slice 70.0 mW, block 433.7 mW; of each slice, 13.2 mW logic, 41.8 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.7 mW, block 431.8 mW | 69.9 / 433.4 mW |
+| Power, SRAMs at the specification's figures | -- | slice 28.2 mW, block 182.8 mW (sign-off's figure less the SRAM Liberty power) | slice 28.1 mW, block 181.8 mW | 28.1 / 182.6 mW |
+| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20 (run 028); top: the check had not ended in run 028 at the stop, and the draw at the changed AXI master is new | the same | slice 29 / 17, top 28 / 16 |
+| Coverage | -- | slice 98.9% lines, 96.5% branches (run 028); top: the check passed in run 028, whose figures are written only at the run's end | same | same |
 
 ## Size
 
 The specification estimates the block at about 306,000 placed instances and 78
-SRAM macros. The routed levels hold the counts below (`make counts`), each
-slice counted six times. Synthesis gave 60,663 cells a slice and 44,697
-at the top.
+SRAM macros. The routed levels of release 1.2 hold the counts below (`make
+counts` on the build of run 028), each slice counted six times. Synthesis
+gave 60,663 cells a slice and 43,852 at the top.
 
 | Level | Instances | Without fill and taps | SRAM macros |
 |---|---|---|---|
-| slice | 474,896 | 90,391 | 13 |
-| top, its own cells | 1,372,321 | 84,119 | 0 |
-| block, six slices and the top | 4,221,697 | 626,465 | 78 |
+| slice | 476,385 | 89,647 | 13 |
+| top, its own cells | 1,377,361 | 84,069 | 0 |
+| block, six slices and the top | 4,235,671 | 621,951 | 78 |
 
-The ECO adds and removes no cell at either level, so the ECO levels hold
-the same counts (runs 022 and 024). The block has about twice the estimated
-instances without fill and taps:
-each slice carries 19,201 registers, and scan, the clock trees and repair
-add about 30,000 cells to the 60,663 of synthesis (specification, section
-7.1).
+The slice's ECO changes no cell, and the top's adds or resizes 17 cells (8 buffers added, 9 cells resized)
+(`make eco-changes`). The block has about twice the estimated instances
+without fill and taps: each slice carries 19,201 registers, and scan, the
+clock trees and repair add about 29,000 cells to the 60,663 of synthesis
+(specification, section 7.1).
 
 ## Use
 
@@ -167,20 +188,23 @@ project's own checks on the routed levels, each check with its failing cases.
 | `make signoff` | every level built to GDS, signed off whole and checked by the own checks, two levels at a time; `RELEASE=1` signs off the ECO levels with the release bars, `RECORD=1` records the others' figures |
 | `make final-slice`, `make final-top` | each level from synthesis to GDS |
 | `make checks-routed`, `make check-grid-drop` | the project's own checks on the routed levels |
-| `make report-input-hold` | the slices' input hold paths timed flat at FF, with their hold-buffer delay |
+| `make report-input-hold` | the slices' input hold paths timed flat at FF, with their hold-buffer delay; `report-input-hold-fails` its bad input |
 | `make kit-eco`, `make eco-top` | the kit update's variant kit and the ECO of both levels |
 | `make checks-routed-eco`, `make check-grid-drop-eco`, `make eco-changes` | the own checks on the ECO layouts, and what the ECO changed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, before and after the ECO, with a manifest |
 | `make counts`, `make top-picture` | placed instances, and the picture above |
 | `make model` | message and pipeline models, outside CI |
+| `make mutant-proofs` | induction proofs of three mutant survivors (runs/026), outside CI |
 
 The flow runs at 8 threads (`FLOW_THREADS`, pinned in the Makefile), since
 the placer and router give other results at other counts. The project needs
 the sign-off command `signoff`, the OpenROAD flow scripts with the ASAP7
 platform, Verilator, Yosys, KLayout and the team's synthesis, layout,
 simulation and equivalence tools, which `tools/README.rst` lists with their
-versions and the step each one runs. `build/` holds every built file and may
-be a link to a cache folder.
+versions and the step each one runs. `make mutant-proofs` also needs
+SymbiYosys, which stands in for the equivalence tool where that gave no
+answer (runs/026). `build/` holds every built file and may be a link to a
+cache folder.
 
 ## Contents
 
