@@ -9,8 +9,13 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
+# Coupling under the extractor's default threshold (0.1 fF) is left out of
+# the net's total, so a 10% rise carries some of it over the threshold and
+# the total rises by more than 10% (1.1037 on one M4 net of the slice at
+# 518259a). With no threshold the extraction is linear in the rules' values,
+# which is what the comparison assumes.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RULES)
+extract_parasitics -ext_model_file $::env(RULES) -coupling_threshold 0.0
 
 # =============================================================================
 # Chosen nets
