@@ -2365,6 +2365,62 @@ module lme_tb;
     send_all(second, OP_LOOKUP);
   endtask
 
+  // Retry: the first step of WRITE K goes to D, whose set a LOOKUP holds
+  // while its fill is held, so the step conflicts and the insertion searches
+  // again after 16 cycles until the LOOKUP ends. K is sent behind `waiting`
+  // such LOOKUPs, one of them on D's set and each of the others needing one
+  // fill on sets of its own, so that K's replays come from another request
+  // entry for every value of `waiting`.
+  task automatic case_step_retry(input int waiting);
+    localparam int HELD = 150;
+    longint      moved;
+    int          p;
+    int          q;
+    int          d;
+    int          uncached;
+    int          tag;
+    int          lookups [$];
+    logic [63:0] keys [$];
+    logic [63:0] absent [$];
+    logic [63:0] key;
+    string       name;
+    name = $sformatf("Retry %0d", waiting);
+    fill_full_bucket();
+    p = fresh_index(0);
+    q = fresh_index(1);
+    d = fresh_index(1);
+    repeat (SLOTS) keys.push_back(case_key(p, d));
+    add_table2_fillers(keys, q);
+    send_all(keys, OP_WRITE);
+
+    uncached = fresh_index(0);
+    absent.push_back(case_key(uncached, d));
+    u_dram.read_extra[line_of(0, uncached)] = HELD;
+    for (int i = 1; i < waiting; i++) begin
+      int t1;
+      t1 = fresh_index(0);
+      send_one(case_key(t1, fresh_index(1)), OP_LOOKUP);
+      uncached = fresh_index(1);
+      absent.push_back(case_key(t1, uncached));
+      u_dram.read_extra[line_of(1, uncached)] = HELD;
+    end
+
+    key = case_key(p, q);
+    read_counter(STAT_DISPLACEMENTS, moved);
+    foreach (absent[i]) lookups.push_back(i % PORTS * 65536 + int'(push(i % PORTS, absent[i], OP_LOOKUP, '0)));
+    repeat (40) @(posedge clk);
+    tag = int'(push(0, key, OP_WRITE, random_pba()));
+    wait_idle();
+
+    // step conflict and search again (Ouessant-LME specification, 4.5 and 4.8)
+    expect_status(tag, ST_INSERTED, name);
+    expect_order(lookups[0], tag, name);
+    foreach (lookups[i]) expect_status(lookups[i], ST_MISS, name);
+    expect_rise(STAT_DISPLACEMENTS, moved, 1, name);
+    keys.push_back(key);
+    send_all(keys, OP_LOOKUP);
+  endtask
+
   // The directed run is an initial block of its own, which keeps each block
   // that Verilator turns into one C++ function small enough to compile.
   bit directed_start = 1'b0;
@@ -2452,6 +2508,8 @@ module lme_tb;
     end
     reg_write(REG_TABLE, 32'd10 | (32'd2 << 8));
     cfg_limit = 2;
+    case_slice = 2;
+    for (int waiting = 1; waiting <= 8; waiting++) case_step_retry(waiting);
 
     check_statistics(1'b0);
     drain();
