@@ -59,6 +59,7 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    028  slice ECO, release 1.2     sign-off      29.9      0.0         12.9  0         0    26,730
    028  top, release 1.2           run 027       62.2      0.0         13.5  0         0    255,789
    028  top ECO, release 1.2       run 027       58.4      0.0         14.1  0         0    255,790
+   030  mutant survivors           bench         --        --          --    --        --   --
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
