@@ -61,7 +61,7 @@ bench-verilator: bench-build
 # -----------------------------------------------------------------------------
 
 PROOF_DIR  := $(BUILD)/tb/proofs
-PROOFS     := insert_free_slot miss_fill_buffer ingress_rq_rows
+PROOFS     := insert_free_slot miss_fill_buffer ingress_rq_rows insert_placed
 
 .PHONY: mutant-proofs
 
