@@ -170,3 +170,99 @@ section 5 on the check's netlist. The other eleven runs were not repeated on
 that netlist. Top 91 rests on the reasons given, without a proof. Slice 2,
 96, top 17, 26 and 28 are still open. The slice's mutants check, the
 gate-level runs and every other check were not run.
+
+7 Top 28
+========
+
+The check names the change as follows::
+
+   survivor 28 (all): rtl/lme_insert.sv:340: bit 2 of the value after 'if
+   (limit == 0) begin' stuck at 0 in 'if (accept_start) begin', in the logic
+   of u_slice3.u_insert.placed (Yosys's $mux, pin B, bit 2 of 4)
+
+The numbering is that of the draw in section 5, whose inputs hold
+rtl/lme_insert.sv and rtl/lme_slice.sv as they are now, and its netlist
+changes the same pin::
+
+   assign _049065_ = _028693_[2] & ~(_049202_[28]);
+   assign _028693_ = _007254_ ? 4'h0 : _024329_;
+   assign _028709_ = _007135_ ? { _028693_[3], _049065_, _028693_[1:0] } : _024329_;
+
+``placed`` is the step at which the path of the running insertion ended. The
+mutated pin is the value that it takes when the insert unit of slice 3 starts
+a new insertion. At LIMIT 0 that value is 0 in both designs, because the
+written key itself goes to the chain (specification, section 4.8). At any
+other LIMIT the design keeps the value of the previous insertion, and the
+mutant clears its bit 2. The change therefore acts only when LIMIT is not 0,
+and only on a value left over from an insertion that ended at step 4 or later.
+
+This mutant cannot be caught from the ports, because the left-over value is
+never read. The reasons are as follows.
+
+* The path is found first and then committed from its end (specification,
+  section 4.8). ``placed`` is read only by the commit, to pick the free slot
+  for the last victim and to start from the right step after an append.
+* Every search that reaches the commit sets ``placed`` as it ends. A
+  destination with a free slot ends it at the step just taken. The limit, or a
+  destination set already on the path, ends it one step earlier, and that
+  victim is appended first.
+* A search that ends in any other way reaches no commit. A conflict at the
+  check makes the insertion wait 16 cycles and search again from step 1,
+  which is a new start. A memory error on a fill for a step answers ERROR and
+  leaves the table unchanged.
+
+The mutant is therefore equivalent, and no case was added to the testbench.
+A new proof job, insert_placed (testbench description, section 6), shows this
+on the insert unit with every input free, LIMIT included, so a write of TABLE
+during an insertion is covered. It claims that the bank write's slot enables
+are equal in every cycle and that ``placed`` is equal while an append waits,
+which are the two readers. The job took 1 s::
+
+   SBY [insert_placed] summary: successful proof by k-induction.
+   SBY [insert_placed] DONE (PASS, rc=0)
+
+``make mutant-proofs`` then ran the four jobs of the testbench in 47 s::
+
+   insert_free_slot     DONE (PASS, rc=0)
+   miss_fill_buffer     DONE (PASS, rc=0)
+   ingress_rq_rows      DONE (PASS, rc=0)
+   insert_placed        DONE (PASS, rc=0)
+   proofs: 4, failed: 0
+
+A copy of the job in a scratch folder, which asserted the two registers equal
+in every state, failed at step 23 of a 40-step bounded run. There an insertion
+ended with ``placed`` at 4 after an append, and the next start at LIMIT 8 kept
+4 in the design and gave 0 in the copy. The checker thus sees the change, and
+the claim is not empty.
+
+The runs of the testbench on the check's netlist with mutant 28 on, built as
+in section 5, gave the following results::
+
+   +test=directed +signoff_mutant=28      BENCH PASS, 61,610 cycles
+   +test=bulk_writes +signoff_mutant=28   BENCH PASS, 9,176 cycles
+
+The bench and coverage checks were run at the top on commit ``a9b03c4``,
+before the proof job was added, at three threads::
+
+   signoff run signoff/lme_top.toml --only bench,coverage --out build/so_bench_top28 -j 3
+
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  coverage     3 of 3 items passed, 161 s
+         lines 98.91 % (at least 90), 2269 of 2294 covered
+         branches 96.885 % (at least 90), 871 of 899 covered
+
+Top 28 is settled as listed below.
+
+.. table:: Top 28
+
+   =====  ==============================  ======================  ===========================
+   Level  Mutant                          Section 5               Section 7
+   =====  ==============================  ======================  ===========================
+   top    28, u_slice3.u_insert.placed    open, not read          equivalent, proof
+                                                                  insert_placed
+   =====  ==============================  ======================  ===========================
+
+The mutants check was not run again, so it still counts top 28 as a survivor.
+The equivalence checker was not tried on this mutant, since it gave no answer
+on the insert unit's register mutant of run 026. The slice's bench and
+coverage checks and every other check were not run.
