@@ -164,10 +164,7 @@ The survivors of this run are settled as listed below.
 6 Not checked
 =============
 
-The mutants check was not run again on the new testbench, so its figures are
-those of the run before the case, and mutant 95 is caught only by the runs of
-section 5 on the check's netlist. The other eleven runs were not repeated on
-that netlist. Top 91 rests on the reasons given, without a proof. Slice 2,
+The mutants check was run again on the new testbench afterwards (section 8). Top 91 rests on the reasons given, without a proof. Slice 2,
 96, top 17, 26 and 28 are still open. The slice's mutants check, the
 gate-level runs and every other check were not run.
 
@@ -266,3 +263,31 @@ The mutants check was not run again, so it still counts top 28 as a survivor.
 The equivalence checker was not tried on this mutant, since it gave no answer
 on the insert unit's register mutant of run 026. The slice's bench and
 coverage checks and every other check were not run.
+
+8 Mutants check with case Retry
+===============================
+
+The mutants check was run again at the top on commit ``a9b03c4``, with case
+Retry in the testbench, at four threads::
+
+   signoff run signoff/lme_top.toml --only mutants --out build/so_mut_top_030 -j 4
+
+   PASS  mutants      2 of 2 items passed, 2827 s
+         all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+         control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Mutant 95 is caught, and the survivors are 17, 26, 28, 91, 102 and 105. The
+figures before and after the case are listed below.
+
+.. table:: Mutants check at the top
+
+   ========================  ==================  ==================
+   Figure                    Commit 8635c65      Commit a9b03c4
+   ========================  ==================  ==================
+   All, caught               27 of 30 (90%)      27 of 30 (90%)
+   Control, caught           16 of 20 (80%)      17 of 20 (85%)
+   Survivors, control        91, 95, 102, 105    91, 102, 105
+   ========================  ==================  ==================
+
+The count over all mutants is unchanged, since that draw's survivors are 17,
+26 and 28 in both runs and 95 belongs to the control draw only.
