@@ -261,10 +261,12 @@ with an empty build folder.
 8 Release 1.2
 =============
 
-Release 1.1 left the items below open, and the release attempt of run 025
-added three. Each has its fix and the run or test that covers it. Run 028
-is the release run of 1.2, ``make signoff RELEASE=1`` from a clean checkout
-beside the project's own, with an empty build folder.
+Release 1.1 left the items below open, the release attempt of run 025
+added three, and release 1.2's own runs two more (R15 and R16). Each has its fix and the run or test that covers it. Run 029
+is the release run of 1.2, ``make signoff RELEASE=1`` at commit ``518259a``
+from a clean checkout beside the project's own, with an empty build folder.
+Run 028 built the same layouts and was stopped before the tops' sign-offs
+ended.
 
 .. table:: Findings on release 1.1
 
@@ -275,26 +277,26 @@ beside the project's own, with an empty build folder.
         hold buffers (153 ps) on cfg_addr, since    FF, less 10 ps (specification, section        shift, which fails where a slice input
         every slice input had a 0 ps minimum.       6.2): 20 ps on the ring inputs and            arrives before its budget, with its bad
                                                     stat_addr, 5 ps on cfg\_\*, 30 ps on drain.   input (a budget of 90 ps) in
-                                                                                                  check-flat-fails; run 028.
+                                                                                                  check-flat-fails; run 029.
    R7   The top's worst path, axi_rvalid to         The read beat's ID and flags load through     Run 027: the path at +126.1 ps in the
-        u_axi.r_id_q, carried three hold buffers    the read-data clock gate with its data, so    layout's own timing (build A); run 028.
+        u_axi.r_id_q, carried three hold buffers    the read-data clock gate with its data, so    layout's own timing (build A); run 029.
         behind the register's enable mux, where     no mux joins the two paths (RTL, with the
         the short axi_rid paths meet it.            record of run 027 as its reason).
    R8   Hold repair at the top padded the stem of   The top's repair keeps 40 ps of setup in      Run 027: worst setup of the top from
         axi_awready, which also carries the AW      hand (SETUP_SLACK_MARGIN), so padding         +19.1 to +63.7 ps in the layout's own
-        hold registers' late enable path.           goes on the branches.                         timing; run 028.
+        hold registers' late enable path.           goes on the branches.                         timing; run 029.
    R9   The slice's own drop rose to 0.69% /        None needed: a leaf buffer of the main        Run 027: 0.33% / 0.31% in sign-off on
         0.68% at one clock leaf buffer east of      clock tree stood at a place of the            build F, at a macro clock leaf and an
-        the tag SRAM (run 025).                     rebuilt slice that this build does not        SRAM; run 028.
+        the tag SRAM (run 025).                     rebuilt slice that this build does not        SRAM; run 029.
                                                     repeat.
-   R10  The ECO top's goals held it to no change,   The goals follow from the ECO's plan:         Run 028, goals of both ECO levels.
+   R10  The ECO top's goals held it to no change,   The goals follow from the ECO's plan:         Run 029, goals of both ECO levels.
         and the rebuilt top's ECO changed 9         one cell in 1,000 added, resized or moved,
         cells (run 025).                            none removed, and ten routed nets for each
                                                     (specification, section 6.12).
    R11  The top's VSS drop had 0.06% of margin,     The M9 pitch is the slice pitch over 40       Own solver at sign-off's load: 1.61% /
         where the M9 phase left a slice's supply    (5.422 um), so that every supply line lies    1.76% against 1.71% / 1.77% (run 027);
-        line 2.21 um from the nearest VSS strap.    midway between the rails' straps.             run 028's ir check.
-   R12  The release run of 1.1 gave its lock        The release runs in a clean checkout          Run 028, the lock check of every level.
+        line 2.21 um from the nearest VSS strap.    midway between the rails' straps.             run 029's ir check.
+   R12  The release run of 1.1 gave its lock        The release runs in a clean checkout          Run 029, the lock check of every level.
         check as not applicable.                    beside the project's own.
    R13  Three mutant survivors had no test, no      A testbench check or a proof for each         Run 026.
         proof or no answer (top 105 and 102,        (runs/026).
@@ -303,6 +305,12 @@ beside the project's own, with an empty build folder.
         paths whose points it could not read.       path numbers whose points the tool cannot     (report-input-hold-fails), run 027.
                                                     read, and a path still unread stops the
                                                     report.
+   R15  The variant kit's check failed on the       The check extracts with no coupling           check-kit-eco on the layouts of run 029:
+        slice at ``518259a``: one M4 net read a     threshold, so that a net's capacitance        every net 1.1000; its three bad variants
+        ratio of 1.1037 for 1.10.                   follows the rules' values.                    still fail.
+   R16  The top's draw at the changed AXI master    Case Retry of test=directed catches 95;       Run 030: the mutants check at
+        left survivors 95 and 28 (run 029).         proof job insert_placed shows 28              ``a9b03c4``, 17 of 20 control mutants
+                                                    equivalent.                                   caught; make mutant-proofs.
    ===  ==========================================  ============================================  ==========================================
 
 The 5 ps budget of cfg\_\* leaves some padding that flat timing does not
@@ -317,4 +325,4 @@ setup path, cfg_addr[0] to u_cfg.t2_base[16] (+35.8 ps), still carries two
 hold buffers (71.6 ps) under the 5 ps budget (R4), and the top's worst
 path, axi_awready to u_axi.aw_main_q[22] (+62.2 ps), carries three (128.1
 ps) on the AW enable logic, which the setup margin of R8 bounded but did
-not move (run 028, worst paths).
+not move (run 029, worst paths).

@@ -12,13 +12,12 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The block's last release is 1.1, and release 1.2 is in sign-off. The
-levels to integrate are the ECO levels, lme_slice_eco and lme_top_eco
-(section 9), after the kit update of the specification, section 6.12. In
-release 1.2's release run (run 028) lme_slice and lme_slice_eco gave
-SIGNOFF PASS, with their lock checks and lme_slice_eco under the release
-bars; the tops' sign-offs had not ended when the run was stopped, and their
-figures below come from sign-off runs of the same layouts in run 027. Release 1.1 differed from 1.0
+The block's last release is 1.2, commit ``518259a``. The levels to
+integrate are the ECO levels, lme_slice_eco and lme_top_eco (section 9),
+after the kit update of the specification, section 6.12. In release 1.2's
+release run (run 029) all four levels gave SIGNOFF PASS with their lock
+checks, the ECO levels under the release bars, and the figures below come
+from that run. Release 1.1 differed from 1.0
 in the chip's bump array (section 6.1). Release 1.2 changes the block's
 inside: the slices' input budgets, the AXI master's read registers and the
 top's M9 pitch (section 6.1), so every layout and view is new. The pins, the
@@ -85,13 +84,15 @@ slices' registers. The routed base levels of release 1.2 gave the largest insert
 delays below, from the flat timing of both levels, before and after the
 kit-update ECO.
 
-.. table:: Insertion delay of clk, run 027 (build F, the layouts of run 028)
+.. table:: Insertion delay of clk, run 029
 
    ===============================  ========  ========  ========
    Sinks                            SS        TT        FF
    ===============================  ========  ========  ========
    Slice flops and SRAMs            528.2 ps  395.5 ps  324.9 ps
    Top registers                    513.2 ps  386.4 ps  316.0 ps
+   Slice flops and SRAMs, ECO       546.8 ps  410.5 ps  338.9 ps
+   Top registers, ECO               530.7 ps  399.7 ps  327.0 ps
    ===============================  ========  ========  ========
 
 The arrivals at the slices' clock pins and the mean arrivals at both levels'
@@ -196,7 +197,7 @@ M9 strap of the rail that passes under a pad is a feed point, 441 on VDD and
 408 on VSS with the M9 pitch of release 1.2; ``flow/top/bumps.tcl`` prints
 them from the routed DEF.
 
-.. table:: Power of one slice, mW (runs 027 and 028, sign-off's power check at TT)
+.. table:: Power of one slice, mW (run 029, sign-off's power check at TT)
 
    =========================================  =========  =========
    Part                                       Slice      Slice ECO
@@ -227,7 +228,7 @@ errs on the safe side.
 The block holds 3% of static drop on each rail, 1% for each slice and 2% for
 the top, since the drops of the two levels add.
 
-.. table:: Static drop of each level (slices run 028, tops run 027)
+.. table:: Static drop of each level (run 029)
 
    =========  =====  ============================================  ===============  ===============
    Level      Share  Analysis                                      VDD              VSS
@@ -362,17 +363,17 @@ packages them beside the base levels, in ``build/handoff/lme_slice_eco`` and
 The ECO levels are the ones to integrate. In release 1.2 the slice's ECO
 changed no cell, and the top's added 8 buffers and resized 9 cells on long
 nets into the slices, and routed 153 nets again (sign-off's goals check,
-run 027, build F). Their figures are listed below beside the base levels'.
+run 029). Their figures are listed below beside the base levels'.
 
-.. table:: Base and ECO levels of release 1.2 (slices run 028, tops run 027)
+.. table:: Base and ECO levels of release 1.2 (run 029)
 
    ================================  ================  ================
    Figure                            Base              ECO
    ================================  ================  ================
    Slice setup, SS / hold, FF        +35.8 / +11.4 ps  +29.9 / +12.9 ps
    Top setup, SS / hold, FF          +62.2 / +13.5 ps  +58.4 / +14.1 ps
-   Flat setup, SS / hold, FF, func   +30.2 / +10.6 ps  not run
-   Insertion of clk, SS, largest     528.2 ps          not run
+   Flat setup, SS / hold, FF, func   +30.2 / +10.6 ps  +15.9 / +11.1 ps 
+   Insertion of clk, SS, largest     528.2 ps          546.8 ps        
    Power, block, sign-off            431.8 mW          433.7 mW
    Power, block, SRAMs at the        181.8 mW          182.8 mW
    specification's figures

@@ -1201,7 +1201,7 @@ listed below.
    M8 2.0 um over the slices too, M9 2.0 um at 10.8 um  3.70%   3.80%   run 018
    M9 1.7 um at 5.4 um, stacks of 3 x 6 cuts            2.52%   2.45%   run 018
    The same grid, bump columns on the supply lines      1.76%   1.94%   run 024
-   M9 at 5.422 um, every supply line midway             1.64%   1.90%   run 028
+   M9 at 5.422 um, every supply line midway             1.64%   1.90%   run 029
    ===================================================  ======  ======  ========
 
 M8 over a slice is at the most that the rules allow, since each gap between
@@ -1223,7 +1223,7 @@ M9 (0.401 ohm a square) read 1.71% and 1.77% for it.
 
 The pitch of 5.422 um puts every line midway (run 027). The own solver at
 the same load then reads 1.61% on VDD and 1.76% on VSS, and sign-off 1.64%
-and 1.90% (run 028), which leaves 0.10% of margin on VSS. The worst VSS
+and 1.90% (run 029), which leaves 0.10% of margin on VSS. The worst VSS
 point moves to u_slice4 on the centre line, 102.9 um up the slice in
 sign-off and at its lower edge in the own solver. Every bump column starts
 with a VDD pad, and on the centre column, which is shifted, the VSS pads

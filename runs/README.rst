@@ -59,6 +59,10 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    028  slice ECO, release 1.2     sign-off      29.9      0.0         12.9  0         0    26,730
    028  top, release 1.2           run 027       62.2      0.0         13.5  0         0    255,789
    028  top ECO, release 1.2       run 027       58.4      0.0         14.1  0         0    255,790
+   029  slice, release 1.2         sign-off      35.8      0.0         11.4  0         0    26,730
+   029  slice ECO, release 1.2     sign-off      29.9      0.0         12.9  0         0    26,730
+   029  top, release 1.2           sign-off      62.2      0.0         13.5  0         0    255,789
+   029  top ECO, release 1.2       sign-off      58.4      0.0         14.1  0         0    255,790
    030  mutant survivors           bench         --        --          --    --        --   --
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
@@ -104,7 +108,9 @@ project's own, from an empty build folder, on layouts byte for byte those
 of run 027's build F. Both slice levels gave SIGNOFF PASS with their lock
 checks; the run was stopped with the session before the tops' sign-offs
 ended, so the tops' rows give run 027's sign-off figures of the same
-layouts.
+layouts. Run 029 repeated it at commit ``518259a`` and signed off all four
+levels, the lock checked at each. Run 030 settled top mutants 95 and 28
+after the release commit.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
 
@@ -129,4 +135,7 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
                              above were still there); the steps stopped on
                              "No space left on device". The folders were
                              removed.
+   518259a    27      35 m   at the landing after run 028: 26 passed, 1
+                             failed (kit_variant, a net's capacitance ratio
+                             of 1.1037; design review, R15)
    =========  ======  =====  ================================================

@@ -11,34 +11,32 @@ times, and the top. After its first sign-off it was carried by ECO onto the
 kit update of the specification, section 6.12 (banned cells, 10% more wire
 capacitance on M1 to M7).
 
-![Top level after the kit-update ECO, routed, from its GDS (run 027, build F; run 028 built the same layout)](runs/img/028_top_eco_routed.png)
+![Top level after the kit-update ECO, routed, from its GDS (run 027, build F; runs 028 and 029 built the same layout)](runs/img/028_top_eco_routed.png)
 
-## Release 1.2, in sign-off
+## Release 1.2
 
-The design at this commit is release 1.2's candidate. Release 1.1 (tag
-`v1.1`, commit `2d0c6a8`, run 024) stays the last release whose four levels
-all gave SIGNOFF PASS in one release run.
+Release 1.2 is commit `518259a`. Its release run, run 029
+(`runs/029_release.rst`), is `make signoff RELEASE=1` in a clean checkout
+of that commit beside the project's own checkout, so that sign-off ran its
+lock check at every level, with an empty build folder. All four levels gave
+SIGNOFF PASS, the ECO levels under the release bars, with the pending list
+empty, and the project's own checks passed after each level. The hand-off
+views are listed in `runs/029_manifest.txt`. Tags do not travel with main,
+so the release is named by its commit.
 
-Run 028 (`runs/028_release.rst`) is `make signoff RELEASE=1` in a clean
-checkout of commit `973727e`, beside the project's own checkout so that
-sign-off runs its lock check at every level, with an empty build folder.
-It built all four layouts byte for byte as run 027's build F, and signed
-off both slice levels. The run was stopped with the session, after about
-six hours, while the tops' sign-offs were running (lme_top had passed 25
-checks, lme_top_eco 20, none failed), so the tops have no verdict of run
-028 and the hand-off views were not packaged. The tops' figures below come
-from run 027's sign-off runs of the same layouts.
+| Level | Run 029 verdict | Own checks |
+|---|---|---|
+| lme_slice | SIGNOFF PASS, 29 checks, lock and record included | pass |
+| lme_slice_eco, release bars | SIGNOFF PASS, 30 checks, lock, goals and record included | pass |
+| lme_top | SIGNOFF PASS, 30 checks, lock, drc, mutants and record included | pass |
+| lme_top_eco, release bars | SIGNOFF PASS, 31 checks, lock, frozen, goals, drc, mutants and record included | pass |
 
-| Level | Run 028 verdict | Own checks | Sign-off runs of the same layout, run 027 |
-|---|---|---|---|
-| lme_slice | SIGNOFF PASS, 29 checks, lock and record included | pass | SIGNOFF PASS, 28 checks (recording) |
-| lme_slice_eco, release bars | SIGNOFF PASS, 30 checks, lock and record included | pass | SIGNOFF PASS, 29 checks (recording) |
-| lme_top | no verdict: 25 checks passed (lock, lvs, ir, slack, routing and 20 more), stopped during mutants and drc | not run | 23 checks pass, among them slack, sdc, clocks, electrical, routing, power, ir and levels; drc, lvs, mutants, gatesim, coverage, rtl and design not run |
-| lme_top_eco, release bars | no verdict: 20 checks passed (lock, frozen, lvs, slack and 16 more), stopped | not run | 23 checks pass, among them frozen and goals, slack, sdc, clocks, routing, power, ir and levels; drc, lvs, mutants, gatesim, coverage, rtl and design not run |
-
-The commits after `973727e` add documents, the run records and the layout
-picture; none changes a layout, a constraint or a
-sign-off configuration.
+Commits after `518259a` change no layout, constraint or sign-off
+configuration. They make the variant kit's check extract without a coupling
+threshold (CI failed on it at `518259a`: one slice net read a ratio of
+1.1037 for 1.10, because coupling under the extractor's default threshold
+is left out of a net's total), add a testbench case that catches top mutant
+95, and a proof that top mutant 28 is equivalent (run 030).
 
 What changed since release 1.1 (run 024, commit `2d0c6a8`):
 
@@ -70,24 +68,23 @@ What changed since release 1.1 (run 024, commit `2d0c6a8`):
 
 Closed:
 
+- Release 1.2 itself (run 029): all four levels signed off in one release
+  run with the lock checked, among them sign-off's DRC of the top's new M9
+  pitch and the top's mutants check on the changed AXI master.
 - The top's worst setup path behind the AXI read enable (R7), the ECO
-  top's goals (R10), the lock check of the release run (R12: all four
-  levels passed it in run 028) and the input-hold report's unread paths
-  (R14). The slice's input budgets (R4) and the AW path (R8) are
-  improved and partly open, below.
+  top's goals (R10), the lock check of the release run (R12) and the
+  input-hold report's unread paths (R14). The slice's input budgets (R4)
+  and the AW path (R8) are improved and partly open, below.
 - The slice's own drop: the rise of run 025 came from one leaf buffer's
   place in that build, and the rebuilt slice reads 0.33% / 0.31% (R9).
-- Survivors slice 91 and top 102 and 105, each with a passing proof (run 026).
+- Survivors slice 91 and top 102 and 105, each with a passing proof (run
+  026); top 95, caught by case Retry, and top 28, proved equivalent (run
+  030, after the release commit).
 - The kit update (specification, section 6.12), `make handoff`, the top's
   power grid, its DRC and hold, and the earlier survivors (runs 018 to 024).
 
 Open:
 
-- Release 1.2 itself: the tops' sign-offs of the release run, and with them
-  sign-off's DRC of the top's new M9 pitch, the top's mutants check on the
-  changed AXI master, the tops' own checks on the ECO layouts and the
-  hand-off views. `make signoff RELEASE=1` is to be run again early in a
-  session, in a clean checkout beside this one (about 3.5 hours).
 - The top's VSS drop has 0.10% of margin (1.90% against 2%; ECO 1.91%),
   not the 0.2% aimed at. The M9 pitch now puts every supply line midway
   between the rails' straps, and the worst point lies on the centre column's
@@ -108,24 +105,33 @@ Open:
   against +43.0 ps on the read path in release 1.1), still carries three
   hold buffers (128.1 ps) that the AW skid and valid registers' short paths
   put on the shared enable logic; the 40 ps setup margin of the top's
-  repair bounded them but did not move them (run 028, worst paths).
+  repair bounded them but did not move them (run 029, worst paths).
 - Top hold at FF is +13.5 ps against +16.7 ps in release 1.1, on the
   top's own scan path from u_req_xbar.g_slice[5].data_q[103] to last_q[5],
-  whose capture flop is clocked 38 ps late (run 028, worst paths).
+  whose capture flop is clocked 35 ps late (run 029, worst paths).
+- The own flat timing after the ECO reads +15.9 ps of setup at SS,
+  against +29.6 ps in release 1.1 (base levels +30.2 against +37.4 ps). The
+  worst flat path lies inside u_slice0, from u_cache.walk_state[0] to
+  u_ingress.replay_select[10]. Sign-off reads that path at +30.1 ps in
+  lme_slice_eco, while the same analysis of the slice alone from the flow's
+  extraction reads +15.9 ps, each stage 1 to 3% slower, so the loss lies
+  between the own check's delays and sign-off's, not in the top's clock. Its
+  cause was not found (run 029).
 - Sign-off takes each SRAM at the kit's placeholder Liberty power (about
   3.2 mW) plus the specification's figure, since the command has no setting
   that replaces a macro's Liberty power: 41.7 mW of SRAM Liberty a slice
   against 15.0 mW. Power and drop figures are therefore on the safe side.
-- Six mutants that neither a test kills nor a proof settles, each with its
-  reason in runs/019 (slice 2 and 96, top 17, 26, 91 and 95).
+- Five mutants that neither a test kills nor a proof settles: slice 2 and
+  96, top 17 and 26 (reasons in runs/019), and top 91, whose reasons in run
+  030 show it equivalent without a proof. The release run's top draw also
+  counted top 95 and 28, settled by run 030 after the release commit.
 
 ## Targets
 
-Figures of the release 1.2 candidate after the ECO, beside the base levels.
-The slices' figures are those of run 028 (`make signoff RELEASE=1` at commit
-`973727e`), the tops' those of run 027's sign-off runs on the same layouts
-(byte for byte, DEF checksums in run 028's record), and the own checks'
-those of run 027 on the base levels. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
+Figures of release 1.2 after the ECO, beside the base levels, all from run
+029 (`make signoff RELEASE=1` at commit `518259a`): sign-off's reports of
+the four levels and the project's own checks that the run made after each
+level. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
 derate and the uncertainty; SRAM figures rest on typical-only views and are
 estimates.
 
@@ -134,30 +140,30 @@ estimates.
 | Setup, sign-off, func | 0 ps at 909 ps | slice +29.9 / +121.0 / +166.1 ps at SS / TT / FF; top +58.4 / +168.0 / +223.5 ps | slice +35.8, top +62.2 ps at SS | slice +22.3, top +36.2 ps |
 | Setup, sign-off, shift | 0 ps at 10 ns | slice +3,489.8 ps, top +811.1 ps at SS | slice +3,502.0, top +820.6 ps | slice +3,487.5, top +1,004.3 ps |
 | Hold, sign-off, both modes | 0 ps | slice +35.1 / +22.8 / +12.9 ps at SS / TT / FF; top +31.6 / +22.6 / +14.1 ps | slice +11.4, top +13.5 ps at FF | slice +13.1, top +19.5 ps |
-| Flat timing across both levels | 0 ps | func: setup +not run on the ECO levels (run 028 ended first) | func +30.2 / +10.6 ps | +29.6 / +15.0 ps |
-| Slice input budgets, flat at FF | no input before its budget | not run on the ECO levels | ring 34.7 ps (20), cfg 31.9 (5), stat 46.1 (20), drain 54.1 (30) | -- |
-| Insertion delay | at most 650 ps | not run on the ECO levels | 528.2 ps at most (slice flops, SS), 513.2 ps for the top's registers (run 027) | 553.2 ps |
-| SLVT share | at most 35% | not run on the ECO levels | 4.5% of the block (slice 4.2%, top 6.5%; run 027) | 3.2% |
+| Flat timing across both levels | 0 ps | func: setup +15.9 ps at SS, hold +11.1 ps at FF (shift +731.0 / +11.1 ps) | func +30.2 / +10.6 ps | +29.6 / +15.0 ps |
+| Slice input budgets, flat at FF | no input before its budget | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) | ring 34.7 ps (20), cfg 31.9 (5), stat 46.1 (20), drain 54.1 (30) | -- |
+| Insertion delay | at most 650 ps | 546.8 ps at most (slice flops, SS), 530.7 ps for the top's registers | 528.2 ps at most (slice flops, SS), 513.2 ps for the top's registers | 553.2 ps |
+| SLVT share | at most 35% | 4.5% of the block (slice 4.2%, top 6.5%) | 4.5% of the block (slice 4.2%, top 6.5%) | 3.2% |
 | Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same |
 | Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same |
 | Static drop, slice | 1% | 0.33% VDD, 0.31% VSS (sign-off) | 0.33% / 0.31% | 0.42% / 0.31% |
-| Static drop, top | 2% | 1.65% VDD, 1.91% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% on the base top in the own solver with the current along the straps (run 027, CI's power figures) in the own solver with the current along the straps | 1.64% / 1.90% | 1.77% / 1.94% |
+| Static drop, top | 2% | 1.65% VDD, 1.91% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.64% / 1.90%; own solver 0.36% / 0.68% | 1.77% / 1.94% |
 | Static drop, block: slice plus top | 3% | at most 1.98% VDD, 2.22% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.97% / 2.21% | 2.19% / 2.25% |
-| DRC | no rule beyond a stock block's | slice and top: none | none | none |
-| Banned instances | none | not checked on the ECO netlists in run 028; the ECO's swap step found and replaced no banned instance at either level (run 027, build F) | -- | 0 |
+| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | none | none |
+| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (621,959 cells) | -- | 0 |
 | ECO changes | one cell in 1,000 added, resized or moved, none removed | slice none; top 8 added, 9 resized, 153 nets rerouted | -- | none |
 | Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same |
 | Power, sign-off | -- | slice 70.0 mW, block 433.7 mW; of each slice, 13.2 mW logic, 41.8 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.7 mW, block 431.8 mW | 69.9 / 433.4 mW |
 | Power, SRAMs at the specification's figures | -- | slice 28.2 mW, block 182.8 mW (sign-off's figure less the SRAM Liberty power) | slice 28.1 mW, block 181.8 mW | 28.1 / 182.6 mW |
 | Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20 (run 028); top: the check had not ended in run 028 at the stop, and the draw at the changed AXI master is new | the same | slice 29 / 17, top 28 / 16 |
-| Coverage | -- | slice 98.9% lines, 96.5% branches (run 028); top: the check passed in run 028, whose figures are written only at the run's end | same | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 27 of 30, 16 of 20 (a new draw at the changed AXI master); top 27 of 30, 17 of 20 at commit `a9b03c4` (run 030) | slice 29 / 17, top 27 / 16 | slice 29 / 17, top 28 / 16 |
+| Coverage | -- | slice 98.9% lines, 96.5% branches; top 98.9% and 96.9% | same | same |
 
 ## Size
 
 The specification estimates the block at about 306,000 placed instances and 78
 SRAM macros. The routed levels of release 1.2 hold the counts below (`make
-counts` on the build of run 028), each slice counted six times. Synthesis
+counts` on the build of run 029), each slice counted six times. Synthesis
 gave 60,663 cells a slice and 43,852 at the top.
 
 | Level | Instances | Without fill and taps | SRAM macros |
@@ -194,7 +200,7 @@ project's own checks on the routed levels, each check with its failing cases.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, before and after the ECO, with a manifest |
 | `make counts`, `make top-picture` | placed instances, and the picture above |
 | `make model` | message and pipeline models, outside CI |
-| `make mutant-proofs` | induction proofs of three mutant survivors (runs/026), outside CI |
+| `make mutant-proofs` | induction proofs of four mutant survivors (runs/026 and 030), outside CI |
 
 The flow runs at 8 threads (`FLOW_THREADS`, pinned in the Makefile), since
 the placer and router give other results at other counts. The project needs
