@@ -122,11 +122,12 @@ set_output_delay {*}$fabric_clock -min 0                   [get_ports {scan_out[
 # Resets
 # =============================================================================
 
-# rst_n and hresetn are asynchronous. They reach the ready and valid outputs
-# only through the clear arcs of their synchronizers' flops, which the timer
-# does not follow, so no bound is set on those outputs. At the synchronizers
-# the assertion is held for at least three edges before the synchronized
-# release, so two periods bound it.
+# rst_n and hresetn are asynchronous, and each has a synchronizer in both
+# clock domains. They reach the ready and valid outputs only through the
+# clear arcs of those flops, which the timer does not follow, so no bound is
+# set on those outputs. At the synchronizers the assertion is held for at
+# least three edges before the synchronized release, so two periods of the
+# pin's own clock bound it.
 set_max_delay [expr {2 * $core_period}]   -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {2 * $fabric_period}] -ignore_clock_latency -from [get_ports hresetn]
 

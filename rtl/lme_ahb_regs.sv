@@ -159,19 +159,20 @@ module lme_ahb_regs
   // ---------------------------------------------------------------------------
   // AHB-Lite transfers
   // ---------------------------------------------------------------------------
-  // An address phase seen during reset is kept while HREADY is low, so a
-  // transfer begun in the last reset cycles is served once the logic is out
-  // of reset instead of being dropped. The hold starts only in the last reset
-  // cycle (rst_early_n), so the random power-up value of busy_q is cleared
-  // even when HREADY stays low throughout the reset.
+  // An address phase seen in reset is kept while HREADY is low, so that a
+  // transfer begun as hresetn rises is served once the logic is ready.
+  // Until the synchronizer's second stage (rst_early_n) releases, the hold
+  // and the wait states need an address phase taken at the edge before, so
+  // HREADYOUT is high while hresetn is low, and neither the power-up value
+  // of busy_q nor a transfer cut by the reset can stall the bus.
   logic              address_phase;
   logic [WORD_W-1:0] haddr_word;
   logic              busy_q;
+  logic              reset_phase_q;
   logic              write_q;
   logic [WORD_W-1:0] addr_q;
   logic              acc_valid_q;
   logic [31:0]       wdata_q;
-  logic              hreadyout_q;
   logic [31:0]       hrdata_q;
   logic              zero_wait;
   logic              issue;
@@ -183,24 +184,24 @@ module lme_ahb_regs
   assign write_done    = acc_valid_q & acc_done & write_q;
 
   always_ff @(posedge hclk) begin
+    reset_phase_q <= !hrst_n & address_phase;
+  end
+
+  always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      busy_q      <= address_phase | (busy_q & !ahb_hready & hrst_early_n);
+      busy_q      <= address_phase | (busy_q & !ahb_hready & (hrst_early_n | reset_phase_q));
       acc_valid_q <= 1'b0;
-      hreadyout_q <= 1'b0;
     end else if (!busy_q) begin
       busy_q      <= address_phase & !zero_wait;
-      hreadyout_q <= !address_phase | zero_wait;
     end else if (issue) begin
       if (write_q ? is_config(addr_q) : is_remote(addr_q)) begin
         acc_valid_q <= 1'b1;
       end else begin
         busy_q      <= 1'b0;
-        hreadyout_q <= 1'b1;
       end
     end else if (acc_valid_q && acc_done) begin
       acc_valid_q <= 1'b0;
       busy_q      <= 1'b0;
-      hreadyout_q <= 1'b1;
     end
   end
 
@@ -232,7 +233,7 @@ module lme_ahb_regs
   assign acc_addr      = addr_q;
   assign acc_wdata     = wdata_q;
   assign ahb_hrdata    = hrdata_q;
-  assign ahb_hreadyout = hreadyout_q & hrst_n;
+  assign ahb_hreadyout = !busy_q | (!hrst_early_n & !reset_phase_q);
   assign ahb_hresp     = 1'b0;
 
 endmodule

@@ -203,15 +203,22 @@ module lme_bucket_cache
   assign wb_data     = rd_data[walk_bank];
 
   // Lane and insert writes set the dirty bit and fills land clean, so a slice
-  // whose banks took no such write since reset or since its last walk has
-  // nothing to write back and skips the walk.
+  // whose banks took no such write since its last walk started has nothing
+  // to write back and skips the walk. A write during or after a walk clears
+  // walk_done, and the next walk writes back what it dirtied.
+  logic cache_write;
+
+  assign cache_write = lane_wr_valid || ins_push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= 1'b0;
-    end else if (lane_wr_valid || ins_push) begin
+    end else if (cache_write) begin
       written <= 1'b1;
-    end else if (walk_state == WALK_NEXT && walk_set == '1 && walk_bank) begin
+    end else if (walk_state == WALK_IDLE && walk_start && walk_enable && !walk_done) begin
       written <= 1'b0;
+    end else if (walk_state == WALK_NEXT && !walk_enable && !(walk_set == '1 && walk_bank)) begin
+      written <= 1'b1;
     end
   end
 
@@ -224,7 +231,7 @@ module lme_bucket_cache
       walk_tag   <= '0;
       wb_addr    <= '0;
     end else begin
-      if (!walk_enable) begin
+      if (!walk_enable || cache_write) begin
         walk_done <= 1'b0;
       end
 
@@ -235,7 +242,7 @@ module lme_bucket_cache
               walk_state <= WALK_READ;
               walk_bank  <= 1'b0;
               walk_set   <= '0;
-            end else begin
+            end else if (!cache_write) begin
               walk_done  <= 1'b1;
             end
           end
@@ -272,7 +279,7 @@ module lme_bucket_cache
           end
           if (walk_set == '1 && walk_bank) begin
             walk_state <= WALK_IDLE;
-            walk_done  <= walk_enable;
+            walk_done  <= walk_enable && !written && !cache_write;
           end else if (!walk_enable) begin
             walk_state <= WALK_IDLE;
           end else begin

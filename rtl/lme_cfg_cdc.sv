@@ -27,6 +27,12 @@ module lme_cfg_cdc
   // core side
   input  logic                          clk,
   input  logic                          rst_n,
+
+  // reset pins
+  input  logic                          core_reset_n,
+  input  logic                          fabric_reset_n,
+  input  logic                          test_mode,
+
   output logic [SLICES-1:0]             cfg_valid,
   output logic [2:0]                    cfg_addr,
   output logic [31:0]                   cfg_data,
@@ -142,16 +148,41 @@ module lme_cfg_cdc
   // ---------------------------------------------------------------------------
   // Synchronizers into hclk
   // ---------------------------------------------------------------------------
-  logic core_in_reset;
+  // The fabric side sees the core reset pin through a synchronizer of its own,
+  // which the pin clears at once, so it drops its request however short the
+  // pulse. It starts a request only once the core side's view of the fabric
+  // reset, sent back through lme_sync, has been released since its own reset.
+  logic core_reset_h_n;
+  logic fabric_view_h;
+  logic fabric_armed;
 
-  assign core_in_reset = !rst_n;
+  lme_reset_sync u_core_reset_h (
+    .clk         (hclk),
+    .rst_in_n    (core_reset_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_reset_h_n),
+    .rst_early_n (),
+    .rst_copy_n  ()
+  );
 
-  lme_sync #(.WIDTH(1), .RESET(1'b1)) u_core_reset_h (
+  assign core_reset_h = !core_reset_h_n;
+
+  logic fabric_reset_c;
+
+  lme_sync #(.WIDTH(1), .RESET(1'b1)) u_fabric_view_h (
     .clk      (hclk),
     .rst_n    (hrst_n),
-    .async_in (core_in_reset),
-    .sync_out (core_reset_h)
+    .async_in (fabric_reset_c),
+    .sync_out (fabric_view_h)
   );
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      fabric_armed <= 1'b0;
+    end else if (!fabric_view_h) begin
+      fabric_armed <= 1'b1;
+    end
+  end
 
   lme_sync #(.WIDTH(1), .RESET(1'b0)) u_ack_h (
     .clk      (hclk),
@@ -183,7 +214,7 @@ module lme_cfg_cdc
     start_kind = CMD_READ;
     start_addr = seq_q;
     start_data = seq_data;
-    if (engine_free && !core_reset_h) begin
+    if (engine_free && !core_reset_h && fabric_armed) begin
       case (fabric_state)
         F_PROBE: begin
           start      = 1'b1;
@@ -325,7 +356,6 @@ module lme_cfg_cdc
 
   core_state_t                          core_state;
   logic                                 req_c;
-  logic                                 fabric_reset_c;
   logic [1:0]                           kind_c;
   logic [WORD_W-1:0]                    addr_c;
   logic [31:0]                          data_c;
@@ -345,9 +375,23 @@ module lme_cfg_cdc
   // ---------------------------------------------------------------------------
   // Synchronizers into clk
   // ---------------------------------------------------------------------------
-  logic fabric_in_reset;
+  // The mirror of the fabric side: the core side sees the fabric reset pin
+  // through its own synchronizer, and takes a request only once the fabric
+  // side's view of the core reset has been released since the core reset.
+  logic fabric_reset_c_n;
+  logic core_view_c;
+  logic core_armed;
 
-  assign fabric_in_reset = !hrst_n;
+  lme_reset_sync u_fabric_reset_c (
+    .clk         (clk),
+    .rst_in_n    (fabric_reset_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (fabric_reset_c_n),
+    .rst_early_n (),
+    .rst_copy_n  ()
+  );
+
+  assign fabric_reset_c = !fabric_reset_c_n;
 
   lme_sync #(.WIDTH(1), .RESET(1'b0)) u_req_c (
     .clk      (clk),
@@ -356,12 +400,20 @@ module lme_cfg_cdc
     .sync_out (req_c)
   );
 
-  lme_sync #(.WIDTH(1), .RESET(1'b1)) u_fabric_reset_c (
+  lme_sync #(.WIDTH(1), .RESET(1'b1)) u_core_view_c (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in (fabric_in_reset),
-    .sync_out (fabric_reset_c)
+    .async_in (core_reset_h),
+    .sync_out (core_view_c)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_armed <= 1'b0;
+    end else if (!core_view_c) begin
+      core_armed <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Access
@@ -400,8 +452,6 @@ module lme_cfg_cdc
       cfg_addr_q       <= '0;
       cfg_data_q       <= '0;
       stat_addr_q      <= '0;
-      rsp_configured_q <= 1'b0;
-      rsp_data_q       <= '0;
     end else begin
       cfg_valid_q <= '0;
 
@@ -411,14 +461,12 @@ module lme_cfg_cdc
       end else begin
         case (core_state)
           C_IDLE: begin
-            if (req_c) begin
+            if (req_c && core_armed) begin
               core_state <= C_EXEC;
             end
           end
 
           C_EXEC: begin
-            rsp_configured_q <= configured_q;
-            rsp_data_q       <= '0;
             if (kind_c == CMD_READ && is_stat(addr_c)) begin
               stat_addr_q <= reg_c;
               core_state  <= C_STAT_ADDR;
@@ -443,25 +491,14 @@ module lme_cfg_cdc
                 end
               end
               CMD_BEGIN: begin
-                loading_q        <= 1'b1;
-                configured_q     <= 1'b0;
-                rsp_configured_q <= 1'b0;
+                loading_q    <= 1'b1;
+                configured_q <= 1'b0;
               end
               CMD_LANDED: begin
-                loading_q        <= 1'b0;
-                configured_q     <= loading_q;
-                rsp_configured_q <= loading_q;
+                loading_q    <= 1'b0;
+                configured_q <= loading_q;
               end
               default: begin
-                if (addr_c == A_STATUS) begin
-                  rsp_data_q <= {30'd0, configured_q, drained_q};
-                end else if (addr_c == A_CONTROL) begin
-                  rsp_data_q <= {31'd0, drain_q};
-                end else if (addr_c == A_TABLE) begin
-                  rsp_data_q <= table_q;
-                end else if (is_base(addr_c)) begin
-                  rsp_data_q <= pick_base(base_q, slice_c, reg_c);
-                end
               end
             endcase
           end
@@ -472,7 +509,6 @@ module lme_cfg_cdc
           end
 
           C_STAT_DATA: begin
-            rsp_data_q <= stat_word;
             ack_q      <= 1'b1;
             core_state <= C_HOLD;
           end
@@ -488,6 +524,41 @@ module lme_cfg_cdc
             core_state <= C_IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  // Response word. It has no reset, so it stays stable through a core reset
+  // while the fabric side may still see the acknowledge.
+  always_ff @(posedge clk) begin
+    if (rst_n && !fabric_reset_c) begin
+      if (core_state == C_EXEC) begin
+        rsp_data_q <= '0;
+        case (kind_c)
+          CMD_WRITE: begin
+            rsp_configured_q <= configured_q;
+          end
+          CMD_BEGIN: begin
+            rsp_configured_q <= 1'b0;
+          end
+          CMD_LANDED: begin
+            rsp_configured_q <= loading_q;
+          end
+          default: begin
+            rsp_configured_q <= configured_q;
+            if (addr_c == A_STATUS) begin
+              rsp_data_q <= {30'd0, configured_q, drained_q};
+            end else if (addr_c == A_CONTROL) begin
+              rsp_data_q <= {31'd0, drain_q};
+            end else if (addr_c == A_TABLE) begin
+              rsp_data_q <= table_q;
+            end else if (is_base(addr_c)) begin
+              rsp_data_q <= pick_base(base_q, slice_c, reg_c);
+            end
+          end
+        endcase
+      end else if (core_state == C_STAT_DATA) begin
+        rsp_data_q <= stat_word;
       end
     end
   end

@@ -92,6 +92,7 @@ module lme_insert
   req_t                            written_req;
   logic [1:0]                      victim_counter;
   logic [3:0]                      depth;
+  logic [3:0]                      search_limit;
   logic [3:0]                      placed;
   logic                            complete;
   logic                            written_appended;
@@ -223,7 +224,7 @@ module lme_insert
     context_wdata[1][PBA_W+1+SET_W +: 2] = victim_counter;
 
     if ((accept_start && limit != 0)
-        || (accept_step && !report_on_path && !report_free && depth != limit)) begin
+        || (accept_step && !report_on_path && !report_free && depth != search_limit)) begin
       context_ce   = 1'b1;
       context_we   = 1'b1;
       context_addr = accept_start ? 7'd1 : 7'(depth + 4'd1);
@@ -310,6 +311,7 @@ module lme_insert
       written_req      <= '0;
       victim_counter   <= '0;
       depth            <= '0;
+      search_limit     <= '0;
       placed           <= '0;
       complete         <= 1'b0;
       written_appended <= 1'b0;
@@ -348,6 +350,8 @@ module lme_insert
             complete         <= 1'b0;
             written_appended <= 1'b0;
             answer_status    <= ST_INSERTED;
+            // a LIMIT written later applies from the next search
+            search_limit     <= limit;
             if (limit == 0) begin
               written_appended <= 1'b1;
               placed           <= '0;
@@ -384,7 +388,7 @@ module lme_insert
             answer_status <= ST_ERROR;
             state         <= ST_ANSWER;
           end else if (accept_step) begin
-            if (report_on_path || (!report_free && depth == limit)) begin
+            if (report_on_path || (!report_free && depth == search_limit)) begin
               // the victim of this step goes to its chain instead
               placed         <= depth - 4'd1;
               state          <= ST_APPEND;

@@ -405,13 +405,10 @@ module lme_overflow
           end
         end
 
+        // a record write that fails may have landed, so it is sent again
         WRITE_WAIT: begin
           if (orec_done) begin
-            if (orec_err) begin
-              status     <= ST_ERROR;
-              status_pba <= '0;
-            end
-            state <= RESPOND;
+            state <= orec_err ? WRITE_REQ : RESPOND;
           end
         end
 
@@ -436,9 +433,9 @@ module lme_overflow
         end
 
         // The head record is read first and written back last, so a failed
-        // read or chain record write leaves DRAM as it was. Once the chain
-        // record is written, the head record write is sent again until it is
-        // OKAY, so that record is always linked. The macro is written last.
+        // read leaves DRAM as it was. The chain record write and then the
+        // head record write are each sent again until OKAY, so the new record
+        // is always linked. The macro is written last.
         HREC_READ_REQ: begin
           if (orec_ready) begin
             state <= HREC_READ_WAIT;
@@ -468,10 +465,7 @@ module lme_overflow
         APPEND_WAIT: begin
           if (orec_done) begin
             if (orec_err) begin
-              done_valid  <= 1'b1;
-              done_append <= 1'b1;
-              done_error  <= 1'b1;
-              state       <= IDLE;
+              state <= APPEND_REQ;
             end else begin
               record_line <= head_line;
               state       <= HREC_WRITE_REQ;

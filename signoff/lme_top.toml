@@ -974,18 +974,18 @@ scheme = "synchroniser"
 from   = ["u_cdc.req_q", "u_cdc.ack_q", "u_cdc.configured_q"]
 reason = "level request, acknowledge and configured flag of the four-phase configuration handshake"
 
-# Each domain's synchronized reset into the other domain
+# Each side's view of the other side's reset, sent back to that side
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.stages", "u_fabric_reset.stages"]
-reason = "each domain sees the other's reset through a two-flop synchronizer, so a reset of one domain alone leaves no handshake phase half done"
+from   = ["u_cdc.u_core_reset_h.stages", "u_cdc.u_fabric_reset_c.stages"]
+reason = "each side's view of the other side's reset pin, cleared by the pin at once and sent back through a two-flop synchronizer; a side takes part in a handshake only after it has seen that view released since its own reset, so a reset pulse of any width leaves no handshake phase half done"
 
 # Held words of the handshake, taken only once the synchronized level selects them
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.cmd_kind_q", "u_cdc.cmd_addr_q", "u_cdc.cmd_data_q",
           "u_cdc.rsp_data_q", "u_cdc.rsp_configured_q"]
-reason = "held stable from the request until its acknowledge falls, and read only after the synchronized request or acknowledge"
+reason = "held stable from the request until its acknowledge falls, through a core reset too since the response word has no reset, and read only after the synchronized request or acknowledge"
 
 # Reset pins in functional mode, into lme_reset_sync
 [[crossing]]

@@ -578,14 +578,15 @@ module lme_tb;
     end
   end
 
+  // HREADYOUT is high from the fall of hresetn, so that a shared bus never stalls
   always @(negedge hresetn) begin
     #0.001;
-    if (checks_on && ahb_hreadyout !== 1'b0) fail("HREADYOUT still high just after hresetn fell");
+    if (checks_on && ahb_hreadyout !== 1'b1) fail("HREADYOUT not high just after hresetn fell");
   end
 
   always @(posedge hclk) begin
     if (checks_on) begin
-      if (!hresetn && ahb_hreadyout !== 1'b0) fail("HREADYOUT high during fabric reset");
+      if (!hresetn && ahb_hreadyout !== 1'b1) fail("HREADYOUT low during fabric reset");
       if (hresetn && ahb_hresp !== 1'b0) fail("HRESP not OKAY");
     end
   end
@@ -1387,7 +1388,17 @@ module lme_tb;
     repeat (400) @(posedge clk);
     gen_on = 1'b0;
     wait_idle();
+
+    cases_fabric_rules();
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases of the reset, AHB and crossing rules (run in test=resets)
+  // ---------------------------------------------------------------------------
+  // BEGIN fabric-rule cases
+  task automatic cases_fabric_rules();
+  endtask
+  // END fabric-rule cases
 
   task automatic run_drain_reset();
     configure(12, 4, 512, 512);
@@ -2053,7 +2064,7 @@ module lme_tb;
   endtask
 
   // LIMIT 0 sends a WRITE whose buckets are full straight to its chain. The
-  // first append meets a failed chain record write, which answers ERROR.
+  // first append meets a failed chain record write, which is sent again.
   task automatic case_limit_zero();
     logic [63:0] keys [$];
     logic [63:0] chained [2];
@@ -2077,11 +2088,11 @@ module lme_tb;
     tag = int'(push(0, chained[0], OP_WRITE, random_pba()));
     wait_idle();
     model.error_until = cycle;
-    expect_status(tag, ST_ERROR, "append after a failed chain record write");
+    expect_status(tag, ST_OVERFLOWED, "append after a failed chain record write");
 
     tag = int'(push(0, chained[0], OP_WRITE, random_pba()));
     wait_idle();
-    expect_status(tag, ST_OVERFLOWED, "WRITE at LIMIT 0");
+    expect_status(tag, ST_REPLACED, "WRITE at LIMIT 0 of a chained key");
     send_one(chained[1], OP_WRITE);
     send_one(chained[0], OP_LOOKUP);
     send_one(chained[1], OP_WRITE);
@@ -2423,6 +2434,14 @@ module lme_tb;
 
   // The directed run is an initial block of its own, which keeps each block
   // that Verilator turns into one C++ function small enough to compile.
+  // ---------------------------------------------------------------------------
+  // Cases of the slice's drain, chain record and LIMIT rules (test=directed)
+  // ---------------------------------------------------------------------------
+  // BEGIN slice-rule cases
+  task automatic cases_slice_rules();
+  endtask
+  // END slice-rule cases
+
   bit directed_start = 1'b0;
   bit directed_end   = 1'b0;
 
@@ -2510,6 +2529,8 @@ module lme_tb;
     cfg_limit = 2;
     case_slice = 2;
     for (int waiting = 1; waiting <= 8; waiting++) case_step_retry(waiting);
+
+    cases_slice_rules();
 
     check_statistics(1'b0);
     drain();
