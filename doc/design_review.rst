@@ -42,10 +42,10 @@ The findings of the first review are listed below.
                   the fabric join the next burst's beat to    without drain abandons AXI, so the fabric     and DRAM model reset together).
                   the old one; old R beats fill new buckets.  is reset with rst_n and the table
                                                               initialised again.
-   R6   high      A reset asserted between edges leaves a     Every ready and valid output is cleared       Bench run resets (reset between edges with
-                  registered ready high, so the requester     asynchronously by its domain's reset;         traffic on every port, access in the first
-                  counts a request that is dropped; an AHB    HREADYOUT held low in a data phase begun      cycle after each reset).
-                  write right after reset is lost.            in reset.
+   R6   high      A reset asserted between edges leaves a     Every core ready and valid output is          Bench run resets (reset between edges with
+                  registered ready high, so the requester     cleared asynchronously by rst_n; HREADYOUT    traffic on every port, access in the first
+                  counts a request that is dropped; an AHB    is high in reset, and a transfer begun as     cycle after each reset).
+                  write right after reset is lost.            hresetn rises is held with wait states.
    R7   high      Uniform keys on six FIFO ports reach about  Workload run uses a rotating slice            Bench runs workload (FIGURE
                   3,780 lookups per kcycle, not 6,000.        permutation; queues hold the credit round     lookups_per_kcycle) and random_keys.
                                                               trip; the random-key rate is published.

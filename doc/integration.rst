@@ -136,8 +136,10 @@ bypassed, so the tester drives rst_n and hresetn directly.
 Both resets are asynchronous and active low (specification, section 2.2).
 Each is asserted asynchronously inside the block and released on the third
 rising edge of its clock after the pin rises, so its clock must run for the
-release. Every ready and valid output falls as soon as its reset pin falls.
-The resets are listed below.
+release. Neither reset has a least low time in clock periods. A pulse is
+caught as long as it meets the minimum pulse width of the synchronizer flops'
+asynchronous clear (Ouessant-LME interface, section 8.2). The core's ready and
+valid outputs fall as soon as rst_n falls. The resets are listed below.
 
 .. table:: Resets
 

@@ -87,6 +87,9 @@ of its interface. Request and response port ``p`` uses bits
    scan_out           out    27     both   scan chain outputs
    =================  =====  =====  =====  ===========================================
 
+clk and hclk are asynchronous and may have any ratio. The resets are
+described in section 8.2.
+
 Scan chains ``[4*s +: 4]`` run through slice ``s``, chains 24 and 25 through
 the top's core-clock flops and chain 26 through the top's fabric-clock flops.
 Outside test mode ``scan_en`` and ``test_mode`` must be held at 0.
@@ -105,11 +108,11 @@ ready rules. A transfer happens on a rising clock edge at which valid and
 ready are both high. No output depends combinationally on an input, and every
 ready output is a register output.
 
-Every ready and valid output is cleared asynchronously when the reset of its
-clock domain asserts, so no transfer completes on the edge that applies reset.
-The outputs affected are ``req_ready``, ``rsp_valid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_bready``, ``axi_arvalid``, ``axi_rready`` (core reset)
-and ``ahb_hreadyout`` (fabric reset).
+Every ready and valid output of the core domain is cleared asynchronously
+when the core reset asserts, so no transfer completes on the edge that applies
+reset. The outputs affected are ``req_ready``, ``rsp_valid``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready``.
+``ahb_hreadyout`` is not among them (7.1).
 
 4 Request and response words
 ============================
@@ -167,8 +170,9 @@ The status codes and the PBA that each returns are listed below.
    5     OVERFLOWED  WRITE      key was absent and is now stored; the
                                 insertion placed a key in an overflow chain,
                                 PBA of the request
-   6     ERROR       any        a memory error or a reserved op; the request
-                                had no effect, PBA 0
+   6     ERROR       any        a read error, a reserved op or no chain
+                                record left (7.4); the request had no
+                                effect, PBA 0
    ====  ==========  =========  ===============================================
 
 OVERFLOWED says that the displacement reached its limit and that the key left
@@ -187,7 +191,8 @@ never reads it, so tags may repeat.
 The rules below say what is guaranteed wherever requests can meet on one
 resource. Requests from different ports, or requests that the rules do not
 order, take effect as if executed one at a time in some order that keeps
-every rule below.
+every rule below. A request accepted after the response of another request
+has transferred takes effect after that request.
 
 .. table:: Where requests meet
 
@@ -230,9 +235,10 @@ writes with different IDs may complete in any order. The block never issues
 two reads with one ID, or two writes with one ID, at the same time.
 
 A read response with SLVERR or DECERR on either beat makes the fill fail. A
-write response with SLVERR or DECERR makes the slice send the same write
-again, and counts an error. Write-back data is kept until the write response
-is OKAY.
+write response with SLVERR or DECERR, for a bucket or an overflow record
+alike, makes the slice send the same write again, and counts an error. The
+write data is kept until the write response is OKAY, and the request that
+caused the write is answered as it would be without the error.
 
 The fabric port must be reset together with ``rst_n``: a core reset abandons
 any transaction in flight, and the table in DRAM must then be initialised
@@ -246,11 +252,24 @@ again (see 8.2).
 
 Registers are 32 bits wide at word addresses on the AHB-Lite port. Only
 32-bit transfers are supported. A write to a read-only or unmapped address is
-ignored and a read of an unmapped address returns 0; both complete with OKAY.
-``ahb_hresp`` is always OKAY. Reads of statistics and status, and every write,
-insert wait states with ``ahb_hreadyout`` low while the transfer crosses to
-the core clock. A transfer to the block stays in wait states while the core is
-in reset.
+ignored and a read of an unmapped address returns 0. ``ahb_hresp`` is always
+OKAY.
+
+``ahb_hreadyout`` is low only in the data phase of a NONSEQ or SEQ transfer
+to the block that has to wait. Reads of statistics and status, and every
+write, wait while the transfer crosses to the core clock, and every transfer
+to the block waits while the core is in reset. Every other read, of an
+unmapped address too, completes without wait states, apart from the waits of
+8.1 and 8.2. IDLE and BUSY transfers always get a zero-wait OKAY response,
+also in the first cycles after reset.
+
+``ahb_hreadyout`` is high while ``hresetn`` is low. The fabric logic leaves
+reset on the third rising edge of hclk after ``hresetn`` rises. A transfer
+whose address phase comes after ``hresetn`` rises is accepted, held with wait
+states while the logic is in reset, and served once it is ready. A transfer
+started while ``hresetn`` is low, which AHB does not allow, ends after at
+most two wait states with OKAY, has no effect, and returns undefined read
+data.
 
 7.2 Register map
 ----------------
@@ -291,7 +310,8 @@ The fields of each register are listed below.
                  [15:8]   ENTRIES, in-flight entries in each slice, 32
                  [19:16]  MAX_LIMIT, largest displacement limit, 8
    CONTROL       [0]      DRAIN: 1 stops new requests and drains the block
-   STATUS        [0]      DRAINED: DRAIN is 1 and the block is idle
+   STATUS        [0]      DRAINED: DRAIN is 1 and the drain is complete
+                          (8.3)
                  [1]      CONFIGURED: the core holds the configuration and
                           accepts requests
    TABLE         [4:0]    BITS, log2 of the buckets in each sub-table, 8 to
@@ -333,7 +353,11 @@ bucket holds four 128-bit slots, slot ``n`` at byte offset ``16*n``, each in
 the slot format below; the lowest 32-byte beat carries slots 0 and 1. Software
 initialises every bucket and the head area of the overflow area to zero before
 it writes the overflow registers, and sets the configuration before it sets
-DRAIN to 0 and sends requests.
+DRAIN to 0 and sends requests. From the first request after a core reset until
+the next core reset, BITS, the base registers and the table in DRAM must not
+change other than through requests, because the cache holds the table's
+buckets. A new layout, or a table initialised again, therefore needs a core
+reset first.
 
 .. table:: Slot format
 
@@ -417,6 +441,12 @@ a core reset the core holds no configuration: STATUS.CONFIGURED is 0 and every
 ``req_ready`` stays low until the fabric side has sent the whole configuration
 again, which it does without software action.
 
+A new LIMIT applies to insertion searches that start after the write to TABLE
+has completed. A search keeps the LIMIT in force at its start until it ends,
+and never goes past it. A search that restarts after a conflict with another
+operation takes the LIMIT in force at the restart, so a WRITE in progress
+during the TABLE write may use either value.
+
 8.2 Reset of one domain
 -----------------------
 
@@ -441,6 +471,14 @@ The two domains can be reset alone. The table below gives the outcome.
                    done.
    both            Every register takes its reset value.
    ==============  ===========================================================
+
+rst_n and hresetn have no least low time in clock periods. Each domain sees
+the other domain's reset pin through a reset synchronizer of its own, which
+the pin clears asynchronously, so a pulse of any width is caught as long as it
+meets the minimum pulse width of the flops' asynchronous clear. Each domain
+takes part in a configuration handshake only after a two-flop synchronizer
+shows that the other domain's view of its reset has been released. No access
+issued before a reset is therefore carried out after it.
 
 8.3 Drain
 ---------

@@ -53,10 +53,11 @@ rst_n and hresetn are asynchronous, active low. Each enters lme_reset_sync,
 which asserts its output asynchronously and releases it on the third rising
 edge of its clock after the input rises. Every other flop has a synchronous
 reset from that output, since ASAP7's scan flops have no asynchronous reset.
-The ready and valid outputs listed in the interface document are the AND of
-their register with the synchronized reset, so they fall as soon as the reset
-input falls. In test mode the synchronizers are bypassed and the reset pin
-drives the logic directly.
+The ready and valid outputs of the core domain listed in the interface
+document are the AND of their register with the synchronized reset, so they
+fall as soon as the reset input falls. HREADYOUT is not among them (3.6). In
+test mode the synchronizers are bypassed and the reset pin drives the logic
+directly.
 
 The core synchronizer has a copy of its last stage, which is placed beside
 the AXI pins and resets lme_axi_master. The copy samples the same second
@@ -70,8 +71,11 @@ The RTL's simulation checks start only after their clock has seen the reset
 asserted, because flops start at random values and the synchronized reset can
 read high until the first edge.
 
-The core reset is also synchronized into the fabric domain, and the fabric
-reset into the core domain, through lme_sync.
+lme_cfg_cdc contains two more reset synchronizers. u_core_reset_h, clocked by
+hclk and cleared by the rst_n pin, is the fabric side's view of the core
+reset. u_fabric_reset_c, clocked by clk and cleared by the hresetn pin, is the
+core side's view of the fabric reset. Both are bypassed in test mode like the
+others.
 
 2.3 Reset of each domain alone
 ------------------------------
@@ -79,14 +83,14 @@ reset into the core domain, through lme_sync.
 A core reset alone clears every core flop, the caches' valid bits and the
 statistics. The request ports stop (``req_ready`` low) with the reset and stay
 stopped after it until STATUS.CONFIGURED is 1. Any AXI transaction in flight is
-abandoned. The fabric side sees the core reset through its synchronizer, keeps
+abandoned. The fabric side sees the core reset through u_core_reset_h, keeps
 its registers, and sends the whole configuration again once the core is out of
 reset. AHB transfers that need the core wait meanwhile with HREADYOUT low.
 
-A fabric reset alone clears the fabric registers and holds HREADYOUT low. The
-core keeps running on its copy. After the reset the fabric side reads every
-configuration register back from the core and only then ends the wait of the
-first AHB transfer.
+A fabric reset alone clears the fabric registers, and HREADYOUT is high while
+it lasts. The core keeps running on its copy. After the reset the fabric side
+reads every configuration register back from the core and only then ends the
+wait of the first AHB transfer.
 
 With both resets the core waits for the configuration, and the fabric side,
 which finds the core unconfigured, sends its reset values.
@@ -99,9 +103,17 @@ acknowledge. The fabric side holds ``{write, address, data}`` stable and raises
 a level request. The core side synchronizes it, performs the access, holds the
 read data and raises a level acknowledge. The fabric side synchronizes the
 acknowledge, takes the data and drops the request, and the core drops the
-acknowledge. Both levels are 0 in both reset states, and each side's request
-or acknowledge is cleared by the other side's synchronized reset, so a reset of
-either side alone leaves no phase half done.
+acknowledge. Both levels are 0 in both reset states.
+
+While its view of the other side's reset (2.2) is asserted, a side drops its
+request or acknowledge and returns to idle. Each side's view is sent back to
+the other side through a two-flop lme_sync. A side takes part in a handshake
+(the fabric side starts a request, the core side accepts one) only after it
+has seen, since its own reset, the other side's view of that reset released.
+No request issued before a reset is therefore carried out after it, whatever
+the width of the reset pulse. The core side's response word and flag
+(``rsp_data_q``, ``rsp_configured_q``) have no reset, so they stay stable
+through a core reset while the fabric side may still see the acknowledge.
 
 The core side keeps a configured flag, cleared by the core reset. The fabric
 side sends every register followed by a final "configuration landed" access
@@ -114,9 +126,13 @@ reaches the slices as register writes on each slice's configuration port.
 
 CONTROL.DRAIN stops the request ports at the top. Each slice completes what it
 has accepted, then walks both cache banks set by set and writes back every
-dirty bucket, and raises ``drained`` when no entry is held, no fill or
-write-back is outstanding and no dirty bucket is left. STATUS.DRAINED is the
-AND of the six slices' ``drained`` and an idle AXI port.
+dirty bucket. It raises ``drained`` only when no entry is held, no fill or
+write-back is outstanding, and its last walk of both banks ended with no lane
+or insertion write to the cache since that walk started (4.12). A request
+accepted before DRAIN was set can reach its slice after the walk (3.5), and
+its write makes the slice walk again once it is quiet. STATUS.DRAINED is the
+AND of the six slices' ``drained`` and an idle AXI port, so it reads 1 only
+when every modified bucket has been written back.
 
 3 Top level
 ===========
@@ -139,7 +155,7 @@ east.
    Registers       lme_ahb_regs    AHB-Lite slave, fabric registers
    Crossing        lme_cfg_cdc     configuration and statistics crossing
    Memory port     lme_axi_master  AXI4 master, ID routing, beat assembly
-   Reset           lme_reset_sync  reset synchronizer, x2
+   Reset           lme_reset_sync  reset synchronizer, x4
    Synchronizer    lme_sync        two-flop synchronizer
    Clock gate      lme_clock_gate  ICG wrapper with test enable
    Slice           lme_slice       x6
@@ -237,13 +253,21 @@ wait state and does not cross. Unimplemented bits are stored as 0 and read as
 CAPABILITY.LANES is a constant of lme_top, because lme_slice is a hardened
 block, and it must follow the default of the slice's LANES parameter.
 
-Every transfer to the block waits while the crossing is resending or
-reloading the configuration, and while the core is in reset. An address
-phase that arrives in the last cycle before the fabric logic leaves reset is
-kept as long as HREADY stays low, and it is served once the logic is ready.
-HREADYOUT is low throughout. The hold is enabled by the synchronizer's second
-stage, so the busy flag cannot keep its power-up value through a reset in
-which HREADY never rises.
+Every NONSEQ or SEQ transfer to the block waits while the crossing is
+resending or reloading the configuration, and while the core is in reset.
+HREADYOUT is low only in the data phase of a NONSEQ or SEQ transfer that
+waits, so IDLE and BUSY transfers get a zero-wait OKAY response, also in the
+first cycles after reset. HREADYOUT is high while hresetn is low.
+
+An address phase at any edge after hresetn rises is accepted. While the
+fabric logic is still in reset, which ends on the third edge, the transfer is
+held with wait states as long as HREADY stays low and is served once the
+logic is ready. Until the synchronizer's second stage releases, the hold also
+needs an address phase at the edge before (``reset_phase_q``), so the busy
+flag cannot keep its power-up value, or a transfer cut by the reset, through
+a reset in which HREADY never rises. A transfer whose address phase comes
+while hresetn is low, which AHB does not allow, ends after at most two wait
+states with OKAY and has no effect.
 
 3.7 Crossing sequence
 ---------------------
@@ -327,8 +351,9 @@ edge.
    mrsp_last     in     1      last beat of a read, 1 on a write response
    mrsp_credit   out    1
    cfg_valid     in     1      configuration write
-   cfg_addr      in     3      0 TABLE, 1 to 6 the base registers, 7
-                               OVF_RECORDS
+   cfg_addr      in     3      0 TABLE, 1 T1_BASE_LO, 2 T1_BASE_HI,
+                               3 T2_BASE_LO, 4 T2_BASE_HI, 5 OVF_BASE_LO,
+                               6 OVF_BASE_HI, 7 OVF_RECORDS
    cfg_data      in     32
    drain         in     1      CONTROL.DRAIN
    drained       out    1
@@ -501,7 +526,9 @@ to the victim's bucket in the other table. The insert unit hashes the victim
 and issues the step through the ingress, taking a step entry whose sets are the
 source and destination sets. The lane reports the destination bucket. If it has
 a free slot the path is complete. Otherwise the next victim is chosen there and
-the search continues, up to LIMIT steps. Each step is recorded in the context
+the search continues, up to LIMIT steps. The search takes the LIMIT in force
+when it starts and keeps it to its end, so it never goes past that limit,
+whatever TABLE writes arrive meanwhile. Each step is recorded in the context
 memory: victim key and PBA, source bank, set and slot.
 
 The search ends early, and the last victim goes to the overflow chain, when a
@@ -512,9 +539,10 @@ it without a fill, because the fill would evict a bucket that the insertion
 holds and the commit would then write that bucket's slot with the wrong tag. With LIMIT 0 the written key
 itself goes to the overflow chain. When a step conflicts at the check, the
 insertion frees its step entries, waits 16 cycles and searches again from step
-1, because waiting while holding entries could deadlock against the other
-operation. A memory error on a fill for a step frees every entry of the
-insertion and answers ERROR, so the table is unchanged.
+1 with the LIMIT in force at the restart, because waiting while holding
+entries could deadlock against the other operation. A memory error on a fill
+for a step frees every entry of the insertion and answers ERROR, so the table
+is unchanged.
 
 Commit: if the path ended at the limit, the last victim is first appended to
 its chain (4.9). A failed append answers ERROR and leaves the table unchanged.
@@ -541,8 +569,12 @@ it is replayed with its chain marked as walked, and the lane then inserts it as
 usual. An append writes a new record at the next free record address, whose
 next field is the old head, then the head record that keeps the new head in
 DRAM, and only then writes the new head into the macro. Records are never
-freed. A memory error answers ERROR, except on a head record write, which is
-sent again.
+freed. A failed record read answers ERROR. A record write that fails, be it a
+chain record written back by a WRITE or DELETE that found its key, the new
+record of an append or a head record, is sent again until its response is
+OKAY, like a write-back, because a write answered with an error may still
+have changed DRAM. The request is then answered as it would be without the
+error.
 
 The macro has no reset. After reset the unit writes every head to zero, one set
 in each cycle that the ingress leaves free of bank-0 reads, and asks for such
@@ -565,13 +597,13 @@ chain record at ``OVF_BASE + 64*(32 + r)``. After an OKAY write response it
 writes the head record back with the set's word replaced and the new count in
 the even words, and after that OKAY it writes the new head into the macro in
 another free cycle. The record count r advances only then. A failed head record
-read or chain record write answers ERROR and leaves the chains, the head area
-and the count unchanged. A failed head record write is sent again until it is
-OKAY, like a write-back, because the chain record is then already in DRAM and
-must not be left outside every chain. The head record is read back rather than
-built from the macro because it holds seven other heads. It waits in the miss
-unit's record buffer, which the chain record write does not touch, so the
-write-back needs no buffer of its own.
+read answers ERROR and leaves the chains, the head area and the count
+unchanged. Once that read has succeeded the append always completes, because
+both of its writes are sent again until OKAY, so the new record is never left
+outside every chain. The head record is read back rather than built from the
+macro because it holds seven other heads. It waits in the miss unit's record
+buffer, which the chain record write does not touch, so the write-back needs
+no buffer of its own.
 
 A configuration write to cfg_addr 7 (OVF_RECORDS) marks the heads for loading,
 which starts when the unit is idle. The resend after a core reset writes it
@@ -662,11 +694,11 @@ Each request waiting on fills gets one pulse when its last fill ends:
 landing writes the tag word with dirty 0, valid 1 and the tag bits.
 
 The overflow unit makes one record access at a time. A record read returns the
-whole record with ``orec_done``. A record write is not repeated after an
-error, which is returned with ``orec_done`` and answered ERROR by the overflow
-unit. The next access is taken only after ``orec_done``, so a record read
-never passes a record write. The beats of a record write are sent from
-``orec_wdata``, which the overflow unit holds from the request until
+whole record with ``orec_done``. The miss unit sends each record access once
+and returns an error with ``orec_done``, and the overflow unit sends a failed
+record write again (4.9). The next access is taken only after ``orec_done``,
+so a record read never passes a record write. The beats of a record write are
+sent from ``orec_wdata``, which the overflow unit holds from the request until
 ``orec_done``.
 
 FILLS counts each bucket or record read whose beats all arrived without error.
@@ -733,15 +765,19 @@ buckets again and the search restarts at step 1. The WRITE's own bank write is
 the last one of a commit and frees its entry. The step entries are freed when
 that write has been performed, and the response follows.
 
-The drain walk starts when DRAIN is 1 and the slice holds no entry, no queued
-bank write and no outstanding fill or write-back. It holds a bubble
-throughout. For each set of bank 0 and then of bank 1 it reads the tag and the
-slots. A valid and dirty bucket is handed to the miss unit as a write-back, and
-its tag is then written again with the dirty bit clear. ``drained`` rises when
-the walk has ended and the slice is idle, and falls with DRAIN. A slice whose
-banks have taken no lane or insert write since reset or since its last
-complete walk has no dirty bucket and skips the walk, so after a core reset
-DRAINED waits only for the head load (4.9).
+The drain walk starts when DRAIN is 1, the walk-done flag is low and the slice
+holds no entry, no queued bank write and no outstanding fill or write-back. It
+holds a bubble throughout. For each set of bank 0 and then of bank 1 it reads
+the tag and the slots. A valid and dirty bucket is handed to the miss unit as
+a write-back, and its tag is then written again with the dirty bit clear. The
+walk-done flag is set when a walk of both banks ends with no lane or insert
+write to the cache since the walk started. Any such write, during a walk or
+after it, clears the flag, so a further walk starts once the slice is quiet
+again and writes back the buckets written since. ``drained`` is the flag while
+the slice is idle, and falls with DRAIN, which also clears the flag and stops
+a walk. A slice whose banks have taken no lane or insert write since reset or
+since its last walk started has no dirty bucket and sets the flag without a
+walk, so after a core reset DRAINED waits only for the head load (4.9).
 
 LOOKUPS, HITS, WRITES and DELETES count responses as they leave the slice
 output register. MEM_ERRORS counts the error pulses of the miss unit, which
@@ -1267,7 +1303,11 @@ view, midway between its shortest and longest clock tree path at 20 ps of
 input slew. Stages are added while the shortfall left is more than half a
 stage. The ports' budgets count from the top registers' mean arrival, so the
 constraints are read again after the tree, before setup and hold are repaired
-at the slow and fast corners with a hold margin of 10 ps.
+at the slow and fast corners with a hold margin of 30 ps. The margin covers
+the input paths into the port registers, which lost up to 12 ps of hold from
+the global route's estimate to the extracted wires, and a further 4 ps by
+which flat timing reads their input budgets earlier, because its mean clock
+arrival takes in the slices' registers.
 
 The figures of the routed top are listed below. The arrivals are from the
 tree step's estimate, and the largest latencies from the flat timing of both
@@ -1310,11 +1350,12 @@ only where no transfer is captured.
 
 The reset pins reach the ready and valid outputs only through the clear arcs
 of the synchronizer flops, which static timing does not follow, so the fall
-of these outputs on an asserted reset has no timing bound. Until the reset
-choice was rebuilt (section 6.11) the test-mode path reached them too, and
-bounds of one period from each pin to its domain's outputs matched it. The
-fall itself is checked by the bench's resets run, which asserts each reset
-between edges in RTL simulation. In functional mode scan_en and test_mode
+of the core's ready and valid outputs and the rise of HREADYOUT on an
+asserted reset have no timing bound. Until the reset choice was rebuilt
+(section 6.11) the test-mode path reached them too, and bounds of one period
+from each pin to its domain's outputs matched it. Both are checked by the
+bench's resets run, which asserts each reset between edges in RTL
+simulation. In functional mode scan_en and test_mode
 are held at 0, and in shift mode at 1.
 
 6.10 Scan at the top
