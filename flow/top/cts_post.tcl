@@ -287,6 +287,22 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 914 "cts: $port_buffers input port buffers kept, $added of them added"
 
+# In shift mode the tester drives rst_n as a data input. Its removal check
+# at the core synchronizer's clear pins, which the functional SDC leaves
+# untimed, was met by less than 1 ps at the fast corner, so each clear pin
+# gets a buffer of its own, kept through repair.
+set reset_buffers 0
+foreach pin [get_pins u_core_reset.*/RESETN] {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -buffer_name reset_delay -net_name reset_delay_net]
+  $buffer setDoNotTouch 1
+  incr reset_buffers
+}
+if {$reset_buffers != 4} {
+  error "cts: $reset_buffers clear pins of u_core_reset found, 4 expected"
+}
+utl::info FLW 922 "cts: $reset_buffers buffers before the core reset synchronizer's clear pins"
+
 # scan_en is held constant in both modes, so repair never sees the slew of
 # its tree, which sign-off checks all the same. The tree is repaired with the
 # enable free, and with a margin for the later steps, which hold it again.

@@ -29,3 +29,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 916 "grt: $wide port nets longer than 100 um take the wide rule"
+
+# Port input hold
+# The port registers behind the ports' clock gates are clocked about 20 ps
+# later once the clock wires are routed, while the input budgets count from
+# the mean arrival, so their input paths lose that much hold after this
+# step. The repair that follows global routing sees the loss in advance
+# through a lower minimum input delay, and the post hook reads the SDC again.
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+set_input_delay {*}$core_clock -min -20 $port_inputs
