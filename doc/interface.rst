@@ -263,13 +263,13 @@ unmapped address too, completes without wait states, apart from the waits of
 8.1 and 8.2. IDLE and BUSY transfers always get a zero-wait OKAY response,
 also in the first cycles after reset.
 
-``ahb_hreadyout`` is high while ``hresetn`` is low. The fabric logic leaves
-reset on the third rising edge of hclk after ``hresetn`` rises. A transfer
-whose address phase comes after ``hresetn`` rises is accepted, held with wait
-states while the logic is in reset, and served once it is ready. A transfer
-started while ``hresetn`` is low, which AHB does not allow, ends after at
-most two wait states with OKAY, has no effect, and returns undefined read
-data.
+``ahb_hreadyout`` is high while ``hresetn`` is low, unless a transfer was
+started while it was low, which AHB does not allow. Such a transfer ends
+after at most two wait states with OKAY, has no effect, and returns
+undefined read data. The fabric logic leaves reset on the third rising edge
+of hclk after ``hresetn`` rises. A transfer whose address phase comes after
+``hresetn`` rises is accepted, held with wait states while the logic is in
+reset, and served once it is ready.
 
 7.2 Register map
 ----------------

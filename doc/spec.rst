@@ -257,7 +257,8 @@ Every NONSEQ or SEQ transfer to the block waits while the crossing is
 resending or reloading the configuration, and while the core is in reset.
 HREADYOUT is low only in the data phase of a NONSEQ or SEQ transfer that
 waits, so IDLE and BUSY transfers get a zero-wait OKAY response, also in the
-first cycles after reset. HREADYOUT is high while hresetn is low.
+first cycles after reset. HREADYOUT is high while hresetn is low, unless a
+master starts a transfer then.
 
 An address phase at any edge after hresetn rises is accepted. While the
 fabric logic is still in reset, which ends on the third edge, the transfer is

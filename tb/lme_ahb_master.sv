@@ -83,6 +83,14 @@ module lme_ahb_master
     data_phase(data);
   endtask
 
+  // IDLE with HSEL as given, until the next transfer
+  task automatic idle(input logic select);
+    #(DRIVE_NS);
+    hsel   = select;
+    htrans = TRANS_IDLE;
+    hwrite = 1'b0;
+  endtask
+
   // a write the block must ignore: to another slave, or an IDLE transfer
   task automatic stray_write(input logic [11:0] addr, input logic [31:0] data,
                              input logic select, input logic [1:0] trans);

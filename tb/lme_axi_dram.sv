@@ -598,10 +598,8 @@ module lme_axi_dram
         end else begin
           if (first_error_cycle < 0) first_error_cycle = cycle;
           if (slice < SLICES) writes_failed[slice]++;
-          // buckets and head records are sent again, chain records are not
-          if (slice >= SLICES || record_number(slice, write_now.addr) < HEAD_RECORDS) begin
-            resend[line] = write_now.data;
-          end
+          // buckets, head records and chain records are all sent again
+          resend[line] = write_now.data;
         end
         bucket_writes[line]--;
         landed[line] = cycle;

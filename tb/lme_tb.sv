@@ -1396,7 +1396,350 @@ module lme_tb;
   // Cases of the reset, AHB and crossing rules (run in test=resets)
   // ---------------------------------------------------------------------------
   // BEGIN fabric-rule cases
+  // ---------------------------------------------------------------------------
+  // AHB port monitor
+  // ---------------------------------------------------------------------------
+  // HREADYOUT is also HREADY on this bus, so an address phase is taken at
+  // every edge with HREADYOUT high. fabric_edges counts the hclk edges since
+  // hresetn rose, 0 for an edge with hresetn low.
+  int fabric_edges        = 0;
+  bit ahb_waiting         = 1'b0;
+  int ahb_taken_edge      = 0;
+  int ahb_wait_count      = 0;
+  bit ahb_status_read     = 1'b0;
+  bit ahb_reset_seen      = 1'b0;
+  int idle_waits          = 0;
+  int reset_waits         = 0;
+  int status_unconfigured = 0;
+
+  always @(negedge hresetn) begin
+    fabric_edges   = 0;
+    ahb_reset_seen = 1'b1;
+  end
+
+  always @(posedge hclk) begin
+    int this_edge;
+    if (hresetn && fabric_edges < 1000) fabric_edges++;
+    this_edge = hresetn ? fabric_edges : 0;
+
+    // wait states only in a NONSEQ or SEQ data phase, two at most after an
+    // address phase taken in reset
+    if (checks_on && hresetn && ahb_hreadyout !== 1'b1) begin
+      ahb_wait_count++;
+      if (!ahb_waiting) idle_waits++;
+      else if (ahb_taken_edge == 0 && ahb_wait_count > 2) reset_waits++;
+    end
+
+    // STATUS is answered only while the core is configured
+    if (checks_on && hresetn && ahb_hreadyout === 1'b1 && ahb_waiting && ahb_status_read
+        && ahb_taken_edge > 0 && !ahb_reset_seen && ahb_hrdata[1] !== 1'b1) begin
+      status_unconfigured++;
+    end
+
+    if (ahb_hreadyout === 1'b1) begin
+      ahb_waiting     = ahb_hsel && ahb_htrans[1];
+      ahb_taken_edge  = this_edge;
+      ahb_wait_count  = 0;
+      ahb_status_read = !ahb_hwrite && ahb_haddr == REG_STATUS;
+      ahb_reset_seen  = 1'b0;
+    end
+  end
+
+  function automatic logic [31:0] table_value(input int limit);
+    return 32'(cfg_bits) | (32'(limit) << 8);
+  endfunction
+
+  // Delays a reset pulse that would fall within 10 ps of a clock edge, or
+  // while the bench checks that outputs hold still after the edge, since a
+  // reset clears them at once.
+  task automatic clear_of_checks(input real last_rise, input real period);
+    real phase;
+    phase = $realtime - last_rise;
+    while (phase >= period) phase -= period;
+    if (phase < 0.01 || phase > period - 0.01) #0.02;
+    else if (phase > DRIVE_NS / 2.0 - 0.01 && phase < 1.5 * DRIVE_NS + 0.01) #(1.5 * DRIVE_NS + 0.02 - phase);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transfers around a fabric reset
+  // ---------------------------------------------------------------------------
+  // Reset idle and Release idle: IDLE with HSEL high through 20 reset cycles
+  // and the 8 cycles after hresetn rises
+  task automatic case_reset_idle();
+    int low_in_reset;
+    int low_after;
+    @(posedge hclk);
+    u_ahb.idle(1'b1);
+    #(HCLK_PERIOD_NS * 0.45 - DRIVE_NS);
+    hresetn = 1'b0;
+    low_in_reset = 0;
+    repeat (20) begin
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1) low_in_reset++;
+    end
+    #(HCLK_PERIOD_NS * 0.3);
+    hresetn = 1'b1;
+    low_after = 0;
+    repeat (8) begin
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1) low_after++;
+    end
+    u_ahb.idle(1'b0);
+    if (low_in_reset != 0) begin
+      fail($sformatf("case Reset idle: HREADYOUT low at %0d of 20 hclk edges with hresetn low and IDLE transfers, it must be high in reset (AHB, interface 7.1)",
+                     low_in_reset));
+    end
+    if (low_after != 0) begin
+      fail($sformatf("case Release idle: HREADYOUT low at %0d of the 8 hclk edges after hresetn rose, in data phases of IDLE transfers, which get a zero-wait OKAY (AHB, interface 7.1)",
+                     low_after));
+    end
+    check_configuration("after case Reset idle");
+  endtask
+
+  // Reset transfer: a TABLE write taken at the last edge before hresetn
+  // rises, which AHB does not allow. It ends after two wait states at most
+  // and has no effect. hresetn rises around the write, which would otherwise
+  // wait for ever on a block that holds HREADYOUT low in reset.
+  task automatic case_reset_transfer();
+    int waits;
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.45);
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    waits = u_ahb.wait_states;
+    fork
+      reg_write(REG_TABLE, table_value(5));
+      begin
+        @(posedge hclk);
+        #(HCLK_PERIOD_NS * 0.3);
+        hresetn = 1'b1;
+      end
+    join
+    if (u_ahb.wait_states - waits > 2) begin
+      fail($sformatf("case Reset transfer: TABLE write taken with hresetn low had %0d wait states, at most 2 allowed (interface 7.1)",
+                     u_ahb.wait_states - waits));
+    end
+    reg_expect(REG_TABLE, table_value(cfg_limit),
+               "case Reset transfer: TABLE, after a write taken with hresetn low that must have no effect,");
+  endtask
+
+  // Release transfer: a TABLE write taken at the given edge after hresetn
+  // rose is held until the logic is ready and served
+  task automatic release_write(input int edge_number, input int limit);
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.45);
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    hresetn = 1'b1;
+    repeat (edge_number - 1) @(posedge hclk);
+    reg_write(REG_TABLE, table_value(limit));
+    reg_expect(REG_TABLE, table_value(limit),
+               $sformatf("case Release transfer: TABLE, after a write taken at edge %0d after hresetn rose,", edge_number));
+    reg_write(REG_TABLE, table_value(cfg_limit));
+  endtask
+
+  task automatic case_release_transfers();
+    release_write(1, 6);
+    release_write(2, 7);
+    release_write(3, 3);
+    check_configuration("after case Release transfer");
+  endtask
+
+  // Fabric pulse: hresetn pulses of 50 ps to 4 ns during traffic, each at a
+  // later point of a STATUS read or of a TABLE write to LIMIT 3. A cut write
+  // may have landed in the core or not, so TABLE may hold either LIMIT.
+  task automatic case_fabric_pulses();
+    real widths [5];
+    widths = '{0.05, 0.3, 1.0, 2.5, 4.0};
+    gen_left = 1 << 30;
+    gen_on   = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      logic [31:0] word;
+      real         start;
+      real         offset;
+      @(posedge hclk);
+      start = $realtime;
+      fork
+        if (i % 2) reg_write(REG_TABLE, table_value(3));
+        else reg_read(REG_STATUS, word);
+        begin
+          #(0.2 + 2.3 * i);
+          clear_of_checks(start, HCLK_PERIOD_NS);
+          offset = $realtime - start;
+          hresetn = 1'b0;
+          #(widths[i % 5]);
+          hresetn = 1'b1;
+        end
+      join
+      reg_read(REG_TABLE, word);
+      if (word != table_value(cfg_limit) && !(i % 2 && word == table_value(3))) begin
+        fail($sformatf("case Fabric pulse: TABLE reads %h after an hresetn pulse of %0.2f ns %0.1f ns into a %s",
+                       word, widths[i % 5], offset, i % 2 ? "TABLE write" : "STATUS read"));
+      end
+      reg_write(REG_TABLE, table_value(cfg_limit));
+      check_configuration($sformatf("after an hresetn pulse of %0.2f ns", widths[i % 5]));
+    end
+    gen_on = 1'b0;
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short core resets against the crossing
+  // ---------------------------------------------------------------------------
+  real pulse_width   = 0.0;
+  real pulse_offset  = 0.0;
+  bit  region_watch  = 1'b0;
+  int  region_misses = 0;
+
+  always @(posedge clk) begin
+    longint offset;
+    if (region_watch && rst_n && axi_arvalid && axi_arready
+        && u_dram.region_of(axi_arid, axi_araddr, offset) < 0) begin
+      if (region_misses == 0) begin
+        fail($sformatf("case Resend pulse: slice %0d reads %h, outside every region configured for it, after an rst_n pulse of %0.3f ns %0.1f ns into the resend, so an access from before the reset was carried out after it (interface 8.2)",
+                       axi_arid[AXI_ID_W-1 -: PORT_W], axi_araddr, pulse_width, pulse_offset));
+      end
+      region_misses++;
+    end
+  end
+
+  // The read-rate check is cleared by hand, because it sees a reset only
+  // when rst_n is low at a clk edge.
+  task automatic pulse_core(input real width);
+    clear_of_checks(last_clk_rise, period_ns);
+    pulse_width = width;
+    rst_n = 1'b0;
+    core_reset_taken(1'b0);
+    r_check_at      = -1;
+    link_last_taken = -100;
+    #(width);
+    rst_n = 1'b1;
+    ready_after = cycle + READY_HOLD;
+  endtask
+
+  // one STATUS read, which waits for the resend
+  task automatic read_configured(input string name, input real limit_ns, output real taken);
+    logic [31:0] status;
+    real         start;
+    start = $realtime;
+    reg_read(REG_STATUS, status);
+    taken = $realtime - start;
+    if (status !== 32'h0000_0002) begin
+      fail($sformatf("%s: STATUS reads %h, expected CONFIGURED alone", name, status));
+    end
+    if (limit_ns > 0.0 && taken > limit_ns) begin
+      fail($sformatf("%s: CONFIGURED read 1 only after %0.1f ns, limit %0.1f ns", name, taken, limit_ns));
+    end
+  endtask
+
+  real resend_ns = 0.0;
+
+  task automatic measure_resend();
+    @(posedge clk);
+    #(period_ns * 0.35);
+    pulse_core(period_ns);
+    read_configured("resend", 0.0, resend_ns);
+    $display("TB resend after a core reset: %0.1f ns", resend_ns);
+  endtask
+
+  // Read pulse: a short core reset at each offset from the start of a STATUS
+  // or FILLS read. A read that ends before a resend could have ended was
+  // answered by the core before the reset, so FILLS cannot have fallen.
+  task automatic case_read_pulses(input real step);
+    real         widths [3];
+    real         span;
+    real         taken;
+    logic [31:0] word;
+    int          trial;
+    widths = '{0.3, period_ns, 2.0 * period_ns};
+
+    // an undisturbed read sets the span
+    @(posedge hclk);
+    span = $realtime;
+    reg_read(REG_STATUS, word);
+    span = $realtime - span + HCLK_PERIOD_NS;
+
+    for (trial = 0; trial * step < span; trial++) begin
+      logic [11:0] addr;
+      logic [31:0] previous;
+      real         offset;
+      real         pulse_at;
+      real         done_at;
+      offset = trial * step;
+      read_configured("case Read pulse", 3.0 * resend_ns, taken);
+      addr = trial % 2 ? stat_reg(0, STAT_FILLS) : REG_STATUS;
+      if (trial % 2) reg_read(addr, previous);
+      @(posedge hclk);
+      fork
+        begin
+          reg_read(addr, word);
+          done_at = $realtime;
+        end
+        begin
+          #(offset);
+          pulse_at = $realtime;
+          pulse_core(widths[trial % 3]);
+        end
+      join
+      if (!(trial % 2) && word !== 32'h0000_0002) begin
+        fail($sformatf("case Read pulse: STATUS read with an rst_n pulse of %0.3f ns %0.1f ns after its start returned %h, expected 00000002, as STATUS is answered only once the configuration is sent again (interface 8.2)",
+                       widths[trial % 3], offset, word));
+      end
+      if (trial % 2 && done_at - pulse_at < resend_ns / 2.0 && word < previous) begin
+        fail($sformatf("case Read pulse: FILLS read with an rst_n pulse of %0.3f ns %0.1f ns after its start returned %0d %0.1f ns after the pulse, the core had counted %0d before it and a counter falls only by a core reset (interface 7.3, 8.2)",
+                       widths[trial % 3], offset, word, done_at - pulse_at, previous));
+      end
+    end
+    read_configured("case Read pulse", 3.0 * resend_ns, taken);
+    $display("TB case Read pulse: %0d reads, an rst_n pulse every %0.2f ns of a %0.1f ns span", trial, step, span);
+    check_configuration("after case Read pulse");
+    reload_heads();
+  endtask
+
+  // Resend pulse: each rst_n pulse lands a step further into the resend
+  // started by the one before
+  task automatic case_resend_pulses(input real step);
+    real widths [6];
+    real taken;
+    int  pulses;
+    widths = '{0.05, 0.3, 0.6, period_ns, 2.0 * period_ns, 3.0 * period_ns};
+    region_misses = 0;
+    region_watch  = 1'b1;
+    for (pulses = 0; pulses * step < resend_ns + 20.0; pulses++) begin
+      pulse_offset = pulses * step;
+      #(pulse_offset);
+      pulse_core(widths[pulses % 6]);
+    end
+    read_configured("case Resend pulse", 3.0 * resend_ns, taken);
+    region_watch = 1'b0;
+    if (region_misses != 0) begin
+      fail($sformatf("case Resend pulse: %0d AXI reads outside the configured regions in %0d rst_n pulses (interface 8.2)",
+                     region_misses, pulses));
+    end
+    $display("TB case Resend pulse: %0d rst_n pulses, %0.1f ns apart in the resend", pulses, step);
+    check_configuration("after case Resend pulse");
+    reload_heads();
+  endtask
+
   task automatic cases_fabric_rules();
+    case_reset_idle();
+    case_reset_transfer();
+    case_release_transfers();
+    case_fabric_pulses();
+    measure_resend();
+    case_read_pulses(0.5);
+    case_resend_pulses(8.0);
+
+    if (idle_waits != 0) begin
+      fail($sformatf("%0d hclk edges in the run with HREADYOUT low outside the data phase of a NONSEQ or SEQ transfer (interface 7.1)", idle_waits));
+    end
+    if (reset_waits != 0) begin
+      fail($sformatf("%0d wait states in the run beyond the two allowed to a transfer taken with hresetn low (interface 7.1)", reset_waits));
+    end
+    if (status_unconfigured != 0) begin
+      fail($sformatf("%0d STATUS reads in the run completed with CONFIGURED 0 (interface 8.2)", status_unconfigured));
+    end
   endtask
   // END fabric-rule cases
 
@@ -2438,7 +2781,281 @@ module lme_tb;
   // Cases of the slice's drain, chain record and LIMIT rules (test=directed)
   // ---------------------------------------------------------------------------
   // BEGIN slice-rule cases
+  function automatic int line_reads(input longint line);
+    if (u_dram.reads_of.exists(line)) return u_dram.reads_of[line];
+    return 0;
+  endfunction
+
+  function automatic int line_writes(input longint line);
+    if (u_dram.writes_of.exists(line)) return u_dram.writes_of[line];
+    return 0;
+  endfunction
+
+  // the record that the next append of the case slice writes
+  function automatic longint next_record();
+    return longint'((region_base(case_slice, 2) >> 6) + 40'(HEAD_RECORDS + u_dram.chain_used[case_slice]));
+  endfunction
+
+  // valid slots of the key's two buckets in DRAM that hold it
+  function automatic int slots_in_dram(input logic [63:0] key, output logic [43:0] pba);
+    int count;
+    count = 0;
+    pba   = '0;
+    for (int t = 0; t < 2; t++) begin
+      logic [511:0] bucket;
+      bucket = u_dram.peek(40'(line_of(t, index_of(key, t))) << 6);
+      for (int n = 0; n < SLOTS; n++) begin
+        if (bucket[128*n + SL_VALID] && bucket[128*n +: 64] == key) begin
+          count++;
+          pba = bucket[128*n + SL_PBA_LO +: PBA_W];
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void expect_answer(input int id, input logic [2:0] status, input string name,
+                                        input string rule);
+    if (answer_status(id) != status) begin
+      fail($sformatf("%s: status %s, expected %s (%s)", name, status_name(answer_status(id)),
+                     status_name(status), rule));
+    end
+  endfunction
+
+  task automatic lookup_expect(input logic [63:0] key, input logic [2:0] status, input string name,
+                               input string rule);
+    int tag;
+    tag = int'(push(0, key, OP_LOOKUP, '0));
+    wait_idle();
+    expect_answer(tag, status, name, rule);
+  endtask
+
+  // Late: a WRITE of a new key and a DELETE, both accepted before DRAIN, wait
+  // on their port behind a request for slice B, whose head load is held. They
+  // reach the case slice after its walk, and DRAINED must still wait until
+  // their buckets are in DRAM.
+  task automatic case_late_requests();
+    localparam int HELD = 3000;
+    localparam string RULE = "DRAINED only once every modified bucket is written back";
+    int           blocker;
+    int           t1;
+    int           writes;
+    int           reads;
+    int           write_id;
+    int           delete_id;
+    longint       head_line;
+    longint       start;
+    logic [63:0]  written;
+    logic [63:0]  deleted;
+    logic [43:0]  pba;
+    logic [43:0]  found_pba;
+    logic [31:0]  status;
+
+    blocker = (case_slice + 3) % SLICES;
+    deleted = case_key(fresh_index(0), fresh_index(1));
+    written = case_key(fresh_index(0), fresh_index(1));
+    send_one(deleted, OP_WRITE);
+    t1     = index_of(deleted, 0);
+    writes = writes_to(0, t1);
+
+    // head load of slice B, one head record read held
+    head_line = longint'(region_base(blocker, 2) >> 6);
+    reads     = line_reads(head_line);
+    u_dram.read_extra[head_line] = HELD;
+    reg_write(slice_reg(blocker, 6), config_value(blocker, 6));
+    start = cycle;
+    while (line_reads(head_line) == reads && cycle - start < 2000) @(posedge clk);
+    if (line_reads(head_line) == reads) fail("Late: slice B did not read its head records again");
+
+    // slice B full, then the two requests held behind one more for it
+    repeat (12) void'(push(2, find_key(rng, blocker, '0, '0, '0, '0), OP_LOOKUP, '0));
+    repeat (40) @(posedge clk);
+    if (ring_count[2] == 0) fail("Late: slice B took every request, so nothing is held behind it");
+    void'(push(3, find_key(rng, blocker, '0, '0, '0, '0), OP_LOOKUP, '0));
+    pba       = random_pba();
+    write_id  = 3 * 65536 + int'(push(3, written, OP_WRITE, pba));
+    delete_id = 3 * 65536 + int'(push(3, deleted, OP_DELETE, '0));
+    start = cycle;
+    while (ring_count[3] != 0 && cycle - start < 100) @(posedge clk);
+    if (ring_count[3] != 0) fail("Late: port 3 did not accept the WRITE and the DELETE");
+
+    // drain: the walk writes the first key's bucket back before they arrive
+    reg_write(REG_CONTROL, 32'd1);
+    repeat (4) @(posedge clk);
+    drain_closed = 1'b1;
+    start = cycle;
+    while (writes_to(0, t1) == writes && cycle - start < HELD) @(posedge clk);
+    if (writes_to(0, t1) == writes || answer_cycle(write_id) >= 0 || answer_cycle(delete_id) >= 0) begin
+      fail("Late: the requests were not held until the walk had written the deleted key's bucket back");
+    end
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (!status[0] && cycle - start < STALL_CYCLES);
+    if (!status[0]) begin
+      fail($sformatf("Late: DRAINED still 0 after %0d cycles", STALL_CYCLES));
+      finish_run();
+      return;
+    end
+    if (!model.idle()) fail($sformatf("Late: DRAINED with %0d requests unanswered", model.pending.num()));
+    expect_answer(write_id, ST_INSERTED, "Late WRITE", RULE);
+    expect_answer(delete_id, ST_DELETED, "Late DELETE", RULE);
+
+    // DRAM as a core reset would leave it
+    if (slots_in_dram(written, found_pba) != 1 || found_pba != pba) begin
+      fail($sformatf("Late: DRAINED reads 1 but DRAM holds the written key %h in %0d slots of its buckets (%s)",
+                     written, slots_in_dram(written, found_pba), RULE));
+    end
+    if (slots_in_dram(deleted, found_pba) != 0) begin
+      fail($sformatf("Late: DRAINED reads 1 but DRAM still holds the deleted key %h (%s)", deleted, RULE));
+    end
+    open_ports();
+    wait_idle();
+    send_one(written, OP_LOOKUP);
+    send_one(deleted, OP_LOOKUP);
+  endtask
+
+  // one request on a key in a chain whose record write is answered SLVERR once
+  task automatic record_write_fails(input longint record, input logic [63:0] key, input logic [1:0] op,
+                                    input logic [2:0] expected, input string name);
+    localparam string RULE = "a failed chain record write is sent again until OKAY";
+    int writes;
+    int tag;
+    writes = line_writes(record);
+    u_dram.write_fail[record] = 1;
+    tag = int'(push(0, key, op, random_pba()));
+    wait_idle();
+    expect_answer(tag, expected, name, RULE);
+    if (line_writes(record) - writes != 2) begin
+      fail($sformatf("%s: %0d writes of record %h, expected 2 (%s)", name, line_writes(record) - writes,
+                     40'(record) << 6, RULE));
+    end
+  endtask
+
+  // Record: LIMIT 0 and both buckets full, so WRITEs go to the chain of the
+  // table-1 set. A replace, a delete and an append each meet an SLVERR on
+  // their chain record write.
+  task automatic case_record_errors();
+    localparam string RULE = "a failed chain record write is sent again until OKAY";
+    int          p;
+    int          q;
+    int          tag;
+    longint      record;
+    longint      errors;
+    logic [63:0] keys [$];
+    logic [63:0] chained;
+    logic [63:0] appended;
+    logic [511:0] data;
+    fill_full_bucket();
+    p = fresh_index(0);
+    q = fresh_index(1);
+    repeat (SLOTS) keys.push_back(case_key(p, -1));
+    add_table2_fillers(keys, q);
+    send_all(keys, OP_WRITE);
+    chained  = case_key(p, q);
+    appended = case_key(p, q);
+
+    record = next_record();
+    tag    = int'(push(0, chained, OP_WRITE, random_pba()));
+    wait_idle();
+    expect_answer(tag, ST_OVERFLOWED, "Record", "both buckets full at LIMIT 0");
+    data = u_dram.peek(40'(record) << 6);
+    if (!data[SL_VALID] || data[63:0] != chained) fail("Record: the key is not in the next chain record");
+
+    read_counter(STAT_MEM_ERRORS, errors);
+    record_write_fails(record, chained, OP_WRITE, ST_REPLACED, "Record replace");
+    lookup_expect(chained, ST_HIT, "Record replace", RULE);
+    record_write_fails(record, chained, OP_DELETE, ST_DELETED, "Record delete");
+    lookup_expect(chained, ST_MISS, "Record delete", RULE);
+    record_write_fails(next_record(), appended, OP_WRITE, ST_OVERFLOWED, "Record append");
+    lookup_expect(appended, ST_HIT, "Record append", RULE);
+    expect_rise(STAT_MEM_ERRORS, errors, 3, "Record");
+    send_all(keys, OP_LOOKUP);
+  endtask
+
+  // Lower: the path of case Long, none of its buckets cached and reads slow.
+  // LIMIT is written lower once the search has issued step 3 + n, so below
+  // the depth reached. The search keeps LIMIT 8.
+  task automatic case_limit_lowered(input int lowered);
+    localparam string RULE = "a search keeps the LIMIT it started with";
+    longint      moved;
+    longint      after;
+    longint      start;
+    longint      lowered_at;
+    int          chain [10];
+    int          depth;
+    int          reads;
+    int          tag;
+    logic [63:0] first [$];
+    logic [63:0] second [$];
+    logic [63:0] key;
+    string       name;
+    name = $sformatf("Lower %0d", lowered);
+    reg_write(REG_TABLE, 32'd10 | (32'd8 << 8));
+    cfg_limit = 8;
+    foreach (chain[i]) chain[i] = fresh_index(i % 2);
+    for (int i = 0; i < 9; i += 2) repeat (SLOTS) first.push_back(case_key(chain[i], chain[i + 1]));
+    for (int i = 1; i < 9; i += 2) repeat (SLOTS) second.push_back(case_key(chain[i + 1], chain[i]));
+    send_all(first, OP_WRITE);
+    send_all(second, OP_WRITE);
+    foreach (chain[i]) evict(i % 2, chain[i], 1);
+    key = case_key(chain[0], chain[1]);
+    read_counter(STAT_DISPLACEMENTS, moved);
+
+    // TABLE written once the fill for step 3 + n has gone out
+    depth = 3 + lowered;
+    reads = reads_from(depth % 2, chain[depth]);
+    u_dram.read_wait_min = 60;
+    u_dram.read_wait_max = 120;
+    tag   = int'(push(0, key, OP_WRITE, random_pba()));
+    start = cycle;
+    while (reads_from(depth % 2, chain[depth]) == reads && answer_cycle(tag) < 0 && cycle - start < 3000) begin
+      @(posedge clk);
+    end
+    if (reads_from(depth % 2, chain[depth]) == reads) fail($sformatf("%s: the search never read B%0d", name, depth));
+    reg_write(REG_TABLE, 32'd10 | (32'(lowered) << 8));
+    lowered_at = cycle - start;
+    if (answer_cycle(tag) >= 0) fail($sformatf("%s: the WRITE was answered before LIMIT was written", name));
+
+    while (answer_cycle(tag) < 0 && cycle - start < 4000) @(posedge clk);
+    if (answer_cycle(tag) < 0) begin
+      fail($sformatf("%s: WRITE unanswered %0d cycles after it was sent, LIMIT lowered during its search (%s)",
+                     name, cycle - start, RULE));
+      finish_run();
+      return;
+    end
+    $display("TB %s: LIMIT written %0d cycles and WRITE answered %0d cycles after the WRITE was sent", name,
+             lowered_at, answer_cycle(tag) - start);
+    u_dram.read_wait_min = 8;
+    u_dram.read_wait_max = 8;
+    wait_idle();
+    expect_answer(tag, ST_OVERFLOWED, name, RULE);
+
+    // no other operation, so no restart: seven moves at LIMIT 8
+    read_counter(STAT_DISPLACEMENTS, after);
+    if (after - moved != 7) begin
+      fail($sformatf("%s: DISPLACEMENTS of slice %0d rose by %0d, expected 7 (%s)", name, case_slice,
+                     after - moved, RULE));
+    end
+    first.push_back(key);
+    send_all(first, OP_LOOKUP);
+    send_all(second, OP_LOOKUP);
+  endtask
+
   task automatic cases_slice_rules();
+    case_slice = 1;
+    case_late_requests();
+
+    reg_write(REG_TABLE, 32'd10);
+    cfg_limit = 0;
+    case_slice = 3;
+    case_record_errors();
+
+    for (int lowered = 0; lowered <= 2; lowered++) begin
+      case_slice = 3 + lowered;
+      case_limit_lowered(lowered);
+    end
+    reg_write(REG_TABLE, 32'd10 | (32'd2 << 8));
+    cfg_limit = 2;
   endtask
   // END slice-rule cases
 
