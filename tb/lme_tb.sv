@@ -2079,6 +2079,29 @@ module lme_tb;
     expect_rise(STAT_FILLS, fills, 2, name);
   endtask
 
+  // Far tag: at BITS 24, buckets A and B of one set whose indices differ only
+  // in bit 22, the top bit of the cache tag. LOOKUP x waits on A's fill, and
+  // LOOKUP y a cycle later must not take A for B.
+  task automatic case_far_tag();
+    int          a;
+    int          b;
+    logic [63:0] x;
+    logic [63:0] y;
+    a = fresh_index(0);
+    b = a ^ (1 << 22);
+    x = case_key(a, -1);
+    y = case_key(b, -1);
+    send_one(x, OP_WRITE);
+    send_one(y, OP_WRITE);
+    send_one(case_key(same_set(a, 2), -1), OP_LOOKUP);
+    u_dram.read_extra[line_of(0, a)] = 20;
+    void'(push(0, x, OP_LOOKUP, '0));
+    @(posedge clk);
+    void'(push(1, y, OP_LOOKUP, '0));
+    wait_idle();
+    send_one(y, OP_LOOKUP);
+  endtask
+
   // M2, M3 and M6: bucket A is written back while a LOOKUP of its key waits
   task automatic case_write_back(input bit fail_first, input bit after_error, input string name);
     int          a;
@@ -3152,6 +3175,16 @@ module lme_tb;
     check_statistics(1'b0);
     drain();
     scan_table();
+
+    // The widest table, on a cleared table and cache
+    reset_core(1'b0);
+    drain_closed = 1'b0;
+    foreach (set_taken[s, t, i]) set_taken[s][t][i] = 1'b0;
+    configure(24, 2, 96, 96);
+    for (int s = 0; s < SLICES; s++) begin
+      case_slice = s;
+      case_far_tag();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
