@@ -1390,6 +1390,41 @@ module lme_tb;
     wait_idle();
 
     cases_fabric_rules();
+    case_unseen_reset();
+  endtask
+
+  // Unseen reset: in test mode rst_n drives the core directly, and a pulse
+  // across one clk edge and no hclk edge resets the core while the fabric
+  // side never samples it. Only CONFIGURED low can then start the resend,
+  // which must end with CONFIGURED 1 and the configuration read back.
+  task automatic case_unseen_reset();
+    real phase;
+    wait_idle();
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    do begin
+      @(posedge hclk);
+      phase = last_clk_rise + period_ns - $realtime;
+    end while (phase < 0.5 || phase > 1.5);
+    #(phase - 0.2);
+    rst_n = 1'b0;
+    core_reset_taken(1'b0);
+    #0.5;
+    rst_n = 1'b1;
+    ready_after = cycle + READY_HOLD;
+    repeat (10) @(posedge hclk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    wait_configured();
+    reload_heads();
+    check_configuration("after a core reset that the fabric side did not see");
+    gen_left = 200;
+    gen_on   = 1'b1;
+    while (gen_left > 0) @(posedge clk);
+    gen_on = 1'b0;
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------------------
