@@ -17,7 +17,16 @@ integrate are the ECO levels, lme_slice_eco and lme_top_eco (section 9),
 after the kit update of the specification, section 6.12. In release 1.2's
 release run (run 029) all four levels gave SIGNOFF PASS with their lock
 checks, the ECO levels under the release bars, and the figures below come
-from that run. Release 1.1 differed from 1.0
+from that run.
+
+Main holds a later design, whose drain, chain record, LIMIT, HREADYOUT and
+reset crossing rules follow the Ouessant-LME interface as it now stands
+(run 031). The rules in this document are those of main. Release 1.2
+differs from them in those five points. Main's layouts are new and its slice levels are
+signed off, but its top levels are not yet, so no later release exists and
+the layout figures below stay those of release 1.2.
+
+Release 1.1 differed from 1.0
 in the chip's bump array (section 6.1). Release 1.2 changes the block's
 inside: the slices' input budgets, the AXI master's read registers and the
 top's M9 pitch (section 6.1), so every layout and view is new. The pins, the

@@ -64,6 +64,10 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    029  top, release 1.2           sign-off      62.2      0.0         13.5  0         0    255,789
    029  top ECO, release 1.2       sign-off      58.4      0.0         14.1  0         0    255,790
    030  mutant survivors           bench         --        --          --    --        --   --
+   031  slice, port rules          sign-off      35.7      0.0         11.6  0         0    --
+   031  slice ECO, port rules      sign-off      34.3      0.0         12.6  0         0    --
+   031  top, port rules            partial       62.9      0.0         17.6  0         --   --
+   031  top ECO, port rules        stopped       --        --          --    --        --   --
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -138,4 +142,6 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
    518259a    27      35 m   at the landing after run 028: 26 passed, 1
                              failed (kit_variant, a net's capacitance ratio
                              of 1.1037; design review, R15)
+   f15a9ec    --      39 m   at the landing after run 030: passed
+                             (2,369 s); the step count was not kept
    =========  ======  =====  ================================================

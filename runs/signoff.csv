@@ -4,35 +4,35 @@ lme_slice,bench_cycles,7936
 lme_slice,bench_lanes,1
 lme_slice,bench_lookups_per_kcycle,3000
 lme_slice,bench_random_lookups_per_kcycle,2454
-lme_slice,cell_area_um2,13189.1
+lme_slice,cell_area_um2,13347.5
 lme_slice,core_area_um2,40074
 lme_slice,die_area_um2,40721.9
 lme_slice,excepted_endpoints,0
 lme_slice,exceptions,3
-lme_slice,hold_slack_ns,0.011425
+lme_slice,hold_slack_ns,0.011612
 lme_slice,period_ns,0.909
-lme_slice,power_mw,69.7252
-lme_slice,setup_slack_ns,0.035791
-lme_slice,synth_cells,60663
-lme_slice,timed_endpoints,80264
-lme_slice,wire_length_um,807206
+lme_slice,power_mw,69.3279
+lme_slice,setup_slack_ns,0.035721
+lme_slice,synth_cells,60690
+lme_slice,timed_endpoints,80280
+lme_slice,wire_length_um,817823
 lme_slice_eco,bench_bulk_writes_per_kcycle,363
 lme_slice_eco,bench_cycles,7936
 lme_slice_eco,bench_lanes,1
 lme_slice_eco,bench_lookups_per_kcycle,3000
 lme_slice_eco,bench_random_lookups_per_kcycle,2454
-lme_slice_eco,cell_area_um2,13189.1
+lme_slice_eco,cell_area_um2,13347.5
 lme_slice_eco,core_area_um2,40074
 lme_slice_eco,die_area_um2,40721.9
 lme_slice_eco,excepted_endpoints,0
 lme_slice_eco,exceptions,3
-lme_slice_eco,hold_slack_ns,0.012943
+lme_slice_eco,hold_slack_ns,0.012611
 lme_slice_eco,period_ns,0.909
-lme_slice_eco,power_mw,69.9872
-lme_slice_eco,setup_slack_ns,0.029935
-lme_slice_eco,synth_cells,60663
-lme_slice_eco,timed_endpoints,80264
-lme_slice_eco,wire_length_um,807206
+lme_slice_eco,power_mw,69.5927
+lme_slice_eco,setup_slack_ns,0.034295
+lme_slice_eco,synth_cells,60690
+lme_slice_eco,timed_endpoints,80280
+lme_slice_eco,wire_length_um,817823
 lme_top,bench_bulk_writes_per_kcycle,363
 lme_top,bench_cycles,7936
 lme_top,bench_lanes,1

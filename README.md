@@ -11,9 +11,81 @@ times, and the top. After its first sign-off it was carried by ECO onto the
 kit update of the specification, section 6.12 (banned cells, 10% more wire
 capacitance on M1 to M7).
 
-![Top level after the kit-update ECO, routed, from its GDS (run 027, build F; runs 028 and 029 built the same layout)](runs/img/028_top_eco_routed.png)
+![Top level of the mended design after the kit-update ECO, routed, from its GDS (run 031, commit 68729c1; make top-picture on that build)](runs/img/031_top_eco_routed.png)
 
-## Release 1.2
+## State of main
+
+Main carries the mended port rules of run 031 (`runs/031_port_rules.rst`)
+on top of release 1.2. Release 1.2, commit `518259a`, is still the last
+release and the one to integrate (`doc/integration.rst`): the mended design
+is laid out again at both levels, and its slice levels are signed off, but
+the tops' sign-off is not complete.
+
+What changed since release 1.2:
+
+- RTL (`3216ed1`). A slice raises `drained` only once every bucket written
+  after its drain walk has been written back (a write during or after a
+  walk starts another). A chain record write answered SLVERR or DECERR is
+  sent again until OKAY, and the request is answered as without the error.
+  Each insertion search keeps the LIMIT it started with. HREADYOUT is high
+  while hresetn is low and low only in the data phase of a transfer that
+  waits. In the configuration crossing each side sees the other side's reset
+  pin through its own reset synchronizer and takes part in a handshake only
+  once it has seen that view released, so a reset pulse of any width leaves
+  no phase half done, and the response word has no reset. The top's two
+  crossing waivers name the new synchronizers and give reasons that hold.
+- Bench (`bfbc032`, `bbb34e9`, `2b3a4b7`). Cases Late, Record, Lower n,
+  Reset idle, Release idle, Reset and Release transfer, Fabric pulse, Read
+  pulse and Resend pulse each failed on the RTL of release 1.2 and pass now;
+  Far tag (BITS 24) and Unseen reset (a core reset that only CONFIGURED shows
+  the fabric side) were added for the mutants check. All twelve runs pass.
+- Documents (`38860ae`). The interface gives the clock ratio (any), the
+  least low time of the resets (none in clock periods), real-time order
+  across ports, unmapped reads, when a new LIMIT applies and that BITS, the
+  bases and the table must not change between core resets; the
+  specification gives the slice's cfg_addr order, the repaired drain,
+  record, LIMIT, HREADYOUT and crossing rules, and the top's 30 ps hold
+  margin with its reason.
+- Layout (`68729c1`). The top's repair after global routing takes the port
+  inputs' minimum input delay 20 ps lower, so the port skid registers, whose
+  gated clock is routed about 20 ps later than estimated, keep their hold;
+  each clear pin of the core reset synchronizer gets a kept buffer for the
+  removal check in shift mode. Every layout is new. No ECO script or patch
+  of release 1.2 is left unused: the closure and kit-update stages are the
+  same scripts.
+
+Closed:
+
+- The four faults at the ports and the two crossing waivers (RTL, bench and
+  documents above), and the seven gaps and two wrong statements of the
+  interface and specification.
+- lme_slice and lme_slice_eco: SIGNOFF PASS in run 031 (28 and 29 checks,
+  lock included, figures recorded), own checks passed; they ran at commit
+  `38860ae`, whose bench lacks the new cases.
+
+Open:
+
+- lme_top and lme_top_eco are not signed off on the mended design. Run 031
+  ran the top at commit `bbb34e9` and stopped it at the landing with 19
+  checks passed and none failed, among them slack (setup +62.9 ps at SS,
+  hold +17.6 ps at FF, both modes), corners, crossings on the new waivers,
+  gatesim, lvs and power; drc (81 of 637 windows done), ir, mutants and
+  nine more did not finish. The ECO top's run was stopped after 10 checks,
+  all passed, to free memory. The mutants check of the new draw reads 25
+  of 30 with the bench of `bfbc032` (at least 26). Case Unseen reset
+  (`2b3a4b7`) catches survivor 20, and the check alone at `2b3a4b7` reads
+  26 of 30 and 16 of 20 (PASS); survivors 3 and 28 change no output (28
+  proved by `tb/proofs/insert_placed`, 3 by the reasons in run 031), 17 and
+  26 are open as before. Both tops must be signed off again at `2b3a4b7`
+  or later, the ECO top included, and their figures recorded.
+- Slice survivor 5 of the new draw (the walk's idle match stuck at 0) has
+  no case; by reading the code it could leave a dirty bucket of set 0 of
+  table 1 unwritten at a drain.
+- The items still open from release 1.2, below, were not taken up again in
+  this run; their figures are those of release 1.2 until the tops are
+  signed off.
+
+### Release 1.2
 
 Release 1.2 is commit `518259a`. Its release run, run 029
 (`runs/029_release.rst`), is `make signoff RELEASE=1` in a clean checkout
@@ -127,6 +199,14 @@ Open:
   counted top 95 and 28, settled by run 030 after the release commit.
 
 ## Targets
+
+The table below holds the figures of release 1.2. Those of the mended
+design so far (run 031) are: slice setup +35.7 ps at SS and hold +11.6 ps
+at FF, slice ECO +34.3 / +12.6 ps, drop 0.30% VDD and 0.31% VSS at both,
+69.3 and 69.6 mW, mutants 28 of 30 and 18 of 20; top setup +62.9 ps at SS
+and hold +17.6 ps at FF from sign-off's slack check, and in the own checks
+on the routed top flat timing +34.6 ps setup at SS and +11.3 ps hold at FF
+in both modes. The rest of the table waits for the tops' sign-off.
 
 Figures of release 1.2 after the ECO, beside the base levels, all from run
 029 (`make signoff RELEASE=1` at commit `518259a`): sign-off's reports of
