@@ -1308,7 +1308,13 @@ at the slow and fast corners with a hold margin of 30 ps. The margin covers
 the input paths into the port registers, which lost up to 12 ps of hold from
 the global route's estimate to the extracted wires, and a further 4 ps by
 which flat timing reads their input budgets earlier, because its mean clock
-arrival takes in the slices' registers.
+arrival takes in the slices' registers. The port skid registers, behind
+their ports' clock gates, are clocked about 47 ps after that mean arrival
+and about 20 ps later again once the clock wires are routed, so the repair
+after global routing takes the port inputs' minimum input delay 20 ps lower
+than the SDC. Each clear pin of the core reset synchronizer has a kept
+BUFx2, because the removal check of rst_n there is timed only in shift mode,
+which the flow does not repair.
 
 The figures of the routed top are listed below. The arrivals are from the
 tree step's estimate, and the largest latencies from the flat timing of both
