@@ -2521,6 +2521,85 @@ module lme_tb;
     if (writes_to(1, q) != writes) fail("a clean table-2 bucket was written back by a second drain");
   endtask
 
+  // Last set: in every slice, DRAIN is cleared while the walk waits to write
+  // back table-2 set 254, behind four held write-backs of sets 250 to 253. The
+  // walks stop there, so set 255 is still dirty, and the next drain must write
+  // it back before DRAINED reads 1.
+  task automatic case_drain_last_set();
+    longint       line [SLICES][6];
+    int           held [SLICES];
+    int           stalled [SLICES];
+    logic [63:0]  keys [$];
+    logic [63:0]  victim [SLICES];
+    logic [511:0] bucket;
+    longint       start;
+    bit           found;
+    bit           waiting;
+    for (int s = 0; s < SLICES; s++) begin
+      case_slice = s;
+      fill_full_bucket();
+      for (int i = 0; i < 6; i++) begin
+        int q;
+        q = (250 + i) | (int'(rng.below(1 << (cfg_bits - 8))) << 8);
+        set_taken[s][1][250 + i] = 1'b1;
+        line[s][i] = line_of(1, q);
+        keys.push_back(case_key(full_index[s], q));
+      end
+      victim[s] = keys[$];
+    end
+    case_slice = 0;
+    drain();
+    open_ports();
+    send_all(keys, OP_WRITE);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 4; i++) u_dram.write_extra[line[s][i]] = 3000;
+      held[s]    = u_dram.writes_of.exists(line[s][3]) ? u_dram.writes_of[line[s][3]] : 0;
+      stalled[s] = u_dram.writes_of.exists(line[s][4]) ? u_dram.writes_of[line[s][4]] : 0;
+    end
+    reg_write(REG_CONTROL, 32'd1);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (!u_dram.writes_of.exists(line[s][3]) || u_dram.writes_of[line[s][3]] == held[s]) waiting = 1'b1;
+      end
+    end while (waiting && cycle - start < 4000);
+    if (waiting) fail("Last set: a walk never wrote back table-2 set 253");
+    repeat (50) @(posedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      if (u_dram.writes_of.exists(line[s][4]) && u_dram.writes_of[line[s][4]] != stalled[s]) begin
+        fail($sformatf("Last set: slice %0d wrote back set 254 past four held write-backs", s));
+      end
+    end
+    $display("TB Last set: DRAIN cleared at cycle %0d, with set 254 waiting in every slice", cycle);
+    open_ports();
+    repeat (3500) @(posedge clk);
+    while (u_dram.busy()) @(posedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!u_dram.writes_of.exists(line[s][4]) || u_dram.writes_of[line[s][4]] == stalled[s]) begin
+        fail($sformatf("Last set: slice %0d never wrote back set 254", s));
+      end
+    end
+    repeat (20) @(posedge clk);
+    drain();
+    $display("TB Last set: DRAINED again at cycle %0d", cycle);
+    for (int s = 0; s < SLICES; s++) begin
+      bucket = u_dram.peek(40'(line[s][5]) << 6);
+      found  = 1'b0;
+      for (int n = 0; n < SLOTS; n++) begin
+        if (bucket[128*n + SL_VALID] && bucket[128*n +: 64] == victim[s]) begin
+          found = 1'b1;
+          if (bucket[128*n + SL_PBA_LO +: PBA_W] != model.stored[victim[s]]) begin
+            fail($sformatf("Last set: DRAM holds an older PBA of slice %0d's set-255 key", s));
+          end
+        end
+      end
+      if (!found) fail($sformatf("Last set: DRAINED read 1 with slice %0d's set-255 key not in DRAM", s));
+    end
+    open_ports();
+  endtask
+
   // Lock: a LOOKUP of A misses and locks the set, and a later LOOKUP of
   // B, which the set still holds, must wait for it.
   task automatic case_locked_lookup();
@@ -3176,6 +3255,7 @@ module lme_tb;
     case_slice = 0;
     case_last_fill_entry();
     case_walk_clean();
+    case_drain_last_set();
     reg_write(REG_TABLE, 32'd10 | (32'd4 << 8));
     cfg_limit = 4;
     for (int s = 0; s < SLICES; s++) begin
