@@ -12,22 +12,19 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The block's last release is 1.2, commit ``518259a``. The levels to
-integrate are the ECO levels, lme_slice_eco and lme_top_eco (section 9),
-after the kit update of the specification, section 6.12. In release 1.2's
-release run (run 029) all four levels gave SIGNOFF PASS with their lock
-checks, the ECO levels under the release bars, and the figures below come
-from that run.
-
-Main holds a later design, whose drain, chain record, LIMIT, HREADYOUT and
-reset crossing rules follow the Ouessant-LME interface as it now stands
-(run 031). The rules in this document are those of main. Release 1.2
-differs from them in those five points. Main's layouts are new and its slice levels are
-signed off, but its top levels are not yet, so no later release exists and
-the layout figures below stay those of release 1.2.
+The design to integrate is that of commit ``1d0aac3`` and later, whose
+drain, chain record, LIMIT, HREADYOUT and reset crossing rules follow the
+Ouessant-LME interface as it now stands. The levels to integrate are the
+ECO levels, lme_slice_eco and lme_top_eco (section 9), after the kit update
+of the specification, section 6.12. In run 032 all four levels gave SIGNOFF
+PASS with their lock checks, one level at a time, and ``make handoff``
+packaged their views from the same build (``runs/032_manifest.txt``); the
+figures below come from that run. The block's last release made by a release
+run under the release bars is 1.2, commit ``518259a`` (run 029), which
+differs from the design above in those five rules.
 
 Release 1.1 differed from 1.0
-in the chip's bump array (section 6.1). Release 1.2 changes the block's
+in the chip's bump array (section 6.1). Release 1.2 changed the block's
 inside: the slices' input budgets, the AXI master's read registers and the
 top's M9 pitch (section 6.1), so every layout and view is new. The pins, the
 outline, the bump array and the chip's port budgets (section 7) are
@@ -89,19 +86,19 @@ The block's own clock tree runs from each clock pin to every flop and SRAM
 pin, the slices' included, and must take at most 650 ps (specification,
 section 6.8). The clock climbs on M7 from the south pin to the spine's
 centre, and the top balances its own registers to the mean arrival at the
-slices' registers. The routed base levels of release 1.2 gave the largest insertion
+slices' registers. The routed levels of run 032 gave the largest insertion
 delays below, from the flat timing of both levels, before and after the
 kit-update ECO.
 
-.. table:: Insertion delay of clk, run 029
+.. table:: Insertion delay of clk, run 032
 
    ===============================  ========  ========  ========
    Sinks                            SS        TT        FF
    ===============================  ========  ========  ========
-   Slice flops and SRAMs            528.2 ps  395.5 ps  324.9 ps
-   Top registers                    513.2 ps  386.4 ps  316.0 ps
-   Slice flops and SRAMs, ECO       546.8 ps  410.5 ps  338.9 ps
-   Top registers, ECO               530.7 ps  399.7 ps  327.0 ps
+   Slice flops and SRAMs            545.0 ps  408.6 ps  335.7 ps
+   Top registers                    524.1 ps  393.7 ps  320.1 ps
+   Slice flops and SRAMs, ECO       566.1 ps  425.3 ps  351.0 ps
+   Top registers, ECO               543.1 ps  408.0 ps  332.1 ps
    ===============================  ========  ========  ========
 
 The arrivals at the slices' clock pins and the mean arrivals at both levels'
@@ -208,30 +205,30 @@ M9 strap of the rail that passes under a pad is a feed point, 441 on VDD and
 408 on VSS with the M9 pitch of release 1.2; ``flow/top/bumps.tcl`` prints
 them from the routed DEF.
 
-.. table:: Power of one slice, mW (run 029, sign-off's power check at TT)
+.. table:: Power of one slice, mW (run 032, sign-off's power check at TT)
 
    =========================================  =========  =========
    Part                                       Slice      Slice ECO
    =========================================  =========  =========
-   Logic, clock tree and registers            13.06      13.18
-   13 SRAMs at the kit's Liberty              41.67      41.80
+   Logic, clock tree and registers            12.64      12.76
+   13 SRAMs at the kit's Liberty              41.69      41.83
    SRAMs at the specification's figures       15.00      15.00
    (8 x 1.5 mW + 5 x 0.6 mW)
-   Sign-off's figure (all three rows)         69.73      69.99
-   Budget figure (without the kit's SRAM      28.06      28.18
+   Sign-off's figure (all three rows)         69.33      69.59
+   Budget figure (without the kit's SRAM      27.64      27.76
    Liberty power)
    =========================================  =========  =========
 
 Sign-off takes each SRAM at the power that the kit's placeholder Liberty
 gives it, about 3.2 mW whatever its size, and adds the specification's
 figure on top, since the command has no setting that replaces a macro's
-Liberty power. The block's sign-off figure, 433.7 mW after the ECO with
-the top's own 13.7 mW, therefore takes a slice's SRAMs at 56.8 mW against
-their 15.0 mW. For the chip's power budget take the SRAMs at the
-specification's figures: about 28 mW a slice and 6 x 28.18 + 13.73 =
-182.8 mW for the ECO block at the workload's activity (181.8 mW for the base
-levels). The static drop below is judged at sign-off's higher load, which
-errs on the safe side.
+Liberty power. The block's sign-off figure, 429.4 mW for the base levels
+with the top's own 13.5 mW, therefore takes a slice's SRAMs at 56.7 mW
+against their 15.0 mW. For the chip's power budget take the SRAMs at the
+specification's figures: about 28 mW a slice and 6 x 27.64 + 13.46 =
+179.3 mW for the base block at the workload's activity, and
+6 x 27.76 + 13.76 = 180.3 mW for the ECO block. The static drop below is judged at sign-off's
+higher load, which errs on the safe side.
 
 6.2 Static drop
 ---------------
@@ -239,21 +236,21 @@ errs on the safe side.
 The block holds 3% of static drop on each rail, 1% for each slice and 2% for
 the top, since the drops of the two levels add.
 
-.. table:: Static drop of each level (run 029)
+.. table:: Static drop of each level (run 032)
 
    =========  =====  ============================================  ===============  ===============
    Level      Share  Analysis                                      VDD              VSS
    =========  =====  ============================================  ===============  ===============
-   slice      1%     slice sign-off, base                          0.33%            0.31%
-   slice ECO  1%     the same, ECO                                 0.33%            0.31%
-   top        2%     sign-off, each slice's current at its strap   1.64%            1.90%
+   slice      1%     slice sign-off, base                          0.30%            0.31%
+   slice ECO  1%     the same, ECO                                 0.30%            0.31%
+   top        2%     sign-off, each slice's current at its strap   1.63%            1.89%
                      centres, base
-   top ECO    2%     the same, ECO                                 1.65%            1.91%
+   top ECO    2%     the same, ECO                                 1.64%            1.90%
    top        2%     own grid-drop check, each slice's current     0.36%            0.68%
                      along its straps, base
-   top ECO    2%     the same, ECO                                 not run          not run
-   block      3%     bound: slice plus top sign-off, base          1.97%            2.21%
-   block ECO  3%     bound: slice plus top sign-off, ECO           1.98%            2.22%
+   top ECO    2%     the same, ECO                                 0.36%            0.68%
+   block      3%     bound: slice plus top sign-off, base          1.94%            2.19%
+   block ECO  3%     bound: slice plus top sign-off, ECO           1.94%            2.20%
    =========  =====  ============================================  ===============  ===============
 
 The block's figure is a bound made by adding the two levels' worst drops,
@@ -371,25 +368,26 @@ the variant kit's Liberty and extraction rules, and ``make handoff``
 packages them beside the base levels, in ``build/handoff/lme_slice_eco`` and
 ``build/handoff/lme_top_eco``, under the same file names.
 
-The ECO levels are the ones to integrate. In release 1.2 the slice's ECO
-changed no cell, and the top's added 8 buffers and resized 9 cells on long
-nets into the slices, and routed 153 nets again (sign-off's goals check,
-run 029). Their figures are listed below beside the base levels'.
+The ECO levels are the ones to integrate. On the layouts of run 032 the
+ECO changed no cell at either level, since every scene of both levels was
+above its margins with the variant kit (``make eco-changes``; sign-off's
+goals check). Their figures differ from the base levels' only by the kit's
+views, and are listed below beside them.
 
-.. table:: Base and ECO levels of release 1.2 (run 029)
+.. table:: Base and ECO levels (run 032)
 
    ================================  ================  ================
    Figure                            Base              ECO
    ================================  ================  ================
-   Slice setup, SS / hold, FF        +35.8 / +11.4 ps  +29.9 / +12.9 ps
-   Top setup, SS / hold, FF          +62.2 / +13.5 ps  +58.4 / +14.1 ps
-   Flat setup, SS / hold, FF, func   +30.2 / +10.6 ps  +15.9 / +11.1 ps 
-   Insertion of clk, SS, largest     528.2 ps          546.8 ps        
-   Power, block, sign-off            431.8 mW          433.7 mW
-   Power, block, SRAMs at the        181.8 mW          182.8 mW
+   Slice setup, SS / hold, FF        +35.7 / +11.6 ps  +34.3 / +12.6 ps
+   Top setup, SS / hold, FF          +62.9 / +17.6 ps  +33.4 / +19.0 ps
+   Flat setup, SS / hold, FF, func   +34.6 / +11.3 ps  +27.0 / +12.3 ps
+   Insertion of clk, SS, largest     545.0 ps          566.1 ps
+   Power, block, sign-off            429.4 mW          431.3 mW
+   Power, block, SRAMs at the        179.3 mW          180.3 mW
    specification's figures
-   Static drop, slice, VDD / VSS     0.33% / 0.31%     0.33% / 0.31%
-   Static drop, top, VDD / VSS       1.64% / 1.90%     1.65% / 1.91%
+   Static drop, slice, VDD / VSS     0.30% / 0.31%     0.30% / 0.31%
+   Static drop, top, VDD / VSS       1.63% / 1.89%     1.64% / 1.90%
    ================================  ================  ================
 
 A chip-level timing run of the ECO levels must read the variant kit's

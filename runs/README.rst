@@ -68,6 +68,10 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    031  slice ECO, port rules      sign-off      34.3      0.0         12.6  0         0    --
    031  top, port rules            partial       62.9      0.0         17.6  0         --   --
    031  top ECO, port rules        stopped       --        --          --    --        --   --
+   032  slice, port rules          sign-off      35.7      0.0         11.6  0         0    --
+   032  slice ECO, port rules      sign-off      34.3      0.0         12.6  0         0    --
+   032  top, port rules            sign-off      62.9      0.0         17.6  0         0    --
+   032  top ECO, port rules        sign-off      33.4      0.0         19.0  0         0    --
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -114,7 +118,9 @@ checks; the run was stopped with the session before the tops' sign-offs
 ended, so the tops' rows give run 027's sign-off figures of the same
 layouts. Run 029 repeated it at commit ``518259a`` and signed off all four
 levels, the lock checked at each. Run 030 settled top mutants 95 and 28
-after the release commit.
+after the release commit. Run 031 laid out the mended design and signed
+off its slices; run 032 signed off all four levels on those layouts, one
+level at a time, and packaged their views.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
 
@@ -144,4 +150,6 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
                              of 1.1037; design review, R15)
    f15a9ec    --      39 m   at the landing after run 030: passed
                              (2,369 s); the step count was not kept
+   0f2ec90    --      47 m   at the landing after run 031: passed
+                             (2,832 s); the step count was not kept
    =========  ======  =====  ================================================

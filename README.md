@@ -16,10 +16,15 @@ capacitance on M1 to M7).
 ## State of main
 
 Main carries the mended port rules of run 031 (`runs/031_port_rules.rst`)
-on top of release 1.2. Release 1.2, commit `518259a`, is still the last
-release and the one to integrate (`doc/integration.rst`): the mended design
-is laid out again at both levels, and its slice levels are signed off, but
-the tops' sign-off is not complete.
+on top of release 1.2, laid out again at both levels and signed off at all
+four in run 032 (`runs/032_signoff.rst`): lme_slice and lme_slice_eco at
+commit `1d0aac3`, lme_top and lme_top_eco at commit `0f2ec90`, all on the
+layouts of commit `68729c1` (the commits after it change the bench and the
+documents only). The figures below and in `doc/integration.rst` come from
+run 032, and its hand-off package is listed in `runs/032_manifest.txt`
+(`make handoff` on the same build). Release 1.2, commit `518259a`, is still
+the last release made by a release run (`make signoff RELEASE=1`); see
+Open.
 
 What changed since release 1.2:
 
@@ -34,56 +39,60 @@ What changed since release 1.2:
   once it has seen that view released, so a reset pulse of any width leaves
   no phase half done, and the response word has no reset. The top's two
   crossing waivers name the new synchronizers and give reasons that hold.
-- Bench (`bfbc032`, `bbb34e9`, `2b3a4b7`). Cases Late, Record, Lower n,
-  Reset idle, Release idle, Reset and Release transfer, Fabric pulse, Read
-  pulse and Resend pulse each failed on the RTL of release 1.2 and pass now;
-  Far tag (BITS 24) and Unseen reset (a core reset that only CONFIGURED shows
-  the fabric side) were added for the mutants check. All twelve runs pass.
-- Documents (`38860ae`). The interface gives the clock ratio (any), the
-  least low time of the resets (none in clock periods), real-time order
-  across ports, unmapped reads, when a new LIMIT applies and that BITS, the
-  bases and the table must not change between core resets; the
+- Bench (`bfbc032`, `bbb34e9`, `2b3a4b7`, `1d0aac3`). Cases Late, Record,
+  Lower n, Reset idle, Release idle, Reset and Release transfer, Fabric
+  pulse, Read pulse and Resend pulse each failed on the RTL of release 1.2
+  and pass now; Far tag (BITS 24), Unseen reset (a core reset that only
+  CONFIGURED shows the fabric side) and Last set (DRAIN cleared while every
+  walk waits at table-2 set 254) were added for the mutants check. All
+  twelve runs pass.
+- Documents (`38860ae`, `0f2ec90`). The interface gives the clock ratio
+  (any), the least low time of the resets (none in clock periods), real-time
+  order across ports, unmapped reads, when a new LIMIT applies and that
+  BITS, the bases and the table must not change between core resets; the
   specification gives the slice's cfg_addr order, the repaired drain,
-  record, LIMIT, HREADYOUT and crossing rules, and the top's 30 ps hold
-  margin with its reason.
+  record, LIMIT, HREADYOUT and crossing rules, the top's 30 ps hold margin
+  with its reason, and the top's port input delay in repair and padded
+  reset clear pins (section 6.8).
 - Layout (`68729c1`). The top's repair after global routing takes the port
   inputs' minimum input delay 20 ps lower, so the port skid registers, whose
   gated clock is routed about 20 ps later than estimated, keep their hold;
   each clear pin of the core reset synchronizer gets a kept buffer for the
-  removal check in shift mode. Every layout is new. No ECO script or patch
-  of release 1.2 is left unused: the closure and kit-update stages are the
-  same scripts.
+  removal check in shift mode. Every layout is new. The kit-update ECO
+  finds every scene of both levels above its margins and changes nothing
+  (`make eco-changes`). No ECO script or patch of release 1.2 is left
+  unused: the closure and kit-update stages are the same scripts.
+
+| Level | Run 032 verdict | Commit | Own checks |
+|---|---|---|---|
+| lme_slice | SIGNOFF PASS, 28 checks, lock and record included | `1d0aac3` | pass |
+| lme_slice_eco | SIGNOFF PASS, 29 checks, lock, frozen, goals and record included | `1d0aac3` | pass |
+| lme_top | SIGNOFF PASS, 29 checks, lock, crossings, drc, mutants and record included | `0f2ec90` | pass |
+| lme_top_eco | SIGNOFF PASS, 30 checks, lock, frozen, goals, crossings, drc, mutants and record included | `0f2ec90` | pass |
 
 Closed:
 
 - The four faults at the ports and the two crossing waivers (RTL, bench and
   documents above), and the seven gaps and two wrong statements of the
   interface and specification.
-- lme_slice and lme_slice_eco: SIGNOFF PASS in run 031 (28 and 29 checks,
-  lock included, figures recorded), own checks passed; they ran at commit
-  `38860ae`, whose bench lacks the new cases.
+- The new layout of both levels and the sign-off of all four levels (run
+  032), with the crossing check on the corrected waivers and the figures
+  recorded in `runs/signoff.csv`.
+- Slice survivor 5 of the current draw, caught by case Last set; the slices'
+  mutants check reads 29 of 30 and 18 of 20.
 
 Open:
 
-- lme_top and lme_top_eco are not signed off on the mended design. Run 031
-  ran the top at commit `bbb34e9` and stopped it at the landing with 19
-  checks passed and none failed, among them slack (setup +62.9 ps at SS,
-  hold +17.6 ps at FF, both modes), corners, crossings on the new waivers,
-  gatesim, lvs and power; drc (81 of 637 windows done), ir, mutants and
-  nine more did not finish. The ECO top's run was stopped after 10 checks,
-  all passed, to free memory. The mutants check of the new draw reads 25
-  of 30 with the bench of `bfbc032` (at least 26). Case Unseen reset
-  (`2b3a4b7`) catches survivor 20, and the check alone at `2b3a4b7` reads
-  26 of 30 and 16 of 20 (PASS); survivors 3 and 28 change no output (28
-  proved by `tb/proofs/insert_placed`, 3 by the reasons in run 031), 17 and
-  26 are open as before. Both tops must be signed off again at `2b3a4b7`
-  or later, the ECO top included, and their figures recorded.
-- Slice survivor 5 of the new draw (the walk's idle match stuck at 0) has
-  no case; by reading the code it could leave a dirty bucket of set 0 of
-  table 1 unwritten at a drain.
-- The items still open from release 1.2, below, were not taken up again in
-  this run; their figures are those of release 1.2 until the tops are
-  signed off.
+- No release run of the mended design: its levels were signed off one at
+  a time with `RECORD=1` on a build made from an empty folder (run 031),
+  not by one `make signoff RELEASE=1` under the release bars.
+- Top survivors 17 and 26 and slice survivor 2 have neither a case nor a
+  proof. 17 (the entry-8 record of slice 1's ingress loaded at the falling
+  edge) is equivalent without delays by reasoning only; a case for 26 with
+  a failing fill was tried and did not catch it (run 032, section 5). Top
+  survivors 3 and 28 change no output (28 proved).
+- The items still open from release 1.2, below, are unchanged by this
+  work except where run 032 gives new figures (Targets).
 
 ### Release 1.2
 
@@ -103,11 +112,11 @@ so the release is named by its commit.
 | lme_top | SIGNOFF PASS, 30 checks, lock, drc, mutants and record included | pass |
 | lme_top_eco, release bars | SIGNOFF PASS, 31 checks, lock, frozen, goals, drc, mutants and record included | pass |
 
-Commits after `518259a` change no layout, constraint or sign-off
-configuration. They make the variant kit's check extract without a coupling
+The commits between `518259a` and run 031 changed no layout, constraint
+or sign-off configuration. They made the variant kit's check extract without a coupling
 threshold (CI failed on it at `518259a`: one slice net read a ratio of
 1.1037 for 1.10, because coupling under the extractor's default threshold
-is left out of a net's total), add a testbench case that catches top mutant
+is left out of a net's total), added a testbench case that catches top mutant
 95, and a proof that top mutant 28 is equivalent (run 030).
 
 What changed since release 1.1 (run 024, commit `2d0c6a8`):
@@ -200,63 +209,57 @@ Open:
 
 ## Targets
 
-The table below holds the figures of release 1.2. Those of the mended
-design so far (run 031) are: slice setup +35.7 ps at SS and hold +11.6 ps
-at FF, slice ECO +34.3 / +12.6 ps, drop 0.30% VDD and 0.31% VSS at both,
-69.3 and 69.6 mW, mutants 28 of 30 and 18 of 20; top setup +62.9 ps at SS
-and hold +17.6 ps at FF from sign-off's slack check, and in the own checks
-on the routed top flat timing +34.6 ps setup at SS and +11.3 ps hold at FF
-in both modes. The rest of the table waits for the tops' sign-off.
-
-Figures of release 1.2 after the ECO, beside the base levels, all from run
-029 (`make signoff RELEASE=1` at commit `518259a`): sign-off's reports of
-the four levels and the project's own checks that the run made after each
-level. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
+Figures of the mended design from run 032 (`runs/032_signoff.rst`):
+sign-off's reports of the four levels (slices at commit `1d0aac3`, tops at
+`0f2ec90`, the same layouts) and the project's own checks that
+`make signoff-level` ran after each level, beside release 1.2 after the
+ECO (run 029, `make signoff RELEASE=1` at commit `518259a`). The kit-update
+ECO changed no cell, so the two columns of run 032 differ only by the kit's
+views. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
 derate and the uncertainty; SRAM figures rest on typical-only views and are
 estimates.
 
-| Target | Limit | After the ECO | Before the ECO | Release 1.1, after the ECO (run 024) |
+| Target | Limit | After the ECO (run 032) | Before the ECO (run 032) | Release 1.2, after the ECO (run 029) |
 |---|---|---|---|---|
-| Setup, sign-off, func | 0 ps at 909 ps | slice +29.9 / +121.0 / +166.1 ps at SS / TT / FF; top +58.4 / +168.0 / +223.5 ps | slice +35.8, top +62.2 ps at SS | slice +22.3, top +36.2 ps |
-| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,489.8 ps, top +811.1 ps at SS | slice +3,502.0, top +820.6 ps | slice +3,487.5, top +1,004.3 ps |
-| Hold, sign-off, both modes | 0 ps | slice +35.1 / +22.8 / +12.9 ps at SS / TT / FF; top +31.6 / +22.6 / +14.1 ps | slice +11.4, top +13.5 ps at FF | slice +13.1, top +19.5 ps |
-| Flat timing across both levels | 0 ps | func: setup +15.9 ps at SS, hold +11.1 ps at FF (shift +731.0 / +11.1 ps) | func +30.2 / +10.6 ps | +29.6 / +15.0 ps |
-| Slice input budgets, flat at FF | no input before its budget | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) | ring 34.7 ps (20), cfg 31.9 (5), stat 46.1 (20), drain 54.1 (30) | -- |
-| Insertion delay | at most 650 ps | 546.8 ps at most (slice flops, SS), 530.7 ps for the top's registers | 528.2 ps at most (slice flops, SS), 513.2 ps for the top's registers | 553.2 ps |
-| SLVT share | at most 35% | 4.5% of the block (slice 4.2%, top 6.5%) | 4.5% of the block (slice 4.2%, top 6.5%) | 3.2% |
+| Setup, sign-off, func | 0 ps at 909 ps | slice +34.3 / +127.3 / +168.8 ps at SS / TT / FF; top +33.4 / +161.6 / +217.5 ps | slice +35.7 / +128.9 / +172.3 ps; top +62.9 / +166.1 / +222.5 ps | slice +29.9, top +58.4 ps at SS |
+| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,491.6 ps, top +4,560.0 ps at SS | slice +3,500.1, top +4,617.4 ps | slice +3,489.8, top +811.1 ps |
+| Hold, sign-off, both modes | 0 ps | slice +29.2 / +22.4 / +12.6 ps at SS / TT / FF; top +55.5 / +33.7 / +19.0 ps | slice +27.1 / +21.4 / +11.6 ps; top +52.9 / +31.6 / +17.6 ps | slice +12.9, top +14.1 ps at FF |
+| Flat timing across both levels | 0 ps | func: setup +27.0 ps at SS, hold +12.3 ps at FF (shift +1,179.6 / +12.3 ps) | func: setup +34.6 ps at SS, hold +11.3 ps at FF (shift +1,218.3 / +11.3 ps) | func +15.9 / +11.1 ps |
+| Slice input budgets, flat at FF | no input before its budget | ring 39.0 ps (20), cfg 30.8 (5), stat 29.1 (20), drain 54.6 (30) | ring 40.1 ps (20), cfg 33.1 (5), stat 28.5 (20), drain 52.4 (30) | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) |
+| Insertion delay | at most 650 ps | 566.1 ps at most (slice flops, SS), 543.1 ps for the top's registers | 545.0 ps at most (slice flops, SS), 524.1 ps for the top's registers | 546.8 / 530.7 ps |
+| SLVT share | at most 35% | 3.0% of the block (slice 2.6%, top 5.4%) | 3.0% of the block (slice 2.6%, top 5.4%) | 4.5% |
 | Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same |
 | Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same |
-| Static drop, slice | 1% | 0.33% VDD, 0.31% VSS (sign-off) | 0.33% / 0.31% | 0.42% / 0.31% |
-| Static drop, top | 2% | 1.65% VDD, 1.91% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.64% / 1.90%; own solver 0.36% / 0.68% | 1.77% / 1.94% |
-| Static drop, block: slice plus top | 3% | at most 1.98% VDD, 2.22% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.97% / 2.21% | 2.19% / 2.25% |
-| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | none | none |
-| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (621,959 cells) | -- | 0 |
-| ECO changes | one cell in 1,000 added, resized or moved, none removed | slice none; top 8 added, 9 resized, 153 nets rerouted | -- | none |
+| Static drop, slice | 1% | 0.30% VDD, 0.31% VSS (sign-off) | 0.30% / 0.31% | 0.33% / 0.31% |
+| Static drop, top | 2% | 1.64% VDD, 1.90% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.63% VDD, 1.89% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.65% / 1.91% |
+| Static drop, block: slice plus top | 3% | at most 1.94% VDD, 2.20% VSS, a bound made by adding the slice's and the top's sign-off figures | at most 1.94% VDD, 2.19% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.98% / 2.22% |
+| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | none |
+| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (632,041 cells) | -- | none |
+| ECO changes | one cell in 1,000 added, resized or moved, none removed | none at either level: every scene was above its margins | -- | slice none; top 8 added, 9 resized, 153 nets rerouted |
 | Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same |
-| Power, sign-off | -- | slice 70.0 mW, block 433.7 mW; of each slice, 13.2 mW logic, 41.8 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.7 mW, block 431.8 mW | 69.9 / 433.4 mW |
-| Power, SRAMs at the specification's figures | -- | slice 28.2 mW, block 182.8 mW (sign-off's figure less the SRAM Liberty power) | slice 28.1 mW, block 181.8 mW | 28.1 / 182.6 mW |
+| Power, sign-off | -- | slice 69.59 mW, block 431.3 mW; of each slice, 12.76 mW logic, 41.83 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.33 mW, block 429.4 mW; 12.64 / 41.69 / 15.0 mW | slice 70.0, block 433.7 mW |
+| Power, SRAMs at the specification's figures | -- | slice 27.8 mW, block 180.3 mW (sign-off's figure less the SRAM Liberty power) | slice 27.6 mW, block 179.3 mW | slice 28.2, block 182.8 mW |
 | Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 17 of 20; top 27 of 30, 16 of 20 (a new draw at the changed AXI master); top 27 of 30, 17 of 20 at commit `a9b03c4` (run 030) | slice 29 / 17, top 27 / 16 | slice 29 / 17, top 28 / 16 |
-| Coverage | -- | slice 98.9% lines, 96.5% branches; top 98.9% and 96.9% | same | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 18 of 20; top 26 of 30, 16 of 20 | slice 29 / 18, top 26 / 16 | slice 29 / 17, top 27 / 16 |
+| Coverage | -- | slice 98.9% lines, 96.3% branches; top 98.9% / 96.8% | slice 98.9% / 96.3%, top 98.9% / 96.8% | slice 98.9 / 96.5%, top 98.9 / 96.9% |
 
 ## Size
 
 The specification estimates the block at about 306,000 placed instances and 78
-SRAM macros. The routed levels of release 1.2 hold the counts below (`make
-counts` on the build of run 029), each slice counted six times. Synthesis
-gave 60,663 cells a slice and 43,852 at the top.
+SRAM macros. The routed levels of the mended design hold the counts below
+(`make counts` on the build of run 032), each slice counted six times.
+Synthesis gave 60,690 cells a slice and 45,408 at the top.
 
 | Level | Instances | Without fill and taps | SRAM macros |
 |---|---|---|---|
-| slice | 476,385 | 89,647 | 13 |
-| top, its own cells | 1,377,361 | 84,069 | 0 |
-| block, six slices and the top | 4,235,671 | 621,951 | 78 |
+| slice | 472,347 | 91,286 | 13 |
+| top, its own cells | 1,378,592 | 84,325 | 0 |
+| block, six slices and the top | 4,212,674 | 632,041 | 78 |
 
-The slice's ECO changes no cell, and the top's adds or resizes 17 cells (8 buffers added, 9 cells resized)
-(`make eco-changes`). The block has about twice the estimated instances
-without fill and taps: each slice carries 19,201 registers, and scan, the
-clock trees and repair add about 29,000 cells to the 60,663 of synthesis
-(specification, section 7.1).
+The ECO changes no cell at either level (`make eco-changes`). The block has
+about twice the estimated instances without fill and taps: each slice
+carries 19,205 scan flops, and scan, the clock trees and repair add about
+30,600 cells to the 60,690 of synthesis (specification, section 7.1).
 
 ## Use
 
