@@ -263,8 +263,10 @@ unmapped address too, completes without wait states, apart from the waits of
 8.1 and 8.2. IDLE and BUSY transfers always get a zero-wait OKAY response,
 also in the first cycles after reset.
 
-``ahb_hreadyout`` is high while ``hresetn`` is low, unless a transfer was
-started while it was low, which AHB does not allow. Such a transfer ends
+After power-up, ``ahb_hreadyout`` is high while ``hresetn`` is low from the
+first rising edge of hclk, unless a transfer was started while it was low,
+which AHB does not allow. Before that edge its value is undefined; no
+transfer can be taken before it. Such a transfer ends
 after at most two wait states with OKAY, has no effect, and returns
 undefined read data. The fabric logic leaves reset on the third rising edge
 of hclk after ``hresetn`` rises. A transfer whose address phase comes after

@@ -88,7 +88,7 @@ its registers, and sends the whole configuration again once the core is out of
 reset. AHB transfers that need the core wait meanwhile with HREADYOUT low.
 
 A fabric reset alone clears the fabric registers, and HREADYOUT is high while
-it lasts. The core keeps running on its copy. After the reset the fabric side
+it lasts (3.6). The core keeps running on its copy. After the reset the fabric side
 reads every configuration register back from the core and only then ends the
 wait of the first AHB transfer.
 
@@ -257,8 +257,10 @@ Every NONSEQ or SEQ transfer to the block waits while the crossing is
 resending or reloading the configuration, and while the core is in reset.
 HREADYOUT is low only in the data phase of a NONSEQ or SEQ transfer that
 waits, so IDLE and BUSY transfers get a zero-wait OKAY response, also in the
-first cycles after reset. HREADYOUT is high while hresetn is low, unless a
-master starts a transfer then.
+first cycles after reset. While hresetn is low, HREADYOUT is high from the
+first rising edge of hclk after power-up, unless a master starts a transfer
+then (interface, section 7.1); busy_q and reset_phase_q have no asynchronous
+reset, so before that edge it can be low.
 
 An address phase at any edge after hresetn rises is accepted. While the
 fabric logic is still in reset, which ends on the third edge, the transfer is

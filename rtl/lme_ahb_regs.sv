@@ -163,8 +163,9 @@ module lme_ahb_regs
   // transfer begun as hresetn rises is served once the logic is ready.
   // Until the synchronizer's second stage (rst_early_n) releases, the hold
   // and the wait states need an address phase taken at the edge before, so
-  // HREADYOUT is high while hresetn is low, and neither the power-up value
-  // of busy_q nor a transfer cut by the reset can stall the bus.
+  // HREADYOUT is high while hresetn is low from the first hclk edge after
+  // power-up, and neither the power-up value of busy_q nor a transfer cut by
+  // the reset can stall the bus.
   logic              address_phase;
   logic [WORD_W-1:0] haddr_word;
   logic              busy_q;

@@ -33,8 +33,8 @@ What changed since release 1.2:
   walk starts another). A chain record write answered SLVERR or DECERR is
   sent again until OKAY, and the request is answered as without the error.
   Each insertion search keeps the LIMIT it started with. HREADYOUT is high
-  while hresetn is low and low only in the data phase of a transfer that
-  waits. In the configuration crossing each side sees the other side's reset
+  while hresetn is low, from the first hclk edge after power-up, and low
+  only in the data phase of a transfer that waits. In the configuration crossing each side sees the other side's reset
   pin through its own reset synchronizer and takes part in a handshake only
   once it has seen that view released, so a reset pulse of any width leaves
   no phase half done, and the response word has no reset. The top's two
