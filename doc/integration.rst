@@ -144,7 +144,8 @@ Each is asserted asynchronously inside the block and released on the third
 rising edge of its clock after the pin rises, so its clock must run for the
 release. Neither reset has a least low time in clock periods. A pulse is
 caught as long as it meets the minimum pulse width of the synchronizer flops'
-asynchronous clear (Ouessant-LME interface, section 8.2). The core's ready and
+asynchronous clear, and no configuration access issued before a pulse of
+either reset is carried out after it (Ouessant-LME interface, section 8.2). The core's ready and
 valid outputs fall as soon as rst_n falls. The resets are listed below.
 
 .. table:: Resets

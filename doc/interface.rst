@@ -479,8 +479,10 @@ the other domain's reset pin through a reset synchronizer of its own, which
 the pin clears asynchronously, so a pulse of any width is caught as long as it
 meets the minimum pulse width of the flops' asynchronous clear. Each domain
 takes part in a configuration handshake only after a two-flop synchronizer
-shows that the other domain's view of its reset has been released. No access
-issued before a reset is therefore carried out after it.
+shows that the other domain's view of its reset has been released, and after
+a reset of the other domain it takes no handshake level that was raised
+before that reset. No access issued before a reset is therefore carried out
+after it, whatever the width of the pulse.
 
 8.3 Drain
 ---------

@@ -110,8 +110,15 @@ request or acknowledge and returns to idle. Each side's view is sent back to
 the other side through a two-flop lme_sync. A side takes part in a handshake
 (the fabric side starts a request, the core side accepts one) only after it
 has seen, since its own reset, the other side's view of that reset released.
-No request issued before a reset is therefore carried out after it, whatever
-the width of the reset pulse. The core side's response word and flag
+The core side's view of a short fabric reset can be released before its
+synchronized request shows the request that the fabric reset dropped, so
+after its view of a fabric reset the core side accepts a request only once it
+has seen the synchronized request low (``req_low_c``). The fabric side starts
+a request only while its synchronized acknowledge is low; an acknowledge
+raised before a core reset shows there by the hclk edge at which the fabric
+side's view of that reset is released, two edges before it can start a
+request. No request issued before a reset is therefore carried out after it,
+whatever the width of the reset pulse. The core side's response word and flag
 (``rsp_data_q``, ``rsp_configured_q``) have no reset, so they stay stable
 through a core reset while the fabric side may still see the acknowledge.
 

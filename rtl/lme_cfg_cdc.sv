@@ -378,9 +378,16 @@ module lme_cfg_cdc
   // The mirror of the fabric side: the core side sees the fabric reset pin
   // through its own synchronizer, and takes a request only once the fabric
   // side's view of the core reset has been released since the core reset.
+  // Its view of a short fabric reset can end before req_c shows the request
+  // dropped by that reset, so after a fabric reset it also waits until it
+  // has seen req_c low (req_low_c). The fabric side needs no such flag: an
+  // acknowledge raised before a core reset shows in ack_h by the third hclk
+  // edge after the pin rises, where its view of the core reset is released,
+  // and it starts a request only two edges later and only with ack_h low.
   logic fabric_reset_c_n;
   logic core_view_c;
   logic core_armed;
+  logic req_low_c;
 
   lme_reset_sync u_fabric_reset_c (
     .clk         (clk),
@@ -412,6 +419,17 @@ module lme_cfg_cdc
       core_armed <= 1'b0;
     end else if (!core_view_c) begin
       core_armed <= 1'b1;
+    end
+  end
+
+  // After a core reset core_armed guards the request, and u_req_c starts low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_low_c <= 1'b1;
+    end else if (fabric_reset_c) begin
+      req_low_c <= 1'b0;
+    end else if (!req_c) begin
+      req_low_c <= 1'b1;
     end
   end
 
@@ -461,7 +479,7 @@ module lme_cfg_cdc
       end else begin
         case (core_state)
           C_IDLE: begin
-            if (req_c && core_armed) begin
+            if (req_c && core_armed && req_low_c) begin
               core_state <= C_EXEC;
             end
           end

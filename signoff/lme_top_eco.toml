@@ -1009,7 +1009,7 @@ reason = "level request, acknowledge and configured flag of the four-phase confi
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.u_core_reset_h.stages", "u_cdc.u_fabric_reset_c.stages"]
-reason = "each side's view of the other side's reset pin, cleared by the pin at once and sent back through a two-flop synchronizer; a side takes part in a handshake only after it has seen that view released since its own reset, so a reset pulse of any width leaves no handshake phase half done"
+reason = "each side's view of the other side's reset pin, cleared by the pin at once and sent back through a two-flop synchronizer; a side takes part in a handshake only after it has seen that view released since its own reset, and after the other side's reset it takes no request or acknowledge raised before that reset (the core side waits to see the request low, the fabric side starts only with the acknowledge low), so a reset pulse of any width leaves no handshake phase half done"
 
 # Held words of the handshake, taken only once the synchronized level selects them
 [[crossing]]

@@ -1757,6 +1757,126 @@ module lme_tb;
     reload_heads();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Short fabric resets at the end of a resend and under held writes
+  // ---------------------------------------------------------------------------
+  // With hresetn alone the core keeps its configuration and its ports stay
+  // open (interface 8.2). open_watch counts the clk edges at which a port is
+  // closed while no request is presented and the core is not in reset.
+  bit open_watch  = 1'b0;
+  int open_misses = 0;
+
+  always @(posedge clk) begin
+    if (open_watch && rst_n && req_ready !== '1) open_misses++;
+  end
+
+  // Reads back every register after one hresetn pulse: STATUS waits for the
+  // reload, TABLE holds table_value(limit) or, after a cut TABLE write, the
+  // written LIMIT, and the ports stayed open.
+  task automatic check_after_fabric_pulse(input string name, input real width, input real offset,
+                                          input int cut_limit);
+    logic [31:0] word;
+    real         taken;
+    read_configured(name, 0.0, taken);
+    reg_read(REG_TABLE, word);
+    if (word !== table_value(cfg_limit) && !(cut_limit >= 0 && word === table_value(cut_limit))) begin
+      fail($sformatf("%s: TABLE reads %h after an hresetn pulse of %0.2f ns at %0.2f ns, expected %h%s (interface 8.2)",
+                     name, word, width, offset, table_value(cfg_limit),
+                     cut_limit >= 0 ? $sformatf(" or the cut write's %h", table_value(cut_limit)) : ""));
+    end
+    if (cut_limit >= 0) begin
+      reg_write(REG_TABLE, table_value(cfg_limit));
+    end
+    reg_expect(REG_CONTROL, 32'd0, $sformatf("%s: CONTROL after an hresetn pulse of %0.2f ns at %0.2f ns", name, width, offset));
+    check_configuration($sformatf("in case %s, after an hresetn pulse of %0.2f ns at %0.2f ns", name, width, offset));
+    if (open_misses != 0) begin
+      fail($sformatf("%s: req_ready low at %0d clk edges after an hresetn pulse of %0.2f ns at %0.2f ns, while the core must keep running on its configuration (interface 8.2)",
+                     name, open_misses, width, offset));
+    end
+  endtask
+
+  // Landed pulse: an rst_n pulse makes the block send its configuration
+  // again, and every req_ready rises once it has landed. An hresetn pulse of
+  // 0.2 to 1.5 ns then starts 0.1 to 0.3 ns after the first to fourth hclk
+  // edge from there, while the fabric side may still wait for the
+  // acknowledge of the last access of the resend.
+  task automatic case_landed_pulses();
+    real widths [4];
+    widths = '{0.2, 0.5, 1.0, 1.5};
+    for (int trial = 0; trial < 16; trial++) begin
+      real width;
+      real offset;
+      real opened;
+      width = widths[trial % 4];
+      @(posedge clk);
+      #(period_ns * 0.35);
+      pulse_core(period_ns);
+      do @(posedge clk); while (req_ready !== '1);
+      opened = $realtime;
+      open_misses = 0;
+      open_watch  = 1'b1;
+      repeat (trial / 4 + 1) @(posedge hclk);
+      #(0.1 + 0.1 * (trial % 3));
+      clear_of_checks(last_clk_rise, period_ns);
+      offset  = $realtime - opened;
+      hresetn = 1'b0;
+      #(width);
+      hresetn = 1'b1;
+      check_after_fabric_pulse("Landed pulse", width, offset, -1);
+      open_watch = 1'b0;
+    end
+    $display("TB case Landed pulse: 16 hresetn pulses after the ports opened at the end of a resend");
+    reload_heads();
+  endtask
+
+  // Write pulse: a register write held in the crossing is cut by an hresetn
+  // pulse of 0.2 to 1.5 ns, 0.2 ns and then every 0.7 ns further from the
+  // write's address phase, past its end. Odd trials write TABLE with LIMIT
+  // 3, which may have landed before the pulse or not; even trials write a
+  // slice register with the value it holds.
+  task automatic case_write_pulses();
+    real widths [4];
+    real span;
+    int  trial;
+    widths = '{0.2, 0.5, 1.0, 1.5};
+
+    // an undisturbed TABLE write sets the span
+    @(posedge hclk);
+    span = $realtime;
+    reg_write(REG_TABLE, table_value(cfg_limit));
+    span = $realtime - span + HCLK_PERIOD_NS;
+
+    for (trial = 0; 0.2 + 0.7 * trial < span; trial++) begin
+      real width;
+      real start;
+      real offset;
+      int  s;
+      int  n;
+      width = widths[trial % 4];
+      s     = (trial / 2) % SLICES;
+      n     = (trial / 2) % 6;
+      open_misses = 0;
+      open_watch  = 1'b1;
+      @(posedge hclk);
+      start = $realtime;
+      fork
+        if (trial % 2) reg_write(REG_TABLE, table_value(3));
+        else reg_write(slice_reg(s, n), config_value(s, n));
+        begin
+          #(0.2 + 0.7 * trial);
+          clear_of_checks(start, HCLK_PERIOD_NS);
+          offset  = $realtime - start;
+          hresetn = 1'b0;
+          #(width);
+          hresetn = 1'b1;
+        end
+      join
+      check_after_fabric_pulse("Write pulse", width, offset, trial % 2 ? 3 : -1);
+      open_watch = 1'b0;
+    end
+    $display("TB case Write pulse: %0d hresetn pulses across register writes of a %0.1f ns span", trial, span);
+  endtask
+
   task automatic cases_fabric_rules();
     case_reset_idle();
     case_reset_transfer();
@@ -1765,6 +1885,8 @@ module lme_tb;
     measure_resend();
     case_read_pulses(0.5);
     case_resend_pulses(8.0);
+    case_landed_pulses();
+    case_write_pulses();
 
     if (idle_waits != 0) begin
       fail($sformatf("%0d hclk edges in the run with HREADYOUT low outside the data phase of a NONSEQ or SEQ transfer (interface 7.1)", idle_waits));
@@ -3308,7 +3430,8 @@ module lme_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("max_cycles=%d", max_cycles));
+    // the reset run's pulse cases reload the configuration some 50 times
+    if (!$value$plusargs("max_cycles=%d", max_cycles) && test_name == "resets") max_cycles = 320000;
     rng = new(seed);
     foreach (port_outstanding[p]) begin
       ring_head[p]        = 0;
