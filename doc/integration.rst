@@ -12,9 +12,17 @@ closed at 909 ps at the SS corner (0.63 V, 100 C). Its die is 644.976 x
 to M6 and the top on M1 to M7. M8 and M9 carry the top's power grid, which
 is fed from the chip's bump array.
 
-The design to integrate is that of commit ``1d0aac3`` and later, whose
+The design to integrate is that of commit ``8e43c58`` and later, whose
 drain, chain record, LIMIT, HREADYOUT and reset crossing rules follow the
-Ouessant-LME interface as it now stands. The levels to integrate are the
+Ouessant-LME interface as it now stands. Its top is laid out at commit
+``70f2cb8`` (run 033) and is not yet signed off: sign-off of the top passed
+every check but levels, and the ECO top has no complete run. Run 033's
+figures of the new top are setup +68.8 ps at SS, hold +11.8 ps at FF,
+429.4 mW and a static drop of 1.63% VDD and 1.89% VSS; flat timing reads
++34.6 ps of setup and +6.2 ps of hold, and the largest insertion delay is
+549.9 ps at SS. The tables below give run 032's figures, whose slice is
+the one of main and whose top differs from main's only by the crossing
+mend and its layout. The levels to integrate are the
 ECO levels, lme_slice_eco and lme_top_eco (section 9), after the kit update
 of the specification, section 6.12. In run 032 all four levels gave SIGNOFF
 PASS with their lock checks, one level at a time, and ``make handoff``

@@ -38,20 +38,20 @@ lme_top,bench_cycles,7936
 lme_top,bench_lanes,1
 lme_top,bench_lookups_per_kcycle,3000
 lme_top,bench_random_lookups_per_kcycle,2454
-lme_top,cell_area_um2,11437.2
+lme_top,cell_area_um2,11572.1
 lme_top,core_area_um2,51408.1
 lme_top,die_area_um2,311369
-lme_top,excepted_endpoints,8936
+lme_top,excepted_endpoints,8938
 lme_top,exceptions,15
-lme_top,hold_slack_ns,0.01763
+lme_top,hold_slack_ns,0.011802
 lme_top,lookups_per_lane_kcycle,3000
 lme_top,max_delays_ns,17.727
 lme_top,period_ns,0.909
-lme_top,power_mw,429.436
-lme_top,setup_slack_ns,0.06289
-lme_top,synth_cells,45408
-lme_top,timed_endpoints,68782
-lme_top,wire_length_um,1.24755e+06
+lme_top,power_mw,429.408
+lme_top,setup_slack_ns,0.068799
+lme_top,synth_cells,44852
+lme_top,timed_endpoints,68786
+lme_top,wire_length_um,1.24846e+06
 lme_top_eco,bench_bulk_writes_per_kcycle,363
 lme_top_eco,bench_cycles,7936
 lme_top_eco,bench_lanes,1

@@ -11,20 +11,23 @@ times, and the top. After its first sign-off it was carried by ECO onto the
 kit update of the specification, section 6.12 (banned cells, 10% more wire
 capacitance on M1 to M7).
 
-![Top level of the mended design after the kit-update ECO, routed, from its GDS (run 031, commit 68729c1; make top-picture on that build)](runs/img/031_top_eco_routed.png)
+![Top level of the mended design after the kit-update ECO, routed, from its GDS (run 033, commit 70f2cb8; make top-picture on that build)](runs/img/033_top_eco_routed.png)
 
 ## State of main
 
-Main carries the mended port rules of run 031 (`runs/031_port_rules.rst`)
-on top of release 1.2, laid out again at both levels and signed off at all
-four in run 032 (`runs/032_signoff.rst`): lme_slice and lme_slice_eco at
-commit `1d0aac3`, lme_top and lme_top_eco at commit `0f2ec90`, all on the
-layouts of commit `68729c1` (the commits after it change the bench and the
-documents only). The figures below and in `doc/integration.rst` come from
-run 032, and its hand-off package is listed in `runs/032_manifest.txt`
-(`make handoff` on the same build). Release 1.2, commit `518259a`, is still
-the last release made by a release run (`make signoff RELEASE=1`); see
-Open.
+Main carries the configuration-crossing mend of run 033
+(`runs/033_fabric_pulse.rst`) on top of the port rules of run 031 and
+release 1.2. Run 033 laid out the top again (layouts of commit `70f2cb8`;
+the slice's layout is that of run 031, commit `68729c1`) and ran sign-off
+at `70f2cb8`. **The mended design is not signed off:** lme_top passed every
+check but levels, which failed because the slice's own sign-off of run 032
+read the RTL before the mend (the slice is tested by the top's bench, so
+its report covers every RTL file), and lme_top_eco has no complete run.
+lme_slice and lme_slice_eco were signed off again at `70f2cb8` (SIGNOFF
+PASS, the same figures as run 032), so a top run now finds their reports. The figures below and in `doc/integration.rst` are run 033's
+for the top where given, and run 032's otherwise. Release 1.2, commit
+`518259a`, is the last release made by a release run
+(`make signoff RELEASE=1`); see Open.
 
 What changed since release 1.2:
 
@@ -39,6 +42,22 @@ What changed since release 1.2:
   once it has seen that view released, so a reset pulse of any width leaves
   no phase half done, and the response word has no reset. The top's two
   crossing waivers name the new synchronizers and give reasons that hold.
+- RTL (`8e43c58`). After its view of a fabric reset, the configuration
+  crossing's core side takes a request only once it has seen the request
+  low, so an hresetn pulse shorter than an hclk period no longer makes the
+  core carry out the fabric side's held request again (a LANDED so cleared
+  CONFIGURED, and the fabric side then sent its reset values). The top's
+  reset-view crossing waiver gives the rule in its reason.
+- Bench (`8e43c58`). Cases Landed pulse (hresetn pulses of 0.2 to 1.5 ns
+  in the first four hclk cycles after the ports open at the end of a
+  resend) and Write pulse (the same pulses across held register writes),
+  each with every register read back. Landed pulse failed on the RTL of
+  `8f5e642` and passes now; all twelve runs pass.
+- Layout (`70f2cb8`). The top's flow runs a second hold repair after
+  global routing, with room for 30% new buffers, since the first stopped
+  at its 20% cap and left one AXI skid input 9 ps short of hold after
+  routing. The top is new; the kit-update ECO finds every scene above its
+  margins and changes nothing.
 - Bench (`bfbc032`, `bbb34e9`, `2b3a4b7`, `1d0aac3`). Cases Late, Record,
   Lower n, Reset idle, Release idle, Reset and Release transfer, Fabric
   pulse, Read pulse and Resend pulse each failed on the RTL of release 1.2
@@ -46,14 +65,15 @@ What changed since release 1.2:
   CONFIGURED shows the fabric side) and Last set (DRAIN cleared while every
   walk waits at table-2 set 254) were added for the mutants check. All
   twelve runs pass.
-- Documents (`38860ae`, `0f2ec90`). The interface gives the clock ratio
+- Documents (`38860ae`, `0f2ec90`, `8a557e0`). The interface gives the clock ratio
   (any), the least low time of the resets (none in clock periods), real-time
   order across ports, unmapped reads, when a new LIMIT applies and that
   BITS, the bases and the table must not change between core resets; the
   specification gives the slice's cfg_addr order, the repaired drain,
   record, LIMIT, HREADYOUT and crossing rules, the top's 30 ps hold margin
   with its reason, and the top's port input delay in repair and padded
-  reset clear pins (section 6.8).
+  reset clear pins (section 6.8); HREADYOUT is high in reset from the
+  first hclk edge after power-up (interface 7.1).
 - Layout (`68729c1`). The top's repair after global routing takes the port
   inputs' minimum input delay 20 ps lower, so the port skid registers, whose
   gated clock is routed about 20 ps later than estimated, keep their hold;
@@ -63,36 +83,48 @@ What changed since release 1.2:
   (`make eco-changes`). No ECO script or patch of release 1.2 is left
   unused: the closure and kit-update stages are the same scripts.
 
-| Level | Run 032 verdict | Commit | Own checks |
+| Level | Verdict of main's layouts | Commit | Own checks |
 |---|---|---|---|
-| lme_slice | SIGNOFF PASS, 28 checks, lock and record included | `1d0aac3` | pass |
-| lme_slice_eco | SIGNOFF PASS, 29 checks, lock, frozen, goals and record included | `1d0aac3` | pass |
-| lme_top | SIGNOFF PASS, 29 checks, lock, crossings, drc, mutants and record included | `0f2ec90` | pass |
-| lme_top_eco | SIGNOFF PASS, 30 checks, lock, frozen, goals, crossings, drc, mutants and record included | `0f2ec90` | pass |
+| lme_slice | SIGNOFF PASS, run 033: 28 checks, lock and record included; figures as in run 032 | `70f2cb8` | pass |
+| lme_slice_eco | SIGNOFF PASS, run 033: 29 checks, lock, frozen, goals and record included; figures as in run 032 | `70f2cb8` | pass |
+| lme_top | SIGNOFF FAIL, run 033: 28 checks passed, lock, crossings, drc and mutants among them; levels failed, since the slice's report of run 032 predates the RTL of `8e43c58` | `70f2cb8` | pass |
+| lme_top_eco | no complete run (run 033: stopped or killed for memory beside the top, or without the slice ECO's report) | `70f2cb8` | pass, apart from the grid drop, which needs its sign-off report |
 
 Closed:
 
-- The four faults at the ports and the two crossing waivers (RTL, bench and
-  documents above), and the seven gaps and two wrong statements of the
-  interface and specification.
-- The new layout of both levels and the sign-off of all four levels (run
-  032), with the crossing check on the corrected waivers and the figures
-  recorded in `runs/signoff.csv`.
-- Slice survivor 5 of the current draw, caught by case Last set; the slices'
-  mutants check reads 29 of 30 and 18 of 20.
+- The short fabric reset (run 033): after its view of a fabric reset the
+  crossing's core side takes no request until it has seen it low, so no
+  request that the fabric side held before an hresetn pulse of any width
+  is carried out after it, and the core keeps its configuration. Case
+  Landed pulse failed on `8f5e642` and passes; the reset-view waiver's
+  reason states the rule. The fabric side was read for the mirror case and
+  needs no change (run 033, section 2).
+- HREADYOUT at power-up: interface 7.1 states that it is high in reset
+  from the first hclk edge, and specification 3.6 refers to it.
+- The new top layout, equivalent to the RTL, with the second hold pass after
+  global routing; the kit-update ECO changes nothing on it.
+- The four faults at the ports, the two crossing waivers and the interface's
+  gaps of run 031, and slice survivor 5 (run 032).
 
 Open:
 
-- No release run of the mended design: its levels were signed off one at
-  a time with `RECORD=1` on a build made from an empty folder (run 031),
-  not by one `make signoff RELEASE=1` under the release bars.
+- lme_top and lme_top_eco are not signed off on the mended design. The top
+  passed every check but levels (run 033, section 5), and the slices'
+  reports that levels reads are now on the mended RTL. Each top
+  needs a run alone: two side by side exceed the machine's memory.
+- The top's flat hold at FF is +6.2 ps (run 032: +11.3 ps), on the AXI
+  read skid inputs.
+- No release run of the mended design, and no `make handoff` of the new
+  top; the hand-off package of run 032 holds the old top.
 - Top survivors 17 and 26 and slice survivor 2 have neither a case nor a
   proof. 17 (the entry-8 record of slice 1's ingress loaded at the falling
   edge) is equivalent without delays by reasoning only; a case for 26 with
   a failing fill was tried and did not catch it (run 032, section 5). Top
   survivors 3 and 28 change no output (28 proved).
+- Case Write pulse cannot tell a cut write carried out before an hresetn
+  pulse from one carried out after it (tb/README.rst, section 7).
 - The items still open from release 1.2, below, are unchanged by this
-  work except where run 032 gives new figures (Targets).
+  work except where runs 032 and 033 give new figures (Targets).
 
 ### Release 1.2
 
@@ -209,6 +241,10 @@ Open:
 
 ## Targets
 
+The last column gives the new top of run 033 (`runs/033_fabric_pulse.rst`,
+layout of commit `70f2cb8`), whose sign-off failed only its levels check
+(section State of main); its ECO level has no complete sign-off run. The
+other columns are of run 032, whose top layout main no longer builds.
 Figures of the mended design from run 032 (`runs/032_signoff.rst`):
 sign-off's reports of the four levels (slices at commit `1d0aac3`, tops at
 `0f2ec90`, the same layouts) and the project's own checks that
@@ -219,42 +255,43 @@ views. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
 derate and the uncertainty; SRAM figures rest on typical-only views and are
 estimates.
 
-| Target | Limit | After the ECO (run 032) | Before the ECO (run 032) | Release 1.2, after the ECO (run 029) |
-|---|---|---|---|---|
-| Setup, sign-off, func | 0 ps at 909 ps | slice +34.3 / +127.3 / +168.8 ps at SS / TT / FF; top +33.4 / +161.6 / +217.5 ps | slice +35.7 / +128.9 / +172.3 ps; top +62.9 / +166.1 / +222.5 ps | slice +29.9, top +58.4 ps at SS |
-| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,491.6 ps, top +4,560.0 ps at SS | slice +3,500.1, top +4,617.4 ps | slice +3,489.8, top +811.1 ps |
-| Hold, sign-off, both modes | 0 ps | slice +29.2 / +22.4 / +12.6 ps at SS / TT / FF; top +55.5 / +33.7 / +19.0 ps | slice +27.1 / +21.4 / +11.6 ps; top +52.9 / +31.6 / +17.6 ps | slice +12.9, top +14.1 ps at FF |
-| Flat timing across both levels | 0 ps | func: setup +27.0 ps at SS, hold +12.3 ps at FF (shift +1,179.6 / +12.3 ps) | func: setup +34.6 ps at SS, hold +11.3 ps at FF (shift +1,218.3 / +11.3 ps) | func +15.9 / +11.1 ps |
-| Slice input budgets, flat at FF | no input before its budget | ring 39.0 ps (20), cfg 30.8 (5), stat 29.1 (20), drain 54.6 (30) | ring 40.1 ps (20), cfg 33.1 (5), stat 28.5 (20), drain 52.4 (30) | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) |
-| Insertion delay | at most 650 ps | 566.1 ps at most (slice flops, SS), 543.1 ps for the top's registers | 545.0 ps at most (slice flops, SS), 524.1 ps for the top's registers | 546.8 / 530.7 ps |
-| SLVT share | at most 35% | 3.0% of the block (slice 2.6%, top 5.4%) | 3.0% of the block (slice 2.6%, top 5.4%) | 4.5% |
-| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same |
-| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same |
-| Static drop, slice | 1% | 0.30% VDD, 0.31% VSS (sign-off) | 0.30% / 0.31% | 0.33% / 0.31% |
-| Static drop, top | 2% | 1.64% VDD, 1.90% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.63% VDD, 1.89% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.65% / 1.91% |
-| Static drop, block: slice plus top | 3% | at most 1.94% VDD, 2.20% VSS, a bound made by adding the slice's and the top's sign-off figures | at most 1.94% VDD, 2.19% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.98% / 2.22% |
-| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | none |
-| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (632,041 cells) | -- | none |
-| ECO changes | one cell in 1,000 added, resized or moved, none removed | none at either level: every scene was above its margins | -- | slice none; top 8 added, 9 resized, 153 nets rerouted |
-| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same |
-| Power, sign-off | -- | slice 69.59 mW, block 431.3 mW; of each slice, 12.76 mW logic, 41.83 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.33 mW, block 429.4 mW; 12.64 / 41.69 / 15.0 mW | slice 70.0, block 433.7 mW |
-| Power, SRAMs at the specification's figures | -- | slice 27.8 mW, block 180.3 mW (sign-off's figure less the SRAM Liberty power) | slice 27.6 mW, block 179.3 mW | slice 28.2, block 182.8 mW |
-| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 18 of 20; top 26 of 30, 16 of 20 | slice 29 / 18, top 26 / 16 | slice 29 / 17, top 27 / 16 |
-| Coverage | -- | slice 98.9% lines, 96.3% branches; top 98.9% / 96.8% | slice 98.9% / 96.3%, top 98.9% / 96.8% | slice 98.9 / 96.5%, top 98.9 / 96.9% |
+| Target | Limit | After the ECO (run 032) | Before the ECO (run 032) | Release 1.2, after the ECO (run 029) | Top before the ECO, run 033 (FAIL on levels alone) |
+|---|---|---|---|---|---|
+| Setup, sign-off, func | 0 ps at 909 ps | slice +34.3 / +127.3 / +168.8 ps at SS / TT / FF; top +33.4 / +161.6 / +217.5 ps | slice +35.7 / +128.9 / +172.3 ps; top +62.9 / +166.1 / +222.5 ps | slice +29.9, top +58.4 ps at SS | +68.8 / +175.4 / +228.9 ps at SS / TT / FF |
+| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,491.6 ps, top +4,560.0 ps at SS | slice +3,500.1, top +4,617.4 ps | slice +3,489.8, top +811.1 ps | +4,155.9 ps at SS |
+| Hold, sign-off, both modes | 0 ps | slice +29.2 / +22.4 / +12.6 ps at SS / TT / FF; top +55.5 / +33.7 / +19.0 ps | slice +27.1 / +21.4 / +11.6 ps; top +52.9 / +31.6 / +17.6 ps | slice +12.9, top +14.1 ps at FF | +38.2 / +22.4 / +11.8 ps at SS / TT / FF |
+| Flat timing across both levels | 0 ps | func: setup +27.0 ps at SS, hold +12.3 ps at FF (shift +1,179.6 / +12.3 ps) | func: setup +34.6 ps at SS, hold +11.3 ps at FF (shift +1,218.3 / +11.3 ps) | func +15.9 / +11.1 ps | func: setup +34.6 ps at SS, hold +6.2 ps at FF (shift +871.5 / +6.2 ps) |
+| Slice input budgets, flat at FF | no input before its budget | ring 39.0 ps (20), cfg 30.8 (5), stat 29.1 (20), drain 54.6 (30) | ring 40.1 ps (20), cfg 33.1 (5), stat 28.5 (20), drain 52.4 (30) | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) | ring 48.2 ps (20), cfg 33.8 (5), stat 38.3 (20), drain 76.7 (30) |
+| Insertion delay | at most 650 ps | 566.1 ps at most (slice flops, SS), 543.1 ps for the top's registers | 545.0 ps at most (slice flops, SS), 524.1 ps for the top's registers | 546.8 / 530.7 ps | 549.9 ps at most (slice flops, SS), 539.2 ps for the top's registers |
+| SLVT share | at most 35% | 3.0% of the block (slice 2.6%, top 5.4%) | 3.0% of the block (slice 2.6%, top 5.4%) | 4.5% | 3.0% of the block (slice 2.6%, top 5.4%) |
+| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same | the same |
+| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same | the same |
+| Static drop, slice | 1% | 0.30% VDD, 0.31% VSS (sign-off) | 0.30% / 0.31% | 0.33% / 0.31% | -- (slice unchanged) |
+| Static drop, top | 2% | 1.64% VDD, 1.90% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.63% VDD, 1.89% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.65% / 1.91% | 1.63% VDD, 1.89% VSS (sign-off); 0.36% and 0.68% in the own solver |
+| Static drop, block: slice plus top | 3% | at most 1.94% VDD, 2.20% VSS, a bound made by adding the slice's and the top's sign-off figures | at most 1.94% VDD, 2.19% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.98% / 2.22% | at most 1.94% VDD, 2.20% VSS (bound) |
+| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | none | top: none, on 637 of 3,185 windows |
+| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (632,041 cells) | -- | none | -- |
+| ECO changes | one cell in 1,000 added, resized or moved, none removed | none at either level: every scene was above its margins | -- | slice none; top 8 added, 9 resized, 153 nets rerouted | none: every scene of the new top above its margins (make eco-changes) |
+| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same | same |
+| Power, sign-off | -- | slice 69.59 mW, block 431.3 mW; of each slice, 12.76 mW logic, 41.83 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.33 mW, block 429.4 mW; 12.64 / 41.69 / 15.0 mW | slice 70.0, block 433.7 mW | block 429.4 mW (the top's own 13.4 mW) |
+| Power, SRAMs at the specification's figures | -- | slice 27.8 mW, block 180.3 mW (sign-off's figure less the SRAM Liberty power) | slice 27.6 mW, block 179.3 mW | slice 28.2, block 182.8 mW | -- |
+| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 18 of 20; top 26 of 30, 16 of 20 | slice 29 / 18, top 26 / 16 | slice 29 / 17, top 27 / 16 | top 26 of 30, 16 of 20 |
+| Coverage | -- | slice 98.9% lines, 96.3% branches; top 98.9% / 96.8% | slice 98.9% / 96.3%, top 98.9% / 96.8% | slice 98.9 / 96.5%, top 98.9 / 96.9% | top 98.9% / 96.8% |
 
 ## Size
 
 The specification estimates the block at about 306,000 placed instances and 78
 SRAM macros. The routed levels of the mended design hold the counts below
-(`make counts` on the build of run 032), each slice counted six times.
-Synthesis gave 60,690 cells a slice and 45,408 at the top.
+(`make counts` on the build of run 033: the slice of run 032 and the new
+top), each slice counted six times. Synthesis gave 60,690 cells a slice and
+44,852 at the top.
 
 | Level | Instances | Without fill and taps | SRAM macros |
 |---|---|---|---|
 | slice | 472,347 | 91,286 | 13 |
-| top, its own cells | 1,378,592 | 84,325 | 0 |
-| block, six slices and the top | 4,212,674 | 632,041 | 78 |
+| top, its own cells | 1,375,940 | 86,207 | 0 |
+| block, six slices and the top | 4,210,022 | 633,923 | 78 |
 
 The ECO changes no cell at either level (`make eco-changes`). The block has
 about twice the estimated instances without fill and taps: each slice
