@@ -15,21 +15,15 @@ is fed from the chip's bump array.
 The design to integrate is that of commit ``8e43c58`` and later, whose
 drain, chain record, LIMIT, HREADYOUT and reset crossing rules follow the
 Ouessant-LME interface as it now stands. Its top is laid out at commit
-``70f2cb8`` (run 033) and is not yet signed off: sign-off of the top passed
-every check but levels, and the ECO top has no complete run. Run 033's
-figures of the new top are setup +68.8 ps at SS, hold +11.8 ps at FF,
-429.4 mW and a static drop of 1.63% VDD and 1.89% VSS; flat timing reads
-+34.6 ps of setup and +6.2 ps of hold, and the largest insertion delay is
-549.9 ps at SS. The tables below give run 032's figures, whose slice is
-the one of main and whose top differs from main's only by the crossing
-mend and its layout. The levels to integrate are the
-ECO levels, lme_slice_eco and lme_top_eco (section 9), after the kit update
-of the specification, section 6.12. In run 032 all four levels gave SIGNOFF
-PASS with their lock checks, one level at a time, and ``make handoff``
-packaged their views from the same build (``runs/032_manifest.txt``); the
-figures below come from that run. The block's last release made by a release
-run under the release bars is 1.2, commit ``518259a`` (run 029), which
-differs from the design above in those five rules.
+``70f2cb8`` and its slice at ``68729c1``. In run 033 all four levels gave
+SIGNOFF PASS on those layouts with their lock checks, one level at a time,
+and ``make handoff`` packaged their views from the same build
+(``runs/033_manifest.txt``); the figures below come from that run. The
+levels to integrate are the ECO levels, lme_slice_eco and lme_top_eco
+(section 9), after the kit update of the specification, section 6.12. The
+block's last release made by a release run under the release bars is 1.2,
+commit ``518259a`` (run 029), which differs from the design above in those
+five rules.
 
 Release 1.1 differed from 1.0
 in the chip's bump array (section 6.1). Release 1.2 changed the block's
@@ -94,19 +88,19 @@ The block's own clock tree runs from each clock pin to every flop and SRAM
 pin, the slices' included, and must take at most 650 ps (specification,
 section 6.8). The clock climbs on M7 from the south pin to the spine's
 centre, and the top balances its own registers to the mean arrival at the
-slices' registers. The routed levels of run 032 gave the largest insertion
+slices' registers. The routed levels of run 033 gave the largest insertion
 delays below, from the flat timing of both levels, before and after the
 kit-update ECO.
 
-.. table:: Insertion delay of clk, run 032
+.. table:: Insertion delay of clk, run 033
 
    ===============================  ========  ========  ========
    Sinks                            SS        TT        FF
    ===============================  ========  ========  ========
-   Slice flops and SRAMs            545.0 ps  408.6 ps  335.7 ps
-   Top registers                    524.1 ps  393.7 ps  320.1 ps
-   Slice flops and SRAMs, ECO       566.1 ps  425.3 ps  351.0 ps
-   Top registers, ECO               543.1 ps  408.0 ps  332.1 ps
+   Slice flops and SRAMs            549.9 ps  414.0 ps  340.8 ps
+   Top registers                    539.2 ps  409.4 ps  336.7 ps
+   Slice flops and SRAMs, ECO       571.4 ps  430.8 ps  356.5 ps
+   Top registers, ECO               557.5 ps  423.1 ps  348.2 ps
    ===============================  ========  ========  ========
 
 The arrivals at the slices' clock pins and the mean arrivals at both levels'
@@ -214,7 +208,7 @@ M9 strap of the rail that passes under a pad is a feed point, 441 on VDD and
 408 on VSS with the M9 pitch of release 1.2; ``flow/top/bumps.tcl`` prints
 them from the routed DEF.
 
-.. table:: Power of one slice, mW (run 032, sign-off's power check at TT)
+.. table:: Power of one slice, mW (runs 032 and 033, sign-off's power check at TT)
 
    =========================================  =========  =========
    Part                                       Slice      Slice ECO
@@ -232,11 +226,11 @@ Sign-off takes each SRAM at the power that the kit's placeholder Liberty
 gives it, about 3.2 mW whatever its size, and adds the specification's
 figure on top, since the command has no setting that replaces a macro's
 Liberty power. The block's sign-off figure, 429.4 mW for the base levels
-with the top's own 13.5 mW, therefore takes a slice's SRAMs at 56.7 mW
+with the top's own 13.4 mW (ECO 431.3 mW and 13.7 mW; run 033), therefore takes a slice's SRAMs at 56.7 mW
 against their 15.0 mW. For the chip's power budget take the SRAMs at the
-specification's figures: about 28 mW a slice and 6 x 27.64 + 13.46 =
+specification's figures: about 28 mW a slice and 6 x 27.64 + 13.44 =
 179.3 mW for the base block at the workload's activity, and
-6 x 27.76 + 13.76 = 180.3 mW for the ECO block. The static drop below is judged at sign-off's
+6 x 27.76 + 13.74 = 180.3 mW for the ECO block. The static drop below is judged at sign-off's
 higher load, which errs on the safe side.
 
 6.2 Static drop
@@ -245,7 +239,7 @@ higher load, which errs on the safe side.
 The block holds 3% of static drop on each rail, 1% for each slice and 2% for
 the top, since the drops of the two levels add.
 
-.. table:: Static drop of each level (run 032)
+.. table:: Static drop of each level (run 033)
 
    =========  =====  ============================================  ===============  ===============
    Level      Share  Analysis                                      VDD              VSS
@@ -254,7 +248,7 @@ the top, since the drops of the two levels add.
    slice ECO  1%     the same, ECO                                 0.30%            0.31%
    top        2%     sign-off, each slice's current at its strap   1.63%            1.89%
                      centres, base
-   top ECO    2%     the same, ECO                                 1.64%            1.90%
+   top ECO    2%     the same, ECO                                 1.64%            1.89%
    top        2%     own grid-drop check, each slice's current     0.36%            0.68%
                      along its straps, base
    top ECO    2%     the same, ECO                                 0.36%            0.68%
@@ -377,26 +371,26 @@ the variant kit's Liberty and extraction rules, and ``make handoff``
 packages them beside the base levels, in ``build/handoff/lme_slice_eco`` and
 ``build/handoff/lme_top_eco``, under the same file names.
 
-The ECO levels are the ones to integrate. On the layouts of run 032 the
+The ECO levels are the ones to integrate. On the layouts of run 033 the
 ECO changed no cell at either level, since every scene of both levels was
 above its margins with the variant kit (``make eco-changes``; sign-off's
 goals check). Their figures differ from the base levels' only by the kit's
 views, and are listed below beside them.
 
-.. table:: Base and ECO levels (run 032)
+.. table:: Base and ECO levels (run 033)
 
    ================================  ================  ================
    Figure                            Base              ECO
    ================================  ================  ================
    Slice setup, SS / hold, FF        +35.7 / +11.6 ps  +34.3 / +12.6 ps
-   Top setup, SS / hold, FF          +62.9 / +17.6 ps  +33.4 / +19.0 ps
-   Flat setup, SS / hold, FF, func   +34.6 / +11.3 ps  +27.0 / +12.3 ps
-   Insertion of clk, SS, largest     545.0 ps          566.1 ps
+   Top setup, SS / hold, FF          +68.8 / +11.8 ps  +43.1 / +13.5 ps
+   Flat setup, SS / hold, FF, func   +34.6 / +6.2 ps   +27.0 / +11.5 ps
+   Insertion of clk, SS, largest     549.9 ps          571.4 ps
    Power, block, sign-off            429.4 mW          431.3 mW
    Power, block, SRAMs at the        179.3 mW          180.3 mW
    specification's figures
    Static drop, slice, VDD / VSS     0.30% / 0.31%     0.30% / 0.31%
-   Static drop, top, VDD / VSS       1.63% / 1.89%     1.64% / 1.90%
+   Static drop, top, VDD / VSS       1.63% / 1.89%     1.64% / 1.89%
    ================================  ================  ================
 
 A chip-level timing run of the ECO levels must read the variant kit's

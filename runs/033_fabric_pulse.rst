@@ -13,8 +13,8 @@ unconfigured, sent its reset values, so the configuration that software had
 written was lost without a core reset. This run records the mend, the bench
 cases that show the fault and its cure, the new top layout, the kit-update
 ECO of it, and the sign-off runs made on them. The slice's RTL and layout
-are unchanged; its levels were signed off again on the new RTL. Neither top
-level is signed off yet.
+are unchanged; its levels were signed off again on the new RTL. All four
+levels gave SIGNOFF PASS, and the project's own checks passed after each.
 
 2 Fault and mend
 ================
@@ -128,8 +128,11 @@ layout: the closure and kit-update stages are the same scripts as before.
 ==========
 
 All runs were ``make signoff-level LEVEL=... SIGNOFF_BUILT=1 RECORD=1`` in
-a clean checkout of ``70f2cb8`` beside the project's own, on the layouts
-above. Times are UTC on 24 and 25 December.
+a clean checkout beside the project's own, on the layouts above: of
+``70f2cb8`` up to 01:28, and of ``13ea3fd`` for the last two, whose changes
+since ``70f2cb8`` are documents only (the README, the integration notes, the
+bench notes and this record), so every stage and both slice reports stayed
+current. Times are UTC on 24 and 25 December.
 
 .. table:: Sign-off runs of run 033
 
@@ -154,6 +157,11 @@ above. Times are UTC on 24 and 25 December.
                                  top's DRC windows
    01:28   lme_slice       7     SIGNOFF PASS, 28 checks; own checks pass
    01:28   lme_slice_eco   7     SIGNOFF PASS, 29 checks; own checks pass
+   03:21   lme_top         15    SIGNOFF PASS, 29 checks, levels, crossings,
+                                 drc and mutants among them; own checks pass
+   04:37   lme_top_eco     15    SIGNOFF PASS, 30 checks, frozen, goals,
+                                 levels, drc and mutants among them; own
+                                 checks pass
    ======  ==============  ====  ==============================================
 
 The build folder held copies of run 032's slice stages but not its slice
@@ -166,58 +174,93 @@ slice levels were therefore signed off again on the RTL of this run,
 although the slice's own RTL and layout are those of run 032: both gave
 SIGNOFF PASS with run 032's figures (setup +35.7 / +34.3 ps at SS, hold
 +11.6 / +12.6 ps at FF, 69.33 / 69.59 mW, drop 0.30 / 0.31%, mutants 29 of
-30 and 18 of 20, survivors 2, 95 and 99). A top run after them finds their
-reports; none was made in run 033. Two tops side
-by side need more than the machine's 47 GB; a top alone peaked at about
-28 GB, in its mutants and ir checks.
+30 and 18 of 20, survivors 2, 95 and 99). The two top runs that followed,
+each alone on the machine, found those reports and gave SIGNOFF PASS. Two
+tops side by side need more than the machine's 47 GB; a top alone peaked at
+about 28 GB, in its mutants and ir checks, and took 73 minutes (lme_top)
+and 78 minutes (lme_top_eco) at 15 jobs, with its own checks.
 
-The check lines of the last top run and of both slice runs are in
-``runs/033_signoff.txt``. The last top run passed every check but levels, with the crossing check on
-the corrected waiver; its figures, from sign-off's report:
+The check lines of the four deciding runs (slices at 01:28, tops at 03:21
+and 04:37) are in ``runs/033_signoff.txt``, and their recorded figures in
+``runs/signoff.csv``. The 03:21 run of lme_top gave the same figures as the
+00:14 run, which failed on levels alone; from sign-off's report:
 
-.. table:: lme_top, run 033 (00:14 run, SIGNOFF FAIL on levels alone)
+.. table:: lme_top and lme_top_eco, run 033 (03:21 and 04:37 runs, SIGNOFF PASS)
 
-   ===============================  ==========================================
-   Figure                           Value
-   ===============================  ==========================================
-   Setup, func, SS / TT / FF        +68.8 / +175.4 / +228.9 ps (axi_bvalid
-                                    to u_axi.b_id_q[2] at SS)
-   Setup, shift, SS                 +4,155.9 ps
-   Hold, both modes, SS / TT / FF   +38.2 / +22.4 / +11.8 ps (axi_arready to
-                                    u_axi.ar_space_q at FF)
-   Power, TT                        429.4 mW (the top's own 13.4 mW)
-   Static drop, VDD / VSS           1.63% / 1.89%
-   Mutants, all / control           26 of 30, 16 of 20 (survivors 3, 17, 26,
-                                    28 and 91, 97, 102, 105 as in run 032)
-   Lines / branches covered         98.9% / 96.8%
-   DRC                              none beyond a stock block's, on 637 of
-                                    the 3,185 windows
-   Size                             44,540 cells, buffers and ties aside
-   ===============================  ==========================================
+   ===============================  ======================  ======================
+   Figure                           lme_top                 lme_top_eco
+   ===============================  ======================  ======================
+   Setup, func, SS / TT / FF        +68.8 / +175.4 /        +43.1 / +170.6 /
+                                    +228.9 ps               +224.3 ps
+   Worst setup path at SS           axi_bvalid to           u_slice3/stat_data[0]
+                                    u_axi.b_id_q[2]         to u_cdc.rsp_data_q[0]
+   Setup, shift, SS                 +4,155.9 ps             +4,087.3 ps
+   Hold, both modes, SS / TT / FF   +38.2 / +22.4 /         +41.3 / +25.8 /
+                                    +11.8 ps                +13.5 ps
+   Worst hold path at FF            axi_arready to          the same
+                                    u_axi.ar_space_q
+   Power, TT                        429.4 mW (the top's     431.3 mW (13.7 mW)
+                                    own 13.4 mW)
+   Static drop, VDD / VSS           1.63% / 1.89%           1.64% / 1.89%
+   Mutants, all / control           26 of 30, 16 of 20      the same survivors
+                                    (survivors 3, 17, 26,
+                                    28 and 91, 97, 102,
+                                    105 as in run 032)
+   Lines / branches covered         98.9% / 96.8%           the same
+   DRC                              none beyond a stock     the same
+                                    block's, on 637 of the
+                                    3,185 windows
+   ECO goals and frozen             --                      no cell added,
+                                                            removed, resized or
+                                                            moved, no net
+                                                            rerouted; ports,
+                                                            pins, order, outline
+                                                            and logic unchanged
+   Size                             44,540 cells, buffers   the same
+                                    and ties aside
+   ===============================  ======================  ======================
 
-The own checks after that run passed: routed setup +65.7 ps at SS and hold
-+11.0 ps at FF; flat timing of both levels, func setup +34.6 ps at SS and
-hold +6.2 ps at FF, shift +871.5 / +6.2 ps; the slices' least input
-arrivals at FF 48.2 ps on the ring (budget 20), 33.8 ps on cfg (5),
-38.3 ps on stat (20) and 76.7 ps on drain (30); insertion delay at most
-549.9 ps at the slices' flops and 539.2 ps at the top's registers at SS;
-SLVT 3.0% of the block (top 5.4%); grid drop 0.36% VDD and 0.68% VSS; scan
-chains, reset and outline pass. The ECO top's own checks ran once, after
-its 22:04 run (flat func setup +27.0 ps at SS, hold +11.5 ps at FF; routed
-timing, scan, reset, insertion, SLVT, banned cells and outline pass; its
-grid-drop check needs the ECO top's sign-off report and did not run).
+The top's own checks after its 03:21 run passed: routed setup +65.7 ps at
+SS and hold +11.0 ps at FF; flat timing of both levels, func setup
++34.6 ps at SS and hold +6.2 ps at FF, shift +871.5 / +6.2 ps; the slices'
+least input arrivals at FF 48.2 ps on the ring (budget 20), 33.8 ps on cfg
+(5), 38.3 ps on stat (20) and 76.7 ps on drain (30); insertion delay at
+most 549.9 ps at the slices' flops and 539.2 ps at the top's registers at
+SS; SLVT 3.0% of the block (top 5.4%); grid drop 0.36% VDD and 0.68% VSS;
+scan chains, reset and outline pass. The ECO top's own checks after its
+04:37 run passed: routed setup +42.1 ps at SS (slice ECO +22.4 ps) and
+hold +11.9 ps at FF (slice ECO +12.3 ps); flat func setup +27.0 ps at SS
+and hold +11.5 ps at FF, shift +821.3 / +11.5 ps; least input arrivals at
+FF 46.5 ps on the ring, 33.5 ps on cfg, 38.2 ps on stat and 79.9 ps on
+drain; insertion delay at most 571.4 ps at the slices' flops and 557.5 ps
+at the top's registers at SS; grid drop 0.36% / 0.68%; no banned cell; scan,
+reset, SLVT (3.0%) and outline pass.
 
-The flat hold at FF fell from +11.3 ps (run 032) to +6.2 ps, on
-axi_arready to ``u_axi.ar_space_q`` (+7.6 ps to ``ar_main_q[46]``), the
-AXI read skid inputs that the second hold pass reached last; flat timing
-takes the port's input delay from the mean arrival over both levels'
-registers, and reads them 5.6 ps below sign-off of the top alone (+11.8 ps). The
-slices' worst flat hold path stays at +11.3 ps.
+The flat hold at FF of the base levels fell from +11.3 ps (run 032) to
++6.2 ps, on axi_arready to ``u_axi.ar_space_q`` (+7.6 ps to
+``ar_main_q[46]``), the AXI read skid inputs that the second hold pass
+reached last; flat timing takes the port's input delay from the mean
+arrival over both levels' registers, and reads them 5.6 ps below sign-off
+of the top alone (+11.8 ps). The slices' worst flat hold path stays at
++11.3 ps. After the ECO the same analysis reads +11.5 ps.
 
-6 Not done
+6 Hand-off
 ==========
 
-- lme_top and lme_top_eco are not signed off on the mended design: the top
-  failed only its levels check, and the ECO top has no complete run.
-- No release run (``make signoff RELEASE=1``) was made, and ``make
-  handoff`` was not run on the new top.
+``make handoff`` ran in the checkout of ``13ea3fd`` on the same build after
+the two top runs. Every flow stage was current and kept; the views of both
+tops were written again, one session a corner, from the new layouts. The
+four levels' 44 files are listed with their sizes and SHA-256 in
+``runs/033_manifest.txt``: the slices' files are byte for byte those of
+run 032, and the tops' GDS, netlists, views and parasitics are new (their
+LEF and constraints are unchanged).
+
+7 Not done
+==========
+
+- No release run (``make signoff RELEASE=1``) was made of the mended
+  design; the levels ran one at a time with ``RECORD=1``, and the ECO
+  levels were not judged under the release bars.
+- The base levels' flat hold at FF, +6.2 ps on the AXI read skid inputs,
+  is the least of any release so far; no layout change was made for it.
+- Survivors top 17 and 26 and slice 2 stay without a case or proof.

@@ -74,8 +74,8 @@ and the SRAM figures rest on typical-only views, so they are estimates.
    032  top ECO, port rules        sign-off      33.4      0.0         19.0  0         0    --
    033  slice, fabric pulse mend   sign-off      35.7      0.0         11.6  0         0    --
    033  slice ECO, fabric pulse    sign-off      34.3      0.0         12.6  0         0    --
-   033  top, fabric pulse mend     levels fail   68.8      0.0         11.8  0         0    --
-   033  top ECO, fabric pulse      not run       --        --          --    --        --   --
+   033  top, fabric pulse mend     sign-off      68.8      0.0         11.8  0         0    --
+   033  top ECO, fabric pulse      sign-off      43.1      0.0         13.5  0         0    --
    ===  =========================  ============  ========  ==========  ====  ========  ===  ===========
 
 Run 008 repeated run 007 on a later RTL (60,316 synthesized cells), with no
@@ -126,10 +126,11 @@ after the release commit. Run 031 laid out the mended design and signed
 off its slices; run 032 signed off all four levels on those layouts, one
 level at a time, and packaged their views. Run 033 mended the
 configuration crossing, laid out the top again and ran sign-off at all four
-levels: the slices gave SIGNOFF PASS again on the new RTL with run 032's
-figures, the top failed its levels check alone (run before the slices'),
-and the ECO top has no complete run. The lme_top rows of runs/signoff.csv
-are those of the top's run of 00:14 UTC.
+levels, one at a time: the slices gave SIGNOFF PASS again on the new RTL
+with run 032's figures, and then both tops gave SIGNOFF PASS (an earlier
+top run, made before the slices', failed its levels check alone). The top
+rows of runs/signoff.csv are those of the tops' runs of 03:21 and 04:37
+UTC, and ``make handoff`` packaged the views of the same build.
 
 CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
 
@@ -163,4 +164,7 @@ CI (``.ci/run`` on a clean clone, empty HOME) took the times below.
                              (2,832 s); the step count was not kept
    8f5e642    --      49 m   at the landing after run 032: passed
                              (2,928 s); the step count was not kept
+   13ea3fd    --      53 m   at the landing of run 033's records before
+                             the tops' sign-off: passed (3,168 s); the step
+                             count was not kept
    =========  ======  =====  ================================================

@@ -57,17 +57,17 @@ lme_top_eco,bench_cycles,7936
 lme_top_eco,bench_lanes,1
 lme_top_eco,bench_lookups_per_kcycle,3000
 lme_top_eco,bench_random_lookups_per_kcycle,2454
-lme_top_eco,cell_area_um2,11437.2
+lme_top_eco,cell_area_um2,11572.1
 lme_top_eco,core_area_um2,51408.1
 lme_top_eco,die_area_um2,311369
-lme_top_eco,excepted_endpoints,8936
+lme_top_eco,excepted_endpoints,8938
 lme_top_eco,exceptions,15
-lme_top_eco,hold_slack_ns,0.018996
+lme_top_eco,hold_slack_ns,0.013451
 lme_top_eco,lookups_per_lane_kcycle,3000
 lme_top_eco,max_delays_ns,17.727
 lme_top_eco,period_ns,0.909
-lme_top_eco,power_mw,431.335
-lme_top_eco,setup_slack_ns,0.033393
-lme_top_eco,synth_cells,45408
-lme_top_eco,timed_endpoints,68782
-lme_top_eco,wire_length_um,1.24755e+06
+lme_top_eco,power_mw,431.299
+lme_top_eco,setup_slack_ns,0.04309
+lme_top_eco,synth_cells,44852
+lme_top_eco,timed_endpoints,68786
+lme_top_eco,wire_length_um,1.24846e+06

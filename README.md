@@ -18,16 +18,15 @@ capacitance on M1 to M7).
 Main carries the configuration-crossing mend of run 033
 (`runs/033_fabric_pulse.rst`) on top of the port rules of run 031 and
 release 1.2. Run 033 laid out the top again (layouts of commit `70f2cb8`;
-the slice's layout is that of run 031, commit `68729c1`) and ran sign-off
-at `70f2cb8`. **The mended design is not signed off:** lme_top passed every
-check but levels, which failed because the slice's own sign-off of run 032
-read the RTL before the mend (the slice is tested by the top's bench, so
-its report covers every RTL file), and lme_top_eco has no complete run.
-lme_slice and lme_slice_eco were signed off again at `70f2cb8` (SIGNOFF
-PASS, the same figures as run 032), so a top run now finds their reports. The figures below and in `doc/integration.rst` are run 033's
-for the top where given, and run 032's otherwise. Release 1.2, commit
-`518259a`, is the last release made by a release run
-(`make signoff RELEASE=1`); see Open.
+the slice's layout is that of run 031, commit `68729c1`) and signed off all
+four levels on them, one level at a time with `RECORD=1`: the slices at
+`70f2cb8`, the tops at `13ea3fd`, whose changes since `70f2cb8` are
+documents only. Every level gave **SIGNOFF PASS** and the project's own
+checks passed after each; `make handoff` packaged the four levels' views
+from the same build (`runs/033_manifest.txt`). The figures below and in
+`doc/integration.rst` are run 033's. Release 1.2, commit `518259a`, is the
+last release made by a release run (`make signoff RELEASE=1`); no release
+run was made of the mended design (see Open).
 
 What changed since release 1.2:
 
@@ -83,12 +82,12 @@ What changed since release 1.2:
   (`make eco-changes`). No ECO script or patch of release 1.2 is left
   unused: the closure and kit-update stages are the same scripts.
 
-| Level | Verdict of main's layouts | Commit | Own checks |
+| Level | Verdict of main's layouts (run 033) | Commit | Own checks |
 |---|---|---|---|
-| lme_slice | SIGNOFF PASS, run 033: 28 checks, lock and record included; figures as in run 032 | `70f2cb8` | pass |
-| lme_slice_eco | SIGNOFF PASS, run 033: 29 checks, lock, frozen, goals and record included; figures as in run 032 | `70f2cb8` | pass |
-| lme_top | SIGNOFF FAIL, run 033: 28 checks passed, lock, crossings, drc and mutants among them; levels failed, since the slice's report of run 032 predates the RTL of `8e43c58` | `70f2cb8` | pass |
-| lme_top_eco | no complete run (run 033: stopped or killed for memory beside the top, or without the slice ECO's report) | `70f2cb8` | pass, apart from the grid drop, which needs its sign-off report |
+| lme_slice | SIGNOFF PASS: 28 checks, lock included (figures recorded with `RECORD=1`, so record itself not applicable) | `70f2cb8` | pass |
+| lme_slice_eco | SIGNOFF PASS: 29 checks, lock, frozen and goals included | `70f2cb8` | pass |
+| lme_top | SIGNOFF PASS: 29 checks, lock, levels, crossings (on the corrected waiver), drc and mutants included | `13ea3fd` | pass |
+| lme_top_eco | SIGNOFF PASS: 30 checks, lock, frozen, goals, levels, crossings, drc and mutants included | `13ea3fd` | pass |
 
 Closed:
 
@@ -102,20 +101,21 @@ Closed:
 - HREADYOUT at power-up: interface 7.1 states that it is high in reset
   from the first hclk edge, and specification 3.6 refers to it.
 - The new top layout, equivalent to the RTL, with the second hold pass after
-  global routing; the kit-update ECO changes nothing on it.
+  global routing; the kit-update ECO changes nothing on it. lme_top and
+  lme_top_eco are signed off on it (run 033), after the slices were signed
+  off again on the mended RTL, and `make handoff` packaged the new views.
 - The four faults at the ports, the two crossing waivers and the interface's
   gaps of run 031, and slice survivor 5 (run 032).
 
 Open:
 
-- lme_top and lme_top_eco are not signed off on the mended design. The top
-  passed every check but levels (run 033, section 5), and the slices'
-  reports that levels reads are now on the mended RTL. Each top
-  needs a run alone: two side by side exceed the machine's memory.
-- The top's flat hold at FF is +6.2 ps (run 032: +11.3 ps), on the AXI
-  read skid inputs.
-- No release run of the mended design, and no `make handoff` of the new
-  top; the hand-off package of run 032 holds the old top.
+- No release run of the mended design: its levels were signed off one at
+  a time with `RECORD=1`, not under the release bars. Two top sign-offs
+  side by side exceeded the machine's 47 GB in run 033 (one alone peaked
+  at about 28 GB and took about 75 minutes at 15 jobs), so a release run
+  here needs `SIGNOFF_LANES=1`.
+- The top's flat hold at FF is +6.2 ps before the ECO (run 032: +11.3 ps),
+  on the AXI read skid inputs; +11.5 ps after it.
 - Top survivors 17 and 26 and slice survivor 2 have neither a case nor a
   proof. 17 (the entry-8 record of slice 1's ingress loaded at the falling
   edge) is equivalent without delays by reasoning only; a case for 26 with
@@ -241,43 +241,39 @@ Open:
 
 ## Targets
 
-The last column gives the new top of run 033 (`runs/033_fabric_pulse.rst`,
-layout of commit `70f2cb8`), whose sign-off failed only its levels check
-(section State of main); its ECO level has no complete sign-off run. The
-other columns are of run 032, whose top layout main no longer builds.
-Figures of the mended design from run 032 (`runs/032_signoff.rst`):
-sign-off's reports of the four levels (slices at commit `1d0aac3`, tops at
-`0f2ec90`, the same layouts) and the project's own checks that
-`make signoff-level` ran after each level, beside release 1.2 after the
-ECO (run 029, `make signoff RELEASE=1` at commit `518259a`). The kit-update
-ECO changed no cell, so the two columns of run 032 differ only by the kit's
-views. Timing includes scan flops, clock gates, 5% derates, the 10% SRAM
-derate and the uncertainty; SRAM figures rest on typical-only views and are
-estimates.
+Figures of the mended design from run 033 (`runs/033_fabric_pulse.rst`):
+sign-off's reports of the four levels (slices at commit `70f2cb8`, tops at
+`13ea3fd`, on the layouts of `70f2cb8`; all four SIGNOFF PASS) and the
+project's own checks that `make signoff-level` ran after each level, beside
+release 1.2 after the ECO (run 029, `make signoff RELEASE=1` at commit
+`518259a`). The kit-update ECO changed no cell, so the two columns of
+run 033 differ only by the kit's views. Timing includes scan flops, clock
+gates, 5% derates, the 10% SRAM derate and the uncertainty; SRAM figures
+rest on typical-only views and are estimates.
 
-| Target | Limit | After the ECO (run 032) | Before the ECO (run 032) | Release 1.2, after the ECO (run 029) | Top before the ECO, run 033 (FAIL on levels alone) |
-|---|---|---|---|---|---|
-| Setup, sign-off, func | 0 ps at 909 ps | slice +34.3 / +127.3 / +168.8 ps at SS / TT / FF; top +33.4 / +161.6 / +217.5 ps | slice +35.7 / +128.9 / +172.3 ps; top +62.9 / +166.1 / +222.5 ps | slice +29.9, top +58.4 ps at SS | +68.8 / +175.4 / +228.9 ps at SS / TT / FF |
-| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,491.6 ps, top +4,560.0 ps at SS | slice +3,500.1, top +4,617.4 ps | slice +3,489.8, top +811.1 ps | +4,155.9 ps at SS |
-| Hold, sign-off, both modes | 0 ps | slice +29.2 / +22.4 / +12.6 ps at SS / TT / FF; top +55.5 / +33.7 / +19.0 ps | slice +27.1 / +21.4 / +11.6 ps; top +52.9 / +31.6 / +17.6 ps | slice +12.9, top +14.1 ps at FF | +38.2 / +22.4 / +11.8 ps at SS / TT / FF |
-| Flat timing across both levels | 0 ps | func: setup +27.0 ps at SS, hold +12.3 ps at FF (shift +1,179.6 / +12.3 ps) | func: setup +34.6 ps at SS, hold +11.3 ps at FF (shift +1,218.3 / +11.3 ps) | func +15.9 / +11.1 ps | func: setup +34.6 ps at SS, hold +6.2 ps at FF (shift +871.5 / +6.2 ps) |
-| Slice input budgets, flat at FF | no input before its budget | ring 39.0 ps (20), cfg 30.8 (5), stat 29.1 (20), drain 54.6 (30) | ring 40.1 ps (20), cfg 33.1 (5), stat 28.5 (20), drain 52.4 (30) | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) | ring 48.2 ps (20), cfg 33.8 (5), stat 38.3 (20), drain 76.7 (30) |
-| Insertion delay | at most 650 ps | 566.1 ps at most (slice flops, SS), 543.1 ps for the top's registers | 545.0 ps at most (slice flops, SS), 524.1 ps for the top's registers | 546.8 / 530.7 ps | 549.9 ps at most (slice flops, SS), 539.2 ps for the top's registers |
-| SLVT share | at most 35% | 3.0% of the block (slice 2.6%, top 5.4%) | 3.0% of the block (slice 2.6%, top 5.4%) | 4.5% | 3.0% of the block (slice 2.6%, top 5.4%) |
-| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same | the same |
-| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same | the same |
-| Static drop, slice | 1% | 0.30% VDD, 0.31% VSS (sign-off) | 0.30% / 0.31% | 0.33% / 0.31% | -- (slice unchanged) |
-| Static drop, top | 2% | 1.64% VDD, 1.90% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.63% VDD, 1.89% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.65% / 1.91% | 1.63% VDD, 1.89% VSS (sign-off); 0.36% and 0.68% in the own solver |
-| Static drop, block: slice plus top | 3% | at most 1.94% VDD, 2.20% VSS, a bound made by adding the slice's and the top's sign-off figures | at most 1.94% VDD, 2.19% VSS, a bound made by adding the slice's and the top's sign-off figures, whose worst points lie apart | at most 1.98% / 2.22% | at most 1.94% VDD, 2.20% VSS (bound) |
-| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | none | top: none, on 637 of 3,185 windows |
-| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (632,041 cells) | -- | none | -- |
-| ECO changes | one cell in 1,000 added, resized or moved, none removed | none at either level: every scene was above its margins | -- | slice none; top 8 added, 9 resized, 153 nets rerouted | none: every scene of the new top above its margins (make eco-changes) |
-| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same | same |
-| Power, sign-off | -- | slice 69.59 mW, block 431.3 mW; of each slice, 12.76 mW logic, 41.83 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.33 mW, block 429.4 mW; 12.64 / 41.69 / 15.0 mW | slice 70.0, block 433.7 mW | block 429.4 mW (the top's own 13.4 mW) |
-| Power, SRAMs at the specification's figures | -- | slice 27.8 mW, block 180.3 mW (sign-off's figure less the SRAM Liberty power) | slice 27.6 mW, block 179.3 mW | slice 28.2, block 182.8 mW | -- |
-| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 18 of 20; top 26 of 30, 16 of 20 | slice 29 / 18, top 26 / 16 | slice 29 / 17, top 27 / 16 | top 26 of 30, 16 of 20 |
-| Coverage | -- | slice 98.9% lines, 96.3% branches; top 98.9% / 96.8% | slice 98.9% / 96.3%, top 98.9% / 96.8% | slice 98.9 / 96.5%, top 98.9 / 96.9% | top 98.9% / 96.8% |
+| Target | Limit | After the ECO (run 033) | Before the ECO (run 033) | Release 1.2, after the ECO (run 029) |
+|---|---|---|---|---|
+| Setup, sign-off, func | 0 ps at 909 ps | slice +34.3 / +127.3 / +168.8 ps at SS / TT / FF; top +43.1 / +170.6 / +224.3 ps | slice +35.7 / +128.9 / +172.3 ps; top +68.8 / +175.4 / +228.9 ps | slice +29.9, top +58.4 ps at SS |
+| Setup, sign-off, shift | 0 ps at 10 ns | slice +3,491.6 ps, top +4,087.3 ps at SS | slice +3,500.1, top +4,155.9 ps | slice +3,489.8, top +811.1 ps |
+| Hold, sign-off, both modes | 0 ps | slice +29.2 / +22.4 / +12.6 ps at SS / TT / FF; top +41.3 / +25.8 / +13.5 ps | slice +27.1 / +21.4 / +11.6 ps; top +38.2 / +22.4 / +11.8 ps | slice +12.9, top +14.1 ps at FF |
+| Flat timing across both levels | 0 ps | func: setup +27.0 ps at SS, hold +11.5 ps at FF (shift +821.3 / +11.5 ps) | func: setup +34.6 ps at SS, hold +6.2 ps at FF (shift +871.5 / +6.2 ps) | func +15.9 / +11.1 ps |
+| Slice input budgets, flat at FF | no input before its budget | ring 46.5 ps (20), cfg 33.5 (5), stat 38.2 (20), drain 79.9 (30) | ring 48.2 ps (20), cfg 33.8 (5), stat 38.3 (20), drain 76.7 (30) | ring 32.5 ps (20), cfg 31.8 (5), stat 46.9 (20), drain 54.8 (30) |
+| Insertion delay | at most 650 ps | 571.4 ps at most (slice flops, SS), 557.5 ps for the top's registers | 549.9 ps at most (slice flops, SS), 539.2 ps for the top's registers | 546.8 / 530.7 ps |
+| SLVT share | at most 35% | 3.0% of the block (slice 2.6%, top 5.4%) | 3.0% of the block (slice 2.6%, top 5.4%) | 4.5% |
+| Scan shift through every chain | pattern out after the chain's length | 4 slice chains alone and 27 chains of the top with its slices | the same | the same |
+| Reset from X | no control output unknown | 20 control outputs known for 300 cycles | the same | the same |
+| Static drop, slice | 1% | 0.30% VDD, 0.31% VSS (sign-off) | 0.30% / 0.31% | 0.33% / 0.31% |
+| Static drop, top | 2% | 1.64% VDD, 1.89% VSS (sign-off, each slice's current at its strap centres); 0.36% and 0.68% in the own solver with the current along the straps | 1.63% VDD, 1.89% VSS (the same analyses); 0.36% and 0.68% in the own solver | 1.65% / 1.91% |
+| Static drop, block: slice plus top | 3% | at most 1.94% VDD, 2.20% VSS, a bound made by adding the slice's and the top's sign-off figures | at most 1.94% VDD, 2.19% VSS, the same bound, whose worst points lie apart | at most 1.98% / 2.22% |
+| DRC | no rule beyond a stock block's | slice and top: none, on the windows that sign-off draws (84 of the slice's 420, 637 of the top's 3,185) | the same | none |
+| Banned instances | none | none in either netlist, nor in the top linked flat with its slices (633,923 cells; own check) | -- | none |
+| ECO changes | one cell in 1,000 added, resized or moved, none removed | none at either level: every scene was above its margins (sign-off's goals) | -- | slice none; top 8 added, 9 resized, 153 nets rerouted |
+| Outline | slice 40,722 um2, die 311,369 um2 | unchanged: slice 205.2 x 198.45 um, die 644.976 x 482.76 um (1.34), frozen check | same | same |
+| Power, sign-off | -- | slice 69.59 mW, block 431.3 mW (the top's own 13.7 mW); of each slice, 12.76 mW logic, 41.83 mW the kit's SRAM Liberty, 15.0 mW the SRAMs at the specification's figures | slice 69.33 mW, block 429.4 mW (top 13.4 mW); 12.64 / 41.69 / 15.0 mW | slice 70.0, block 433.7 mW |
+| Power, SRAMs at the specification's figures | -- | slice 27.8 mW, block 180.3 mW (sign-off's figure less the SRAM Liberty power) | slice 27.6 mW, block 179.3 mW | slice 28.2, block 182.8 mW |
+| Throughput, cached lookups | 3,000 a kcycle a lane | 3,000 with one lane (random keys 2,454) | same | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 29 of 30, 18 of 20; top 26 of 30, 16 of 20 | slice 29 / 18, top 26 / 16 | slice 29 / 17, top 27 / 16 |
+| Coverage | -- | slice 98.9% lines, 96.3% branches; top 98.9% / 96.8% | slice 98.9% / 96.3%, top 98.9% / 96.8% | slice 98.9 / 96.5%, top 98.9 / 96.9% |
 
 ## Size
 
